@@ -1,0 +1,492 @@
+Oropendola-CVA plan
+===================
+
+Oropendola-CVA is the cross-view attention engine of a driver-assist perception
+SoC. It takes tiles of 16 queries, each with four 3D anchor points, and one
+64-channel INT8 head at a time. For every anchor it finds the camera that sees
+it, samples four feature levels there with bilinear taps fetched through the
+NoC bridge, scores every query against the 256 samples of the tile, and returns
+the softmax-weighted sum of the sample values as BF16. The block is ``cva``, one
+flat ASAP7 block at 800 MHz (``core_clk``) with a 400 MHz ``cfg_clk`` for its
+AXI4-Lite registers, with about 50,000 cells and 16 SRAM macros.
+
+The ports, registers, stream formats and reset behaviour are in the
+Oropendola-CVA interface document. This plan gives the arithmetic, the schedule,
+the units and the physical design.
+
+Schedule of a head
+------------------
+
+A head runs in three phases, because the key and value banks hold one head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles at 32 lanes
+   * - Gather
+     - 256 samples of 16 feature beats, one beat a cycle
+     - 4,096
+   * - Score pass
+     - 16 x 256 dot products of 64 channels, 32 channels a cycle
+     - 8,192
+   * - Sum pass
+     - 16 x 256 weighted values of 64 channels, 32 channels a cycle
+     - 8,192
+   * - Head
+     -
+     - 20,480
+
+The score and sum passes take 16,384 x 32 / ``LANES`` cycles each. The goal is
+at most 20,500 cycles a head in sustained operation, scaled to 32 lanes, which
+leaves 20 cycles for the seams between phases. They are hidden as follows:
+
+* The projection of the next head runs during the sum pass, and its first 16
+  tap requests are accepted there. The bridge fetches them at once (interface
+  document, section "Tap requests and feature beats"), so the round trip of up
+  to 224 cycles is hidden.
+* The first value write of a sample comes 14 beats after its first beat, so
+  credits for the next head start 14 cycles before the sum pass ends.
+* A shadow query register is loaded from the query bank while the current
+  query runs, and swapped in one cycle.
+* A capture register takes the 32 accumulators at the end of each sweep, so
+  the normalizer never holds the lanes.
+* The score pass writes all 4,096 scores before the sum pass starts, so the sum
+  pass never waits for a maximum.
+
+The remaining seams are the start of the score pass after the last key write
+and the score pipeline between the passes, about 15 cycles together against
+the 14 cycles gained by early credits. The testbench's sustained workload
+measures the figure (``FIGURE head_cycles``).
+
+Arithmetic
+----------
+
+Every step is integer arithmetic, and the reference model follows it exactly.
+``>>>`` is an arithmetic (flooring) right shift, and ``lz(v)`` is the position of
+the most significant 1 of a positive *v*.
+
+Reciprocal table
+~~~~~~~~~~~~~~~~
+
+Both divisions use one table of 256 unsigned 16-bit entries,
+``RECIP[i] = floor((2^24 - 1) / (256 + i))``. To take the reciprocal of a
+positive *v*, let *e* = ``lz(v)``, take the 9-bit mantissa *m* = ``v >> (e - 8)``
+for *e* >= 8 or ``v << (8 - e)`` otherwise, and read *R* = ``RECIP[m - 256]``.
+Then 1/*v* is close to *R* x 2^-(*e* + 16).
+
+Projection
+~~~~~~~~~~
+
+Anchor *a* = (*x*, *y*, *z*) is extended to *X* = (*x*, *y*, *z*, 256). For each
+camera *c* from 0 to ``CAMERAS``, in order, the engine forms the three 34-bit
+signed sums ``s_i = sum_j P_c[i][j] * X[j]`` (*i* = 0, 1, 2), where *P_c* is the
+camera's matrix from the calibration table. Let *w* = ``s_2``. The anchor lands
+in camera *c* if *w* > 0 and both ``U = (s_0 * R) >>> e`` and
+``V = (s_1 * R) >>> e`` lie in 0 to 65,535, where *R* and *e* are those of the
+reciprocal of *w*. *U* and *V* are image coordinates in 1/65,536 of the image
+width and height. The first camera that passes is taken. If none passes, the
+anchor's four samples are invalid.
+
+Sample *k* takes anchor *k* / 4 and level *l* = *k* mod 4, with width *W* and
+height *H* from ``LEVEL``\ *l*. Its position in pixels, in 1/256 pixel, is
+``X8 = ((U * W) >> 8) - 128`` and ``Y8 = ((V * H) >> 8) - 128``, so pixel
+centres sit at half-integer coordinates. Then ``x0 = X8 >>> 8``,
+``fx = X8 & 255``, ``y0 = Y8 >>> 8`` and ``fy = Y8 & 255``.
+
+The four taps and their 17-bit weights are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Pixel
+     - Weight
+   * - 00
+     - (*x0*, *y0*)
+     - (256 - *fx*) (256 - *fy*)
+   * - 10
+     - (*x0* + 1, *y0*)
+     - *fx* (256 - *fy*)
+   * - 01
+     - (*x0*, *y0* + 1)
+     - (256 - *fx*) *fy*
+   * - 11
+     - (*x0* + 1, *y0* + 1)
+     - *fx* *fy*
+
+A tap outside the map (a coordinate below 0, or *x* >= *W*, or *y* >= *H*) is
+clamped into it and its weight is set to 0. Its byte address, modulo 2^32, is
+``base[c][l] + h * HEAD_STRIDE + (yt * W + xt) * 128``, where (*xt*, *yt*) is
+the clamped pixel and *h* the head within the tile. A pixel holds 128 bytes:
+key channels 0 to 63, then value channels 0 to 63.
+
+Bilinear blend
+~~~~~~~~~~~~~~
+
+For each channel *c* the key is
+``K[c] = (sum_t weight_t * f_t[c] + 32768) >>> 16``, and the value alike, where
+*f_t* is the feature byte of tap *t*. The weights sum to 65,536, so the result
+always lies within -128 to 127 and needs no saturation. An invalid sample
+writes nothing, and its key and value are never used.
+
+Score
+~~~~~
+
+``dot = sum_c q[c] * K[c]`` over the 64 channels, and
+``S = clamp((dot + 4) >>> 3, -32768, 32767)``, the dot product divided by 8,
+rounded half up and saturated to 16 bits. The running maximum *M* of a query
+is the largest *S* over its valid keys.
+
+Exponent
+~~~~~~~~
+
+For a valid key, ``d = M - S`` (0 to 65,535) and ``t = d * SCALE``. With
+``ti = t >> 10`` and ``tf = (t >> 4) & 63``, ``p = EXP[tf] >> ti`` for
+*ti* < 12 and 0 otherwise. An invalid key has *p* = 0. The key with the
+maximum has *p* = 4,095. ``EXP[f] = floor(4095 * 2^(-f/64) + 0.5)``:
+
+.. code-block:: text
+
+   f  0- 7: 4095 4051 4007 3964 3921 3879 3837 3796
+   f  8-15: 3755 3715 3675 3635 3596 3557 3519 3481
+   f 16-23: 3443 3406 3370 3333 3297 3262 3227 3192
+   f 24-31: 3158 3124 3090 3057 3024 2991 2959 2927
+   f 32-39: 2896 2864 2834 2803 2773 2743 2713 2684
+   f 40-47: 2655 2627 2598 2570 2543 2515 2488 2461
+   f 48-55: 2435 2409 2383 2357 2332 2307 2282 2257
+   f 56-63: 2233 2209 2185 2161 2138 2115 2092 2070
+
+Sums
+~~~~
+
+The row sum ``L = sum_k p_k`` has 20 bits. Each channel accumulates
+``A[c] = sum_k p_k * V_k[c]``, a 28-bit signed value (4,095 x 128 x 256 fits).
+
+Normalization and BF16
+~~~~~~~~~~~~~~~~~~~~~~
+
+If *L* = 0 (no valid key), every channel of the query is +0.0 (0x0000).
+Otherwise, with *R* and *e* the reciprocal of *L*, ``P = A[c] * R`` (44 bits
+signed) and the result is *P* x 2^-(*e* + 16), rounded to BF16:
+
+* *P* = 0 gives 0x0000.
+* Otherwise the sign is that of *P*, *n* = ``lz(|P|)`` (at least 15, since
+  *R* >= 32,768), the biased exponent is *n* - (*e* + 16) + 127, and the 7-bit
+  mantissa is bits *n* - 1 to *n* - 7 of \|\ *P*\ \|.
+* The bits below, *n* - 8 to 0, round the mantissa to nearest, ties to even. A
+  mantissa that overflows to 128 becomes 0 and raises the exponent by 1.
+
+The result lies within -128 to 127, so no overflow or subnormal value occurs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cva``
+     - top: ports, unit instances, memory wrappers
+   * - ``cva_cfg``
+     - AXI4-Lite slave on ``cfg_clk``, registers, calibration write port
+   * - ``cva_stream_in``
+     - block checker, anchor and query writes, tile start and configuration copy
+   * - ``cva_project``
+     - camera search, reciprocal divide, level scaling, tap addresses and weights, tap requests
+   * - ``cva_feat_rx``
+     - feature beat register, credit return, 16-entry sample descriptor FIFO
+   * - ``cva_bilinear``
+     - 32 bilinear lanes, one per channel of a beat, key and value bank writes
+   * - ``cva_mac_lane``
+     - one MAC lane: 13 x 8 signed multiplier, operand and product registers, 28-bit accumulator
+   * - ``cva_score_tree``
+     - pipelined adder tree, scaling and saturation to 16 bits, score word packing
+   * - ``cva_softmax``
+     - running maximum, exponent table, row sums, key-valid vectors
+   * - ``cva_normalize``
+     - capture register, row-sum reciprocal, scaling, BF16 rounding
+   * - ``cva_stream_out``
+     - result beats, ``res_tlast`` on the last beat of a head
+   * - ``cva_sequencer``
+     - phases, head and tile counters, query bank ownership, tile abort
+   * - ``cva_reset_sync``
+     - reset synchronizer, one for each clock
+   * - ``cva_clock_gate``
+     - clock gate around the kit's ICG cell, test enable from ``scan_en``
+   * - ``cva_sram_*``
+     - one wrapper for each macro type
+
+``LANES`` is the sizing parameter, 32 as planned. It may also be 16, where each
+lane takes two channels of its group's bank word over two cycles. It is set to
+the legal value whose synthesized logic-cell count is nearest 50,000.
+
+Datapath
+~~~~~~~~
+
+A key is 64 channels across four banks: bank *b* holds channels 16\ *b* to
+16\ *b* + 15 at the key's address. At 32 lanes, even cycles of the score pass
+read banks 0 and 1 and odd cycles banks 2 and 3, so each bank set delivers 256
+bits a cycle. The current query's 32 matching channels are broadcast from a
+512-bit query register. The tree adds the two halves into one score every two
+cycles, and four scores of one query are packed into a 64-bit word, because the
+macros have no write mask. Score bank *q* / 4 holds query *q* at addresses
+64 (*q* mod 4) to 64 (*q* mod 4) + 63, key *k* in word *k* / 4, bits
+16 (*k* mod 4) + 15 to 16 (*k* mod 4). No more than 10 cycles pass from the
+key-bank read that completes a word to that word's write, and an assertion in
+the RTL holds the bound.
+
+In the sum pass the lanes hold channels. For each query and each half of the
+channels, 256 keys are swept. The softmax unit reads four scores a word, forms
+*p*, and broadcasts it to all lanes, which accumulate *p* times the value
+channel. The row sum is accumulated in the first half. After each sweep the
+accumulators pass to the normalizer.
+
+The bilinear lanes keep four 25-bit accumulators each, one for each quarter of
+a tap (key low, key high, value low, value high), and write a 256-bit quarter
+to two banks when the fourth tap's beat of that quarter arrives.
+
+Key-valid vectors
+~~~~~~~~~~~~~~~~~
+
+The projection of the next head overlaps the sum pass of the current one, so
+the softmax unit keeps two 256-bit key-valid vectors. Projection fills the next
+one, which becomes the active one when that head's score pass starts. The
+active vector stays unchanged through the head's sum pass.
+
+Tiles, configuration and abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile's configuration copy is taken at the first beat of its anchor block and
+travels with the tile: a pending copy while the anchor block and query blocks
+arrive, a projection copy while its heads are projected and gathered, and a
+score copy for its score and sum passes. The score copy is loaded from the
+projection copy, never from the registers, so a tile is projected, scored and
+summed with one configuration.
+
+When the block checker drops a query block of a started tile, the tile is
+aborted. The heads whose query blocks are complete run to their results. For
+the aborted head, the sequencer stops issuing requests, lets the beats of the
+accepted ones arrive (every credit is sent), discards them, and releases the
+tile's anchor half and query banks. The next tile then starts from the next
+anchor block.
+
+Memories
+--------
+
+All macros are single-cycle read with a registered output, and read the old
+word in a write cycle. Their simulation models are the project's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_kbank0..3``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - keys, 16 channels a bank, address = sample
+   * - ``u_vbank0..3``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - values, same layout
+   * - ``u_sbank0..3``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - scores, four 16-bit scores a word
+   * - ``u_qbank0..1``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - query ping-pong, one head of 16 x 64 bytes each, query *q* at words 16\ *q* to 16\ *q* + 15
+   * - ``u_abank``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - anchors, two tiles of 64 (ping-pong halves)
+   * - ``u_calib``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - calibration table, written on ``cfg_clk``, read on ``core_clk``
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - port, west edge
+     - 1.25 ns
+     - 10 ns
+   * - ``cfg_clk``
+     - port, west edge, ``core_clk`` divided by 2 outside, rising edges aligned
+     - 2.5 ns
+     - 10 ns
+
+Paths between the two clocks are timed as synchronous paths of one
+``core_clk`` period, with no synchronizers. The ``cfg_clk`` tree is built to
+the insertion delay of the ``core_clk`` tree, and the SDC gives ``cfg_clk`` a
+source-latency window for the divider outside the block (Oropendola-CVA
+integration notes).
+
+Only control and handshake state is reset. The reset is synchronous, from each
+domain's two-stage synchronizer, which both asserts and releases it, so that
+all flops of a domain change on one edge and the kit's scan flops (which have
+no asynchronous reset) can replace every flop. The raw reset ports force the
+handshake outputs low at once. In ``test_mode`` the synchronizers are bypassed.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 by case analysis. The flow's own SDC leaves ``scan_en`` free
+so that shift paths get hold repair. Scan is full scan with 16 chains, mux-D
+flops swapped in after synthesis and stitched by location after the first
+global placement, with ``cfg_clk`` flops on chains of their own.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Period
+     - 1,250 ps
+     - 800 MHz
+   * - Aging on a 1 ns cell path
+     - about 50 ps
+     - +4% on cell delays at SS
+   * - Port register to ``qry_*``, ``res_*`` pin
+     - 650 ps
+     - 1,250 - 560 (outside) - 40 (uncertainty)
+   * - Port register to ``tap_*``, ``feat_*`` pin
+     - 710 ps
+     - 1,250 - 500 - 40
+   * - ``res_tready`` to its load enable
+     - 650 ps
+     - as the port register, since a registered ready would send a beat twice
+   * - ``tap_ready`` to its load enable
+     - 710 ps
+     - as above
+   * - ``axil_*`` to register
+     - 1,175 ps
+     - 2,500 - 1,250 - 75
+
+The derates of the automotive grade are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derate
+     - SS late
+     - SS early
+     - FF late
+     - FF early
+   * - data cells
+     - 1.09
+     - 0.95
+     - 1.05
+     - 0.95
+   * - clock-tree cells
+     - 1.12
+     - 0.92
+     - 1.08
+     - 0.92
+   * - nets
+     - 1.05
+     - 0.95
+     - 1.05
+     - 0.95
+   * - macros (typical view only)
+     - 1.14
+     - 0.90
+     - 1.10
+     - 0.90
+
+The data cell derate at SS is the 5% of OCV plus the 4% of aging, and the
+clock-tree cells carry another 3%. The macros have a typical view only, so
+they carry 10% in place of 5%, and the 4% of aging at SS.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge south. The macros take
+15,342 um2 (8 x 1,404.5 + 4 x 702.2 + 2 x 351.1 + 361.2 + 234.1). With about
+6,500 um2 of cells and scan, 52% utilization gives a core of about 42,000 um2,
+near 290 x 145 um. The core is recomputed from each first synthesis.
+
+The eight key and value banks stand in one band along the north edge in two
+groups of four. Group A (K0, K2, V0, V2) serves channels 0 to 15 of every bank
+word and group B (K1, K3, V1, V3) channels 16 to 31. Each group is two facing
+pairs whose pin edges share a channel that opens south. The macros are placed
+MX (pins west) and R180 (pins east), so that their clock, enable and address
+pins sit at the south mouth of the channel. Under each group sit its 16
+bilinear lanes and 16 MAC lanes, over the ``feat_data`` bits that they take.
+The score banks form a 2 x 2 block at the east end, next to the softmax,
+normalizer and result stream, over the ``res_*`` pins. The query banks, anchor
+memory and calibration table sit at the west end, beside the registers, the
+block checker and the projection unit, over the ``qry_*`` and ``tap_*`` pins
+and near the AXI4-Lite pins on the west edge.
+
+The key and value banks take 8 x 16.72 = 134 um of the band, the score block
+33 um and the west memories about 25 um, 192 um together, so six channels of
+about 12 um fit in 290 um. Rows that narrow get no taps, so the channels are
+blocked for placement and carry routing only. The macro-side registers and the
+hold buffers of the macro inputs (about five at each input) sit at the channel
+mouths.
+
+The south edge carries 907 pins from west to east: ``qry_*`` (260), ``tap_*``
+(130), ``feat_*`` (258), ``res_*`` (259), control signals first, then data bits
+in ascending order. The west edge carries the AXI4-Lite port, the clocks,
+resets and scan.
+
+Power and clock
+---------------
+
+Rails are on M1 and M2, straps on M5 and M6 over the logic and M5 over the
+macros, and the top grid on M8 and M9, with the supply pins on M9. Signals
+route on M2 to M7. The IR-drop budget is 2% of the supply. The macros take
+4 mW for each 256x128, 2.5 mW for each 256x64 and 1.5 mW for each other one,
+48 mW together. The strap pitch is derived from that budget in the flow's grid
+script.
+
+Each clock enters on the west edge. Its trunk, every net above the leaf nets,
+is routed on M6 and M7 with a double-width, double-spacing rule. The register
+tree and the macro clock pins are balanced together so that the core skew stays
+within 80 ps. Clock gates cut the idle phases at unit and lane-group level
+(MAC lanes of each group, bilinear lanes of each group, projection, softmax
+and normalizer, query registers), no more than about 16 gates.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup
+     - SS, 0.63 V, 100 C
+   * - Hold
+     - SS and FF
+   * - Uncertainty
+     - setup 40 ps on ``core_clk``, 75 ps on ``cfg_clk`` and between the clocks; hold 8 ps
+   * - Maximum transition at SS
+     - 150 ps data, 70 ps clock
+   * - Core skew
+     - 80 ps
+   * - Clock trunks
+     - M6 and M7, pin access aside
+   * - SLVT share
+     - at most 32% of instances
+   * - Static IR drop
+     - 2% on each rail
+   * - Head cycles at 32 lanes
+     - at most 20,500
