@@ -1,0 +1,133 @@
+Oropendola-CVA integration notes
+================================
+
+You place ``cva`` as one hard block beside its NoC bridge, with the south edge
+facing the bridge and the west edge facing the clock, reset and configuration
+network. This document lists what the SoC must provide at the block's
+boundary. Port functions are in the Oropendola-CVA interface document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Requirement at the block's pin
+   * - ``core_clk``
+     - 1.25 ns
+     - reference for all timing, source latency 0
+   * - ``cfg_clk``
+     - 2.5 ns
+     - ``core_clk`` divided by 2, rising edges aligned at the divider, arriving 150 ps to 250 ps after ``core_clk``
+
+The two clocks are timed as synchronous, with no synchronizers between them,
+so the window of ``cfg_clk`` is part of the block's timing. The SDC gives
+``cfg_clk`` that window as its source latency, and the ``cfg_clk`` tree inside
+the block is built so that its registers are clocked together with the
+``core_clk`` registers. A divider whose output falls outside the window breaks
+the block's timing between the clocks.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Shared with
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - the NoC bridge's ends of all four south-edge ports (``qry_*``, ``tap_*``, ``feat_*``, ``res_*``)
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - the AXI4-Lite master
+
+The bridge must restart with its ends of the south-edge ports: no credits held,
+no request or beat in flight, and an anchor block as the first block of the
+query stream. The AXI4-Lite master must drop any transaction in flight when
+``cfg_rst_n`` asserts. The handshake outputs of a domain fall as soon as its
+reset asserts, before any clock edge.
+
+NoC bridge
+----------
+
+The bridge must meet the bounds of the interface document ("Tap requests and
+feature beats"), on which the head cycle count depends:
+
+* It returns the 16 beats of each request in request order.
+* It fetches an accepted request at once, without waiting for credits, and
+  holds up to 16 requests (256 beats, 8 KB for this engine).
+* It holds the data of a request no later than 224 cycles after accepting it.
+* It sends a held beat within 4 cycles of the credit that admits it.
+
+A bridge with a longer round trip still works correctly, but each cycle beyond
+the bound adds to the cycles of a head.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside delay, input and output
+   * - ``qry_*``, ``res_*``
+     - south
+     - ``core_clk``
+     - 560 ps
+   * - ``tap_*``, ``feat_*``
+     - south
+     - ``core_clk``
+     - 500 ps
+   * - ``axil_*``
+     - west
+     - ``cfg_clk``
+     - 1.25 ns
+   * - ``scan_*``, ``test_mode``
+     - west
+     - both
+     - 250 ps, shift only
+
+Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded by
+4 fF. The delays count from the mean clock arrival at the block's registers.
+The south edge holds 907 pins from west to east in the bridge's order:
+``qry_*``, ``tap_*``, ``feat_*``, ``res_*``, each group with its control
+signals first and then its data bits in ascending order.
+
+Power
+-----
+
+The block's supply pins ``VDD`` and ``VSS`` are on M9. M8 and M9 carry the
+block's top grid, so the SoC grid connects to them from above. Signals use M2
+to M7 only.
+
+The static IR-drop limit of 2% of the supply is the block's own share. The
+drops of the SoC grid and of the block add, so the SoC must hold its own grid
+to the rest of its budget at the block's pins. The drop analysis takes 4 mW for
+each 256x128 macro, 2.5 mW for each 256x64 macro and 1.5 mW for each other
+macro, 48 mW for the 16 macros together, plus the logic power of the
+testbench's sustained workload. The figures of the last sign-off run are in
+the README.
+
+Test
+----
+
+Scan is full scan with 16 chains from ``scan_in[n]`` to ``scan_out[n]``. Hold
+``test_mode`` at 1 during scan tests, which bypasses the reset synchronizers,
+and ``scan_en`` at 1 to shift. The ``cfg_clk`` flops lie on chains of their
+own. Both clocks shift at 100 MHz. In functional operation ``scan_en`` and
+``test_mode`` must be 0.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the GDS, LEF, Liberty for the slow and fast corners,
+the final netlist, the SPEF and the SDC of both modes into build/handoff/.

@@ -1,0 +1,45 @@
+include = "signoff/cva.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/cva/base/1_synth.v"
+def = "build/flow/results/asap7/cva/base/6_final.def"
+gds = "build/flow/results/asap7/cva/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cva_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cva_shift.sdc"]
+
+# macros with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# The kit ships only an empty stub of this macro.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# The kit's model of this register file has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# scan chains are stitched after the first global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
