@@ -1,0 +1,27 @@
+# Oropendola-CVA functional mode
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# core_clk
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# cfg_clk
+# The divider outside the block delays cfg_clk behind core_clk by 150 ps to 250 ps.
+# The integration notes give the same window, and the cfg_clk tree is built so that
+# its registers see the core_clk insertion delay with this latency included.
+create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
+set_clock_latency -source -early 150 [get_clocks cfg_clk]
+set_clock_latency -source -late 250 [get_clocks cfg_clk]
+set_clock_uncertainty -setup 75 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# between the clocks
+set_clock_uncertainty -setup 75 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 75 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 8 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+source [file join $constraints_dir cva_grade.tcl]
+source [file join $constraints_dir cva_ports.tcl]

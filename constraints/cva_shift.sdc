@@ -1,0 +1,30 @@
+# Oropendola-CVA scan shift mode
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# Hold the scan enable and test mode. The tester drives both high for the whole
+# shift, which also opens every clock gate and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# cfg_clk
+# Same divider window as in functional mode.
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_latency -source -early 150 [get_clocks cfg_clk]
+set_clock_latency -source -late 250 [get_clocks cfg_clk]
+set_clock_uncertainty -setup 75 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# between the clocks
+set_clock_uncertainty -setup 75 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 75 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 8 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+source [file join $constraints_dir cva_grade.tcl]
+source [file join $constraints_dir cva_ports.tcl]
