@@ -1,0 +1,216 @@
+// Softmax
+
+module cva_softmax (
+  input  logic               clk,
+  input  logic               softmax_clk,
+  input  logic               reset_n,
+  input  logic [7:0]         scale,
+
+  // key-valid vectors
+  input  logic               key_valid_write,
+  input  logic [7:0]         key_valid_index,
+  input  logic               key_valid_bit,
+  input  logic               head_start,
+
+  // running maximum in the score pass
+  input  logic [7:0]         dot_key,
+  input  logic               score_valid,
+  input  logic signed [15:0] score,
+  input  logic [7:0]         score_key,
+  input  logic [3:0]         score_query,
+
+  // exponent in the sum pass
+  input  logic               sum_valid,
+  input  logic [7:0]         sum_key,
+  input  logic [3:0]         sum_query,
+  input  logic               sum_first,
+  input  logic               sum_row,
+  output logic [3:0]         sbank_read,
+  output logic [7:0]         sbank_read_address,
+  input  logic [255:0]       sbank_read_data,
+  output logic [11:0]        weight,
+  output logic [19:0]        row_sum
+);
+
+  // EXP[f] = round(4095 * 2^(-f/64))
+  function automatic logic [11:0] exp_table(input logic [5:0] fraction);
+    case (fraction)
+      6'd0: return 12'd4095;
+      6'd1: return 12'd4051;
+      6'd2: return 12'd4007;
+      6'd3: return 12'd3964;
+      6'd4: return 12'd3921;
+      6'd5: return 12'd3879;
+      6'd6: return 12'd3837;
+      6'd7: return 12'd3796;
+      6'd8: return 12'd3755;
+      6'd9: return 12'd3715;
+      6'd10: return 12'd3675;
+      6'd11: return 12'd3635;
+      6'd12: return 12'd3596;
+      6'd13: return 12'd3557;
+      6'd14: return 12'd3519;
+      6'd15: return 12'd3481;
+      6'd16: return 12'd3443;
+      6'd17: return 12'd3406;
+      6'd18: return 12'd3370;
+      6'd19: return 12'd3333;
+      6'd20: return 12'd3297;
+      6'd21: return 12'd3262;
+      6'd22: return 12'd3227;
+      6'd23: return 12'd3192;
+      6'd24: return 12'd3158;
+      6'd25: return 12'd3124;
+      6'd26: return 12'd3090;
+      6'd27: return 12'd3057;
+      6'd28: return 12'd3024;
+      6'd29: return 12'd2991;
+      6'd30: return 12'd2959;
+      6'd31: return 12'd2927;
+      6'd32: return 12'd2896;
+      6'd33: return 12'd2864;
+      6'd34: return 12'd2834;
+      6'd35: return 12'd2803;
+      6'd36: return 12'd2773;
+      6'd37: return 12'd2743;
+      6'd38: return 12'd2713;
+      6'd39: return 12'd2684;
+      6'd40: return 12'd2655;
+      6'd41: return 12'd2627;
+      6'd42: return 12'd2598;
+      6'd43: return 12'd2570;
+      6'd44: return 12'd2543;
+      6'd45: return 12'd2515;
+      6'd46: return 12'd2488;
+      6'd47: return 12'd2461;
+      6'd48: return 12'd2435;
+      6'd49: return 12'd2409;
+      6'd50: return 12'd2383;
+      6'd51: return 12'd2357;
+      6'd52: return 12'd2332;
+      6'd53: return 12'd2307;
+      6'd54: return 12'd2282;
+      6'd55: return 12'd2257;
+      6'd56: return 12'd2233;
+      6'd57: return 12'd2209;
+      6'd58: return 12'd2185;
+      6'd59: return 12'd2161;
+      6'd60: return 12'd2138;
+      6'd61: return 12'd2115;
+      6'd62: return 12'd2092;
+      default: return 12'd2070;
+    endcase
+  endfunction
+
+  // Projection of the next head fills one vector while the current head reads the other.
+  logic [255:0] next_valid;
+  logic [255:0] active_valid;
+
+  always_ff @(posedge clk) begin
+    if (key_valid_write) begin
+      next_valid[key_valid_index] <= key_valid_bit;
+    end
+    if (head_start) begin
+      active_valid <= next_valid;
+    end
+  end
+
+  // sum pass control, stage n holds the issue of n cycles ago
+  logic [5:1] stage_valid;
+  logic [5:1] stage_first;
+  logic [5:1] stage_row;
+  logic [7:0] stage_key [1:3];
+  logic [3:0] stage_query [1:2];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[4:1], sum_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_first <= {stage_first[4:1], sum_first};
+    stage_row <= {stage_row[4:1], sum_row};
+    stage_key[1] <= sum_key;
+    stage_key[2] <= stage_key[1];
+    stage_key[3] <= stage_key[2];
+    stage_query[1] <= sum_query;
+    stage_query[2] <= stage_query[1];
+  end
+
+  // look up the key-valid bit one cycle ahead of its use
+  logic [7:0] lookup_index;
+  logic       key_valid;
+
+  assign lookup_index = stage_valid[3] ? stage_key[3] : dot_key;
+
+  always_ff @(posedge softmax_clk) begin
+    key_valid <= active_valid[lookup_index];
+  end
+
+  // running maximum over the valid keys of a query
+  logic signed [15:0] running_max;
+  logic signed [15:0] max_base;
+  logic signed [15:0] max_next;
+  logic signed [15:0] query_max [16];
+
+  assign max_base = (score_key == 8'd0) ? 16'sh8000 : running_max;
+  assign max_next = (key_valid && score > max_base) ? score : max_base;
+
+  always_ff @(posedge softmax_clk) begin
+    if (score_valid) begin
+      running_max <= max_next;
+      if (score_key == 8'd255) begin
+        query_max[score_query] <= max_next;
+      end
+    end
+  end
+
+  // read a score word every fourth key
+  assign sbank_read = (sum_valid && sum_key[1:0] == 2'd0) ? (4'b0001 << sum_query[3:2]) : 4'b0000;
+  assign sbank_read_address = {sum_query[1:0], sum_key[7:2]};
+
+  // select the score
+  logic [1:0]         word_bank;
+  logic signed [15:0] selected_score;
+
+  always_ff @(posedge clk) begin
+    word_bank <= sum_query[3:2];
+  end
+
+  always_ff @(posedge softmax_clk) begin
+    selected_score <= sbank_read_data[word_bank*64 + stage_key[1][1:0]*16 +: 16];
+  end
+
+  // d = M - S, t = d * SCALE
+  logic [15:0] distance;
+  logic [23:4] exponent;
+
+  always_ff @(posedge softmax_clk) begin
+    distance <= query_max[stage_query[2]] - selected_score;
+    exponent <= 20'((24'(distance) * 24'(scale)) >> 4);
+  end
+
+  // p = EXP[tf] >> ti
+  always_ff @(posedge softmax_clk) begin
+    if (key_valid && exponent[23:10] < 14'd12) begin
+      weight <= exp_table(exponent[9:4]) >> exponent[13:10];
+    end else begin
+      weight <= 12'd0;
+    end
+  end
+
+  // row sum in the first sweep of a query
+  always_ff @(posedge softmax_clk) begin
+    if (stage_valid[5] && stage_row[5]) begin
+      if (stage_first[5]) begin
+        row_sum <= 20'(weight);
+      end else begin
+        row_sum <= row_sum + 20'(weight);
+      end
+    end
+  end
+
+endmodule
