@@ -1,0 +1,73 @@
+# Oropendola-CVA
+
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+
+# RTL sources as design.json lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*.sv)
+endif
+
+include tools/flow.mk
+-include tb/bench.mk
+
+RESULTS = $(FLOW_DIR)/results/asap7/cva/base
+REPORTS = $(FLOW_DIR)/reports/asap7/cva/base
+DIGESTS = $(FLOW_DIR)/digests
+DONE = $(FLOW_DIR)/done
+
+CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+    flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
+PLACE_INPUTS = flow/config.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
+
+.PHONY: synth floorplan place ci-flow FORCE
+synth: $(DONE)/synth
+floorplan: $(DONE)/floorplan
+place: $(DONE)/place
+
+# Stage digests
+# Each stage reruns when the content of its inputs changes, not their dates: a digest
+# file is rewritten only when its text differs, and each stage's digest holds the one before.
+define digest
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $(notdir $@) changed"; fi
+endef
+
+$(DIGESTS)/synth: FORCE
+	$(call digest,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk,$(RTL_FILES))
+$(DIGESTS)/floorplan: $(DIGESTS)/synth FORCE
+	$(call digest,$< $(FLOORPLAN_INPUTS))
+$(DIGESTS)/place: $(DIGESTS)/floorplan FORCE
+	$(call digest,$< $(PLACE_INPUTS))
+
+# Write a stage's DEF beside its database
+define stage_def
+	CVA_ODB=$(abspath $(RESULTS)/$(1).odb) CVA_DEF=$(abspath $(RESULTS)/$(1).def) \
+	    $(LAYOUT_SHELL) flow/write_def.tcl > $(FLOW_DIR)/logs/$(1)_def.log 2>&1
+endef
+
+# synthesis
+$(DONE)/synth: $(DIGESTS)/synth
+	@mkdir -p $(RESULTS) $(REPORTS) $(FLOW_DIR)/logs $(DONE)
+	$(call synthesize,$(RESULTS)/1_2_yosys.v,$(REPORTS))
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	echo "source $(abspath constraints/cva_flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth
+	touch $@
+
+# floorplan, macros, taps and power grid
+$(DONE)/floorplan: $(DIGESTS)/floorplan | $(DONE)/synth
+	$(LAYOUT) do-floorplan
+	$(call stage_def,2_floorplan)
+	touch $@
+
+# global placement, scan stitching, repair and detailed placement
+$(DONE)/place: $(DIGESTS)/place | $(DONE)/floorplan
+	$(LAYOUT) do-place
+	$(call stage_def,3_3_place_gp)
+	$(call stage_def,3_place)
+	cat $(REPORTS)/place_summary.txt
+	touch $@

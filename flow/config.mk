@@ -1,0 +1,55 @@
+# Layout settings for cva
+
+export CVA_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export CVA_ROOT := $(abspath $(CVA_FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = cva
+export DESIGN_NICKNAME = cva
+export PLATFORM = asap7
+export SDC_FILE = $(CVA_ROOT)/constraints/cva_flow.sdc
+export LAYER_PARASITICS_FILE = $(CVA_FLOW_DIR)/stage_setup.tcl
+
+# libraries
+# The flops and clock buffers come from the first threshold named.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export CVA_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(CVA_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(CVA_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(CVA_FLOW_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(CVA_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(CVA_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CVA_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(CVA_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(CVA_FLOW_DIR)/pdn.tcl
+export CVA_UTILIZATION = 0.52
+export CVA_CORE_MARGIN = 2.16
+export CVA_CHANNEL = 12.0
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(CVA_FLOW_DIR)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(CVA_FLOW_DIR)/place_report.tcl
+export CVA_SCAN_CHAINS = 16
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export SKIP_REPORT_METRICS = 1
+
+# Cells that layout must not use. The platform sets this list itself, so it is
+# overridden here: flops without a scan twin join its list.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
