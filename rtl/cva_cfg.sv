@@ -85,7 +85,6 @@ module cva_cfg #(
   logic [10:0] level_width [4];
   logic [10:0] level_height [4];
   logic [63:0] calib_staging;
-  logic        frame_error_seen;
 
   logic        calib_write_reg;
   logic [5:0]  calib_address_reg;
@@ -277,16 +276,10 @@ module cva_cfg #(
         end
       end
       // a new dropped block wins over a clear in the same cycle
-      if (frame_error_toggle != frame_error_seen) begin
+      if (frame_error_toggle) begin
         frame_error <= 1'b1;
       end
     end
-  end
-
-  // Follow the core's toggle every cycle, reset or not, so that no stale edge
-  // sets FRAME_ERR when the reset ends.
-  always_ff @(posedge clk) begin
-    frame_error_seen <= frame_error_toggle;
   end
 
   // Stage and commit calibration rows

@@ -70,7 +70,8 @@ module cva_stream_in (
   logic       write_anchor;
   logic [4:0] write_beat;
   logic       write_block_last;
-  logic       frame_toggle;
+  logic       frame_flag;
+  logic       frame_hold;
   logic       abort_pulse;
   logic       anchor_done_pulse;
   logic       anchor_done_half;
@@ -195,7 +196,8 @@ module cva_stream_in (
       query_bank <= 1'b0;
       write_active <= 1'b0;
       write_word <= 3'd0;
-      frame_toggle <= 1'b0;
+      frame_flag <= 1'b0;
+      frame_hold <= 1'b0;
       abort_pulse <= 1'b0;
       anchor_done_pulse <= 1'b0;
       query_done_pulse <= 1'b0;
@@ -212,7 +214,15 @@ module cva_stream_in (
       query_bank <= query_bank_next;
       write_active <= write_active_next;
       write_word <= write_word_next;
-      frame_toggle <= frame_toggle ^ (beat_valid & violation);
+      // Hold the flag for two cycles so that the next cfg_clk edge sees it.
+      if (beat_valid & violation) begin
+        frame_flag <= 1'b1;
+        frame_hold <= 1'b1;
+      end else if (frame_hold) begin
+        frame_hold <= 1'b0;
+      end else begin
+        frame_flag <= 1'b0;
+      end
       abort_pulse <= beat_valid & violation & (in_block ? ~block_anchor : expect_query);
       anchor_done_pulse <= word_done & word_final & word_block_last & word_anchor;
       query_done_pulse <= word_done & word_final & word_block_last & ~word_anchor;
@@ -242,7 +252,7 @@ module cva_stream_in (
   assign query_block_done = query_done_pulse;
   assign query_block_bank = query_done_bank;
   assign tile_abort = abort_pulse;
-  assign frame_error_toggle = frame_toggle;
+  assign frame_error_toggle = frame_flag;
   assign waiting_for_anchor = ~expect_query & ~in_block & ~dropping & ~beat_valid & ~write_active;
 
   // Anchor memory port: the projection read wins
