@@ -201,9 +201,10 @@ discarded.
 ``qry_tready`` is held low in these cases only:
 
 * while ``core_rst_n`` is asserted and until the engine leaves reset;
-* at the first beat of an anchor block while ``CTRL.ENABLE`` is 0, or while
-  both anchor halves hold tiles in flight;
-* at the first beat of a query block while neither query bank is free;
+* at the first beat of a block where an anchor block is expected, while
+  ``CTRL.ENABLE`` is 0 or the next anchor half holds a tile in flight;
+* at the first beat of a block where a query block is expected, while the next
+  query bank is not free;
 * while the previous beat is still being written to memory (a query beat takes
   8 cycles to write, an anchor beat 4);
 * for one cycle when the projection unit reads the anchor memory in the same
