@@ -5,7 +5,7 @@ THREADS ?= 8
 
 # Synthesis
 SYNTH_EXE = /usr/local/bin/gatesyn
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SYNTH_VTS = LVT RVT SLVT
 SYNTH_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64
