@@ -25,3 +25,4 @@ set_clock_uncertainty -hold 8 -from [get_clocks cfg_clk] -to [get_clocks core_cl
 
 source [file join $constraints_dir cva_grade.tcl]
 source [file join $constraints_dir cva_ports.tcl]
+source [file join $constraints_dir cva_budgets.tcl]

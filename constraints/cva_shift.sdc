@@ -28,3 +28,12 @@ set_clock_uncertainty -hold 8 -from [get_clocks cfg_clk] -to [get_clocks core_cl
 
 source [file join $constraints_dir cva_grade.tcl]
 source [file join $constraints_dir cva_ports.tcl]
+
+# functional outputs
+# The port budgets hold in functional mode only. The output registers are on the
+# chains and change at every shift edge, so bound their paths to one period to leave
+# no endpoint open.
+set_max_delay $core_period -to [get_ports {qry_tready tap_valid tap_addr[*] feat_credit
+                                           res_tvalid res_tlast res_tdata[*]}]
+set_max_delay $cfg_period -to [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*]
+                                          axil_arready axil_rvalid axil_rdata[*] axil_rresp[*]}]
