@@ -20,9 +20,9 @@ DONE = $(FLOW_DIR)/done
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
-PLACE_INPUTS = flow/config.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
+PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
 
-.PHONY: synth floorplan place ci-flow FORCE
+.PHONY: synth floorplan place ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
 synth: $(DONE)/synth
 floorplan: $(DONE)/floorplan
 place: $(DONE)/place
@@ -71,3 +71,23 @@ $(DONE)/place: $(DIGESTS)/place | $(DONE)/floorplan
 	$(call stage_def,3_place)
 	cat $(REPORTS)/place_summary.txt
 	touch $@
+
+# CI: the flow through placement, the checks of both modes' constraints, macros and
+# supplies on the placed design, and the floorplan and scan check
+ci-flow: place ci-checks check-floorplan
+
+ci-checks: $(DONE)/place
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) CVA_MODE=func RUN_LOG_NAME_STEM=ci_func
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) CVA_MODE=shift RUN_LOG_NAME_STEM=ci_shift
+
+check-floorplan: $(DONE)/place
+	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def
+
+# Show the floorplan check failing on a bad layout: a turned bank and no channel keep-outs
+check-floorplan-bad: $(DONE)/place
+	sed -f tests/cases/floorplan_bad.sed $(RESULTS)/3_place.def > $(FLOW_DIR)/3_place_bad.def
+	@if python3 scripts/check_floorplan.py --placed $(FLOW_DIR)/3_place_bad.def --floorplan $(RESULTS)/2_floorplan.def; then \
+	    echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
+	else \
+	    echo "check-floorplan-bad: the check failed on the bad layout, as it must"; \
+	fi

@@ -37,6 +37,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(CVA_FLOW_DIR)/global_place_done.tcl
+export POST_RESIZE_TCL = $(CVA_FLOW_DIR)/resize_done.tcl
 export POST_DETAIL_PLACE_TCL = $(CVA_FLOW_DIR)/place_report.tcl
 export CVA_SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.62

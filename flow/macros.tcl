@@ -11,7 +11,8 @@ set channel $::env(CVA_CHANNEL)
 set ::macro_top $top
 set ::macro_channel $channel
 
-# Find the macros by master, and the banks by their wrapper instance
+# Find the macros by master, and the banks by their wrapper instance and index,
+# written u_kbank0 or g_kv_bank[0].u_kbank
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -21,10 +22,13 @@ proc macros_of {master} {
     }
     return [dict create {*}[lsort -stride 2 -dictionary $found]]
 }
-proc bank {macros pattern} {
-    set found [dict filter $macros key $pattern]
+proc bank {macros kind index} {
+    set pattern [format {(u_%1$sbank%2$d|\[%2$d\]\.u_%1$sbank)\.} $kind $index]
+    set found [dict filter $macros script {name inst} {
+        regexp $pattern [string map {\\ {}} $name]
+    }]
     if {[dict size $found] != 1} {
-        error "macros: [dict size $found] instances match $pattern"
+        error "macros: [dict size $found] instances are bank $index of kind $kind"
     }
     return [lindex $found 1]
 }
@@ -62,8 +66,8 @@ proc on_track {y} {
 }
 
 # query banks, anchor memory and calibration table at the west end
-set qbank0 [bank $query *qbank0*]
-set qbank1 [bank $query *qbank1*]
+set qbank0 [bank $query q 0]
+set qbank1 [bank $query q 1]
 set abank [lindex $anchor 1]
 set ucalib [lindex $calib 1]
 put $qbank0 $x0 [expr {$top - [height $qbank0]}] R180
@@ -91,7 +95,7 @@ proc group {x banks} {
 }
 
 # score banks, 2 x 2 at the east end
-set sbanks [lmap index {0 1 2 3} { bank $score *sbank$index* }]
+set sbanks [lmap index {0 1 2 3} { bank $score s $index }]
 set score_width [expr {[width [lindex $sbanks 0]] + $channel + [width [lindex $sbanks 2]]}]
 set x [expr {$x1 - $score_width}]
 set y_upper [expr {$top - [height [lindex $sbanks 0]]}]
@@ -104,8 +108,8 @@ put [lindex $sbanks 2] [expr {$x1 - [width [lindex $sbanks 2]]}] $y_upper MX
 put [lindex $sbanks 3] [expr {$x1 - [width [lindex $sbanks 3]]}] $y_lower MX
 
 # key and value banks: group A (channels 0 to 15) after the west end, group B before the score banks
-set group_a [lmap name {kbank0 kbank2 vbank0 vbank2} { bank $wide *u_$name* }]
-set group_b [lmap name {kbank1 kbank3 vbank1 vbank3} { bank $wide *u_$name* }]
+set group_a [lmap {kind index} {k 0 k 2 v 0 v 2} { bank $wide $kind $index }]
+set group_b [lmap {kind index} {k 1 k 3 v 1 v 3} { bank $wide $kind $index }]
 set group_width [expr {4 * [width [lindex $group_a 0]] + 2 * $channel}]
 set a_end [group $west_end $group_a]
 set b_start [expr {$x1 - $score_width - $group_width}]

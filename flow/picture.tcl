@@ -10,10 +10,23 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fa
 }
 read_def $::env(CVA_DEF)
 
-# Show cells and macros; show the supply grid only where asked
-gui::set_display_controls "Layers/*" visible [expr {[info exists ::env(CVA_SHOW_GRID)] ? true : false}]
-gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(CVA_SHOW_GRID)] ? true : false}]
-gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(CVA_SHOW_GRID)] ? true : false}]
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution [expr {[info exists ::env(CVA_RESOLUTION)] ? $::env(CVA_RESOLUTION) : 0.25}] $::env(CVA_IMAGE)
+# Draw cells, macros and blockages over the signal layers; the supply grid only where asked.
+# The display controls work only inside the viewer, so the drawing runs there.
+proc draw {} {
+    set grid [info exists ::env(CVA_SHOW_GRID)]
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible $grid
+    gui::set_display_controls "Nets/Ground" visible $grid
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    set resolution [expr {[info exists ::env(CVA_RESOLUTION)] ? $::env(CVA_RESOLUTION) : 0.25}]
+    save_image -resolution $resolution $::env(CVA_IMAGE)
+}
+gui::show draw false
