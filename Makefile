@@ -17,7 +17,8 @@ REPORTS = $(FLOW_DIR)/reports/asap7/cva/base
 DIGESTS = $(FLOW_DIR)/digests
 DONE = $(FLOW_DIR)/done
 
-CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+# The flow times functional mode; the shift constraints do not change the layout.
+CONSTRAINTS = $(filter-out constraints/cva_shift.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
 PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk

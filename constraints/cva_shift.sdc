@@ -29,10 +29,22 @@ set_clock_uncertainty -hold 8 -from [get_clocks cfg_clk] -to [get_clocks core_cl
 source [file join $constraints_dir cva_grade.tcl]
 source [file join $constraints_dir cva_ports.tcl]
 
+# functional inputs
+# The port budgets hold in functional mode only. The tester holds the functional
+# inputs still during the shift, so bound their paths to one period from the pin
+# and drop their hold checks.
+set core_inputs [get_ports {qry_tvalid qry_tlast qry_tuser qry_tdata[*] tap_ready
+                            feat_valid feat_data[*] res_tready}]
+set axil_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*]
+                            axil_bready axil_arvalid axil_araddr[*] axil_rready}]
+set_max_delay -ignore_clock_latency $core_period -from $core_inputs
+set_false_path -hold -from $core_inputs
+set_max_delay -ignore_clock_latency $cfg_period -from $axil_inputs
+set_false_path -hold -from $axil_inputs
+
 # functional outputs
-# The port budgets hold in functional mode only. The output registers are on the
-# chains and change at every shift edge, so bound their paths to one period to leave
-# no endpoint open.
+# The output registers are on the chains and change at every shift edge, so bound
+# their paths to one period to leave no endpoint open.
 set_max_delay $core_period -to [get_ports {qry_tready tap_valid tap_addr[*] feat_credit
                                            res_tvalid res_tlast res_tdata[*]}]
 set_max_delay $cfg_period -to [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*]

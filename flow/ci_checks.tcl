@@ -17,6 +17,19 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     } $command]
 }
 
+# Record the inputs that a set_max_delay bounds from the pin
+namespace eval ::ci { variable bounded {} }
+rename set_max_delay ::ci::set_max_delay
+proc set_max_delay {args} {
+    set from [lsearch -exact $args -from]
+    if {$from >= 0} {
+        foreach port [get_ports -quiet [lindex $args $from+1]] {
+            lappend ::ci::bounded [get_full_name $port]
+        }
+    }
+    ::ci::set_max_delay {*}$args
+}
+
 # Read the mode's constraints as sign-off reads them
 set mode $::env(CVA_MODE)
 puts "ci_checks: reading constraints/cva_$mode.sdc"
@@ -26,9 +39,8 @@ if {[llength $::ci::empty]} {
     lappend failed "constraints that match nothing: [join $::ci::empty {; }]"
 }
 
-# Unconstrained endpoints. An endpoint that only the resets and the scan and test
-# inputs reach is bounded by set_max_delay alone, which is a constraint.
-set bounded [lmap port [get_ports {core_rst_n cfg_rst_n scan_en test_mode scan_in[*]}] { get_full_name $port }]
+# Unconstrained endpoints. An endpoint that only inputs under a set_max_delay reach
+# is bounded by that, as sign-off takes it.
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints }
 set open_ends {}
 foreach line [split $setup_text "\n"] {
@@ -42,7 +54,7 @@ foreach line [split $setup_text "\n"] {
         continue
     }
     set starts [lmap start [get_fanin -to $pin -startpoints_only] { get_full_name $start }]
-    if {[llength [lmap start $starts { expr {$start in $bounded ? [continue] : $start} }]]} {
+    if {[llength [lmap start $starts { expr {$start in $::ci::bounded ? [continue] : $start} }]]} {
         lappend open_ends $name
     }
 }
