@@ -33,3 +33,46 @@ set_timing_derate -early -cell_delay [dict get $grade_early macro] $grade_macros
 # Limit transitions below the library's
 set_max_transition 150 [current_design]
 set_max_transition -clock_path 70 [all_clocks]
+
+# Clock wiring rule
+# Every clock net above the leaf nets runs on M6 and M7 at double width and double
+# spacing. The layout flow calls this once the tree is built; timing never does.
+proc grade_clock_wiring {} {
+    set block [ord::get_db_block]
+    if {[[ord::get_db_tech] findNonDefaultRule grade_clock_trunk] eq "NULL" &&
+        [$block findNonDefaultRule grade_clock_trunk] eq "NULL"} {
+        create_ndr -name grade_clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+    }
+
+    # Find the trunk nets: clock nets that reach no clock pin of a register or macro
+    set trunks {}
+    set pending [lmap port {core_clk cfg_clk} { [$block findBTerm $port] getNet }]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+                set leaf 1
+            } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+        if {!$leaf} {
+            lappend trunks $net
+        }
+    }
+    foreach net $trunks {
+        assign_ndr -ndr grade_clock_trunk -net [$net getName]
+    }
+    set_routing_layers -clock M6-M7
+    puts "grade: [llength $trunks] clock trunk nets on M6 and M7 at double width and spacing"
+}
