@@ -21,12 +21,16 @@ DONE = $(FLOW_DIR)/done
 CONSTRAINTS = $(filter-out constraints/cva_shift.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
+CTS_INPUTS = flow/config.mk flow/cts_start.tcl flow/cts_done.tcl flow/write_def.tcl tools/flow.mk
+ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/write_def.tcl tools/flow.mk
 PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
 
-.PHONY: synth floorplan place ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
 synth: $(DONE)/synth
 floorplan: $(DONE)/floorplan
 place: $(DONE)/place
+cts: $(DONE)/cts
+route: $(DONE)/route
 
 # Stage digests
 # Each stage reruns when the content of its inputs changes, not their dates: a digest
@@ -43,6 +47,10 @@ $(DIGESTS)/floorplan: $(DIGESTS)/synth FORCE
 	$(call digest,$< $(FLOORPLAN_INPUTS))
 $(DIGESTS)/place: $(DIGESTS)/floorplan FORCE
 	$(call digest,$< $(PLACE_INPUTS))
+$(DIGESTS)/cts: $(DIGESTS)/place FORCE
+	$(call digest,$< $(CTS_INPUTS))
+$(DIGESTS)/route: $(DIGESTS)/cts FORCE
+	$(call digest,$< $(ROUTE_INPUTS))
 
 # Write a stage's DEF beside its database
 define stage_def
@@ -73,6 +81,18 @@ $(DONE)/place: $(DIGESTS)/place | $(DONE)/floorplan
 	cat $(REPORTS)/place_summary.txt
 	touch $@
 
+# clock tree, with the macros' clock pins hung on it by hand, and timing repair
+$(DONE)/cts: $(DIGESTS)/cts | $(DONE)/place
+	$(LAYOUT) do-cts
+	$(call stage_def,4_cts)
+	touch $@
+
+# global routing with repair, detailed routing and fill cells
+$(DONE)/route: $(DIGESTS)/route | $(DONE)/cts
+	$(LAYOUT) do-route
+	$(call stage_def,5_route)
+	touch $@
+
 # CI: the flow through placement, the checks of both modes' constraints, macros and
 # supplies on the placed design, and the floorplan and scan check
 ci-flow: place ci-checks check-floorplan
@@ -92,3 +112,12 @@ check-floorplan-bad: $(DONE)/place
 	else \
 	    echo "check-floorplan-bad: the check failed on the bad layout, as it must"; \
 	fi
+
+# Layout pictures for the documents, drawn by OpenROAD's viewer from the stage DEFs
+PICTURE_EXE ?= openroad
+pictures: runs/pictures/cva_placed.png
+
+runs/pictures/cva_placed.png: $(DONE)/place flow/picture.tcl
+	@mkdir -p $(dir $@)
+	CVA_DEF=$(abspath $(RESULTS)/3_place.def) CVA_IMAGE=$(abspath $@) CVA_RESOLUTION=0.3 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1

@@ -44,9 +44,22 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree
+# The tree builder bounds skew below the 80 ps target, leaving room for routing.
+# Timing repair runs in the hook after the constraints are read again.
+export PRE_CTS_TCL = $(CVA_FLOW_DIR)/cts_start.tcl
+export POST_CTS_TCL = $(CVA_FLOW_DIR)/cts_done.tcl
+export CTS_ARGS = -max_skew 60 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(CVA_FLOW_DIR)/route_start.tcl
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # reports
 export SKIP_REPORT_METRICS = 1
