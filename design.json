@@ -34,7 +34,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=toggle", "+test=edges"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/cva_model_pkg.sv",

@@ -78,12 +78,13 @@ package cva_model_pkg;
   endfunction
 
   function automatic int msb(longint unsigned value);
-    for (int i = 63; i >= 0; i--) begin
-      if (value[i]) begin
-        return i;
-      end
+    int position;
+    position = -1;
+    while (value != 0) begin
+      value = value >> 1;
+      position++;
     end
-    return -1;
+    return position;
   endfunction
 
   function automatic int unsigned recip_entry(int index);
@@ -164,47 +165,48 @@ package cva_model_pkg;
     longint weight;
     int camera;
     bit [31:0] offset;
-    for (int anchor = 0; anchor < 64; anchor++) begin
-      camera = find_camera(anchors[anchor], calib, configuration, u, v);
-      if (camera < 0) begin
-        stats.invalid_anchors++;
-      end
-      for (int level = 0; level < 4; level++) begin
-        int k;
-        k = 4 * anchor + level;
-        projection.valid[k] = camera >= 0;
-        for (int t = 0; t < 4; t++) begin
-          projection.address[k][t] = '0;
-          projection.weight[k][t] = '0;
+    camera = -1;
+    for (int k = 0; k < 256; k++) begin
+      int level;
+      level = k % 4;
+      if (level == 0) begin
+        camera = find_camera(anchors[k / 4], calib, configuration, u, v);
+        if (camera < 0) begin
+          stats.invalid_anchors++;
         end
-        if (camera >= 0) begin
-          stats.valid_samples++;
-          width = longint'(configuration.level_width[level]);
-          height = longint'(configuration.level_height[level]);
-          x8 = ((u * width) >> 8) - 128;
-          y8 = ((v * height) >> 8) - 128;
-          x0 = x8 >>> 8;
-          y0 = y8 >>> 8;
-          fx = x8 & 255;
-          fy = y8 & 255;
+      end
+      projection.valid[k] = camera >= 0;
+      for (int t = 0; t < 4; t++) begin
+        projection.address[k][t] = '0;
+        projection.weight[k][t] = '0;
+      end
+      if (camera >= 0) begin
+        stats.valid_samples++;
+        width = longint'(configuration.level_width[level]);
+        height = longint'(configuration.level_height[level]);
+        x8 = ((u * width) >> 8) - 128;
+        y8 = ((v * height) >> 8) - 128;
+        x0 = x8 >>> 8;
+        y0 = y8 >>> 8;
+        fx = x8 & 255;
+        fy = y8 & 255;
 
-          // taps 00, 10, 01, 11
-          for (int t = 0; t < 4; t++) begin
-            tap_x = x0 + longint'(t % 2);
-            tap_y = y0 + longint'(t / 2);
-            weight = ((t % 2) != 0 ? fx : 256 - fx) * ((t / 2) != 0 ? fy : 256 - fy);
-            if (tap_x < 0 || tap_x >= width || tap_y < 0 || tap_y >= height) begin
-              weight = 0;
-              stats.clamped_taps++;
-            end
-            if (tap_x < 0) tap_x = 0;
-            if (tap_x >= width) tap_x = width - 1;
-            if (tap_y < 0) tap_y = 0;
-            if (tap_y >= height) tap_y = height - 1;
-            offset = 32'((tap_y * width + tap_x) * 128);
-            projection.address[k][t] = level_base(calib, camera, level) + 32'(head) * configuration.head_stride + offset;
-            projection.weight[k][t] = 17'(weight);
+        // taps 00, 10, 01, 11
+        for (int t = 0; t < 4; t++) begin
+          tap_x = x0 + longint'(t % 2);
+          tap_y = y0 + longint'(t / 2);
+          weight = ((t % 2) != 0 ? fx : 256 - fx) * ((t / 2) != 0 ? fy : 256 - fy);
+          if (tap_x < 0 || tap_x >= width || tap_y < 0 || tap_y >= height) begin
+            weight = 0;
+            stats.clamped_taps++;
           end
+          if (tap_x < 0) tap_x = 0;
+          if (tap_x >= width) tap_x = width - 1;
+          if (tap_y < 0) tap_y = 0;
+          if (tap_y >= height) tap_y = height - 1;
+          offset = 32'((tap_y * width + tap_x) * 128);
+          projection.address[k][t] = level_base(calib, camera, level) + 32'(head) * configuration.head_stride + offset;
+          projection.weight[k][t] = 17'(weight);
         end
       end
     end
@@ -298,8 +300,8 @@ package cva_model_pkg;
     longint scores [256];
     longint maximum;
     longint p;
-    longint row_sum;
-    longint accumulator [64];
+    longint row_sum [16];
+    longint accumulator [16][64];
     longint unsigned r;
     int e;
     bit any_valid;
@@ -310,14 +312,16 @@ package cva_model_pkg;
     request_count = head_requests(projection, requests);
 
     // blend keys and values
-    for (int k = 0; k < 256; k++) begin
-      for (int c = 0; c < 64; c++) begin
-        keys[k][c] = 0;
-        values[k][c] = 0;
-        if (projection.valid[k]) begin
-          keys[k][c] = blend(projection, k, c);
-          values[k][c] = blend(projection, k, 64 + c);
-        end
+    for (int i = 0; i < 256 * 64; i++) begin
+      int k;
+      int c;
+      k = i / 64;
+      c = i % 64;
+      keys[k][c] = 0;
+      values[k][c] = 0;
+      if (projection.valid[k]) begin
+        keys[k][c] = blend(projection, k, c);
+        values[k][c] = blend(projection, k, 64 + c);
       end
     end
 
@@ -346,9 +350,9 @@ package cva_model_pkg;
 
       // weight, sum and accumulate
       all_equal = any_valid;
-      row_sum = 0;
+      row_sum[q] = 0;
       for (int c = 0; c < 64; c++) begin
-        accumulator[c] = 0;
+        accumulator[q][c] = 0;
       end
       for (int k = 0; k < 256; k++) begin
         if (projection.valid[k]) begin
@@ -356,32 +360,33 @@ package cva_model_pkg;
             all_equal = 0;
           end
           p = exp_weight(maximum - scores[k], int'(configuration.scale));
-          row_sum += p;
+          row_sum[q] += p;
           for (int c = 0; c < 64; c++) begin
-            accumulator[c] += p * values[k][c];
+            accumulator[q][c] += p * values[k][c];
           end
         end
       end
       if (all_equal) begin
         stats.equal_score_queries++;
       end
-
-      // normalize to BF16
-      if (row_sum == 0) begin
+      if (row_sum[q] == 0) begin
         stats.empty_queries++;
-        r = 0;
-        e = 0;
+      end
+    end
+
+    // normalize to BF16
+    for (int i = 0; i < 16 * 64; i++) begin
+      int q;
+      int c;
+      q = i / 64;
+      c = i % 64;
+      if (row_sum[q] == 0) begin
+        channel = 16'h0000;
       end else begin
-        reciprocal(longint'(row_sum), r, e);
+        reciprocal(longint'(row_sum[q]), r, e);
+        channel = to_bf16(accumulator[q][c] * longint'(r), e);
       end
-      for (int c = 0; c < 64; c++) begin
-        if (row_sum == 0) begin
-          channel = 16'h0000;
-        end else begin
-          channel = to_bf16(accumulator[c] * longint'(r), e);
-        end
-        results[4 * q + c / 16][16 * (c % 16) +: 16] = channel;
-      end
+      results[4 * q + c / 16][16 * (c % 16) +: 16] = channel;
     end
   endfunction
 
