@@ -771,11 +771,13 @@ module cva_project (
   assign done = done_reg;
   assign busy = busy_reg;
 
-  // A request is loaded only into an empty register
+  // Check the request register and the datapath clock gate
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(request_load && tap_valid_reg)) else $error("tap request register overwritten");
       assert (!(start && busy_reg)) else $error("projection started while busy");
+      assert (!((anchor_capture || read_row_valid || read_base_low || read_base_high || issue || address_valid) && !busy_reg))
+        else $error("datapath load with its clock gated off");
     end
   end
 
