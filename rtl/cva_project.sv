@@ -538,24 +538,33 @@ module cva_project (
   // One sample in flight at a time, and only into an empty request register
   assign issue = back_full & ~samples_busy & ~tap_valid_reg & ~aborting;
 
+  logic [1:0]  back_level_next;
+  logic [10:0] sample_width;
+  logic [10:0] sample_height;
+
+  assign back_level_next = handover ? 2'd0 : back_level + {1'b0, issue};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       back_full <= 1'b0;
       back_level <= 2'd0;
     end else begin
+      back_level <= back_level_next;
       if (handover) begin
         back_full <= 1'b1;
-        back_level <= 2'd0;
-      end else if (issue) begin
-        back_level <= back_level + 2'd1;
-        if (back_level == 2'd3) begin
-          back_full <= 1'b0;
-        end
+      end else if (issue & (back_level == 2'd3)) begin
+        back_full <= 1'b0;
       end
       if (aborting) begin
         back_full <= 1'b0;
       end
     end
+  end
+
+  // Select the level's size a cycle ahead, off the path into the multipliers
+  always_ff @(posedge datapath_clk) begin
+    sample_width <= level_width[back_level_next];
+    sample_height <= level_height[back_level_next];
   end
 
   // Sample stage 1: level scaling
@@ -571,8 +580,8 @@ module cva_project (
   logic [7:0]  scale_key;
   logic        scale_found;
 
-  assign product_u = 27'(back_u) * 27'(level_width[back_level]);
-  assign product_v = 27'(back_v) * 27'(level_height[back_level]);
+  assign product_u = 27'(back_u) * 27'(sample_width);
+  assign product_v = 27'(back_v) * 27'(sample_height);
 
   always_ff @(posedge datapath_clk) begin
     scaled_x <= product_u[26:8];
