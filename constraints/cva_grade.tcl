@@ -37,14 +37,10 @@ set_max_transition -clock_path 70 [all_clocks]
 # Clock wiring rule
 # Every clock net above the leaf nets runs on M6 and M7 at double width and double
 # spacing. The layout flow calls this once the tree is built; timing never does.
-proc grade_clock_wiring {} {
+# The trunk nets are the clock nets that reach no clock pin of a register or macro,
+# so the nets into the clock gates are trunk nets too.
+proc grade_clock_trunks {} {
     set block [ord::get_db_block]
-    if {[[ord::get_db_tech] findNonDefaultRule grade_clock_trunk] eq "NULL" &&
-        [$block findNonDefaultRule grade_clock_trunk] eq "NULL"} {
-        create_ndr -name grade_clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-    }
-
-    # Find the trunk nets: clock nets that reach no clock pin of a register or macro
     set trunks {}
     set pending [lmap port {core_clk cfg_clk} { [$block findBTerm $port] getNet }]
     while {[llength $pending]} {
@@ -70,9 +66,20 @@ proc grade_clock_wiring {} {
             lappend trunks $net
         }
     }
+    return $trunks
+}
+
+proc grade_clock_wiring {} {
+    set block [ord::get_db_block]
+    if {[[ord::get_db_tech] findNonDefaultRule grade_clock_trunk] eq "NULL" &&
+        [$block findNonDefaultRule grade_clock_trunk] eq "NULL"} {
+        create_ndr -name grade_clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+    }
+    set trunks [grade_clock_trunks]
     foreach net $trunks {
         assign_ndr -ndr grade_clock_trunk -net [$net getName]
     }
     set_routing_layers -clock M6-M7
     puts "grade: [llength $trunks] clock trunk nets on M6 and M7 at double width and spacing"
+    return $trunks
 }
