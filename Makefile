@@ -22,10 +22,10 @@ CONSTRAINTS = $(filter-out constraints/cva_shift.sdc,$(wildcard constraints/*.sd
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
 CTS_INPUTS = flow/config.mk flow/cts_start.tcl flow/cts_done.tcl flow/write_def.tcl tools/flow.mk
-ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/write_def.tcl tools/flow.mk
+ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/write_def.tcl tools/flow.mk tools/route_rules.tcl
 PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
 
-.PHONY: synth floorplan place cts route pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route clock-report pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
 synth: $(DONE)/synth
 floorplan: $(DONE)/floorplan
 place: $(DONE)/place
@@ -121,3 +121,11 @@ runs/pictures/cva_placed.png: $(DONE)/place flow/picture.tcl
 	@mkdir -p $(dir $@)
 	CVA_DEF=$(abspath $(RESULTS)/3_place.def) CVA_IMAGE=$(abspath $@) CVA_RESOLUTION=0.3 \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# Clock latency, macro offsets and skew of the routed design, and the clock wire by
+# layer with the trunk layer rule
+clock-report: $(DONE)/route
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report > $(FLOW_DIR)/logs/clock_report.log 2>&1
+	cat $(REPORTS)/clock_report.txt
+	python3 scripts/clock_wiring.py --def $(RESULTS)/5_route.def > $(REPORTS)/clock_wiring.txt; \
+	    status=$$?; cat $(REPORTS)/clock_wiring.txt; exit $$status

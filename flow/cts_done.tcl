@@ -42,11 +42,34 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock each macro one leaf stage ahead of its registers: hang its clock pin on the
-# input net of the nearest leaf cell of its own clock. The macro inputs gain that
-# stage as hold margin, and the read data leave a stage earlier.
+# Give the macros of each channel and clock their own clock buffer at the channel's
+# south mouth, fed from the net that feeds the nearest free-running leaf cells. The
+# macros then sit at the depth of the registers, without the long leaf wires that
+# hanging them on a far leaf net would take. The buffer drives four pins at most,
+# against some forty of a leaf cell, so the macros clock slightly ahead.
+proc channel_of {x y} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage getMaxDensity] == 0 && $x >= [$box xMin] - 100 && $x <= [$box xMax] + 100 &&
+            $y >= [$box yMin] && $y <= [$box yMax]} {
+            return $box
+        }
+    }
+    error "cts_done: no channel at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+set groups {}
 foreach {iterm clock} $::macro_clock_pins {
     lassign [$iterm getAvgXY] found x y
+    set box [channel_of $x $y]
+    dict lappend groups [list $clock [$box xMin] [$box xMax] [$box yMin]] $iterm
+}
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set count 0
+dict for {key pins} $groups {
+    lassign $key clock x_left x_right y_bottom
+    set x [expr {($x_left + $x_right) / 2}]
+    set y [expr {$y_bottom - [ord::microns_to_dbu 1.0]}]
+
     set best ""
     foreach leaf [dict get $leaves $clock] {
         lassign [$leaf getLocation] leaf_x leaf_y
@@ -56,11 +79,24 @@ foreach {iterm clock} $::macro_clock_pins {
             set best_distance $distance
         }
     }
-    set net [[$best findITerm A] getNet]
-    $iterm connect $net
-    puts [format "cts_done: %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-              [$net getName] [ord::dbu_to_microns $best_distance] [$best getName]]
+
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    puts [format "cts_done: clkbuf_macro_%d at (%.1f, %.1f) on %s drives %s" $count \
+              [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[[$best findITerm A] getNet] getName] \
+              [join [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] " "]]
+    incr count
 }
+global_connect
+detailed_placement
 
 # Hold the trunks to the grade's layers and rule
 grade_clock_wiring

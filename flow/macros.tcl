@@ -11,6 +11,10 @@ set channel $::env(CVA_CHANNEL)
 set ::macro_top $top
 set ::macro_channel $channel
 
+# Leave a gap between stacked macros: the pins next to the shared edge have no
+# room for their access wires when the macros abut
+set ::macro_stack_gap 1.0
+
 # Find the macros by master, and the banks by their wrapper instance and index,
 # written u_kbank0 or g_kv_bank[0].u_kbank
 proc macros_of {master} {
@@ -38,6 +42,12 @@ set query [macros_of fakeram7_256x32]
 set anchor [macros_of fakeram7_128x64]
 set calib [macros_of fakeregfile_64x64]
 
+# Snap a macro's bottom down so that a flipped macro keeps its M4 pins on track
+proc on_track {y} {
+    set pitch 0.048
+    expr {floor(($y - 0.024) / $pitch + 1e-6) * $pitch + 0.024}
+}
+
 # Place one macro by its lower-left corner. R180 puts the pins east and MX keeps them
 # west; both bring the clock, enable and address pins to the south end.
 proc put {inst x y orient} {
@@ -59,21 +69,16 @@ proc channel {x_left y_bottom x_right y_top} {
                                  [expr {$x_right + $side}] $y_bottom] -max_density 50
 }
 
-# Snap a macro's bottom down so that a flipped macro keeps its M4 pins on track
-proc on_track {y} {
-    set pitch 0.048
-    expr {floor(($y - 0.024) / $pitch + 1e-6) * $pitch + 0.024}
-}
-
 # query banks, anchor memory and calibration table at the west end
 set qbank0 [bank $query q 0]
 set qbank1 [bank $query q 1]
 set abank [lindex $anchor 1]
 set ucalib [lindex $calib 1]
 put $qbank0 $x0 [expr {$top - [height $qbank0]}] R180
-put $qbank1 $x0 [expr {$top - [height $qbank0] - [height $qbank1]}] R180
+set y_qbank1 [on_track [expr {$top - [height $qbank0] - $::macro_stack_gap - [height $qbank1]}]]
+put $qbank1 $x0 $y_qbank1 R180
 set x [expr {$x0 + [width $qbank0] + $channel}]
-channel [expr {$x0 + [width $qbank0]}] [expr {$top - [height $qbank0] - [height $qbank1]}] $x $top
+channel [expr {$x0 + [width $qbank0]}] $y_qbank1 $x $top
 put $abank $x [expr {$top - [height $abank]}] MX
 put $ucalib $x [on_track [expr {$top - [height $abank] - [height $ucalib]}]] MX
 set west_end [expr {$x + [width $abank]}]
@@ -99,7 +104,7 @@ set sbanks [lmap index {0 1 2 3} { bank $score s $index }]
 set score_width [expr {[width [lindex $sbanks 0]] + $channel + [width [lindex $sbanks 2]]}]
 set x [expr {$x1 - $score_width}]
 set y_upper [expr {$top - [height [lindex $sbanks 0]]}]
-set y_lower [expr {$y_upper - [height [lindex $sbanks 1]]}]
+set y_lower [on_track [expr {$y_upper - $::macro_stack_gap - [height [lindex $sbanks 1]]}]]
 put [lindex $sbanks 0] $x $y_upper R180
 put [lindex $sbanks 1] $x $y_lower R180
 set x [expr {$x + [width [lindex $sbanks 0]]}]

@@ -72,7 +72,8 @@ set corner 4.0
 foreach {name x} [spread $south $corner [expr {$die_width - 2 * $corner}] 0.048 0.012] {
     place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192}
 }
-set band_bottom [expr {$core_top - $band - 2.0}]
+# Keep 3 um below the band, which the stacked macros reach 1 um past
+set band_bottom [expr {$core_top - $band - 3.0}]
 foreach {name y} [spread [lreverse $west] $corner [expr {$band_bottom - $corner}] 0.048 0.012] {
     place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.192 0.024}
 }

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Clock wire length by layer, and the trunk layer rule, from a routed cva DEF."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import box, components, read_lefs  # noqa: E402
+
+TRUNK_LAYERS = {"M6", "M7"}
+TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
+SINK_CELL = re.compile(r"^(DFF|SDF|fakeram|fakeregfile)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/asap7/lef"))
+    parser.add_argument("--reach", type=float, default=1.0,
+                        help="distance from a cell of the net within which a segment counts as pin access, um")
+    args = parser.parse_args()
+
+    print(f"clock_wiring: reading {args.def_file}", flush=True)
+    with open(args.def_file) as text:
+        body = text.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", body).group(1))
+    cells = read_lefs(args.lef)
+    statements = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", body, re.M | re.S).group(1).split(";")
+    placed = components([statement.strip() for statement in statements], units)
+    masters = {name: master for name, (master, _) in placed.items()}
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", body, re.M | re.S).group(1).split(";")
+
+    # clock nets with their sinks and wires
+    clock_nets = {}
+    for statement in nets:
+        if "+ USE CLOCK" not in statement:
+            continue
+        name = re.match(r"\s*- (\S+)", statement).group(1)
+        pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+ ROUTED")[0])
+        leaf = any(inst != "PIN" and SINK_CELL.match(masters.get(inst, "")) for inst, _ in pins)
+        # a segment below the trunk layers that starts or ends at a cell of the net
+        # is the way into that cell's pin
+        reach = args.reach
+        boxes = [box(cells, masters[inst], placed[inst][1]) for inst, _ in pins if inst != "PIN" and placed[inst][1]]
+        near = lambda x, y: any(b[0] - reach <= x <= b[2] + reach and b[1] - reach <= y <= b[3] + reach
+                                for b in boxes)
+        segments = []
+        for route in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            layer = route.split()[0]
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", route)
+            x, y = None, None
+            for px, py in points:
+                nx = x if px == "*" else int(px)
+                ny = y if py == "*" else int(py)
+                if x is not None:
+                    access = near(x / units, y / units) or near(nx / units, ny / units)
+                    segments.append((layer, (abs(nx - x) + abs(ny - y)) / units, access))
+                x, y = nx, ny
+        clock_nets[name] = (leaf, segments)
+    if not clock_nets:
+        print("clock_wiring: FAIL no net of the DEF is marked as a clock")
+        return 1
+
+    # wire length by layer
+    totals = {}
+    for leaf, segments in clock_nets.values():
+        for layer, length, _ in segments:
+            key = ("leaf" if leaf else "trunk", layer)
+            totals[key] = totals.get(key, 0.0) + length
+    layers = sorted({layer for _, layer in totals}, key=lambda layer: (len(layer), layer))
+    trunk_count = sum(1 for leaf, _ in clock_nets.values() if not leaf)
+    print(f"clock_wiring: {trunk_count} trunk nets and {len(clock_nets) - trunk_count} leaf nets")
+    print(f"{'layer':<8}{'trunk um':>12}{'leaf um':>12}")
+    for layer in layers:
+        print(f"{layer:<8}{totals.get(('trunk', layer), 0.0):12.1f}{totals.get(('leaf', layer), 0.0):12.1f}")
+
+    # trunk segments off M6 and M7 beyond pin access
+    stray = [(name, layer, length) for name, (leaf, segments) in clock_nets.items() if not leaf
+             for layer, length, access in segments if layer not in TRUNK_LAYERS and length > 0 and not access]
+    trunk_total = sum(length for (kind, _), length in totals.items() if kind == "trunk")
+    trunk_on_rule = sum(length for (kind, layer), length in totals.items()
+                        if kind == "trunk" and layer in TRUNK_LAYERS)
+    share = 100 * trunk_on_rule / trunk_total if trunk_total else 0.0
+    print(f"clock_wiring: {share:.1f} % of the trunk wire on M6 and M7, "
+          f"{len(stray)} trunk segments below M6 away from the pins of their net")
+    for name, layer, length in sorted(stray, key=lambda item: -item[2])[:10]:
+        print(f"clock_wiring:   {name} {layer} {length:.2f} um")
+    if stray or not trunk_total:
+        print("clock_wiring: FAIL the trunks leave M6 and M7 beyond pin access")
+        return 1
+    print("clock_wiring: every trunk segment, pin access aside, is on M6 or M7")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
