@@ -148,15 +148,15 @@ module cva_normalize #(
     negative <= {negative[4:1], channel_value[27]};
   end
 
-  // multiply by the reciprocal in two halves
-  logic [35:0] product_low;
-  logic [35:0] product_high;
+  // multiply by the reciprocal in four parts of 4 bits, added in the next stage
+  logic [31:0] product_part [4];
   logic [43:0] scaled;
 
   always_ff @(posedge normalize_clk) begin
-    product_low <= magnitude * reciprocal[7:0];
-    product_high <= magnitude * reciprocal[15:8];
-    scaled <= {product_high, 8'd0} + 44'(product_low);
+    for (int part = 0; part < 4; part++) begin
+      product_part[part] <= magnitude * reciprocal[part*4 +: 4];
+    end
+    scaled <= 44'(product_part[0]) + (44'(product_part[1]) << 4) + (44'(product_part[2]) << 8) + (44'(product_part[3]) << 12);
   end
 
   // find the leading one

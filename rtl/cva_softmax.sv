@@ -184,14 +184,19 @@ module cva_softmax (
     selected_score <= sbank_read_data[word_bank*64 + stage_key[1][1:0]*16 +: 16];
   end
 
-  // d = M - S, t = d * SCALE
+  // d = M - S, then t = d * SCALE in two halves of SCALE, added in the next stage
   logic [15:0] distance;
+  logic [15:0] exponent_low;
+  logic [19:0] exponent_high;
   logic [23:4] exponent;
 
   always_ff @(posedge softmax_clk) begin
     distance <= query_max[stage_query[2]] - selected_score;
-    exponent <= 20'((24'(distance) * 24'(scale)) >> 4);
+    exponent_low <= 16'(20'(distance * scale[3:0]) >> 4);
+    exponent_high <= distance * scale[7:4];
   end
+
+  assign exponent = exponent_high + 20'(exponent_low);
 
   // p = EXP[tf] >> ti
   always_ff @(posedge softmax_clk) begin
