@@ -5,7 +5,7 @@
 module cva_tb;
   import cva_model_pkg::*;
 
-  localparam int MAX_TILES = 40;
+  localparam int MAX_TILES = 96;
   localparam int QUIET_LIMIT = 60000;
   localparam int MAX_ERRORS = 20;
 
@@ -358,32 +358,6 @@ module cva_tb;
     query_taken = qry_tvalid && qry_tready;
   endfunction
 
-  function automatic bit [255:0] anchor_beat(int tile, int beat);
-    bit [255:0] data;
-    for (int j = 0; j < 4; j++) begin
-      data[64 * j +: 64] = tile_anchors[tile][4 * beat + j];
-    end
-    return data;
-  endfunction
-
-  function automatic bit [255:0] query_beat(int tile, int head, int beat);
-    bit [255:0] data;
-    for (int i = 0; i < 32; i++) begin
-      data[8 * i +: 8] = tile_queries[tile][head][beat / 2][32 * (beat % 2) + i];
-    end
-    return data;
-  endfunction
-
-  function automatic void push_beat(bit [255:0] data, bit user, bit last, bit start, int tile);
-    query_beat_t beat;
-    beat.data = data;
-    beat.user = user;
-    beat.last = last;
-    beat.start = start;
-    beat.tile = 8'(tile);
-    query_queue.push_back(beat);
-  endfunction
-
   // block shapes for the checker
   typedef enum int {
     BLOCK_GOOD,
@@ -393,39 +367,6 @@ module cva_tb;
     BLOCK_USER_FLIP,
     BLOCK_NOT_STARTING
   } block_shape_t;
-
-  // An anchor block; a good one carries the tile start
-  function automatic void push_anchor_block(int tile, block_shape_t shape = BLOCK_GOOD);
-    int length;
-    length = (shape == BLOCK_EARLY_LAST) ? 10 : (shape == BLOCK_LATE_LAST) ? 18 : 16;
-    for (int beat = 0; beat < length; beat++) begin
-      bit last;
-      bit user;
-      last = (beat == length - 1) && shape != BLOCK_MISSING_LAST;
-      user = !(shape == BLOCK_USER_FLIP && beat == 5);
-      push_beat(anchor_beat(tile, beat % 16), user, last, beat == 0 && shape != BLOCK_NOT_STARTING, tile);
-    end
-  endfunction
-
-  function automatic void push_query_block(int tile, int head, block_shape_t shape = BLOCK_GOOD);
-    int length;
-    length = (shape == BLOCK_EARLY_LAST) ? 20 : (shape == BLOCK_LATE_LAST) ? 34 : 32;
-    for (int beat = 0; beat < length; beat++) begin
-      bit last;
-      bit user;
-      last = (beat == length - 1) && shape != BLOCK_MISSING_LAST;
-      user = (shape == BLOCK_USER_FLIP && beat == 11);
-      push_beat(query_beat(tile, head, beat % 32), user, last, 1'b0, tile);
-    end
-  endfunction
-
-  // a whole tile: anchor block and one query block a head
-  function automatic void push_tile(int tile);
-    push_anchor_block(tile);
-    for (int head = 0; head < tile_heads[tile]; head++) begin
-      push_query_block(tile, head);
-    end
-  endfunction
 
   // ----------------------------------------------------------------------------------------------
   // NoC bridge
@@ -727,6 +668,9 @@ module cva_tb;
     end
 
     // transfers made at the coming edge were decided last time
+    if (aw_taken || w_taken || b_taken || ar_taken || r_taken) begin
+      note_progress();
+    end
     if (aw_taken) begin
       aw_done = 1'b1;
       axil_awvalid = 1'b0;
@@ -837,102 +781,14 @@ module cva_tb;
   bit [1:0] axil_rresp_taken;
   bit [31:0] axil_rdata_taken;
 
-  task automatic axil_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
-                            output int response);
-    write_op_t op;
-    int id;
-    op.address = address;
-    op.data = data;
-    op.strobe = strobe;
-    id = writes_issued;
-    writes_issued++;
-    write_queue.push_back(op);
-    while (writes_done <= id) begin
-      @(posedge core_clk);
-    end
-    response = write_response[id];
-  endtask
-
-  task automatic axil_read(input bit [11:0] address, output bit [31:0] data, output int response);
-    int id;
-    id = reads_issued;
-    reads_issued++;
-    read_queue.push_back(address);
-    while (reads_done <= id) begin
-      @(posedge core_clk);
-    end
-    data = read_data[id];
-    response = read_response[id];
-  endtask
-
-  task automatic write_register(bit [11:0] address, bit [31:0] data, int expected = OKAY, bit [3:0] strobe = 4'hf);
-    int response;
-    axil_write(address, data, strobe, response);
-    if (response != expected) begin
-      fail($sformatf("write 0x%03h = %08h: response %0d, expected %0d", address, data, response, expected));
-    end
-  endtask
-
-  task automatic read_register(bit [11:0] address, output bit [31:0] data, input int expected = OKAY);
-    int response;
-    axil_read(address, data, response);
-    if (response != expected) begin
-      fail($sformatf("read 0x%03h: response %0d, expected %0d", address, response, expected));
-    end
-  endtask
-
-  task automatic check_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
-    bit [31:0] data;
-    read_register(address, data);
-    if ((data & mask) != (expected & mask)) begin
-      fail($sformatf("register 0x%03h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
-    end
-  endtask
-
-  // every RW register against the shadow
-  task automatic check_configuration_registers();
-    check_register(ADDR_CTRL, shadow_register[ADDR_CTRL / 4]);
-    check_register(ADDR_HEADS, shadow_register[ADDR_HEADS / 4]);
-    check_register(ADDR_CAMERAS, shadow_register[ADDR_CAMERAS / 4]);
-    check_register(ADDR_SCALE, shadow_register[ADDR_SCALE / 4]);
-    check_register(ADDR_STRIDE, shadow_register[ADDR_STRIDE / 4]);
-    for (int level = 0; level < level_count; level++) begin
-      check_register(12'(ADDR_LEVEL + 4 * level), shadow_register[ADDR_LEVEL / 4 + level]);
-    end
-  endtask
-
-  task automatic write_configuration(tile_config_t configuration);
-    write_register(ADDR_HEADS, 32'(configuration.heads_m1));
-    write_register(ADDR_CAMERAS, 32'(configuration.cameras_m1));
-    write_register(ADDR_SCALE, 32'(configuration.scale));
-    write_register(ADDR_STRIDE, configuration.head_stride);
-    write_levels(configuration);
-  endtask
-
-  // The level loop runs on a variable bound, so that it is not unrolled at every call
-  int level_count = 4;
-
-  task automatic write_levels(tile_config_t configuration);
-    for (int level = 0; level < level_count; level++) begin
-      write_register(12'(ADDR_LEVEL + 4 * level), {5'd0, configuration.level_height[level], 5'd0,
-                                                     configuration.level_width[level]});
-    end
-  endtask
-
-  task automatic write_calibration(calib_table_t table_rows, int expected = OKAY);
-    for (int word = 0; word < 80; word++) begin
-      write_register(12'(ADDR_CALIB + 4 * word), table_rows[word / 2][32 * (word % 2) +: 32], expected);
-    end
-  endtask
-
-  task automatic set_enable(bit enable);
-    write_register(ADDR_CTRL, 32'(enable));
-  endtask
-
   // ----------------------------------------------------------------------------------------------
   // port process: every port is driven and sampled on the falling core_clk edge
 
   longint last_progress = 0;
+
+  function automatic void step(string what);
+    $display("cycle %0d: %s", cycle, what);
+  endfunction
 
   function automatic void note_progress();
     last_progress = cycle;
@@ -956,49 +812,6 @@ module cva_tb;
 
   // ----------------------------------------------------------------------------------------------
   // resets
-
-  task automatic core_reset(int length = 4);
-    @(posedge core_clk);
-    #(period_ns / 4.0);
-    core_rst_n = 1'b0;
-    $display("cycle %0d: core_rst_n asserted for %0d cycles", cycle, length);
-    drop_core_expectations();
-    repeat (length) @(posedge core_clk);
-    #(period_ns / 4.0);
-    core_rst_n = 1'b1;
-    core_release_cycle = cycle;
-  endtask
-
-  task automatic cfg_reset(int length = 4);
-    @(posedge core_clk);
-    #(period_ns / 4.0);
-    cfg_rst_n = 1'b0;
-    $display("cycle %0d: cfg_rst_n asserted for %0d cfg_clk cycles", cycle, length);
-    repeat (2 * length) @(posedge core_clk);
-    #(period_ns / 4.0);
-    cfg_rst_n = 1'b1;
-    cfg_release_cycle = cycle;
-    shadow_defaults();
-  endtask
-
-  // Both at once, each at its own minimum
-  task automatic both_resets();
-    @(posedge core_clk);
-    #(period_ns / 4.0);
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    $display("cycle %0d: both resets asserted", cycle);
-    drop_core_expectations();
-    repeat (4) @(posedge core_clk);
-    #(period_ns / 4.0);
-    core_rst_n = 1'b1;
-    core_release_cycle = cycle;
-    repeat (4) @(posedge core_clk);
-    #(period_ns / 4.0);
-    cfg_rst_n = 1'b1;
-    cfg_release_cycle = cycle;
-    shadow_defaults();
-  endtask
 
   // A core reset clears all traffic: forget what was expected of it
   function automatic void drop_core_expectations();
@@ -1147,44 +960,8 @@ module cva_tb;
 
   endclass
 
-  // Fill a tile's anchors and queries
-  function automatic int plan_tile(int heads, anchor_kind_t anchors = ANCHOR_ANY, query_kind_t queries = QUERY_ANY);
-    int tile;
-    tile = tiles_planned;
-    tiles_planned++;
-    if (tile >= MAX_TILES) begin
-      fail("bench: too many tiles");
-      return 0;
-    end
-    tile_heads[tile] = heads;
-    tile_abort_head[tile] = -1;
-    tile_started[tile] = 1'b0;
-    stimulus::make_anchors(tile_anchors[tile], anchors);
-    for (int head = 0; head < 8; head++) begin
-      stimulus::make_queries(tile_queries[tile][head], queries);
-    end
-    return tile;
-  endfunction
-
-  function automatic tile_config_t make_configuration(int heads, int cameras, int scale, int width, int height);
-    tile_config_t configuration;
-    configuration.heads_m1 = 3'(heads - 1);
-    configuration.cameras_m1 = 3'(cameras - 1);
-    configuration.scale = 8'(scale);
-    configuration.head_stride = {$urandom} & 32'h0fff_ff80;
-    for (int level = 0; level < 4; level++) begin
-      configuration.level_width[level] = 11'((width >> level) > 0 ? (width >> level) : 1);
-      configuration.level_height[level] = 11'((height >> level) > 0 ? (height >> level) : 1);
-    end
-    return configuration;
-  endfunction
-
   // ----------------------------------------------------------------------------------------------
   // waiting
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
 
   function automatic bit traffic_done();
     bit pending;
@@ -1197,213 +974,1053 @@ module cva_tb;
     return !pending;
   endfunction
 
-  // Wait for every expected result and request, then for IDLE
-  task automatic wait_done(string what, longint limit = 200000);
-    longint start;
-    bit [31:0] status;
-    start = cycle;
-    while (!traffic_done()) begin
-      @(posedge core_clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("%s: traffic not done after %0d cycles (%0d result heads, %0d requests, %0d query beats left)",
-                       what, limit, result_heads.size(), request_expected.size(), query_queue.size()));
-        return;
-      end
-    end
-    wait_cycles(40);
-    if (credits_received != beats_sent || beats_sent != 16 * requests_accepted) begin
-      fail($sformatf("%s: %0d credits and %0d beats for %0d requests", what, credits_received, beats_sent,
-                     requests_accepted));
-    end
-    status = 0;
-    for (int poll = 0; poll < 20 && status[0] == 1'b0; poll++) begin
-      read_register(ADDR_STATUS, status);
-    end
-    if (status[0] != 1'b1) begin
-      fail($sformatf("%s: STATUS.IDLE = 0 when all traffic is done", what));
-    end
-    $display("cycle %0d: %s done", cycle, what);
-  endtask
-
-  task automatic wait_started(int tile, longint limit = 100000);
-    longint start;
-    start = cycle;
-    while (!tile_started[tile]) begin
-      @(posedge core_clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("tile %0d not started after %0d cycles", tile, limit));
-        return;
-      end
-    end
-  endtask
-
-  task automatic check_status(bit [31:0] expected, bit [31:0] mask);
-    check_register(ADDR_STATUS, expected, mask);
-  endtask
-
-  task automatic clear_status();
-    write_register(ADDR_STATUS, 32'h6);
-  endtask
-
   // reset and program the engine for a run
   calib_table_t calibration;
-
-  task automatic start_engine(tile_config_t configuration);
-    write_calibration(calibration);
-    write_configuration(configuration);
-    set_enable(1'b1);
-  endtask
 
   // ----------------------------------------------------------------------------------------------
   // runs
 
-  task automatic run_workload();
-    tile_config_t configuration;
-    bit [31:0] lanes;
-    int first;
-    int second;
-    longint start_cycle;
-    longint total;
-    stimulus::make_calibration(calibration);
-    configuration = make_configuration(2, 4, 2, 96, 64);
-    start_engine(configuration);
-    read_register(ADDR_LANES, lanes);
-    first = plan_tile(2);
-    second = plan_tile(2);
-    start_cycle = cycle;
-    push_tile(first);
-    push_tile(second);
-    wait_done("workload", 400000);
-    if (result_last_cycle.size() != 4) begin
-      fail($sformatf("workload: %0d result heads, expected 4", result_last_cycle.size()));
-      return;
-    end
-    total = 0;
-    for (int i = 1; i < result_last_cycle.size(); i++) begin
-      total += result_last_cycle[i] - result_last_cycle[i - 1];
-    end
-    $display("FIGURE head_cycles %0d", total / (result_last_cycle.size() - 1));
-    $display("FIGURE lanes %0d", lanes[7:0]);
-    $display("FIGURE cycles %0d", result_last_cycle[result_last_cycle.size() - 1] - start_cycle);
-    if (lanes[7:0] != 16 && lanes[7:0] != 32) begin
-      fail($sformatf("LANES reads %0d", lanes[7:0]));
-    end
-  endtask
+  // ----------------------------------------------------------------------------------------------
+  // helpers of the error and reset runs
 
-  task automatic run_stalls();
-    tile_config_t configuration;
-    int first;
-    int second;
-    query_gap_percent = 30;
-    tap_ready_mode = 1;
-    tap_ready_percent = 60;
-    bridge_latency_min = 1;
-    bridge_latency_max = 224;
-    beat_delay_random = 1'b1;
-    result_ready_mode = 1;
-    result_ready_percent = 40;
-    axil_ready_mode = 1;
-    axil_delay_max = 3;
-    stimulus::make_calibration(calibration);
-    configuration = make_configuration(2, int'(random_range(2, 8)), int'(random_range(1, 6)),
-                                       int'(random_range(8, 300)), int'(random_range(8, 200)));
-    start_engine(configuration);
+  // ----------------------------------------------------------------------------------------------
+  // malformed blocks
 
-    // the second anchor block arrives while the first tile is projected
-    first = plan_tile(2);
-    push_tile(first);
-    wait_started(first);
-    configuration = make_configuration(1, int'(random_range(1, 8)), int'(random_range(1, 40)),
-                                       int'(random_range(1, 2047)), int'(random_range(1, 2047)));
-    write_configuration(configuration);
-    second = plan_tile(1, ANCHOR_ANY, QUERY_SMALL);
-    push_tile(second);
-    wait_done("stalls", 400000);
-  endtask
+  // ----------------------------------------------------------------------------------------------
+  // calibration and configuration
 
-  task automatic run_toggle();
-    tile_config_t configuration;
-    int tile;
-    bit [31:0] data;
-    tap_ready_mode = 2;
-    result_ready_mode = 2;
-    axil_ready_mode = 2;
-    stimulus::make_calibration(calibration);
-    configuration = make_configuration(2, 6, 3, 40, 30);
-    start_engine(configuration);
-    tile = plan_tile(2);
-    push_tile(tile);
-    wait_started(tile);
+  // ----------------------------------------------------------------------------------------------
+  // core reset
 
-    // register traffic while the tile runs
-    for (int i = 0; i < 8; i++) begin
-      write_register(ADDR_STRIDE, $urandom);
+  // ----------------------------------------------------------------------------------------------
+  // cfg reset
+
+  // ----------------------------------------------------------------------------------------------
+  // resets together and reset phases
+
+  // Procedures are static class tasks, so that each is compiled once and not inlined at every call
+  class steps;
+
+    static function automatic bit [255:0] anchor_beat(int tile, int beat);
+      bit [255:0] data;
+      for (int j = 0; j < 4; j++) begin
+        data[64 * j +: 64] = tile_anchors[tile][4 * beat + j];
+      end
+      return data;
+    endfunction
+
+    static function automatic bit [255:0] query_beat(int tile, int head, int beat);
+      bit [255:0] data;
+      for (int i = 0; i < 32; i++) begin
+        data[8 * i +: 8] = tile_queries[tile][head][beat / 2][32 * (beat % 2) + i];
+      end
+      return data;
+    endfunction
+
+    static function automatic void push_beat(bit [255:0] data, bit user, bit last, bit start, int tile);
+      query_beat_t beat;
+      beat.data = data;
+      beat.user = user;
+      beat.last = last;
+      beat.start = start;
+      beat.tile = 8'(tile);
+      query_queue.push_back(beat);
+    endfunction
+
+    // An anchor block; a good one carries the tile start
+    static function automatic void push_anchor_block(int tile, block_shape_t shape = BLOCK_GOOD);
+      int length;
+      length = (shape == BLOCK_EARLY_LAST) ? 10 : (shape == BLOCK_LATE_LAST) ? 18 : 16;
+      for (int beat = 0; beat < length; beat++) begin
+        bit last;
+        bit user;
+        last = (beat == length - 1) && shape != BLOCK_MISSING_LAST;
+        user = !(shape == BLOCK_USER_FLIP && beat == 5);
+        push_beat(anchor_beat(tile, beat % 16), user, last, beat == 0 && shape != BLOCK_NOT_STARTING, tile);
+      end
+    endfunction
+
+    static function automatic void push_query_block(int tile, int head, block_shape_t shape = BLOCK_GOOD);
+      int length;
+      length = (shape == BLOCK_EARLY_LAST) ? 20 : (shape == BLOCK_LATE_LAST) ? 34 : 32;
+      for (int beat = 0; beat < length; beat++) begin
+        bit last;
+        bit user;
+        last = (beat == length - 1) && shape != BLOCK_MISSING_LAST;
+        user = (shape == BLOCK_USER_FLIP && beat == 11);
+        push_beat(query_beat(tile, head, beat % 32), user, last, 1'b0, tile);
+      end
+    endfunction
+
+    // a whole tile: anchor block and one query block a head
+    static function automatic void push_tile(int tile);
+      push_anchor_block(tile);
+      for (int head = 0; head < tile_heads[tile]; head++) begin
+        push_query_block(tile, head);
+      end
+    endfunction
+
+    // Fill a tile's anchors and queries
+    static function automatic int plan_tile(int heads, anchor_kind_t anchors = ANCHOR_ANY, query_kind_t queries = QUERY_ANY);
+      int tile;
+      tile = tiles_planned;
+      tiles_planned++;
+      if (tile >= MAX_TILES) begin
+        fail("bench: too many tiles");
+        return 0;
+      end
+      tile_heads[tile] = heads;
+      tile_abort_head[tile] = -1;
+      tile_started[tile] = 1'b0;
+      stimulus::make_anchors(tile_anchors[tile], anchors);
+      for (int head = 0; head < 8; head++) begin
+        stimulus::make_queries(tile_queries[tile][head], queries);
+      end
+      return tile;
+    endfunction
+
+    static function automatic tile_config_t make_configuration(int heads, int cameras, int scale, int width, int height);
+      tile_config_t configuration;
+      configuration.heads_m1 = 3'(heads - 1);
+      configuration.cameras_m1 = 3'(cameras - 1);
+      configuration.scale = 8'(scale);
+      configuration.head_stride = {$urandom} & 32'h0fff_ff80;
+      for (int level = 0; level < 4; level++) begin
+        configuration.level_width[level] = 11'((width >> level) > 0 ? (width >> level) : 1);
+        configuration.level_height[level] = 11'((height >> level) > 0 ? (height >> level) : 1);
+      end
+      return configuration;
+    endfunction
+
+    // Issue a write without waiting for it
+    static function automatic void post_write(bit [11:0] address, bit [31:0] data);
+      write_op_t op;
+      op.address = address;
+      op.data = data;
+      op.strobe = 4'hf;
+      bvalid_seen = 1'b0;
+      writes_issued++;
+      write_queue.push_back(op);
+    endfunction
+
+
+    static task automatic axil_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                              output int response);
+      write_op_t op;
+      int id;
+      op.address = address;
+      op.data = data;
+      op.strobe = strobe;
+      id = writes_issued;
+      writes_issued++;
+      write_queue.push_back(op);
+      while (writes_done <= id) begin
+        @(posedge core_clk);
+      end
+      response = write_response[id];
+    endtask
+
+    static task automatic axil_read(input bit [11:0] address, output bit [31:0] data, output int response);
+      int id;
+      id = reads_issued;
+      reads_issued++;
+      read_queue.push_back(address);
+      while (reads_done <= id) begin
+        @(posedge core_clk);
+      end
+      data = read_data[id];
+      response = read_response[id];
+    endtask
+
+    static task automatic write_register(bit [11:0] address, bit [31:0] data, int expected = OKAY, bit [3:0] strobe = 4'hf);
+      int response;
+      axil_write(address, data, strobe, response);
+      if (response != expected) begin
+        fail($sformatf("write 0x%03h = %08h: response %0d, expected %0d", address, data, response, expected));
+      end
+    endtask
+
+    static task automatic read_register(bit [11:0] address, output bit [31:0] data, input int expected = OKAY);
+      int response;
+      axil_read(address, data, response);
+      if (response != expected) begin
+        fail($sformatf("read 0x%03h: response %0d, expected %0d", address, response, expected));
+      end
+    endtask
+
+    static task automatic check_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
+      bit [31:0] data;
+      read_register(address, data);
+      if ((data & mask) != (expected & mask)) begin
+        fail($sformatf("register 0x%03h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+      end
+    endtask
+
+    // every RW register against the shadow
+    static task automatic check_configuration_registers();
+      check_register(ADDR_CTRL, shadow_register[ADDR_CTRL / 4]);
+      check_register(ADDR_HEADS, shadow_register[ADDR_HEADS / 4]);
+      check_register(ADDR_CAMERAS, shadow_register[ADDR_CAMERAS / 4]);
+      check_register(ADDR_SCALE, shadow_register[ADDR_SCALE / 4]);
       check_register(ADDR_STRIDE, shadow_register[ADDR_STRIDE / 4]);
-      read_register(ADDR_LANES, data);
-      check_status(32'h0, 32'h1);
-      wait_cycles(500);
-    end
-    wait_done("toggle", 300000);
-    if (requests_accepted != longint'(tile_request_total)) begin
-      fail($sformatf("toggle: %0d requests accepted, the model gives %0d", requests_accepted, tile_request_total));
-    end
-    if (result_heads_received != 2) begin
-      fail($sformatf("toggle: %0d result heads, expected 2", result_heads_received));
-    end
-  endtask
+      for (int level = 0; level < 4; level++) begin
+        check_register(12'(ADDR_LEVEL + 4 * level), shadow_register[ADDR_LEVEL / 4 + level]);
+      end
+    endtask
 
-  task automatic run_edges();
-    tile_config_t configuration;
-    int equal;
-    int mixed;
-    int empty;
-    stimulus::make_calibration(calibration);
+    static task automatic write_configuration(tile_config_t configuration);
+      write_register(ADDR_HEADS, 32'(configuration.heads_m1));
+      write_register(ADDR_CAMERAS, 32'(configuration.cameras_m1));
+      write_register(ADDR_SCALE, 32'(configuration.scale));
+      write_register(ADDR_STRIDE, configuration.head_stride);
+      write_levels(configuration);
+    endtask
 
-    // camera 0 reads 127 everywhere, camera 1 reads -128, camera 2 hashes
-    stimulus::make_bases(calibration, 0, BASE_HIGH);
-    stimulus::make_bases(calibration, 1, BASE_LOW);
-    stimulus::make_camera(calibration, 0, 0, 512, 0);
-    stimulus::make_camera(calibration, 1, 1, 300, 7);
-    stimulus::make_camera(calibration, 2, 2, 200, -5);
+    static task automatic write_levels(tile_config_t configuration);
+      for (int level = 0; level < 4; level++) begin
+        write_register(12'(ADDR_LEVEL + 4 * level), {5'd0, configuration.level_height[level], 5'd0,
+                                                       configuration.level_width[level]});
+      end
+    endtask
 
-    // every key 127: saturated and equal scores
-    configuration = make_configuration(1, 1, 4, 1024, 1024);
-    start_engine(configuration);
-    equal = plan_tile(1, ANCHOR_CENTRAL, QUERY_EXTREME);
-    push_tile(equal);
-    wait_started(equal);
+    static task automatic write_calibration(calib_table_t table_rows, int expected = OKAY);
+      for (int word = 0; word < 80; word++) begin
+        write_register(12'(ADDR_CALIB + 4 * word), table_rows[word / 2][32 * (word % 2) +: 32], expected);
+      end
+    endtask
 
-    // small maps: taps off every edge, anchors in no camera, keys of both extremes
-    configuration = make_configuration(1, 3, 2, 3, 2);
-    configuration.level_width[3] = 11'd1;
-    configuration.level_height[3] = 11'd1;
-    write_configuration(configuration);
-    mixed = plan_tile(1, ANCHOR_ANY, QUERY_EXTREME);
-    empty = plan_tile(1, ANCHOR_NONE, QUERY_ANY);
-    push_tile(mixed);
-    push_tile(empty);
-    wait_done("edges", 300000);
+    static task automatic set_enable(bit enable);
+      write_register(ADDR_CTRL, 32'(enable));
+    endtask
 
-    // the stimulus must have reached every edge
-    $display("edges: %0d invalid anchors, %0d clamped taps, %0d saturated scores, %0d equal-score queries, %0d empty queries",
-             run_stats.invalid_anchors, run_stats.clamped_taps, run_stats.saturated_scores,
-             run_stats.equal_score_queries, run_stats.empty_queries);
-    if (run_stats.invalid_anchors < 64 + 1) fail("edges: no anchor outside every camera in a mixed tile");
-    if (run_stats.clamped_taps == 0) fail("edges: no tap clamped");
-    if (run_stats.saturated_scores == 0) fail("edges: no saturated score");
-    if (run_stats.equal_score_queries < 16) fail("edges: no tile with all scores equal");
-    if (run_stats.empty_queries < 16) fail("edges: no query without a valid key");
-  endtask
+    // Assert a reset a quarter cycle after a rising edge; "now" means the caller already stands on one
+    static task automatic core_reset(int length = 4, bit now = 1'b0);
+      if (!now) begin
+        @(posedge core_clk);
+      end
+      #(period_ns / 4.0);
+      core_rst_n = 1'b0;
+      $display("cycle %0d: core_rst_n asserted for %0d cycles", cycle, length);
+      drop_core_expectations();
+      repeat (length) @(posedge core_clk);
+      #(period_ns / 4.0);
+      core_rst_n = 1'b1;
+      core_release_cycle = cycle;
+    endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "toggle": run_toggle();
-      "edges": run_edges();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-  endtask
+    static task automatic cfg_reset(int length = 4, bit now = 1'b0);
+      if (!now) begin
+        @(posedge core_clk);
+      end
+      #(period_ns / 4.0);
+      cfg_rst_n = 1'b0;
+      $display("cycle %0d: cfg_rst_n asserted for %0d cfg_clk cycles", cycle, length);
+      repeat (2 * length) @(posedge core_clk);
+      #(period_ns / 4.0);
+      cfg_rst_n = 1'b1;
+      cfg_release_cycle = cycle;
+      shadow_defaults();
+    endtask
+
+    // Both at once, each at its own minimum, with a tile offered in the first cycle after the core release
+    static task automatic both_resets(int tile);
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      $display("cycle %0d: both resets asserted", cycle);
+      drop_core_expectations();
+      repeat (4) @(posedge core_clk);
+      #(period_ns / 4.0);
+      core_rst_n = 1'b1;
+      core_release_cycle = cycle;
+      push_tile(tile);
+      repeat (4) @(posedge core_clk);
+      #(period_ns / 4.0);
+      cfg_rst_n = 1'b1;
+      cfg_release_cycle = cycle;
+      shadow_defaults();
+    endtask
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    // Wait for every expected result and request, then for IDLE
+    static task automatic wait_done(string what, longint limit = 200000);
+      longint start;
+      bit [31:0] status;
+      start = cycle;
+      while (!traffic_done()) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: traffic not done after %0d cycles (%0d result heads, %0d requests, %0d query beats left)",
+                         what, limit, result_heads.size(), request_expected.size(), query_queue.size()));
+          return;
+        end
+      end
+      wait_cycles(40);
+      if (credits_received != beats_sent || beats_sent != 16 * requests_accepted) begin
+        fail($sformatf("%s: %0d credits and %0d beats for %0d requests", what, credits_received, beats_sent,
+                       requests_accepted));
+      end
+      status = 0;
+      for (int poll = 0; poll < 20 && status[0] == 1'b0; poll++) begin
+        read_register(ADDR_STATUS, status);
+      end
+      if (status[0] != 1'b1) begin
+        fail($sformatf("%s: STATUS.IDLE = 0 when all traffic is done", what));
+      end
+      $display("cycle %0d: %s done", cycle, what);
+    endtask
+
+    static task automatic wait_started(int tile, longint limit = 100000);
+      longint start;
+      start = cycle;
+      while (!tile_started[tile]) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("tile %0d not started after %0d cycles", tile, limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic check_status(bit [31:0] expected, bit [31:0] mask);
+      check_register(ADDR_STATUS, expected, mask);
+    endtask
+
+    static task automatic clear_status();
+      write_register(ADDR_STATUS, 32'h6);
+    endtask
+
+    static task automatic start_engine(tile_config_t configuration);
+      write_calibration(calibration);
+      write_configuration(configuration);
+      set_enable(1'b1);
+    endtask
+
+    static task automatic run_workload();
+      tile_config_t configuration;
+      bit [31:0] lanes;
+      int first;
+      int second;
+      longint start_cycle;
+      longint total;
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(2, 4, 2, 96, 64);
+      start_engine(configuration);
+      read_register(ADDR_LANES, lanes);
+      first = plan_tile(2);
+      second = plan_tile(2);
+      start_cycle = cycle;
+      push_tile(first);
+      push_tile(second);
+      wait_done("workload", 400000);
+      if (result_last_cycle.size() != 4) begin
+        fail($sformatf("workload: %0d result heads, expected 4", result_last_cycle.size()));
+        return;
+      end
+      total = 0;
+      for (int i = 1; i < result_last_cycle.size(); i++) begin
+        total += result_last_cycle[i] - result_last_cycle[i - 1];
+      end
+      $display("FIGURE head_cycles %0d", total / (result_last_cycle.size() - 1));
+      $display("FIGURE lanes %0d", lanes[7:0]);
+      $display("FIGURE cycles %0d", result_last_cycle[result_last_cycle.size() - 1] - start_cycle);
+      if (lanes[7:0] != 16 && lanes[7:0] != 32) begin
+        fail($sformatf("LANES reads %0d", lanes[7:0]));
+      end
+    endtask
+
+    static task automatic run_stalls();
+      tile_config_t configuration;
+      int first;
+      int second;
+      query_gap_percent = 30;
+      tap_ready_mode = 1;
+      tap_ready_percent = 60;
+      bridge_latency_min = 1;
+      bridge_latency_max = 224;
+      beat_delay_random = 1'b1;
+      result_ready_mode = 1;
+      result_ready_percent = 40;
+      axil_ready_mode = 1;
+      axil_delay_max = 3;
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(2, int'(random_range(2, 8)), int'(random_range(1, 6)),
+                                         int'(random_range(8, 300)), int'(random_range(8, 200)));
+      start_engine(configuration);
+
+      // the second anchor block arrives while the first tile is projected
+      step("the second anchor block arrives while the first tile is projected");
+      first = plan_tile(2);
+      push_tile(first);
+      wait_started(first);
+      configuration = make_configuration(1, int'(random_range(1, 8)), int'(random_range(1, 40)),
+                                         int'(random_range(1, 2047)), int'(random_range(1, 2047)));
+      write_configuration(configuration);
+      second = plan_tile(1, ANCHOR_ANY, QUERY_SMALL);
+      push_tile(second);
+      wait_done("stalls", 400000);
+    endtask
+
+    static task automatic run_toggle();
+      tile_config_t configuration;
+      int tile;
+      bit [31:0] data;
+      tap_ready_mode = 2;
+      result_ready_mode = 2;
+      axil_ready_mode = 2;
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(2, 6, 3, 40, 30);
+      start_engine(configuration);
+      tile = plan_tile(2);
+      push_tile(tile);
+      wait_started(tile);
+
+      // register traffic while the tile runs
+      step("register traffic while the tile runs");
+      for (int i = 0; i < 8; i++) begin
+        write_register(ADDR_STRIDE, $urandom);
+        check_register(ADDR_STRIDE, shadow_register[ADDR_STRIDE / 4]);
+        read_register(ADDR_LANES, data);
+        check_status(32'h0, 32'h1);
+        wait_cycles(500);
+      end
+      wait_done("toggle", 300000);
+      if (requests_accepted != longint'(tile_request_total)) begin
+        fail($sformatf("toggle: %0d requests accepted, the model gives %0d", requests_accepted, tile_request_total));
+      end
+      if (result_heads_received != 2) begin
+        fail($sformatf("toggle: %0d result heads, expected 2", result_heads_received));
+      end
+    endtask
+
+    static task automatic run_edges();
+      tile_config_t configuration;
+      int equal;
+      int mixed;
+      int empty;
+      stimulus::make_calibration(calibration);
+
+      // camera 0 reads 127 everywhere, camera 1 reads -128, camera 2 hashes
+      step("camera 0 reads 127 everywhere, camera 1 reads -128, camera 2 hashes");
+      stimulus::make_bases(calibration, 0, BASE_HIGH);
+      stimulus::make_bases(calibration, 1, BASE_LOW);
+      stimulus::make_camera(calibration, 0, 0, 512, 0);
+      stimulus::make_camera(calibration, 1, 1, 300, 7);
+      stimulus::make_camera(calibration, 2, 2, 200, -5);
+
+      // every key 127: saturated and equal scores
+      step("every key 127: saturated and equal scores");
+      configuration = make_configuration(1, 1, 4, 1024, 1024);
+      start_engine(configuration);
+      equal = plan_tile(1, ANCHOR_CENTRAL, QUERY_EXTREME);
+      push_tile(equal);
+      wait_started(equal);
+
+      // small maps: taps off every edge, anchors in no camera, keys of both extremes
+      step("small maps: taps off every edge, anchors in no camera, keys of both extremes");
+      configuration = make_configuration(1, 3, 2, 3, 2);
+      configuration.level_width[3] = 11'd1;
+      configuration.level_height[3] = 11'd1;
+      write_configuration(configuration);
+      mixed = plan_tile(1, ANCHOR_ANY, QUERY_EXTREME);
+      empty = plan_tile(1, ANCHOR_NONE, QUERY_ANY);
+      push_tile(mixed);
+      push_tile(empty);
+      wait_done("edges", 300000);
+
+      // the stimulus must have reached every edge
+      step("the stimulus must have reached every edge");
+      $display("edges: %0d invalid anchors, %0d clamped taps, %0d saturated scores, %0d equal-score queries, %0d empty queries",
+               run_stats.invalid_anchors, run_stats.clamped_taps, run_stats.saturated_scores,
+               run_stats.equal_score_queries, run_stats.empty_queries);
+      if (run_stats.invalid_anchors < 64 + 1) fail("edges: no anchor outside every camera in a mixed tile");
+      if (run_stats.clamped_taps == 0) fail("edges: no tap clamped");
+      if (run_stats.saturated_scores == 0) fail("edges: no saturated score");
+      if (run_stats.equal_score_queries < 16) fail("edges: no tile with all scores equal");
+      if (run_stats.empty_queries < 16) fail("edges: no query without a valid key");
+    endtask
+
+    static task automatic wait_accepted(string what, longint limit = 100000);
+      longint start;
+      start = cycle;
+      while (query_queue.size() > 0 || qry_tvalid) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: query beats not taken after %0d cycles", what, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Wait for the results expected so far, while later tiles may still wait in the stream
+    static task automatic wait_results(string what, longint limit = 200000);
+      longint start;
+      start = cycle;
+      while (result_heads.size() > 0 || bridge_request.size() > 0) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: %0d result heads still missing after %0d cycles", what, result_heads.size(), limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_idle(string what);
+      bit [31:0] status;
+      status = 0;
+      for (int poll = 0; poll < 50 && status[0] == 1'b0; poll++) begin
+        read_register(ADDR_STATUS, status);
+      end
+      if (status[0] != 1'b1) begin
+        fail($sformatf("%s: STATUS.IDLE stays 0", what));
+      end
+    endtask
+
+    // FRAME_ERR is set, a write of 0 keeps it and a write of 1 clears it
+    static task automatic expect_frame_error(string what);
+      wait_accepted(what);
+      wait_cycles(20);
+      check_status(32'h2, 32'h2);
+      write_register(ADDR_STATUS, 32'h1);
+      check_status(32'h2, 32'h2);
+      write_register(ADDR_STATUS, 32'h2);
+      check_status(32'h0, 32'h2);
+      $display("cycle %0d: %s: FRAME_ERR set and cleared", cycle, what);
+    endtask
+
+    // the next query beat is taken at this rising edge
+    static task automatic wait_query_edge(bit start_only);
+      longint start;
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        if (cycle - start > 100000) begin
+          fail("no query beat taken");
+          return;
+        end
+      end while (!(query_taken && (!start_only || query_queue[0].start)));
+    endtask
+
+    static task automatic check_defaults();
+      tile_config_t configuration;
+      check_register(ADDR_CTRL, 32'h0);
+      check_register(ADDR_HEADS, 32'h0);
+      check_register(ADDR_CAMERAS, 32'h0);
+      check_register(ADDR_SCALE, 32'h40);
+      check_register(ADDR_STRIDE, 32'h0);
+      for (int level = 0; level < 4; level++) begin
+        check_register(12'(ADDR_LEVEL + 4 * level), 32'h0001_0001);
+      end
+      check_status(32'h0, 32'h6);
+    endtask
+
+    static task automatic run_malformed();
+      tile_config_t configuration;
+      int tile;
+      int eaten;
+      int aborted;
+      int next;
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(1, 4, 3, 64, 48);
+      start_engine(configuration);
+
+      // a query block before any anchor block
+      step("a query block before any anchor block");
+      tile = plan_tile(1);
+      push_query_block(tile, 0);
+      expect_frame_error("query block first");
+
+      // anchor blocks with an early qry_tlast, a late one, and a flipped qry_tuser
+      step("anchor blocks with an early qry_tlast, a late one, and a flipped qry_tuser");
+      tile = plan_tile(1);
+      tile_abort_head[tile] = 0;
+      push_anchor_block(tile, BLOCK_EARLY_LAST);
+      expect_frame_error("anchor block of 10 beats");
+      tile = plan_tile(1);
+      tile_abort_head[tile] = 0;
+      push_anchor_block(tile, BLOCK_LATE_LAST);
+      expect_frame_error("anchor block of 18 beats");
+      tile = plan_tile(1);
+      tile_abort_head[tile] = 0;
+      push_anchor_block(tile, BLOCK_USER_FLIP);
+      expect_frame_error("anchor block with qry_tuser = 0 in beat 5");
+
+      // A query block without qry_tlast: the drop runs through the next anchor block
+      step("A query block without qry_tlast: the drop runs through the next anchor block");
+      tile = plan_tile(1);
+      tile_abort_head[tile] = 0;
+      eaten = plan_tile(1);
+      push_anchor_block(tile);
+      push_query_block(tile, 0, BLOCK_MISSING_LAST);
+      push_anchor_block(eaten, BLOCK_NOT_STARTING);
+      expect_frame_error("query block without qry_tlast");
+
+      // query blocks with an early and a late qry_tlast
+      step("query blocks with an early and a late qry_tlast");
+      tile = plan_tile(1);
+      tile_abort_head[tile] = 0;
+      push_anchor_block(tile);
+      push_query_block(tile, 0, BLOCK_EARLY_LAST);
+      expect_frame_error("query block of 20 beats");
+      tile = plan_tile(1);
+      tile_abort_head[tile] = 0;
+      push_anchor_block(tile);
+      push_query_block(tile, 0, BLOCK_LATE_LAST);
+      expect_frame_error("query block of 34 beats");
+
+      // an anchor block where a query block is expected
+      step("an anchor block where a query block is expected");
+      tile = plan_tile(1);
+      tile_abort_head[tile] = 0;
+      eaten = plan_tile(1);
+      push_anchor_block(tile);
+      push_anchor_block(eaten, BLOCK_NOT_STARTING);
+      expect_frame_error("anchor block in place of a query block");
+      if (tile_started[eaten]) begin
+        fail("a dropped anchor block started a tile");
+      end
+
+      // Abort head 3 of a four-head tile: heads 0 to 2 give results, and the next tile runs
+      step("abort head 3 of a four-head tile: heads 0 to 2 give results, and the next tile runs");
+      configuration.heads_m1 = 3'd3;
+      write_configuration(configuration);
+      aborted = plan_tile(4);
+      tile_abort_head[aborted] = 3;
+      push_anchor_block(aborted);
+      for (int head = 0; head < 3; head++) begin
+        push_query_block(aborted, head);
+      end
+      push_query_block(aborted, 3, BLOCK_USER_FLIP);
+      wait_started(aborted);
+      configuration.heads_m1 = 3'd0;
+      configuration.scale = 8'd5;
+      write_configuration(configuration);
+      next = plan_tile(1);
+      push_tile(next);
+      wait_done("abort of head 3", 300000);
+      check_status(32'h3, 32'h3);
+      clear_status();
+      if (result_heads_received != 4) begin
+        fail($sformatf("malformed: %0d result heads, expected 4", result_heads_received));
+      end
+
+      // A query block while ENABLE = 0 is no anchor block, so qry_tready must not hold it off
+      step("a query block where an anchor block is expected, with ENABLE = 0");
+      set_enable(1'b0);
+      tile = plan_tile(1);
+      push_query_block(tile, 0);
+      wait_accepted("query block with ENABLE = 0", 2000);
+      wait_cycles(20);
+      check_status(32'h3, 32'h3);
+    endtask
+
+    static task automatic run_calib();
+      tile_config_t configuration;
+      tile_config_t second;
+      bit [31:0] data;
+      bit [31:0] lanes;
+      int first_tile;
+      int second_tile;
+      int third_tile;
+      longint beats;
+
+      // register map after reset
+      step("register map after reset");
+      read_register(ADDR_LANES, lanes);
+      if (lanes != 32'd16 && lanes != 32'd32) begin
+        fail($sformatf("LANES reads %08h", lanes));
+      end
+      check_defaults();
+      check_status(32'h1, 32'hffff_ffff);
+      read_register(12'h01c, data, SLVERR);
+      if (data != 0) fail("an unlisted address reads nonzero");
+      read_register(12'h030, data, SLVERR);
+      read_register(12'h7fc, data, SLVERR);
+      write_register(12'h01c, 32'hffff_ffff, SLVERR);
+      write_register(12'h400, 32'hffff_ffff, SLVERR);
+      write_register(ADDR_LANES, 32'h0, OKAY);
+      check_register(ADDR_LANES, lanes);
+      write_register(ADDR_STATUS, 32'hffff_fff9, OKAY);
+      check_status(32'h1, 32'hffff_ffff);
+      read_register(ADDR_CALIB, data, SLVERR);
+      if (data != 0) fail("the calibration window reads nonzero");
+      read_register(12'h9fc, data, SLVERR);
+
+      // byte strobes
+      step("byte strobes");
+      write_register(ADDR_STRIDE, 32'hffff_ffff, OKAY, 4'b0101);
+      check_register(ADDR_STRIDE, 32'h00ff_00ff);
+      write_register(ADDR_STRIDE, 32'h1234_5678, OKAY, 4'b1010);
+      check_register(ADDR_STRIDE, 32'h12ff_56ff);
+      write_register(12'(ADDR_LEVEL + 4), 32'hffff_ffff, OKAY, 4'b0011);
+      check_register(12'(ADDR_LEVEL + 4), 32'h0001_07ff);
+      write_register(ADDR_SCALE, 32'hffff_ff12, OKAY, 4'b1110);
+      check_register(ADDR_SCALE, 32'h40);
+
+      // the table takes writes while disabled and idle
+      step("the table takes writes while disabled and idle");
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(1, 5, 3, 80, 60);
+      start_engine(configuration);
+      check_configuration_registers();
+
+      // refused while enabled, even when idle: table, staging and CALIB_ERR
+      step("refused while enabled, even when idle: table, staging and CALIB_ERR");
+      write_register(ADDR_CALIB, 32'h1111_1111, SLVERR);
+      write_register(ADDR_CALIB + 12'h4, 32'h2222_2222, SLVERR);
+      check_status(32'h5, 32'h7);
+      clear_status();
+      check_status(32'h1, 32'h7);
+
+      // refused while a tile runs
+      step("refused while a tile runs");
+      first_tile = plan_tile(1);
+      push_tile(first_tile);
+      wait_started(first_tile);
+      wait_cycles(200);
+      set_enable(1'b0);
+      write_register(ADDR_CALIB + 12'd8 * 12'd24, 32'h3333_3333, SLVERR);
+      write_register(ADDR_CALIB + 12'd8 * 12'd24 + 12'd4, 32'h0444_4444, SLVERR);
+      write_register(ADDR_CALIB, 32'h5555_5555, SLVERR);
+      write_register(ADDR_CALIB + 12'h4, 32'h6666_6666, SLVERR);
+      check_status(32'h4, 32'h7);
+      clear_status();
+
+      // a new configuration during the gather is for the next tile only
+      step("a new configuration during the gather is for the next tile only");
+      second = make_configuration(1, 3, 7, 33, 17);
+      write_configuration(second);
+      second_tile = plan_tile(1);
+      push_tile(second_tile);
+
+      // ENABLE = 0: the first tile finishes, the second waits
+      step("ENABLE = 0: the first tile finishes, the second waits");
+      wait_results("tile under ENABLE = 0");
+      wait_idle("ENABLE = 0");
+      beats = query_beats_accepted;
+      wait_cycles(400);
+      if (tile_started[second_tile] || query_beats_accepted != beats) begin
+        fail("an anchor block was taken while ENABLE = 0");
+      end
+
+      // Write one base row through its high word alone, so that it takes the staged low word.
+      // A refused write must have left the staging register alone.
+      step("write one base row through its high word alone, so that it takes the staged low word");
+      write_register(ADDR_CALIB + 12'd8 * 12'd24 + 12'd4, 32'h0123_4580, OKAY);
+      calibration[5] = 64'h0000_0000_0100_0000;
+      write_register(ADDR_CALIB + 12'd8 * 12'd5, calibration[5][31:0], OKAY);
+      write_register(ADDR_CALIB + 12'd8 * 12'd5 + 12'd4, calibration[5][63:32], OKAY);
+      check_status(32'h1, 32'h7);
+
+      // enable: the second tile starts with its own configuration and the new rows
+      step("enable: the second tile starts with its own configuration and the new rows");
+      set_enable(1'b1);
+      wait_started(second_tile);
+
+      // a scale change between tiles
+      step("a scale change between tiles");
+      write_register(ADDR_SCALE, 32'd1);
+      third_tile = plan_tile(1, ANCHOR_ANY, QUERY_SMALL);
+      push_tile(third_tile);
+      wait_done("calib", 300000);
+      if (tile_config[second_tile].scale != 8'd7 || tile_config[third_tile].scale != 8'd1) begin
+        fail("bench: the scale of the second and third tiles is not as planned");
+      end
+    endtask
+
+    static task automatic run_core_reset();
+      tile_config_t configuration;
+      int tile;
+      longint beats;
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(1, 4, 3, 50, 40);
+      start_engine(configuration);
+
+      // in beat 9 of an anchor block
+      step("in beat 9 of an anchor block");
+      tile = plan_tile(1);
+      beats = query_beats_accepted;
+      push_tile(tile);
+      while (query_beats_accepted < beats + 9) begin
+        @(posedge core_clk);
+      end
+      core_reset(4, 1'b1);
+
+      // the first block after the reset comes at once, and is an anchor block
+      step("the first block after the reset comes at once, and is an anchor block");
+      tile = plan_tile(1);
+      push_tile(tile);
+      check_configuration_registers();
+      wait_started(tile);
+
+      // in the gather
+      step("in the gather");
+      while (requests_accepted < 40 || beats_sent < 200) begin
+        @(posedge core_clk);
+      end
+      core_reset();
+      tile = plan_tile(1);
+      push_tile(tile);
+      wait_started(tile);
+
+      // in the result head
+      step("in the result head");
+      while (result_beat < 20) begin
+        @(posedge core_clk);
+      end
+      core_reset();
+      tile = plan_tile(1);
+      push_tile(tile);
+      wait_done("core reset", 200000);
+      check_configuration_registers();
+      if (result_heads_received != 1) begin
+        fail($sformatf("core_reset: %0d complete result heads, expected 1", result_heads_received));
+      end
+    endtask
+
+    static task automatic run_cfg_reset();
+      tile_config_t configuration;
+      bit given;
+      int tile;
+      int second;
+      longint beats;
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(1, 5, 5, 70, 50);
+      write_calibration(calibration);
+      write_configuration(configuration);
+
+      // a frame error, which the reset must clear
+      step("a frame error, which the reset must clear");
+      set_enable(1'b1);
+      tile = plan_tile(1);
+      push_query_block(tile, 0);
+      wait_accepted("frame error");
+      wait_cycles(20);
+      check_status(32'h2, 32'h2);
+      set_enable(1'b0);
+
+      // A reset at the edge of the write handshakes: the row changes only if the response was given
+      step("cfg reset at the calibration write handshakes");
+      write_register(ADDR_CALIB, 32'h7fff_7fff);
+      hold_bready = 1'b1;
+      post_write(ADDR_CALIB + 12'h4, 32'h7fff_7fff);
+      while (!(write_busy && (aw_done || aw_taken) && (w_done || w_taken))) begin
+        @(posedge core_clk);
+      end
+      #(period_ns / 8.0);
+      given = bvalid_seen || axil_bvalid;
+      cfg_reset(4, 1'b1);
+      hold_bready = 1'b0;
+      step($sformatf("reset in the calibration write, response %0s", given ? "given" : "not given"));
+      if (given) begin
+        shadow_write(ADDR_CALIB + 12'h4, 32'h7fff_7fff, 4'hf);
+      end
+
+      // the first access after the reset, then the defaults
+      step("the first access after the reset, then the defaults");
+      check_register(ADDR_SCALE, 32'h40);
+      check_defaults();
+      write_configuration(configuration);
+      set_enable(1'b1);
+
+      // in traffic and in a write: the tile keeps its configuration
+      step("in traffic and in a write: the tile keeps its configuration");
+      tile = plan_tile(1);
+      push_tile(tile);
+      wait_started(tile);
+      while (requests_accepted < 30) begin
+        @(posedge core_clk);
+      end
+      hold_bready = 1'b1;
+      post_write(ADDR_SCALE, 32'h11);
+      while (!(write_busy && aw_done && w_done)) begin
+        @(posedge core_clk);
+      end
+      cfg_reset(4, 1'b1);
+      hold_bready = 1'b0;
+      check_status(32'h0, 32'h7);
+      check_defaults();
+
+      // the next tile waits for ENABLE
+      step("the next tile waits for ENABLE");
+      second = plan_tile(1);
+      push_tile(second);
+      wait_results("tile across the cfg reset");
+      wait_idle("after the cfg reset");
+      beats = query_beats_accepted;
+      wait_cycles(400);
+      if (tile_started[second] || query_beats_accepted != beats) begin
+        fail("an anchor block was taken after the cfg reset with ENABLE = 0");
+      end
+      configuration = make_configuration(1, 2, 9, 120, 90);
+      write_configuration(configuration);
+      set_enable(1'b1);
+      wait_done("cfg reset", 200000);
+    endtask
+
+    static task automatic run_resets();
+      tile_config_t configuration;
+      int tile;
+      int probe;
+      bit given;
+      bit [31:0] status;
+      stimulus::make_calibration(calibration);
+      configuration = make_configuration(1, 3, 4, 60, 45);
+      start_engine(configuration);
+
+      // both resets in traffic, with a tile and a write in the first cycles after them
+      step("both resets in traffic, with a tile and a write in the first cycles after them");
+      tile = plan_tile(1);
+      push_tile(tile);
+      wait_started(tile);
+      while (requests_accepted < 20) begin
+        @(posedge core_clk);
+      end
+      tile = plan_tile(1);
+      both_resets(tile);
+      check_defaults();
+      write_configuration(configuration);
+      set_enable(1'b1);
+      wait_done("both resets", 200000);
+
+      // cfg reset at each phase of an ENABLE write: the tile starts exactly when the response was given
+      step("cfg reset at each phase of an ENABLE write: the tile starts exactly when the response was given");
+      check_enable_at_start = 1'b0;
+      for (int phase = 0; phase < 8; phase++) begin
+        set_enable(1'b0);
+        write_configuration(configuration);
+        probe = plan_tile(1);
+        push_tile(probe);
+        wait_cycles(10);
+
+        // stand on a rising edge of cfg_clk, offer the write, and reset 0 to 7 cycles later
+        do begin
+          @(posedge core_clk);
+          #(period_ns / 8.0);
+        end while (!cfg_clk);
+        post_write(ADDR_CTRL, 32'h1);
+        repeat (phase) begin
+          @(posedge core_clk);
+          #(period_ns / 8.0);
+        end
+        given = bvalid_seen || axil_bvalid;
+        cfg_reset(4, 1'b1);
+        wait_cycles(60);
+        $display("cycle %0d: phase %0d: response %0s, tile %0s", cycle, phase, given ? "given" : "not given",
+                 tile_started[probe] ? "started" : "not started");
+        if (given != tile_started[probe]) begin
+          fail($sformatf("cfg reset %0d cycles after the ENABLE write: response %0s but the tile %0s", phase,
+                         given ? "given" : "not given", tile_started[probe] ? "started" : "did not start"));
+        end
+        check_register(ADDR_CTRL, 32'h0);
+        core_reset();
+        wait_cycles(4);
+      end
+      check_enable_at_start = 1'b1;
+
+      // core reset at each phase after a frame error: the error stays recorded
+      step("core reset at each phase after a frame error: the error stays recorded");
+      write_configuration(configuration);
+      set_enable(1'b1);
+      for (int phase = 0; phase < 8; phase++) begin
+        tile = plan_tile(1);
+        push_beat(query_beat(tile, 0, 0), 1'b0, 1'b1, 1'b0, tile);
+        wait_query_edge(1'b0);
+        repeat (phase) @(posedge core_clk);
+        core_reset(4, 1'b1);
+        wait_cycles(10);
+        check_status(32'h3, 32'h3);
+        clear_status();
+      end
+
+      // core reset at each phase after a tile start: IDLE, and nothing more of the tile
+      step("core reset at each phase after a tile start: IDLE, and nothing more of the tile");
+      set_enable(1'b1);
+      for (int phase = 0; phase < 8; phase++) begin
+        tile = plan_tile(1);
+        push_tile(tile);
+        wait_query_edge(1'b1);
+        repeat (phase) @(posedge core_clk);
+        core_reset(4, 1'b1);
+        wait_cycles(30);
+        check_status(32'h1, 32'h7);
+      end
+
+      // IDLE while the engine is held in reset
+      step("IDLE while the engine is held in reset");
+      tile = plan_tile(1);
+      push_tile(tile);
+      wait_started(tile);
+      fork
+        core_reset(80);
+        begin
+          wait_cycles(30);
+          check_status(32'h1, 32'h1);
+        end
+      join
+
+      // core reset at each phase of an ENABLE write: the register takes it, and the next tile starts
+      step("core reset at each phase of an ENABLE write: the register takes it, and the next tile starts");
+      for (int phase = 0; phase < 8; phase++) begin
+        set_enable(1'b0);
+        tile = plan_tile(1);
+        push_tile(tile);
+        post_write(ADDR_CTRL, 32'h1);
+        while (!(write_busy && w_done)) begin
+          @(posedge core_clk);
+        end
+        repeat (phase) @(posedge core_clk);
+        core_reset(4, 1'b1);
+        wait_cycles(20);
+        check_register(ADDR_CTRL, 32'h1);
+        tile = plan_tile(1);
+        push_tile(tile);
+        wait_started(tile, 2000);
+        core_reset();
+      end
+
+      // cfg reset at each phase after a frame error: the reset clears it
+      step("cfg reset at each phase after a frame error: the reset clears it");
+      for (int phase = 0; phase < 8; phase++) begin
+        set_enable(1'b1);
+        tile = plan_tile(1);
+        push_beat(query_beat(tile, 0, 0), 1'b0, 1'b1, 1'b0, tile);
+        wait_query_edge(1'b0);
+        repeat (phase) @(posedge core_clk);
+        cfg_reset(4, 1'b1);
+        wait_cycles(20);
+        check_status(32'h0, 32'h2);
+      end
+
+      // a tile after all of it
+      step("a tile after all of it");
+      write_configuration(configuration);
+      set_enable(1'b1);
+      tile = plan_tile(1);
+      push_tile(tile);
+      wait_done("resets", 200000);
+    endtask
+
+    static task automatic run_test();
+      case (test_name)
+        "workload": run_workload();
+        "stalls": run_stalls();
+        "toggle": run_toggle();
+        "edges": run_edges();
+        "malformed": run_malformed();
+        "calib": run_calib();
+        "core_reset": run_core_reset();
+        "cfg_reset": run_cfg_reset();
+        "resets": run_resets();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
 
   // ----------------------------------------------------------------------------------------------
   // main
@@ -1438,17 +2055,17 @@ module cva_tb;
     // both resets from the start, held well past their minimum
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    wait_cycles(12);
+    steps::wait_cycles(12);
     #(period_ns / 4.0);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     core_release_cycle = cycle;
     cfg_release_cycle = cycle;
-    wait_cycles(4);
+    steps::wait_cycles(4);
 
-    run_test();
+    steps::run_test();
 
-    wait_cycles(20);
+    steps::wait_cycles(20);
     if (query_queue.size() != 0 || result_heads.size() != 0) begin
       fail("stimulus or expected results left at the end of the run");
     end
