@@ -18,7 +18,7 @@ module cva_bilinear (
 
   localparam int GROUP_LANES = 16;
 
-  // Tap weight of the beat
+  // Form the tap weight of the beat
   logic [1:0]  tap;
   logic [3:0]  tap_zero;
   logic [7:0]  fx;
@@ -59,7 +59,7 @@ module cva_bilinear (
     stage_key <= beat_descriptor[7:0];
   end
 
-  // Bank write of a finished quarter
+  // Write a finished quarter to its pair of banks
   logic [7:0] write_reg;
   logic [7:0] write_address_reg;
 

@@ -231,7 +231,7 @@ module cva_cfg #(
 
   assign written = merge(current_word, write_data, write_mask);
 
-  // Register writes
+  // Write the registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ctrl_enable <= 1'b0;
@@ -312,14 +312,14 @@ module cva_cfg #(
   assign calib_write_address = calib_address_reg;
   assign calib_write_data = calib_data_reg;
 
-  // Write response
+  // Answer the write
   always_ff @(posedge clk) begin
     if (write_go) begin
       bresp_reg <= (write_listed & ~write_refused) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
-  // Read decode
+  // Decode the read
   logic [9:0]  read_index;
   logic [31:0] read_value;
   logic        read_listed;
@@ -352,7 +352,7 @@ module cva_cfg #(
     end
   end
 
-  // Live configuration
+  // Drive the live configuration
   assign enable = ctrl_enable;
   assign config_live = {heads_m1, cameras_m1, scale, head_stride,
                         level_height[3], level_height[2], level_height[1], level_height[0],

@@ -22,7 +22,7 @@ module cva_feat_rx (
   output logic         idle
 );
 
-  // Beat register at the pins
+  // Register the beat at the pins
   logic         valid_reg;
   logic [255:0] data_reg;
 
@@ -38,7 +38,7 @@ module cva_feat_rx (
     data_reg <= feat_data;
   end
 
-  // Beat position within its sample
+  // Count the beats of a sample
   logic [3:0] index_reg;
   logic       pop;
 
@@ -52,7 +52,7 @@ module cva_feat_rx (
     end
   end
 
-  // Descriptor FIFO, written the cycle after the bridge accepts a request
+  // Queue each descriptor the cycle after the bridge accepts its request
   logic        push_reg;
   logic [27:0] push_descriptor;
   logic [27:0] fifo [16];
@@ -93,7 +93,7 @@ module cva_feat_rx (
 
   assign descriptor_full = count[4];
 
-  // Sixteen credits for each accepted request, one a cycle
+  // Return sixteen credits for each accepted request, one a cycle
   logic [8:0] owed;
   logic       credit_reg;
   logic       credit_next;
@@ -118,7 +118,7 @@ module cva_feat_rx (
   assign beat_descriptor = fifo[read_pointer];
   assign idle = (count == 5'd0) & (owed == 9'd0) & ~push_reg & ~valid_reg;
 
-  // Bridge and projection obey their bounds
+  // Check the bounds of the bridge and the projection
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(valid_reg && count == 5'd0)) else $error("feature beat with no request outstanding");

@@ -53,7 +53,7 @@ module cva_project (
 
   localparam logic [4095:0] RECIP = recip_table();
 
-  // Configuration of the head
+  // Unpack the configuration
   logic [2:0]  cameras_m1;
   logic [31:0] head_stride;
   logic [10:0] level_width [4];
@@ -67,7 +67,7 @@ module cva_project (
     assign level_height[l] = tile_config[44 + 11 * l +: 11];
   end
 
-  // Datapath clock, on from start to done
+  // Gate the datapath clock from start to done
   logic datapath_clk;
   logic busy_reg;
 
@@ -78,7 +78,7 @@ module cva_project (
     .gated_clk   (datapath_clk)
   );
 
-  // Front end: anchor read, camera rows, base rows
+  // Step through the anchor, the camera rows and the base rows
   typedef enum logic [2:0] {
     FRONT_IDLE,
     FRONT_ANCHOR,
@@ -194,7 +194,7 @@ module cva_project (
           front_state <= FRONT_IDLE;
         end
       endcase
-      // An abort ends the search at once; the requests in flight still drain.
+      // An abort ends the search at once, and the requests in flight still drain.
       if (abort & busy_reg & (front_state != FRONT_IDLE)) begin
         front_state <= FRONT_FINISH;
       end
@@ -213,7 +213,7 @@ module cva_project (
     endcase
   end
 
-  // Tags of the reads in flight
+  // Tag the reads in flight
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_row_valid <= 1'b0;
@@ -234,7 +234,7 @@ module cva_project (
     read_row_last <= row_camera == cameras_m1;
   end
 
-  // Anchor and matrix row registers
+  // Capture the anchor and the matrix row
   logic signed [15:0] anchor_x;
   logic signed [15:0] anchor_y;
   logic signed [15:0] anchor_z;
@@ -256,7 +256,7 @@ module cva_project (
     row_tag_last <= read_row_last;
   end
 
-  // Row products
+  // Multiply the row by the anchor
   logic signed [31:0] product_x;
   logic signed [31:0] product_y;
   logic signed [31:0] product_z;
@@ -276,7 +276,7 @@ module cva_project (
     product_last <= row_tag_last;
   end
 
-  // Row sum
+  // Sum the row
   logic signed [33:0] row_sum;
   logic               sum_valid;
   logic [1:0]         sum_phase;
@@ -298,7 +298,7 @@ module cva_project (
     end
   end
 
-  // Reciprocal of the depth: exponent
+  // Find the exponent of the depth
   logic               depth_valid;
   logic [5:0]         depth_exponent;
   logic [5:0]         exponent_next;
@@ -328,7 +328,7 @@ module cva_project (
     depth_last <= sum_last;
   end
 
-  // Reciprocal: mantissa index, bits e-1 to e-8 of the depth
+  // Take bits e-1 to e-8 of the depth as the table index
   logic               index_valid;
   logic [7:0]         index;
   logic [40:0]        depth_extended;
@@ -351,7 +351,7 @@ module cva_project (
     index_last <= depth_last;
   end
 
-  // Reciprocal: table
+  // Look up the reciprocal
   logic               recip_valid;
   logic [15:0]        recip;
   logic [5:0]         recip_exponent;
@@ -380,7 +380,7 @@ module cva_project (
 
   assign numerator = recip_second ? recip_v : recip_u;
 
-  // U and V: partial products, the 34-bit sums split at bit 17
+  // Multiply the 34-bit sums in two parts, split at bit 17
   logic               partial_valid;
   logic               partial_second;
   logic [32:0]        partial_low;
@@ -400,7 +400,7 @@ module cva_project (
     partial_last <= recip_last;
   end
 
-  // U and V: full products
+  // Add the partial products
   logic               full_valid;
   logic               full_second;
   logic signed [49:0] full;
@@ -418,7 +418,7 @@ module cva_project (
     full_last <= partial_last;
   end
 
-  // U and V: scale down and test the range
+  // Scale U and V down and test their range
   logic signed [49:0] shifted;
   logic               in_range;
   logic               u_in_range;
@@ -443,7 +443,7 @@ module cva_project (
     test_last <= full_last;
   end
 
-  // Stage valids of the search pipeline
+  // Advance the search pipeline
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       row_valid <= 1'b0;
@@ -491,7 +491,7 @@ module cva_project (
     end
   end
 
-  // Head offset, fixed for the head
+  // Offset the head once at start
   logic [31:0] head_offset;
 
   always_ff @(posedge datapath_clk) begin
@@ -567,7 +567,7 @@ module cva_project (
     sample_height <= level_height[back_level_next];
   end
 
-  // Sample stage 1: level scaling
+  // Scale to the level
   logic        scale_valid;
   // The fraction below 1/256 pixel is dropped.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -591,7 +591,7 @@ module cva_project (
     scale_found <= back_found;
   end
 
-  // Sample stage 2: pixel, fraction and clamping
+  // Split pixel and fraction, and clamp the taps
   logic signed [19:0] position_x;
   logic signed [19:0] position_y;
   logic signed [11:0] x0;
@@ -614,7 +614,7 @@ module cva_project (
   assign x1 = x0 + 12'd1;
   assign y1 = y0 + 12'd1;
 
-  // U and V are below 65,536, so x0 >= -1 and x0 + 1 <= W; only these two sides need a test.
+  // U and V are below 65,536, so x0 >= -1 and x0 + 1 <= W, and only these two sides need a test.
   assign x0_out = x0[11];
   assign y0_out = y0[11];
   assign x1_out = x1 >= {1'b0, width};
@@ -645,7 +645,7 @@ module cva_project (
     clamp_found <= scale_found;
   end
 
-  // Sample stage 3: pixel index of each tap
+  // Index the pixel of each tap
   logic [21:0] pixel [4];
   logic [21:0] row_start0;
   logic [21:0] row_start1;
@@ -677,7 +677,7 @@ module cva_project (
     pixel_found <= clamp_found;
   end
 
-  // Sample stage 4: byte addresses
+  // Form the byte addresses
   logic         address_valid;
   logic [127:0] address;
   logic [27:0]  address_descriptor;
@@ -693,7 +693,7 @@ module cva_project (
     end
   end
 
-  // Sample stage valids; stage 4 waits while the FIFO is full
+  // Advance the sample stages. The last one waits while the FIFO is full.
   logic address_take;
   logic request_load;
 
@@ -716,7 +716,7 @@ module cva_project (
 
   assign samples_busy = scale_valid | clamp_valid | pixel_valid | address_valid;
 
-  // Key-valid bit of every sample
+  // Write the key-valid bit of every sample
   logic       key_write_reg;
   logic [7:0] key_index_reg;
   logic       key_bit_reg;
@@ -738,7 +738,7 @@ module cva_project (
   assign key_valid_index = key_index_reg;
   assign key_valid_bit = key_bit_reg;
 
-  // Request register; tap_ready goes straight to its load enable
+  // Hold the request until the bridge takes it, with tap_ready straight on the load enable
   logic [127:0] request_address;
   logic [27:0]  request_descriptor;
 
@@ -764,7 +764,7 @@ module cva_project (
   assign descriptor_push = tap_valid & tap_ready;
   assign descriptor = request_descriptor;
 
-  // Done once every request is out
+  // Signal done once every request is out
   logic done_reg;
 
   assign finish = ~front_busy & ~back_full & ~samples_busy & ~tap_valid_reg;

@@ -37,7 +37,7 @@ module cva_stream_in (
   output logic [31:0]  qbank_write_data
 );
 
-  // Beat register at the pins
+  // Register the beat at the pins
   logic         tready_reg;
   logic         accept;
   logic         beat_valid;
@@ -95,7 +95,7 @@ module cva_stream_in (
   logic       tready_next;
   logic       start_ok;
 
-  // Current word to write
+  // Select the word to write
   logic       word_valid;
   logic       word_anchor;
   logic [4:0] word_beat;
@@ -255,7 +255,7 @@ module cva_stream_in (
   assign frame_error_toggle = frame_flag;
   assign waiting_for_anchor = ~expect_query & ~in_block & ~dropping & ~beat_valid & ~write_active;
 
-  // Anchor memory port: the projection read wins
+  // Let a projection read win the anchor memory
   logic anchor_word_write;
 
   assign anchor_word_write = word_valid & word_anchor & ~anchor_read;
@@ -264,7 +264,7 @@ module cva_stream_in (
   assign abank_address = anchor_read ? anchor_read_address : {anchor_half, word_beat[3:0], word_index[1:0]};
   assign abank_write_data = beat_data[64 * word_index[1:0] +: 64];
 
-  // Query bank writes
+  // Write the query banks
   assign qbank_write[0] = word_valid & ~word_anchor & ~query_bank;
   assign qbank_write[1] = word_valid & ~word_anchor & query_bank;
   assign qbank_write_address = {word_beat, word_index};
