@@ -8,12 +8,13 @@ set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk
-# The divider outside the block delays cfg_clk behind core_clk by 150 ps to 250 ps.
-# The integration notes give the same window, and the cfg_clk tree is built so that
-# its registers see the core_clk insertion delay with this latency included.
+# The divider outside the block delays cfg_clk behind core_clk by 50 ps to 150 ps,
+# a divide-by-2 flop and its buffer from the fast to the slow corner. The integration
+# notes give the same window. With it, the short cfg_clk tree brings its registers
+# to the core_clk insertion delay, within the 80 ps of core skew at both corners.
 create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
-set_clock_latency -source -early 150 [get_clocks cfg_clk]
-set_clock_latency -source -late 250 [get_clocks cfg_clk]
+set_clock_latency -source -early 50 [get_clocks cfg_clk]
+set_clock_latency -source -late 150 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 75 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 

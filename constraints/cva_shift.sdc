@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # cfg_clk
 # Same divider window as in functional mode.
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
-set_clock_latency -source -early 150 [get_clocks cfg_clk]
-set_clock_latency -source -late 250 [get_clocks cfg_clk]
+set_clock_latency -source -early 50 [get_clocks cfg_clk]
+set_clock_latency -source -late 150 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 75 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
