@@ -22,15 +22,17 @@ CONSTRAINTS = $(filter-out constraints/cva_shift.sdc,$(wildcard constraints/*.sd
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
 CTS_INPUTS = flow/config.mk flow/cts_start.tcl flow/cts_done.tcl flow/write_def.tcl tools/flow.mk
+FINISH_INPUTS = flow/config.mk flow/final_start.tcl flow/write_def.tcl tools/flow.mk
 ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/write_def.tcl tools/flow.mk tools/route_rules.tcl
 PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
 
-.PHONY: synth floorplan place cts route clock-report pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route gds clock-report pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
 synth: $(DONE)/synth
 floorplan: $(DONE)/floorplan
 place: $(DONE)/place
 cts: $(DONE)/cts
 route: $(DONE)/route
+gds: $(DONE)/gds
 
 # Stage digests
 # Each stage reruns when the content of its inputs changes, not their dates: a digest
@@ -51,6 +53,8 @@ $(DIGESTS)/cts: $(DIGESTS)/place FORCE
 	$(call digest,$< $(CTS_INPUTS))
 $(DIGESTS)/route: $(DIGESTS)/cts FORCE
 	$(call digest,$< $(ROUTE_INPUTS))
+$(DIGESTS)/gds: $(DIGESTS)/route FORCE
+	$(call digest,$< $(FINISH_INPUTS))
 
 # Write a stage's DEF beside its database
 define stage_def
@@ -91,6 +95,13 @@ $(DONE)/cts: $(DIGESTS)/cts | $(DONE)/place
 $(DONE)/route: $(DIGESTS)/route | $(DONE)/cts
 	$(LAYOUT) do-route
 	$(call stage_def,5_route)
+	touch $@
+
+# fill, final report with extraction, and the merged GDS
+$(DONE)/gds: $(DIGESTS)/gds | $(DONE)/route
+	$(LAYOUT) do-finish
+	$(LAYOUT) do-gds
+	$(call stage_def,6_final)
 	touch $@
 
 # CI: the flow through placement, the checks of both modes' constraints, macros and

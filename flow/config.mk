@@ -56,6 +56,9 @@ export HOLD_SLACK_MARGIN = 5
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CVA_FLOW_DIR)/route_start.tcl
 
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(CVA_FLOW_DIR)/final_start.tcl
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

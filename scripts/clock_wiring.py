@@ -31,6 +31,9 @@ def main():
     statements = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", body, re.M | re.S).group(1).split(";")
     placed = components([statement.strip() for statement in statements], units)
     masters = {name: master for name, (master, _) in placed.items()}
+    ports = {name: (int(x) / units, int(y) / units) for name, x, y in re.findall(
+        r"^\s+- (\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+        re.search(r"^PINS \d+ ;(.*?)^END PINS", body, re.M | re.S).group(1), re.M | re.S)}
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", body, re.M | re.S).group(1).split(";")
 
     # clock nets with their sinks and wires
@@ -41,10 +44,11 @@ def main():
         name = re.match(r"\s*- (\S+)", statement).group(1)
         pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+ ROUTED")[0])
         leaf = any(inst != "PIN" and SINK_CELL.match(masters.get(inst, "")) for inst, _ in pins)
-        # a segment below the trunk layers that starts or ends at a cell of the net
-        # is the way into that cell's pin
+        # a segment below the trunk layers that starts or ends at a cell or port of the
+        # net is the way into that pin
         reach = args.reach
         boxes = [box(cells, masters[inst], placed[inst][1]) for inst, _ in pins if inst != "PIN" and placed[inst][1]]
+        boxes += [ports[pin] * 2 for inst, pin in pins if inst == "PIN" and pin in ports]
         near = lambda x, y: any(b[0] - reach <= x <= b[2] + reach and b[1] - reach <= y <= b[3] + reach
                                 for b in boxes)
         segments = []
