@@ -162,6 +162,8 @@ module cva_tb;
   // register shadow
 
   bit [31:0] shadow_register [16];
+  bit write_busy = 1'b0;
+  bit [11:0] write_op_address = '0;
   calib_table_t shadow_calib;
   bit [31:0] shadow_staging;
 
@@ -593,8 +595,6 @@ module cva_tb;
   int reads_issued = 0;
   int reads_done = 0;
 
-  bit write_busy = 1'b0;
-  bit [11:0] write_op_address = '0;
   write_op_t write_op;
   bit aw_done;
   bit w_done;
@@ -610,6 +610,9 @@ module cva_tb;
   bit r_taken = 1'b0;
   bit [11:0] read_op_address;
 
+  bit [1:0] axil_bresp_taken;
+  bit [1:0] axil_rresp_taken;
+  bit [31:0] axil_rdata_taken;
   int axil_ready_mode = 0;
   int axil_delay_max = 0;
   bit hold_bready = 1'b0;
@@ -776,10 +779,6 @@ module cva_tb;
     axil_rresp_taken = axil_rresp;
     axil_rdata_taken = axil_rdata;
   endfunction
-
-  bit [1:0] axil_bresp_taken;
-  bit [1:0] axil_rresp_taken;
-  bit [31:0] axil_rdata_taken;
 
   // ----------------------------------------------------------------------------------------------
   // port process: every port is driven and sampled on the falling core_clk edge
