@@ -92,7 +92,7 @@ module cva_project (
 
   front_state_t front_state;
   logic [5:0]   anchor_index;
-  logic [5:0]   row_address;
+  logic [4:0]   camera_row;
   logic [1:0]   row_phase;
   logic [2:0]   row_camera;
   logic         aborting;
@@ -122,8 +122,8 @@ module cva_project (
       busy_reg <= 1'b0;
       aborting <= 1'b0;
       anchor_index <= 6'd0;
-      row_address <= 6'd0;
-      row_phase <= 2'd0;
+      camera_row <= 5'd0;
+      row_phase <= 2'd2;
       row_camera <= 3'd0;
     end else begin
       if (abort & busy_reg) begin
@@ -139,22 +139,26 @@ module cva_project (
           end
         end
         FRONT_ANCHOR: begin
-          row_address <= 6'd0;
-          row_phase <= 2'd0;
+          camera_row <= 5'd0;
+          row_phase <= 2'd2;
           row_camera <= 3'd0;
           front_state <= FRONT_ROWS;
         end
+        // Read the depth row first, so that its reciprocal is ready when the U and V
+        // rows arrive and they need not travel with it.
         FRONT_ROWS: begin
-          row_address <= row_address + 6'd1;
-          if (row_phase == 2'd2) begin
-            row_phase <= 2'd0;
-            row_camera <= row_camera + 3'd1;
-            if (row_camera == cameras_m1) begin
-              front_state <= FRONT_WAIT;
+          case (row_phase)
+            2'd2: row_phase <= 2'd0;
+            2'd0: row_phase <= 2'd1;
+            default: begin
+              row_phase <= 2'd2;
+              camera_row <= camera_row + 5'd3;
+              row_camera <= row_camera + 3'd1;
+              if (row_camera == cameras_m1) begin
+                front_state <= FRONT_WAIT;
+              end
             end
-          end else begin
-            row_phase <= row_phase + 2'd1;
-          end
+          endcase
         end
         FRONT_WAIT: begin
           if (search_done) begin
@@ -209,7 +213,7 @@ module cva_project (
     case (front_state)
       FRONT_BASE0: calib_read_address = 6'd24 + {2'd0, capture_camera, 1'b0};
       FRONT_BASE1: calib_read_address = 6'd25 + {2'd0, capture_camera, 1'b0};
-      default: calib_read_address = row_address;
+      default: calib_read_address = {1'b0, camera_row} + {4'd0, row_phase};
     endcase
   end
 
@@ -304,8 +308,6 @@ module cva_project (
   logic [5:0]         exponent_next;
   logic               depth_positive;
   logic [32:0]        depth;
-  logic signed [33:0] depth_u;
-  logic signed [33:0] depth_v;
   logic [2:0]         depth_camera;
   logic               depth_last;
 
@@ -322,8 +324,6 @@ module cva_project (
     depth_exponent <= exponent_next;
     depth_positive <= ~row_sum[33] & (row_sum != 34'sd0);
     depth <= row_sum[32:0];
-    depth_u <= sum_u;
-    depth_v <= sum_v;
     depth_camera <= sum_camera;
     depth_last <= sum_last;
   end
@@ -334,8 +334,6 @@ module cva_project (
   logic [40:0]        depth_extended;
   logic [5:0]         index_exponent;
   logic               index_positive;
-  logic signed [33:0] index_u;
-  logic signed [33:0] index_v;
   logic [2:0]         index_camera;
   logic               index_last;
 
@@ -345,8 +343,6 @@ module cva_project (
     index <= depth_extended[depth_exponent +: 8];
     index_exponent <= depth_exponent;
     index_positive <= depth_positive;
-    index_u <= depth_u;
-    index_v <= depth_v;
     index_camera <= depth_camera;
     index_last <= depth_last;
   end
@@ -356,8 +352,6 @@ module cva_project (
   logic [15:0]        recip;
   logic [5:0]         recip_exponent;
   logic               recip_positive;
-  logic signed [33:0] recip_u;
-  logic signed [33:0] recip_v;
   logic [2:0]         recip_camera;
   logic               recip_last;
 
@@ -366,19 +360,17 @@ module cva_project (
       recip <= RECIP[16 * index +: 16];
       recip_exponent <= index_exponent;
       recip_positive <= index_positive;
-      recip_u <= index_u;
-      recip_v <= index_v;
       recip_camera <= index_camera;
       recip_last <= index_last;
     end
   end
 
   // U and V share one multiplier pair, U in the table's cycle and V in the next.
-  // A camera takes three cycles, so the pair is free again in time.
+  // The next camera's U and V sums land only after these two cycles, so both are still held.
   logic               recip_second;
   logic signed [33:0] numerator;
 
-  assign numerator = recip_second ? recip_v : recip_u;
+  assign numerator = recip_second ? sum_v : sum_u;
 
   // Multiply the 34-bit sums in two parts, split at bit 17
   logic               partial_valid;
@@ -738,10 +730,9 @@ module cva_project (
   assign key_valid_index = key_index_reg;
   assign key_valid_bit = key_bit_reg;
 
-  // Hold the request until the bridge takes it, with tap_ready straight on the load enable
-  logic [127:0] request_address;
-  logic [27:0]  request_descriptor;
-
+  // Hold the request until the bridge takes it, with tap_ready straight on the load enable.
+  // The address stage is the request's data register, because no sample enters the
+  // stages while a request waits.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tap_valid_reg <= 1'b0;
@@ -752,17 +743,10 @@ module cva_project (
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (request_load) begin
-      request_address <= address;
-      request_descriptor <= address_descriptor;
-    end
-  end
-
   assign tap_valid = tap_valid_reg & port_reset_n;
-  assign tap_addr = request_address;
+  assign tap_addr = address;
   assign descriptor_push = tap_valid & tap_ready;
-  assign descriptor = request_descriptor;
+  assign descriptor = address_descriptor;
 
   // Signal done once every request is out
   logic done_reg;
@@ -784,6 +768,7 @@ module cva_project (
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(request_load && tap_valid_reg)) else $error("tap request register overwritten");
+      assert (!(pixel_valid && tap_valid_reg)) else $error("address stage reloaded under a waiting request");
       assert (!(start && busy_reg)) else $error("projection started while busy");
       assert (!((anchor_capture || read_row_valid || read_base_low || read_base_high || issue || address_valid) && !busy_reg))
         else $error("datapath load with its clock gated off");
