@@ -480,6 +480,11 @@ module cva #(
 
   // bank words of each lane group: even banks to group A, odd banks to group B
   logic [127:0] group_word [2];
+  logic         data_enable;
+
+  // Mask the value of an invalid key, whose bank word was never written, so that
+  // X in a four-state simulation stays out of the accumulators. Its p is 0 anyway.
+  assign data_enable = !operand_sum_mode || weight_valid;
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
@@ -502,6 +507,7 @@ module cva #(
   logic [7:0]          score_key;
   logic [3:0]          score_query;
   logic [11:0]         weight;
+  logic                weight_valid;
 
   cva_score_tree #(
     .LANES (LANES)
@@ -539,7 +545,7 @@ module cva #(
 
     logic [7:0] data_byte;
 
-    assign data_byte = group_word[GROUP][(8*(LANES == 16 ? int'(operand_sub) : 0) + INDEX)*8 +: 8];
+    assign data_byte = group_word[GROUP][(8*(LANES == 16 ? int'(operand_sub) : 0) + INDEX)*8 +: 8] & {8{data_enable}};
 
     cva_mac_lane u_lane (
       .clk              (GROUP == 0 ? lanes_a_clk : lanes_b_clk),
@@ -579,6 +585,7 @@ module cva #(
     .sbank_read_address (sbank_read_address),
     .sbank_read_data    (sbank_read_data),
     .weight             (weight),
+    .weight_valid       (weight_valid),
     .row_sum            (row_sum)
   );
 

@@ -50,7 +50,7 @@ module cva_normalize #(
     end
   end
 
-  // sweep control
+  // start a sweep when the result stream has room
   logic       pending;
   logic       running;
   logic [5:0] count;
@@ -121,7 +121,7 @@ module cva_normalize #(
     end
   end
 
-  // channel pipeline valid bits
+  // track the channels in flight
   logic [6:1] stage_valid;
 
   always_ff @(posedge clk) begin
@@ -209,7 +209,7 @@ module cva_normalize #(
     end
   end
 
-  // index of the result in the beat pair
+  // place each result in its beat pair
   logic [5:0] out_count;
   logic       last_sub;
   logic       pair;

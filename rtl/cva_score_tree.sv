@@ -65,7 +65,7 @@ module cva_score_tree #(
     end
   end
 
-  // control pipeline, stage n holds the issue of n cycles ago
+  // delay the issue controls, stage n holding the issue of n cycles ago
   logic [6:1] stage_valid;
   logic [5:1] stage_first;
   logic [6:1] stage_last;

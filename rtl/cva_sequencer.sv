@@ -310,7 +310,7 @@ module cva_sequencer #(
                             || (pass_state == PASS_SUM && pass_query == 4'd15
                                 && pass_step == 2'(STEPS - 1) && pass_key >= CREDIT_KEY));
 
-  // score and sum passes
+  // run the score and sum passes
   assign pass_last = pass_query == 4'd15 && pass_key == 8'd255 && pass_step == 2'(STEPS - 1);
   assign sweep_stall = pass_key == 8'd0 && !fill_room;
 
@@ -415,7 +415,7 @@ module cva_sequencer #(
   assign sum_first = pass_key == 8'd0;
   assign sum_row = pass_step == 2'd0;
 
-  // sum pass control, stage n holds the issue of n cycles ago
+  // delay the sum pass controls, stage n holding the issue of n cycles ago
   logic [8:1] stage_valid;
   logic [7:1] stage_first;
   logic [8:1] stage_last;
@@ -446,7 +446,7 @@ module cva_sequencer #(
     end
   end
 
-  // value reads
+  // read the values
   logic value_half;
 
   assign value_half = stage_sweep[4] >= 2'(STEPS / 2);

@@ -29,6 +29,7 @@ module cva_softmax (
   output logic [7:0]         sbank_read_address,
   input  logic [255:0]       sbank_read_data,
   output logic [11:0]        weight,
+  output logic               weight_valid,
   output logic [19:0]        row_sum
 );
 
@@ -115,7 +116,7 @@ module cva_softmax (
     end
   end
 
-  // sum pass control, stage n holds the issue of n cycles ago
+  // delay the sum pass controls, stage n holding the issue of n cycles ago
   logic [5:1] stage_valid;
   logic [5:1] stage_first;
   logic [5:1] stage_row;
@@ -150,7 +151,7 @@ module cva_softmax (
     key_valid <= active_valid[lookup_index];
   end
 
-  // running maximum over the valid keys of a query
+  // keep the running maximum over the valid keys of a query
   logic signed [15:0] running_max;
   logic signed [15:0] max_base;
   logic signed [15:0] max_next;
@@ -184,7 +185,7 @@ module cva_softmax (
     selected_score <= sbank_read_data[word_bank*64 + stage_key[1][1:0]*16 +: 16];
   end
 
-  // d = M - S, then t = d * SCALE in two halves of SCALE, added in the next stage
+  // form d = M - S, then t = d * SCALE in two halves of SCALE, added in the next stage
   logic [15:0] distance;
   logic [15:0] exponent_low;
   logic [19:0] exponent_high;
@@ -198,8 +199,9 @@ module cva_softmax (
 
   assign exponent = exponent_high + 20'(exponent_low);
 
-  // p = EXP[tf] >> ti
+  // look up p = EXP[tf] >> ti
   always_ff @(posedge softmax_clk) begin
+    weight_valid <= key_valid;
     if (key_valid && exponent[23:10] < 14'd12) begin
       weight <= exp_table(exponent[9:4]) >> exponent[13:10];
     end else begin
@@ -207,7 +209,7 @@ module cva_softmax (
     end
   end
 
-  // row sum in the first sweep of a query
+  // add the row sum in the first sweep of a query
   always_ff @(posedge softmax_clk) begin
     if (stage_valid[5] && stage_row[5]) begin
       if (stage_first[5]) begin

@@ -21,7 +21,7 @@ module cva_stream_out (
   output logic [255:0] res_tdata
 );
 
-  // two beats of one query fill here in any order
+  // fill two beats of one query in any order
   logic [15:0] fill [32];
   logic        pair_complete;
   logic        pair_last;
@@ -66,7 +66,7 @@ module cva_stream_out (
     end
   end
 
-  // output register
+  // load the output register
   always_ff @(posedge clk) begin
     if (load) begin
       for (int slot = 0; slot < 16; slot++) begin
