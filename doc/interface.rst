@@ -191,7 +191,8 @@ The block checker accepts each beat and checks every block:
 On a violation the checker sets ``STATUS.FRAME_ERR`` and drops beats up to and
 including the next beat with ``qry_tlast`` = 1. A beat with ``qry_tlast`` = 1
 that arrives early is the last dropped beat. After the drop it expects an anchor
-block. A dropped block produces nothing. If the dropped block belongs to a tile
+block. A dropped block produces nothing. A tile whose anchor block is dropped never
+runs and issues no tap request. If a dropped query block belongs to a tile
 that has started, the tile is aborted: the heads whose query blocks were
 complete produce their results, and the head of the dropped block and all later
 heads of that tile produce none. Tap requests already accepted for an aborted
@@ -424,7 +425,12 @@ behind it is in reset.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Returns the registers to their reset values (``ENABLE`` to 0). A write
-       whose response has not been given when the reset asserts has no effect.
+       takes effect in the cycle where its response is raised (``axil_bvalid``
+       rises), so a write whose ``axil_bvalid`` has not risen when the reset
+       asserts has no effect. The calibration staging register is not reset, so
+       after this reset you must write a row's low word before its high word. A
+       frame error whose block ends while the reset is in progress is not
+       recorded in ``FRAME_ERR``.
        Tiles in flight finish with their own copy of the configuration. The
        AXI4-Lite master must share this reset.
 
