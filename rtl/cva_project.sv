@@ -194,9 +194,6 @@ module cva_project (
             front_state <= FRONT_IDLE;
           end
         end
-        default: begin
-          front_state <= FRONT_IDLE;
-        end
       endcase
       // An abort ends the search at once, and the requests in flight still drain.
       if (abort & busy_reg & (front_state != FRONT_IDLE)) begin
