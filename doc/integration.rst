@@ -20,7 +20,7 @@ Clocks
      - reference for all timing, source latency 0
    * - ``cfg_clk``
      - 2.5 ns
-     - ``core_clk`` divided by 2, rising edges aligned at the divider, arriving 150 ps to 250 ps after ``core_clk``
+     - ``core_clk`` divided by 2, rising edges aligned at the divider, arriving 50 ps to 150 ps after ``core_clk``
 
 The two clocks are timed as synchronous, with no synchronizers between them,
 so the window of ``cfg_clk`` is part of the block's timing. The SDC gives
