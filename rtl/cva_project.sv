@@ -328,16 +328,17 @@ module cva_project (
   // Take bits e-1 to e-8 of the depth as the table index
   logic               index_valid;
   logic [7:0]         index;
-  logic [40:0]        depth_extended;
+  logic [71:0]        depth_extended;
   logic [5:0]         index_exponent;
   logic               index_positive;
   logic [2:0]         index_camera;
   logic               index_last;
 
-  assign depth_extended = {depth, 8'd0};
+  // Pad the top so that every exponent the register can hold selects defined bits.
+  assign depth_extended = {31'd0, depth, 8'd0};
 
   always_ff @(posedge datapath_clk) begin
-    index <= depth_extended[depth_exponent +: 8];
+    index <= depth_extended[{1'b0, depth_exponent} +: 8];
     index_exponent <= depth_exponent;
     index_positive <= depth_positive;
     index_camera <= depth_camera;
