@@ -386,6 +386,7 @@ module cva_tb;
   int bridge_latency_min = 224;
   int bridge_latency_max = 224;
   bit beat_delay_random = 1'b0;
+  bit beat_at_bound = 1'b0;
   bit tap_valid_before = 1'b0;
   bit [127:0] tap_addr_before = '0;
   bit tap_taken_before = 1'b0;
@@ -484,7 +485,11 @@ module cva_tb;
     if (credit_cycle.size() > 0 && bridge_request.size() > 0 && bridge_held[0] <= cycle + 1) begin
       earliest = (credit_cycle[0] > bridge_held[0]) ? credit_cycle[0] : bridge_held[0];
       deadline = earliest + 4;
-      send = !beat_delay_random || chance(40) || cycle + 1 >= deadline;
+      if (beat_at_bound) begin
+        send = cycle + 1 >= deadline;
+      end else begin
+        send = !beat_delay_random || chance(40) || cycle + 1 >= deadline;
+      end
       if (send) begin
         feat_valid = 1'b1;
         feat_data = request_beat(bridge_request[0], bridge_beat);
@@ -1306,12 +1311,15 @@ module cva_tb;
       int second;
       longint start_cycle;
       longint total;
+      beat_at_bound = 1'b1;
       stimulus::make_calibration(calibration);
       configuration = make_configuration(2, 4, 2, 96, 64);
       start_engine(configuration);
       read_register(ADDR_LANES, lanes);
-      first = plan_tile(2);
-      second = plan_tile(2);
+
+      // Every anchor lands in a camera, so that every head gathers all 256 samples
+      first = plan_tile(2, ANCHOR_CENTRAL);
+      second = plan_tile(2, ANCHOR_CENTRAL);
       start_cycle = cycle;
       push_tile(first);
       push_tile(second);
@@ -1324,7 +1332,10 @@ module cva_tb;
       for (int i = 1; i < result_last_cycle.size(); i++) begin
         total += result_last_cycle[i] - result_last_cycle[i - 1];
       end
-      $display("FIGURE head_cycles %0d", total / (result_last_cycle.size() - 1));
+      if (run_stats.valid_samples != 4 * 256) begin
+      fail($sformatf("workload: %0d valid samples, expected every one of 1024", run_stats.valid_samples));
+    end
+    $display("FIGURE head_cycles %0d", total / (result_last_cycle.size() - 1));
       $display("FIGURE lanes %0d", lanes[7:0]);
       $display("FIGURE cycles %0d", result_last_cycle[result_last_cycle.size() - 1] - start_cycle);
       if (lanes[7:0] != 16 && lanes[7:0] != 32) begin
