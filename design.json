@@ -34,7 +34,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=toggle", "+test=edges", "+test=malformed", "+test=calib", "+test=core_reset", "+test=cfg_reset", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=stalls +seed=3", "+test=toggle", "+test=edges", "+test=heads", "+test=malformed", "+test=calib", "+test=core_reset", "+test=cfg_reset", "+test=resets"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/cva_model_pkg.sv",

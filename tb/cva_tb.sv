@@ -622,8 +622,10 @@ module cva_tb;
   int axil_delay_max = 0;
   bit hold_bready = 1'b0;
   bit bvalid_seen = 1'b0;
-  longint w_accept_cycle = 0;
-  longint aw_accept_cycle = 0;
+  longint aw_edge = 0;
+  longint w_edge = 0;
+  longint b_edge = 0;
+  longint ar_edge = 0;
   longint cfg_release_cycle = -100;
   longint core_release_cycle = -100;
 
@@ -682,12 +684,10 @@ module cva_tb;
     if (aw_taken) begin
       aw_done = 1'b1;
       axil_awvalid = 1'b0;
-      aw_accept_cycle = cycle;
     end
     if (w_taken) begin
       w_done = 1'b1;
       axil_wvalid = 1'b0;
-      w_accept_cycle = cycle;
     end
     if (b_taken) begin
       write_response[writes_done] = int'(axil_bresp_taken);
@@ -779,6 +779,12 @@ module cva_tb;
     w_taken = axil_wvalid && axil_wready;
     b_taken = axil_bvalid && axil_bready;
     ar_taken = axil_arvalid && axil_arready;
+
+    // the rising edge of each transfer
+    if (aw_taken) aw_edge = cycle + 1;
+    if (w_taken) w_edge = cycle + 1;
+    if (b_taken) b_edge = cycle + 1;
+    if (ar_taken) ar_edge = cycle + 1;
     r_taken = axil_rvalid && axil_rready;
     axil_bresp_taken = axil_bresp;
     axil_rresp_taken = axil_rresp;
@@ -1454,6 +1460,33 @@ module cva_tb;
       if (run_stats.empty_queries < 16) fail("edges: no query without a valid key");
     endtask
 
+    static task automatic run_heads();
+      tile_config_t configuration;
+      int first;
+      int second;
+      stimulus::make_calibration(calibration);
+
+      // eight heads on eight cameras, with a large head stride
+      step("a tile of eight heads");
+      configuration = make_configuration(8, 8, 3, 64, 64);
+      configuration.head_stride = 32'h0765_4380;
+      start_engine(configuration);
+      first = plan_tile(8);
+      push_tile(first);
+      wait_started(first);
+
+      // three heads on seven cameras
+      step("a tile of three heads");
+      configuration = make_configuration(3, 7, 1, 300, 150);
+      write_configuration(configuration);
+      second = plan_tile(3, ANCHOR_ANY, QUERY_SMALL);
+      push_tile(second);
+      wait_done("heads", 400000);
+      if (result_heads_received != 11) begin
+        fail($sformatf("heads: %0d result heads, expected 11", result_heads_received));
+      end
+    endtask
+
     static task automatic wait_accepted(string what, longint limit = 100000);
       longint start;
       start = cycle;
@@ -1670,6 +1703,31 @@ module cva_tb;
       check_register(12'(ADDR_LEVEL + 4), 32'h0001_07ff);
       write_register(ADDR_SCALE, 32'hffff_ff12, OKAY, 4'b1110);
       check_register(ADDR_SCALE, 32'h40);
+
+      // A read in the cycle of a write to the same register returns the old value
+      step("read and write of one register together");
+      write_register(ADDR_STRIDE, 32'h0000_1000);
+      for (int trial = 0; trial < 4; trial++) begin
+        bit [31:0] old_value;
+        bit [31:0] new_value;
+        old_value = shadow_register[ADDR_STRIDE / 4];
+        new_value = old_value + 32'h80;
+        post_write(ADDR_STRIDE, new_value);
+        read_register(ADDR_STRIDE, data);
+        while (write_busy || write_queue.size() > 0) begin
+          @(posedge core_clk);
+        end
+        $display("cycle %0d: read at edge %0d, write at %0d and %0d, response at %0d", cycle, ar_edge, aw_edge,
+                 w_edge, b_edge);
+        if (ar_edge <= w_edge && ar_edge <= aw_edge) begin
+          if (data != old_value) fail($sformatf("read with the write: %08h, expected the old value %08h", data, old_value));
+        end else if (ar_edge > b_edge) begin
+          if (data != new_value) fail($sformatf("read after the write: %08h, expected %08h", data, new_value));
+        end else begin
+          $display("cycle %0d: read between the write handshakes and the response, not checked", cycle);
+        end
+        wait_cycles(trial);
+      end
 
       // the table takes writes while disabled and idle
       step("the table takes writes while disabled and idle");
@@ -2026,6 +2084,7 @@ module cva_tb;
         "core_reset": run_core_reset();
         "cfg_reset": run_cfg_reset();
         "resets": run_resets();
+      "heads": run_heads();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
