@@ -480,6 +480,7 @@ module cva #(
 
   // bank words of each lane group: even banks to group A, odd banks to group B
   logic [127:0] group_word [2];
+  logic         weight_valid;
   logic         data_enable;
 
   // Mask the value of an invalid key, whose bank word was never written, so that
@@ -507,7 +508,6 @@ module cva #(
   logic [7:0]          score_key;
   logic [3:0]          score_query;
   logic [11:0]         weight;
-  logic                weight_valid;
 
   cva_score_tree #(
     .LANES (LANES)

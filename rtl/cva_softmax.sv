@@ -34,74 +34,16 @@ module cva_softmax (
 );
 
   // EXP[f] = round(4095 * 2^(-f/64))
-  function automatic logic [11:0] exp_table(input logic [5:0] fraction);
-    case (fraction)
-      6'd0: return 12'd4095;
-      6'd1: return 12'd4051;
-      6'd2: return 12'd4007;
-      6'd3: return 12'd3964;
-      6'd4: return 12'd3921;
-      6'd5: return 12'd3879;
-      6'd6: return 12'd3837;
-      6'd7: return 12'd3796;
-      6'd8: return 12'd3755;
-      6'd9: return 12'd3715;
-      6'd10: return 12'd3675;
-      6'd11: return 12'd3635;
-      6'd12: return 12'd3596;
-      6'd13: return 12'd3557;
-      6'd14: return 12'd3519;
-      6'd15: return 12'd3481;
-      6'd16: return 12'd3443;
-      6'd17: return 12'd3406;
-      6'd18: return 12'd3370;
-      6'd19: return 12'd3333;
-      6'd20: return 12'd3297;
-      6'd21: return 12'd3262;
-      6'd22: return 12'd3227;
-      6'd23: return 12'd3192;
-      6'd24: return 12'd3158;
-      6'd25: return 12'd3124;
-      6'd26: return 12'd3090;
-      6'd27: return 12'd3057;
-      6'd28: return 12'd3024;
-      6'd29: return 12'd2991;
-      6'd30: return 12'd2959;
-      6'd31: return 12'd2927;
-      6'd32: return 12'd2896;
-      6'd33: return 12'd2864;
-      6'd34: return 12'd2834;
-      6'd35: return 12'd2803;
-      6'd36: return 12'd2773;
-      6'd37: return 12'd2743;
-      6'd38: return 12'd2713;
-      6'd39: return 12'd2684;
-      6'd40: return 12'd2655;
-      6'd41: return 12'd2627;
-      6'd42: return 12'd2598;
-      6'd43: return 12'd2570;
-      6'd44: return 12'd2543;
-      6'd45: return 12'd2515;
-      6'd46: return 12'd2488;
-      6'd47: return 12'd2461;
-      6'd48: return 12'd2435;
-      6'd49: return 12'd2409;
-      6'd50: return 12'd2383;
-      6'd51: return 12'd2357;
-      6'd52: return 12'd2332;
-      6'd53: return 12'd2307;
-      6'd54: return 12'd2282;
-      6'd55: return 12'd2257;
-      6'd56: return 12'd2233;
-      6'd57: return 12'd2209;
-      6'd58: return 12'd2185;
-      6'd59: return 12'd2161;
-      6'd60: return 12'd2138;
-      6'd61: return 12'd2115;
-      6'd62: return 12'd2092;
-      default: return 12'd2070;
-    endcase
-  endfunction
+  localparam logic [11:0] EXP_TABLE [64] = '{
+    12'd4095, 12'd4051, 12'd4007, 12'd3964, 12'd3921, 12'd3879, 12'd3837, 12'd3796,
+    12'd3755, 12'd3715, 12'd3675, 12'd3635, 12'd3596, 12'd3557, 12'd3519, 12'd3481,
+    12'd3443, 12'd3406, 12'd3370, 12'd3333, 12'd3297, 12'd3262, 12'd3227, 12'd3192,
+    12'd3158, 12'd3124, 12'd3090, 12'd3057, 12'd3024, 12'd2991, 12'd2959, 12'd2927,
+    12'd2896, 12'd2864, 12'd2834, 12'd2803, 12'd2773, 12'd2743, 12'd2713, 12'd2684,
+    12'd2655, 12'd2627, 12'd2598, 12'd2570, 12'd2543, 12'd2515, 12'd2488, 12'd2461,
+    12'd2435, 12'd2409, 12'd2383, 12'd2357, 12'd2332, 12'd2307, 12'd2282, 12'd2257,
+    12'd2233, 12'd2209, 12'd2185, 12'd2161, 12'd2138, 12'd2115, 12'd2092, 12'd2070
+  };
 
   // Projection of the next head fills one vector while the current head reads the other.
   logic [255:0] next_valid;
@@ -203,7 +145,7 @@ module cva_softmax (
   always_ff @(posedge softmax_clk) begin
     weight_valid <= key_valid;
     if (key_valid && exponent[23:10] < 14'd12) begin
-      weight <= exp_table(exponent[9:4]) >> exponent[13:10];
+      weight <= EXP_TABLE[exponent[9:4]] >> exponent[13:10];
     end else begin
       weight <= 12'd0;
     end
