@@ -203,7 +203,7 @@ Units
    * - ``cva_mac_lane``
      - one MAC lane: 13 x 8 signed multiplier, operand and product registers, 28-bit accumulator
    * - ``cva_score_tree``
-     - pipelined adder tree, scaling and saturation to 16 bits, score word packing
+     - shadow and current query registers, pipelined adder tree, scaling and saturation to 16 bits, score word packing
    * - ``cva_softmax``
      - running maximum, exponent table, row sums, key-valid vectors
    * - ``cva_normalize``
@@ -243,6 +243,65 @@ channels, 256 keys are swept. The softmax unit reads four scores a word, forms
 *p*, and broadcasts it to all lanes, which accumulate *p* times the value
 channel. The row sum is accumulated in the first half. After each sweep the
 accumulators pass to the normalizer.
+
+Core pipeline
+~~~~~~~~~~~~~
+
+The sequencer issues one step of a pass each cycle, and every later stage
+follows at a fixed distance from the issue, so the stages need no handshake.
+The table gives the cycle after the issue (cycle 0) at whose end each register
+loads, and the cycle in which a macro port is driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Score pass
+     - Sum pass
+   * - Key bank read, or score bank read every fourth key
+     - 0
+     - 0
+   * - Selected score, *d*, the two halves of *d* x ``SCALE``, *p*
+     -
+     - 1, 2, 3, 4
+   * - Value bank read
+     -
+     - 4
+   * - Lane operands
+     - 1
+     - 5
+   * - Lane product
+     - 2
+     - 6
+   * - Tree (four lanes, then four sums), dot of the key, score
+     - 3, 4, 5, 6
+     -
+   * - Running maximum and score word register
+     - 7
+     -
+   * - Score bank write
+     - 8
+     -
+   * - Lane accumulator
+     -
+     - 7
+   * - Capture for the normalizer
+     -
+     - 8
+
+A score word is therefore written 8 cycles after the key read that completes
+it. At 16 lanes the last step of a key uses the word read one cycle earlier, so
+the distance is 9 cycles.
+
+The shadow query register is filled from the query bank in 16 reads while the
+current query runs, and it is copied to the current register at the first key
+read of the next query. Between the passes the sequencer waits 8 cycles for the
+last score word, and after the last sum step 8 cycles for the capture. A sum
+sweep starts only when the result stream holds no complete pair of beats, so the
+normalizer always finds room for the sweep that has just ended before the next
+capture, and ``res_tready`` stalls the engine only at the start of a sweep. With
+every sample valid and a bridge that answers at once, a head takes 20,484 cycles
+at 32 lanes in simulation.
 
 The bilinear lanes keep four 25-bit accumulators each, one for each quarter of
 a tap (key low, key high, value low, value high), and write a 256-bit quarter
