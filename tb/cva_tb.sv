@@ -189,11 +189,6 @@ module cva_tb;
     endcase
   endfunction
 
-  function automatic bit is_listed(bit [11:0] address);
-    return address <= 12'h018 || (address >= 12'h020 && address <= 12'h02c) ||
-           (address >= 12'h800 && address <= 12'h9fc);
-  endfunction
-
   function automatic bit [31:0] strobe_mask(bit [3:0] strobe);
     return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
   endfunction
@@ -388,7 +383,7 @@ module cva_tb;
   bit beat_delay_random = 1'b0;
   bit beat_at_bound = 1'b0;
   bit tap_valid_before = 1'b0;
-  bit [127:0] tap_addr_before = '0;
+  logic [127:0] tap_addr_before = '0;
   bit tap_taken_before = 1'b0;
 
   // Drop finished heads from the front of the request list
@@ -399,14 +394,14 @@ module cva_tb;
     end
   endfunction
 
-  function automatic void accept_request(bit [127:0] address);
+  function automatic void accept_request(logic [127:0] address);
     request_head_t entry;
     longint latency;
     requests_accepted++;
     note_progress();
 
     // cut an aborted head short where the next head's requests begin
-    while (request_heads.size() > 0 && request_heads[0].truncatable && request_expected[0] != address) begin
+    while (request_heads.size() > 0 && request_heads[0].truncatable && request_expected[0] !== address) begin
       entry = request_heads.pop_front();
       $display("cycle %0d: tile %0d head %0d aborted after its requests so far", cycle, entry.tile, entry.head);
       for (int i = 0; i < int'(entry.count); i++) begin
@@ -416,7 +411,7 @@ module cva_tb;
     end
     if (request_heads.size() == 0) begin
       fail($sformatf("unexpected tap request %032h", address));
-    end else if (request_expected[0] != address) begin
+    end else if (request_expected[0] !== address) begin
       fail($sformatf("tile %0d head %0d request %0d: expected %032h, got %032h", request_heads[0].tile,
                      request_heads[0].head, requests_accepted, request_expected[0], address));
       void'(request_expected.pop_front());
@@ -436,12 +431,11 @@ module cva_tb;
   endfunction
 
   function automatic void bridge();
-    longint earliest;
     longint deadline;
     bit send;
     if (!core_rst_n) begin
-      if (tap_valid || feat_credit || qry_tready || res_tvalid) begin
-        fail("core handshake output high while core_rst_n is asserted");
+      if ({tap_valid, feat_credit, qry_tready, res_tvalid} !== 4'b0000) begin
+        fail("core handshake output not low while core_rst_n is asserted");
       end
       bridge_request.delete();
       bridge_held.delete();
@@ -455,7 +449,7 @@ module cva_tb;
     end
 
     // requests: a source must hold its request until it is taken
-    if (tap_valid_before && !tap_taken_before && (!tap_valid || tap_addr != tap_addr_before)) begin
+    if (tap_valid_before && !tap_taken_before && (tap_valid !== 1'b1 || tap_addr !== tap_addr_before)) begin
       fail("tap request withdrawn or changed before it was accepted");
     end
     case (tap_ready_mode)
@@ -483,8 +477,7 @@ module cva_tb;
     // one beat a credit, once the data is held
     feat_valid = 1'b0;
     if (credit_cycle.size() > 0 && bridge_request.size() > 0 && bridge_held[0] <= cycle + 1) begin
-      earliest = (credit_cycle[0] > bridge_held[0]) ? credit_cycle[0] : bridge_held[0];
-      deadline = earliest + 4;
+      deadline = (credit_cycle[0] + 4 > bridge_held[0]) ? credit_cycle[0] + 4 : bridge_held[0];
       if (beat_at_bound) begin
         send = cycle + 1 >= deadline;
       end else begin
@@ -513,7 +506,7 @@ module cva_tb;
   int result_ready_percent = 100;
   longint result_heads_received = 0;
   bit res_tvalid_before = 1'b0;
-  bit [256:0] res_before = '0;
+  logic [256:0] res_before = '0;
   bit res_taken_before = 1'b0;
 
   function automatic void result_sink();
@@ -527,7 +520,7 @@ module cva_tb;
       res_tvalid_before = 1'b0;
       return;
     end
-    if (res_tvalid_before && !res_taken_before && (!res_tvalid || {res_tlast, res_tdata} != res_before)) begin
+    if (res_tvalid_before && !res_taken_before && (res_tvalid !== 1'b1 || {res_tlast, res_tdata} !== res_before)) begin
       fail("result beat withdrawn or changed before it was taken");
     end
     case (result_ready_mode)
@@ -549,9 +542,9 @@ module cva_tb;
     end
     tag = result_heads[0];
     expected = result_expected.pop_front();
-    if (res_tdata != expected) begin
+    if (res_tdata !== expected) begin
       for (int i = 0; i < 16; i++) begin
-        if (res_tdata[16 * i +: 16] != expected[16 * i +: 16]) begin
+        if (res_tdata[16 * i +: 16] !== expected[16 * i +: 16]) begin
           fail($sformatf("tile %0d head %0d beat %0d (query %0d channel %0d): expected %04h, got %04h",
                          tag.tile, tag.head, result_beat, result_beat / 4, 16 * (result_beat % 4) + i,
                          expected[16 * i +: 16], res_tdata[16 * i +: 16]));
@@ -559,7 +552,7 @@ module cva_tb;
         end
       end
     end
-    if (res_tlast != (result_beat == 63)) begin
+    if (res_tlast !== (result_beat == 63)) begin
       fail($sformatf("tile %0d head %0d beat %0d: res_tlast = %0b", tag.tile, tag.head, result_beat, res_tlast));
     end
     result_beat++;
@@ -594,7 +587,7 @@ module cva_tb;
   bit [11:0] read_queue [$];
   int write_response [int];
   int read_response [int];
-  bit [31:0] read_data [int];
+  logic [31:0] read_data [int];
   int writes_issued = 0;
   int writes_done = 0;
   int reads_issued = 0;
@@ -617,7 +610,7 @@ module cva_tb;
 
   bit [1:0] axil_bresp_taken;
   bit [1:0] axil_rresp_taken;
-  bit [31:0] axil_rdata_taken;
+  logic [31:0] axil_rdata_taken;
   int axil_ready_mode = 0;
   int axil_delay_max = 0;
   bit hold_bready = 1'b0;
@@ -632,8 +625,8 @@ module cva_tb;
   function automatic void axil_master();
     bit ready;
     if (!cfg_rst_n) begin
-      if (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid) begin
-        fail("AXI4-Lite handshake output high while cfg_rst_n is asserted");
+      if ({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid} !== 5'b00000) begin
+        fail("AXI4-Lite handshake output not low while cfg_rst_n is asserted");
       end
 
       // the master shares the reset: give up every operation
@@ -673,8 +666,11 @@ module cva_tb;
     end
 
     // no transfer in the first two cfg_clk cycles after the reset ends
-    if (cycle - cfg_release_cycle < 4 && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)) begin
-      fail("AXI4-Lite handshake output high within two cfg_clk cycles of the reset release");
+    if (cycle - cfg_release_cycle < 4 && {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'b00000) begin
+      fail("AXI4-Lite handshake output not low within two cfg_clk cycles of the reset release");
+    end
+    if ($isunknown({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid})) begin
+      fail("AXI4-Lite handshake output unknown");
     end
 
     // transfers made at the coming edge were decided last time
@@ -804,9 +800,13 @@ module cva_tb;
     last_progress = cycle;
   endfunction
 
+  // Handshake outputs stay low for two cycles after the release and are never unknown
   function automatic void core_release_check();
-    if (core_rst_n && cycle - core_release_cycle < 2 && (qry_tready || tap_valid || feat_credit || res_tvalid)) begin
-      fail("core handshake output high within two cycles of the reset release");
+    if (core_rst_n && cycle - core_release_cycle < 2 && {qry_tready, tap_valid, feat_credit, res_tvalid} !== 4'b0000) begin
+      fail("core handshake output not low within two cycles of the reset release");
+    end
+    if (core_rst_n && $isunknown({qry_tready, tap_valid, feat_credit, res_tvalid, res_tlast})) begin
+      fail("core handshake output unknown");
     end
   endfunction
 
@@ -1130,7 +1130,7 @@ module cva_tb;
       response = write_response[id];
     endtask
 
-    static task automatic axil_read(input bit [11:0] address, output bit [31:0] data, output int response);
+    static task automatic axil_read(input bit [11:0] address, output logic [31:0] data, output int response);
       int id;
       id = reads_issued;
       reads_issued++;
@@ -1150,7 +1150,7 @@ module cva_tb;
       end
     endtask
 
-    static task automatic read_register(bit [11:0] address, output bit [31:0] data, input int expected = OKAY);
+    static task automatic read_register(bit [11:0] address, output logic [31:0] data, input int expected = OKAY);
       int response;
       axil_read(address, data, response);
       if (response != expected) begin
@@ -1159,9 +1159,9 @@ module cva_tb;
     endtask
 
     static task automatic check_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
-      bit [31:0] data;
+      logic [31:0] data;
       read_register(address, data);
-      if ((data & mask) != (expected & mask)) begin
+      if ((data & mask) !== (expected & mask)) begin
         fail($sformatf("register 0x%03h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
       end
     endtask
