@@ -13,18 +13,19 @@ set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk
-# Same divider window as in functional mode.
+# Same divider window as in functional mode: its middle here, its half width in
+# the uncertainty between the clocks.
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
-set_clock_latency -source -early 50 [get_clocks cfg_clk]
-set_clock_latency -source -late 150 [get_clocks cfg_clk]
+set_clock_latency -source 100 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 75 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # between the clocks
-set_clock_uncertainty -setup 75 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -setup 75 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_clock_uncertainty -hold 8 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -hold 8 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Add the 50 ps half width of the divider window to the setup and hold uncertainty.
+set_clock_uncertainty -setup 125 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 125 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 58 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 58 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 source [file join $constraints_dir cva_grade.tcl]
 source [file join $constraints_dir cva_ports.tcl]
