@@ -42,11 +42,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Give the macros of each channel and clock their own clock buffer at the channel's
-# south mouth, fed from the net that feeds the nearest free-running leaf cells. The
-# macros then sit at the depth of the registers, without the long leaf wires that
-# hanging them on a far leaf net would take. The buffer drives four pins at most,
-# against some forty of a leaf cell, so the macros clock slightly ahead.
+# Give each macro clock pin its own clock buffer at the south mouth of the pin's
+# channel, below the pin, fed from the net that feeds the nearest free-running leaf
+# cells. The macros then sit at the depth of the registers, without long leaf wires:
+# hung on far leaf nets they cost 370 ps of hold at the score banks, and one buffer
+# for a whole channel gave 200 ps of slew at the pins highest up the channel. A
+# buffer with one pin clocks its macro slightly ahead of a leaf cell's forty flops.
 proc channel_of {x y} {
     foreach blockage [[ord::get_db_block] getBlockages] {
         set box [$blockage getBBox]
@@ -57,18 +58,12 @@ proc channel_of {x y} {
     }
     error "cts_done: no channel at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }
-set groups {}
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set count 0
 foreach {iterm clock} $::macro_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set box [channel_of $x $y]
-    dict lappend groups [list $clock [$box xMin] [$box xMax] [$box yMin]] $iterm
-}
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set count 0
-dict for {key pins} $groups {
-    lassign $key clock x_left x_right y_bottom
-    set x [expr {($x_left + $x_right) / 2}]
-    set y [expr {$y_bottom - [ord::microns_to_dbu 1.0]}]
+    set y [expr {[$box yMin] - [ord::microns_to_dbu 1.0]}]
 
     set best ""
     foreach leaf [dict get $leaves $clock] {
@@ -87,12 +82,10 @@ dict for {key pins} $groups {
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    puts [format "cts_done: clkbuf_macro_%d at (%.1f, %.1f) on %s drives %s" $count \
+    $iterm connect $net
+    puts [format "cts_done: clkbuf_macro_%d at (%.1f, %.1f) on %s drives %s/%s" $count \
               [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[[$best findITerm A] getNet] getName] \
-              [join [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] " "]]
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     incr count
 }
 global_connect

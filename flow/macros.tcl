@@ -79,9 +79,16 @@ set y_qbank1 [on_track [expr {$top - [height $qbank0] - $::macro_stack_gap - [he
 put $qbank1 $x0 $y_qbank1 R180
 set x [expr {$x0 + [width $qbank0] + $channel}]
 channel [expr {$x0 + [width $qbank0]}] $y_qbank1 $x $top
-put $abank $x [expr {$top - [height $abank]}] MX
-put $ucalib $x [on_track [expr {$top - [height $abank] - [height $ucalib]}]] MX
+
+# Stand the anchor memory and the calibration table on the band's bottom edge, so
+# that their clock and address pins lie near the channel mouth, and close the
+# column above them. Its short rows would sit between macros far from the straps:
+# hold buffers that gathered in such a notch saw the block's worst ground bounce.
+set band_bottom [expr {$top - [height [lindex $wide 1]]}]
+put $abank $x $band_bottom MX
+put $ucalib $x [on_track [expr {$band_bottom + [height $abank] + $::macro_stack_gap}]] MX
 set west_end [expr {$x + [width $abank]}]
+create_blockage -region [list $x [expr {$band_bottom + [height $abank]}] $west_end $top]
 
 # Place one bank group as two facing pairs, first pair at x
 proc group {x banks} {
