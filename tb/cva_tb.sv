@@ -1704,6 +1704,16 @@ module cva_tb;
       write_register(ADDR_SCALE, 32'hffff_ff12, OKAY, 4'b1110);
       check_register(ADDR_SCALE, 32'h40);
 
+      // unused bits read 0
+      write_register(ADDR_HEADS, 32'hffff_ffff);
+      check_register(ADDR_HEADS, 32'h7);
+      write_register(ADDR_CAMERAS, 32'hffff_fff9);
+      check_register(ADDR_CAMERAS, 32'h1);
+      write_register(ADDR_SCALE, 32'hffff_ffff);
+      check_register(ADDR_SCALE, 32'hff);
+      write_register(12'(ADDR_LEVEL + 12), 32'hffff_ffff);
+      check_register(12'(ADDR_LEVEL + 12), 32'h07ff_07ff);
+
       // A read in the cycle of a write to the same register returns the old value
       step("read and write of one register together");
       write_register(ADDR_STRIDE, 32'h0000_1000);
