@@ -14,6 +14,7 @@ module cva_mac_lane (
   logic signed [12:0] operand_a;
   logic signed [7:0]  operand_b;
   logic signed [20:0] product;
+  logic               product_first;
 
   // load operands: the query byte in the score pass, the weight p in the sum pass
   always_ff @(posedge clk) begin
@@ -25,14 +26,15 @@ module cva_mac_lane (
     operand_b <= data_byte;
   end
 
-  // multiply
+  // multiply, and carry the first-key flag along so that it drives one lane alone
   always_ff @(posedge clk) begin
     product <= operand_a * operand_b;
+    product_first <= accumulate_clear;
   end
 
   // accumulate
   always_ff @(posedge clk) begin
-    if (accumulate_clear) begin
+    if (product_first) begin
       accumulator <= 28'(product);
     end else begin
       accumulator <= accumulator + 28'(product);

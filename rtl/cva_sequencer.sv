@@ -417,7 +417,7 @@ module cva_sequencer #(
 
   // delay the sum pass controls, stage n holding the issue of n cycles ago
   logic [8:1] stage_valid;
-  logic [7:1] stage_first;
+  logic [6:1] stage_first;
   logic [8:1] stage_last;
   logic [7:0] stage_key [1:4];
   logic [1:0] stage_sweep [1:8];
@@ -432,7 +432,7 @@ module cva_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[6:1], sum_first};
+    stage_first <= {stage_first[5:1], sum_first};
     stage_last <= {stage_last[7:1], pass_key == 8'd255};
     stage_key[1] <= pass_key;
     stage_sweep[1] <= pass_step;
@@ -466,7 +466,7 @@ module cva_sequencer #(
     end
   end
 
-  assign accumulate_clear = stage_first[7];
+  assign accumulate_clear = stage_first[6];
   assign capture = stage_valid[8] && stage_last[8];
   assign capture_sweep = stage_sweep[8];
   assign capture_query = stage_query[8];
