@@ -2,9 +2,9 @@
 
 # Strip the buffer chains that timing-driven global placement strung on wide nets:
 # the control registers that fan out to both lane groups came out as chains of 40
-# buffers. Repair then rebuilds those nets as trees.
+# buffers. Repair then rebuilds those nets as trees. The port buffers stay.
 set chains [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match rebuffer* [$inst getName]] ? [$inst getName] : [continue]}
+    expr {[string match rebuffer* [$inst getName]] && ![$inst isDoNotTouch] ? [$inst getName] : [continue]}
 }]
 if {[llength $chains]} {
     remove_buffers {*}$chains
