@@ -1,0 +1,18 @@
+# Checks of every landing
+
+CI_DIR = build/ci
+CI_SIGNOFF = signoff run signoff/cva.toml
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow equiv ci-early check-floorplan-bad
+	@echo "ci: PASS"
+
+# testbench, mutants and the locked limits
+ci-function:
+	@mkdir -p $(CI_DIR)
+	$(CI_SIGNOFF) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+# constraints and taps on the placed design
+ci-early: $(DONE)/place
+	@mkdir -p $(CI_DIR)
+	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early

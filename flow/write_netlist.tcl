@@ -1,0 +1,4 @@
+# Stage netlist
+
+read_db $::env(CVA_ODB)
+write_verilog $::env(CVA_NETLIST)

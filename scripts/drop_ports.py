@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+"""Drop output ports from the top module of a flat netlist, keeping their nets as wires."""
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--top", required=True)
+parser.add_argument("--port", action="append", required=True)
+parser.add_argument("netlist")
+parser.add_argument("output")
+args = parser.parse_args()
+
+text = open(args.netlist).read()
+
+# find the top module's header and body
+match = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\((.*?)\);", text, re.S)
+if not match:
+    sys.exit(f"drop_ports: module {args.top} not found in {args.netlist}")
+body_end = text.find("endmodule", match.end())
+header_ports = [name.strip() for name in match.group(1).split(",")]
+body = text[match.end():body_end]
+
+for port in args.port:
+    # remove the port from the header
+    if port not in header_ports:
+        sys.exit(f"drop_ports: {port} is not a port of {args.top}")
+    header_ports.remove(port)
+
+    # turn its output declaration into a wire
+    declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+    body, count = declaration.subn(r"\1wire\2" + port + ";", body)
+    if count != 1:
+        sys.exit(f"drop_ports: no single output declaration of {port}")
+    print(f"drop_ports: {port} dropped from {args.top}")
+
+header = "module " + args.top + " (" + ", ".join(header_ports) + ");"
+open(args.output, "w").write(text[:match.start()] + header + body + text[body_end:])
