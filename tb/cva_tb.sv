@@ -1324,6 +1324,7 @@ module cva_tb;
       read_register(ADDR_LANES, lanes);
 
       // Every anchor lands in a camera, so that every head gathers all 256 samples
+      step("two tiles of two heads at full rate");
       first = plan_tile(2, ANCHOR_CENTRAL);
       second = plan_tile(2, ANCHOR_CENTRAL);
       start_cycle = cycle;
@@ -1421,7 +1422,6 @@ module cva_tb;
       stimulus::make_calibration(calibration);
 
       // camera 0 reads 127 everywhere, camera 1 reads -128, camera 2 hashes
-      step("camera 0 reads 127 everywhere, camera 1 reads -128, camera 2 hashes");
       stimulus::make_bases(calibration, 0, BASE_HIGH);
       stimulus::make_bases(calibration, 1, BASE_LOW);
       stimulus::make_camera(calibration, 0, 0, 512, 0);
@@ -1449,7 +1449,7 @@ module cva_tb;
       wait_done("edges", 300000);
 
       // the stimulus must have reached every edge
-      step("the stimulus must have reached every edge");
+      step("checking that every edge case was reached");
       $display("edges: %0d invalid anchors, %0d clamped taps, %0d saturated scores, %0d equal-score queries, %0d empty queries",
                run_stats.invalid_anchors, run_stats.clamped_taps, run_stats.saturated_scores,
                run_stats.equal_score_queries, run_stats.empty_queries);
@@ -1593,7 +1593,7 @@ module cva_tb;
       expect_frame_error("anchor block with qry_tuser = 0 in beat 5");
 
       // A query block without qry_tlast: the drop runs through the next anchor block
-      step("A query block without qry_tlast: the drop runs through the next anchor block");
+      step("a query block without qry_tlast");
       tile = plan_tile(1);
       tile_abort_head[tile] = 0;
       eaten = plan_tile(1);
@@ -1628,7 +1628,7 @@ module cva_tb;
       end
 
       // Abort head 3 of a four-head tile: heads 0 to 2 give results, and the next tile runs
-      step("abort head 3 of a four-head tile: heads 0 to 2 give results, and the next tile runs");
+      step("abort of head 3 of a four-head tile");
       configuration.heads_m1 = 3'd3;
       write_configuration(configuration);
       aborted = plan_tile(4);
@@ -1776,7 +1776,7 @@ module cva_tb;
       push_tile(second_tile);
 
       // ENABLE = 0: the first tile finishes, the second waits
-      step("ENABLE = 0: the first tile finishes, the second waits");
+      step("ENABLE = 0 while the first tile finishes and the second waits");
       wait_results("tile under ENABLE = 0");
       wait_idle("ENABLE = 0");
       beats = query_beats_accepted;
@@ -1787,7 +1787,7 @@ module cva_tb;
 
       // Write one base row through its high word alone, so that it takes the staged low word.
       // A refused write must have left the staging register alone.
-      step("write one base row through its high word alone, so that it takes the staged low word");
+      step("a base row written through its high word alone");
       write_register(ADDR_CALIB + 12'd8 * 12'd24 + 12'd4, 32'h0123_4580, OKAY);
       calibration[5] = 64'h0000_0000_0100_0000;
       write_register(ADDR_CALIB + 12'd8 * 12'd5, calibration[5][31:0], OKAY);
@@ -1795,7 +1795,7 @@ module cva_tb;
       check_status(32'h1, 32'h7);
 
       // enable: the second tile starts with its own configuration and the new rows
-      step("enable: the second tile starts with its own configuration and the new rows");
+      step("ENABLE = 1: the second tile starts");
       set_enable(1'b1);
       wait_started(second_tile);
 
@@ -1819,7 +1819,7 @@ module cva_tb;
       start_engine(configuration);
 
       // in beat 9 of an anchor block
-      step("in beat 9 of an anchor block");
+      step("core reset in beat 9 of an anchor block");
       tile = plan_tile(1);
       beats = query_beats_accepted;
       push_tile(tile);
@@ -1829,14 +1829,14 @@ module cva_tb;
       core_reset(4, 1'b1);
 
       // the first block after the reset comes at once, and is an anchor block
-      step("the first block after the reset comes at once, and is an anchor block");
+      step("an anchor block in the first cycle after the reset");
       tile = plan_tile(1);
       push_tile(tile);
       check_configuration_registers();
       wait_started(tile);
 
       // in the gather
-      step("in the gather");
+      step("core reset in the gather");
       while (requests_accepted < 40 || beats_sent < 200) begin
         @(posedge core_clk);
       end
@@ -1846,7 +1846,7 @@ module cva_tb;
       wait_started(tile);
 
       // in the result head
-      step("in the result head");
+      step("core reset in a result head");
       while (result_beat < 20) begin
         @(posedge core_clk);
       end
@@ -1872,7 +1872,7 @@ module cva_tb;
       write_configuration(configuration);
 
       // a frame error, which the reset must clear
-      step("a frame error, which the reset must clear");
+      step("a frame error for the reset to clear");
       set_enable(1'b1);
       tile = plan_tile(1);
       push_query_block(tile, 0);
@@ -1906,7 +1906,7 @@ module cva_tb;
       set_enable(1'b1);
 
       // in traffic and in a write: the tile keeps its configuration
-      step("in traffic and in a write: the tile keeps its configuration");
+      step("cfg reset during a tile and a write");
       tile = plan_tile(1);
       push_tile(tile);
       wait_started(tile);
@@ -1951,7 +1951,7 @@ module cva_tb;
       start_engine(configuration);
 
       // both resets in traffic, with a tile and a write in the first cycles after them
-      step("both resets in traffic, with a tile and a write in the first cycles after them");
+      step("both resets in traffic");
       tile = plan_tile(1);
       push_tile(tile);
       wait_started(tile);
@@ -1966,7 +1966,7 @@ module cva_tb;
       wait_done("both resets", 200000);
 
       // cfg reset at each phase of an ENABLE write: the tile starts exactly when the response was given
-      step("cfg reset at each phase of an ENABLE write: the tile starts exactly when the response was given");
+      step("cfg reset at each phase of an ENABLE write");
       check_enable_at_start = 1'b0;
       for (int phase = 0; phase < 8; phase++) begin
         set_enable(1'b0);
@@ -2001,7 +2001,7 @@ module cva_tb;
       check_enable_at_start = 1'b1;
 
       // core reset at each phase after a frame error: the error stays recorded
-      step("core reset at each phase after a frame error: the error stays recorded");
+      step("core reset at each phase after a frame error");
       write_configuration(configuration);
       set_enable(1'b1);
       for (int phase = 0; phase < 8; phase++) begin
@@ -2016,7 +2016,7 @@ module cva_tb;
       end
 
       // core reset at each phase after a tile start: IDLE, and nothing more of the tile
-      step("core reset at each phase after a tile start: IDLE, and nothing more of the tile");
+      step("core reset at each phase after a tile start");
       set_enable(1'b1);
       for (int phase = 0; phase < 8; phase++) begin
         tile = plan_tile(1);
@@ -2042,7 +2042,7 @@ module cva_tb;
       join
 
       // core reset at each phase of an ENABLE write: the register takes it, and the next tile starts
-      step("core reset at each phase of an ENABLE write: the register takes it, and the next tile starts");
+      step("core reset at each phase of an ENABLE write");
       for (int phase = 0; phase < 8; phase++) begin
         set_enable(1'b0);
         tile = plan_tile(1);
@@ -2062,7 +2062,7 @@ module cva_tb;
       end
 
       // cfg reset at each phase after a frame error: the reset clears it
-      step("cfg reset at each phase after a frame error: the reset clears it");
+      step("cfg reset at each phase after a frame error");
       for (int phase = 0; phase < 8; phase++) begin
         set_enable(1'b1);
         tile = plan_tile(1);
@@ -2075,7 +2075,7 @@ module cva_tb;
       end
 
       // a tile after all of it
-      step("a tile after all of it");
+      step("a last tile");
       write_configuration(configuration);
       set_enable(1'b1);
       tile = plan_tile(1);
