@@ -504,6 +504,8 @@ module cva_tb;
   int result_beat = 0;
   int result_ready_mode = 0;
   int result_ready_percent = 100;
+  int result_window = 0;
+  bit result_window_open = 1'b0;
   longint result_heads_received = 0;
   bit res_tvalid_before = 1'b0;
   logic [256:0] res_before = '0;
@@ -526,6 +528,16 @@ module cva_tb;
     case (result_ready_mode)
       1: res_tready = chance(result_ready_percent);
       2: res_tready = ~res_tready;
+
+      // long windows of backpressure, so that the engine stalls at the start of a sweep
+      3: begin
+        if (result_window == 0) begin
+          result_window_open = !result_window_open;
+          result_window = result_window_open ? int'(random_range(1, 300)) : int'(random_range(500, 4000));
+        end
+        result_window--;
+        res_tready = result_window_open;
+      end
       default: res_tready = 1'b1;
     endcase
     taken = res_tvalid && res_tready;
@@ -1360,7 +1372,7 @@ module cva_tb;
       bridge_latency_min = 1;
       bridge_latency_max = 224;
       beat_delay_random = 1'b1;
-      result_ready_mode = 1;
+      result_ready_mode = (seed % 3 == 0) ? 3 : 1;
       result_ready_percent = 40;
       axil_ready_mode = 1;
       axil_delay_max = 3;
