@@ -6,12 +6,31 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set report [open $::env(REPORTS_DIR)/clock_report.txt w]
 
-# Latency at the register clock pins, earliest early to latest late, derates included
-with_output_to_variable latency { report_clock_latency -digits 1 }
-puts $report "register clock latency\n$latency"
+# Spread and mean of the register clock arrival at each corner, midway between early
+# and late, as the sign-off helper measures it for the port budgets. Macros and clock
+# gates are no registers here.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+puts $report "register clock arrival by corner: registers, least, mean, most, spread (ps)"
+foreach clock {core_clk cfg_clk} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set values [dict values $pins]
+        set least [tcl::mathfunc::min {*}$values]
+        set most [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $report [format "  %-9s %-5s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
+                          $least $mean $most [expr {$most - $least}]]
+    }
+}
+
+# Latency at the register and macro clock pins at each corner, derates included
+foreach corner {slow fast} {
+    with_output_to_variable latency { report_clock_latency -corner $corner -digits 1 }
+    puts $report "\nclock latency at $corner\n$latency"
+}
 
 # Arrival at each macro clock pin, for the offset against its registers
-puts $report "macro clock pins: early and late arrival, ps"
+puts $report "macro clock pins: earliest and latest arrival over the corners, ps"
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
