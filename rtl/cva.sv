@@ -285,8 +285,13 @@ module cva #(
   logic        sum_issue;
   logic [7:0]  sum_key;
   logic [3:0]  sum_query;
-  logic        sum_first;
-  logic        sum_row;
+  logic [1:0]  stage1_slot;
+  logic [1:0]  stage1_bank;
+  logic [3:0]  stage2_query;
+  logic        stage3_valid;
+  logic [7:0]  stage3_key;
+  logic        stage5_row;
+  logic        stage5_first;
   logic [3:0]  vbank_read;
   logic [7:0]  value_address;
   logic [7:0]  scale;
@@ -342,8 +347,13 @@ module cva #(
     .sum_issue          (sum_issue),
     .sum_key            (sum_key),
     .sum_query          (sum_query),
-    .sum_first          (sum_first),
-    .sum_row            (sum_row),
+    .stage1_slot        (stage1_slot),
+    .stage1_bank        (stage1_bank),
+    .stage2_query       (stage2_query),
+    .stage3_valid       (stage3_valid),
+    .stage3_key         (stage3_key),
+    .stage5_row         (stage5_row),
+    .stage5_first       (stage5_first),
     .vbank_read         (vbank_read),
     .value_address      (value_address),
     .scale              (scale),
@@ -565,7 +575,6 @@ module cva #(
   cva_softmax u_softmax (
     .clk                (core_clk),
     .softmax_clk        (softmax_clk),
-    .reset_n            (core_reset_n),
     .scale              (scale),
     .key_valid_write    (key_valid_write),
     .key_valid_index    (key_valid_index),
@@ -579,8 +588,13 @@ module cva #(
     .sum_valid          (sum_issue),
     .sum_key            (sum_key),
     .sum_query          (sum_query),
-    .sum_first          (sum_first),
-    .sum_row            (sum_row),
+    .stage1_slot        (stage1_slot),
+    .stage1_bank        (stage1_bank),
+    .stage2_query       (stage2_query),
+    .stage3_valid       (stage3_valid),
+    .stage3_key         (stage3_key),
+    .stage5_row         (stage5_row),
+    .stage5_first       (stage5_first),
     .sbank_read         (sbank_read),
     .sbank_read_address (sbank_read_address),
     .sbank_read_data    (sbank_read_data),

@@ -52,8 +52,13 @@ module cva_sequencer #(
   output logic         sum_issue,
   output logic [7:0]   sum_key,
   output logic [3:0]   sum_query,
-  output logic         sum_first,
-  output logic         sum_row,
+  output logic [1:0]   stage1_slot,
+  output logic [1:0]   stage1_bank,
+  output logic [3:0]   stage2_query,
+  output logic         stage3_valid,
+  output logic [7:0]   stage3_key,
+  output logic         stage5_row,
+  output logic         stage5_first,
   output logic [3:0]   vbank_read,
   output logic [7:0]   value_address,
   output logic [7:0]   scale,
@@ -412,8 +417,6 @@ module cva_sequencer #(
   assign sum_issue = pass_state == PASS_SUM && !sweep_stall;
   assign sum_key = pass_key;
   assign sum_query = pass_query;
-  assign sum_first = pass_key == 8'd0;
-  assign sum_row = pass_step == 2'd0;
 
   // delay the sum pass controls, stage n holding the issue of n cycles ago
   logic [8:1] stage_valid;
@@ -432,7 +435,7 @@ module cva_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[5:1], sum_first};
+    stage_first <= {stage_first[5:1], pass_key == 8'd0};
     stage_last <= {stage_last[7:1], pass_key == 8'd255};
     stage_key[1] <= pass_key;
     stage_sweep[1] <= pass_step;
@@ -467,6 +470,15 @@ module cva_sequencer #(
   end
 
   assign accumulate_clear = stage_first[6];
+
+  // stages that the softmax unit takes
+  assign stage1_slot = stage_key[1][1:0];
+  assign stage1_bank = stage_query[1][3:2];
+  assign stage2_query = stage_query[2];
+  assign stage3_valid = stage_valid[3];
+  assign stage3_key = stage_key[3];
+  assign stage5_row = stage_valid[5] && stage_sweep[5] == 2'd0;
+  assign stage5_first = stage_first[5];
   assign capture = stage_valid[8] && stage_last[8];
   assign capture_sweep = stage_sweep[8];
   assign capture_query = stage_query[8];

@@ -3,7 +3,6 @@
 module cva_softmax (
   input  logic               clk,
   input  logic               softmax_clk,
-  input  logic               reset_n,
   input  logic [7:0]         scale,
 
   // key-valid vectors
@@ -23,8 +22,15 @@ module cva_softmax (
   input  logic               sum_valid,
   input  logic [7:0]         sum_key,
   input  logic [3:0]         sum_query,
-  input  logic               sum_first,
-  input  logic               sum_row,
+
+  // later stages of the sum pass issue, n cycles after it
+  input  logic [1:0]         stage1_slot,
+  input  logic [1:0]         stage1_bank,
+  input  logic [3:0]         stage2_query,
+  input  logic               stage3_valid,
+  input  logic [7:0]         stage3_key,
+  input  logic               stage5_row,
+  input  logic               stage5_first,
   output logic [3:0]         sbank_read,
   output logic [7:0]         sbank_read_address,
   input  logic [255:0]       sbank_read_data,
@@ -58,36 +64,11 @@ module cva_softmax (
     end
   end
 
-  // delay the sum pass controls, stage n holding the issue of n cycles ago
-  logic [5:1] stage_valid;
-  logic [5:1] stage_first;
-  logic [5:1] stage_row;
-  logic [7:0] stage_key [1:3];
-  logic [3:0] stage_query [1:2];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[4:1], sum_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_first <= {stage_first[4:1], sum_first};
-    stage_row <= {stage_row[4:1], sum_row};
-    stage_key[1] <= sum_key;
-    stage_key[2] <= stage_key[1];
-    stage_key[3] <= stage_key[2];
-    stage_query[1] <= sum_query;
-    stage_query[2] <= stage_query[1];
-  end
-
   // look up the key-valid bit one cycle ahead of its use
   logic [7:0] lookup_index;
   logic       key_valid;
 
-  assign lookup_index = stage_valid[3] ? stage_key[3] : dot_key;
+  assign lookup_index = stage3_valid ? stage3_key : dot_key;
 
   always_ff @(posedge softmax_clk) begin
     key_valid <= active_valid[lookup_index];
@@ -116,15 +97,10 @@ module cva_softmax (
   assign sbank_read_address = {sum_query[1:0], sum_key[7:2]};
 
   // select the score
-  logic [1:0]         word_bank;
   logic signed [15:0] selected_score;
 
-  always_ff @(posedge clk) begin
-    word_bank <= sum_query[3:2];
-  end
-
   always_ff @(posedge softmax_clk) begin
-    selected_score <= sbank_read_data[word_bank*64 + stage_key[1][1:0]*16 +: 16];
+    selected_score <= sbank_read_data[stage1_bank*64 + stage1_slot*16 +: 16];
   end
 
   // form d = M - S, then t = d * SCALE in two halves of SCALE, added in the next stage
@@ -134,7 +110,7 @@ module cva_softmax (
   logic [23:4] exponent;
 
   always_ff @(posedge softmax_clk) begin
-    distance <= query_max[stage_query[2]] - selected_score;
+    distance <= query_max[stage2_query] - selected_score;
     exponent_low <= 16'(20'(distance * scale[3:0]) >> 4);
     exponent_high <= distance * scale[7:4];
   end
@@ -153,8 +129,8 @@ module cva_softmax (
 
   // add the row sum in the first sweep of a query
   always_ff @(posedge softmax_clk) begin
-    if (stage_valid[5] && stage_row[5]) begin
-      if (stage_first[5]) begin
+    if (stage5_row) begin
+      if (stage5_first) begin
         row_sum <= 20'(weight);
       end else begin
         row_sum <= row_sum + 20'(weight);
