@@ -623,6 +623,7 @@ module cva_tb;
   bit [1:0] axil_bresp_taken;
   bit [1:0] axil_rresp_taken;
   logic [31:0] axil_rdata_taken;
+  bit busy_at_read = 1'b0;
   int axil_ready_mode = 0;
   int axil_delay_max = 0;
   bit hold_bready = 1'b0;
@@ -633,6 +634,10 @@ module cva_tb;
   longint ar_edge = 0;
   longint cfg_release_cycle = -100;
   longint core_release_cycle = -100;
+
+  function automatic bit engine_busy();
+    return result_heads.size() > 0 || bridge_request.size() > 0;
+  endfunction
 
   function automatic void axil_master();
     bit ready;
@@ -708,8 +713,13 @@ module cva_tb;
     if (ar_taken) begin
       ar_done = 1'b1;
       axil_arvalid = 1'b0;
+      busy_at_read = engine_busy();
     end
     if (r_taken) begin
+      // IDLE must read 0 while a started tile still owes results or a request is outstanding
+      if (read_op_address == ADDR_STATUS && axil_rdata_taken[0] === 1'b1 && busy_at_read && engine_busy()) begin
+        fail("STATUS.IDLE reads 1 while a tile is in flight");
+      end
       read_response[reads_done] = int'(axil_rresp_taken);
       read_data[reads_done] = axil_rdata_taken;
       reads_done++;
@@ -1269,6 +1279,15 @@ module cva_tb;
     endtask
 
     // Wait for every expected result and request, then for IDLE
+    // Read STATUS now and then until the traffic is done
+    static task automatic poll_status();
+      logic [31:0] status;
+      while (!traffic_done()) begin
+        read_register(ADDR_STATUS, status);
+        wait_cycles(int'(random_range(50, 400)));
+      end
+    endtask
+
     static task automatic wait_done(string what, longint limit = 200000);
       longint start;
       bit [31:0] status;
@@ -1343,6 +1362,7 @@ module cva_tb;
       push_tile(first);
       push_tile(second);
       wait_done("workload", 400000);
+      check_status(32'h1, 32'h7);
       if (result_last_cycle.size() != 4) begin
         fail($sformatf("workload: %0d result heads, expected 4", result_last_cycle.size()));
         return;
@@ -1391,7 +1411,11 @@ module cva_tb;
       write_configuration(configuration);
       second = plan_tile(1, ANCHOR_ANY, QUERY_SMALL);
       push_tile(second);
-      wait_done("stalls", 400000);
+      fork
+        poll_status();
+        wait_done("stalls", 400000);
+      join
+      check_status(32'h1, 32'h7);
     endtask
 
     static task automatic run_toggle();
@@ -1417,7 +1441,11 @@ module cva_tb;
         check_status(32'h0, 32'h1);
         wait_cycles(500);
       end
-      wait_done("toggle", 300000);
+      fork
+        poll_status();
+        wait_done("toggle", 300000);
+      join
+      check_status(32'h1, 32'h7);
       if (requests_accepted != longint'(tile_request_total)) begin
         fail($sformatf("toggle: %0d requests accepted, the model gives %0d", requests_accepted, tile_request_total));
       end
@@ -1458,7 +1486,11 @@ module cva_tb;
       empty = plan_tile(1, ANCHOR_NONE, QUERY_ANY);
       push_tile(mixed);
       push_tile(empty);
-      wait_done("edges", 300000);
+      fork
+        poll_status();
+        wait_done("edges", 300000);
+      join
+      check_status(32'h1, 32'h7);
 
       // the stimulus must have reached every edge
       step("checking that every edge case was reached");
@@ -1493,7 +1525,11 @@ module cva_tb;
       write_configuration(configuration);
       second = plan_tile(3, ANCHOR_ANY, QUERY_SMALL);
       push_tile(second);
-      wait_done("heads", 400000);
+      fork
+        poll_status();
+        wait_done("heads", 400000);
+      join
+      check_status(32'h1, 32'h7);
       if (result_heads_received != 11) begin
         fail($sformatf("heads: %0d result heads, expected 11", result_heads_received));
       end
