@@ -46,8 +46,7 @@ foreach inst [$block getInsts] {
 # channel, below the pin, fed from the net that feeds the nearest free-running leaf
 # cells. The macros then sit at the depth of the registers, without long leaf wires:
 # hung on far leaf nets they cost 370 ps of hold at the score banks, and one buffer
-# for a whole channel gave 200 ps of slew at the pins highest up the channel. A
-# buffer with one pin clocks its macro slightly ahead of a leaf cell's forty flops.
+# for a whole channel gave 200 ps of slew at the pins highest up the channel.
 proc channel_of {x y} {
     foreach blockage [[ord::get_db_block] getBlockages] {
         set box [$blockage getBBox]
