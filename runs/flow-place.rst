@@ -51,3 +51,24 @@ the macros and the supplies. The early sign-off run (lock, placement, exceptions
 sdc) passed after the scan and test ports took bounds in place of port delays; its
 constrained check first failed in shift mode on the functional inputs, which now
 carry bounds as well. Hold was not judged at this stage.
+
+Later runs changed placement twice more. Global placement had strung the fan-out of
+the same sequencer registers as chains of 40 buffers again (-52.7 ps once the clock
+wire estimate changed), so the flow now strips those chains before the placement
+repair and lets repair build trees. The west macros moved to the band's bottom edge
+and every port buffer is kept. The placement of the latest full run:
+
+=====================  =============
+figure                 latest run
+=====================  =============
+WNS at SS              +36.8 ps
+TNS at SS              0
+cells (taps aside)     78,954
+flops                  13,461
+SLVT share             5.5 %
+utilization (placed)   54.3 %
+=====================  =============
+
+Its worst paths are arithmetic in one cycle, all met: the bilinear
+multiply-accumulate (+28 to +35 ps, 30 cells), the reciprocal multiply of the
+projection (+29 ps, 28 cells) and the 13 x 8 lane product (+32 ps, 27 cells).
