@@ -26,7 +26,7 @@ define synthesize
 	CVA_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	CVA_CELL_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	$(SYNTH_EXE) $(abspath tools/synth.tcl) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-042|SDC-002|OUT-0" $(2)/synth.log || true
+	@grep -E "FLOW-040|FLOW-042|SDC-002|OUT-0|SLVT share" $(2)/synth.log || true
 endef
 
 # Layout: the stock flow's stages, run by the router

@@ -37,3 +37,27 @@ report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_cell_usage -flat > $reports/synth_cells.txt
 report_checks -path_count 20 -format end > $reports/synth_ends.txt
 write_netlist $netlist
+
+# Track the SLVT share of the netlist against the 32% limit
+set netlist_text [open $netlist r]
+set counts [dict create]
+while {[gets $netlist_text line] >= 0} {
+    if {[regexp {^\s+\S+_ASAP7_75t_(SL|L|R)\s} $line -> vt]} {
+        dict incr counts $vt
+    }
+}
+close $netlist_text
+set total 0
+foreach count [dict values $counts] {
+    incr total $count
+}
+set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
+set share [expr {$total ? 100.0 * $slvt / $total : 0.0}]
+set summary [format "SLVT share %.1f %% of %d cells (limit 32 %%)" $share $total]
+set out [open $reports/synth_vt.txt w]
+puts $out $summary
+close $out
+puts "synthesis: $summary"
+if {$share > 32.0} {
+    error "synthesis: the SLVT share is over its limit"
+}
