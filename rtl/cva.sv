@@ -295,9 +295,9 @@ module cva #(
   logic [3:0]  vbank_read;
   logic [7:0]  value_address;
   logic [7:0]  scale;
-  logic        operand_sum_mode;
-  logic        operand_half;
-  logic        operand_sub;
+  logic [1:0]  operand_sum_mode;
+  logic [1:0]  operand_half;
+  logic [1:0]  operand_sub;
   logic        accumulate_clear;
   logic        pass_active;
   logic        capture;
@@ -490,16 +490,16 @@ module cva #(
 
   // bank words of each lane group: even banks to group A, odd banks to group B
   logic [127:0] group_word [2];
-  logic         weight_valid;
-  logic         data_enable;
+  logic [1:0]   weight_valid;
+  logic [1:0]   data_enable;
 
   // Mask the value of an invalid key, whose bank word was never written, so that
   // X in a four-state simulation stays out of the accumulators. Its p is 0 anyway.
-  assign data_enable = !operand_sum_mode || weight_valid;
+  assign data_enable = ~operand_sum_mode | weight_valid;
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
-      case ({operand_sum_mode, operand_half})
+      case ({operand_sum_mode[group], operand_half[group]})
         2'b00: group_word[group] = kbank_read_data[group];
         2'b01: group_word[group] = kbank_read_data[2+group];
         2'b10: group_word[group] = vbank_read_data[group];
@@ -555,11 +555,11 @@ module cva #(
 
     logic [7:0] data_byte;
 
-    assign data_byte = group_word[GROUP][(8*(LANES == 16 ? int'(operand_sub) : 0) + INDEX)*8 +: 8] & {8{data_enable}};
+    assign data_byte = group_word[GROUP][(8*(LANES == 16 ? int'(operand_sub[GROUP]) : 0) + INDEX)*8 +: 8] & {8{data_enable[GROUP]}};
 
     cva_mac_lane u_lane (
       .clk              (GROUP == 0 ? lanes_a_clk : lanes_b_clk),
-      .sum_mode         (operand_sum_mode),
+      .sum_mode         (operand_sum_mode[GROUP]),
       .query_byte       (query_slice[lane*8 +: 8]),
       .weight           (weight),
       .data_byte        (data_byte),

@@ -13,10 +13,10 @@ module cva_score_tree #(
   input  logic [3:0]              shadow_word,
   input  logic [31:0]             shadow_data,
   input  logic                    query_swap,
-  input  logic                    operand_half,
+  input  logic [1:0]              operand_half,
   // The sub-step selects channels only at 16 lanes.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    operand_sub,
+  input  logic [1:0]              operand_sub,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [LANES*8-1:0]      query_slice,
 
@@ -61,7 +61,7 @@ module cva_score_tree #(
   // broadcast the channels of this step
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      query_slice[lane*8 +: 8] = current_query[(32*int'(operand_half) + 16*(lane/HALF) + SUB_WEIGHT*int'(operand_sub) + lane%HALF)*8 +: 8];
+      query_slice[lane*8 +: 8] = current_query[(32*int'(operand_half[lane/HALF]) + 16*(lane/HALF) + SUB_WEIGHT*int'(operand_sub[lane/HALF]) + lane%HALF)*8 +: 8];
     end
   end
 

@@ -64,9 +64,9 @@ module cva_sequencer #(
   output logic [7:0]   scale,
 
   // lanes
-  output logic         operand_sum_mode,
-  output logic         operand_half,
-  output logic         operand_sub,
+  output logic [1:0]   operand_sum_mode,
+  output logic [1:0]   operand_half,
+  output logic [1:0]   operand_sub,
   output logic         accumulate_clear,
   output logic         pass_active,
 
@@ -456,16 +456,20 @@ module cva_sequencer #(
   assign vbank_read = !stage_valid[4] ? 4'b0000 : (value_half ? 4'b1100 : 4'b0011);
   assign value_address = stage_key[4];
 
-  // lane operand select, one cycle after a key read and one after a value read
+  // Select the lane operands one cycle after a key read and one after a value read.
+  // Each lane group gets its own copy of the select, which drives some 450 loads
+  // under that group alone.
   always_ff @(posedge clk) begin
-    if (score_issue) begin
-      operand_sum_mode <= 1'b0;
-      operand_half <= pass_step >= 2'(STEPS / 2);
-      operand_sub <= STEPS == 4 && pass_step[0];
-    end else if (stage_valid[4]) begin
-      operand_sum_mode <= 1'b1;
-      operand_half <= value_half;
-      operand_sub <= STEPS == 4 && stage_sweep[4][0];
+    for (int group = 0; group < 2; group++) begin
+      if (score_issue) begin
+        operand_sum_mode[group] <= 1'b0;
+        operand_half[group] <= pass_step >= 2'(STEPS / 2);
+        operand_sub[group] <= STEPS == 4 && pass_step[0];
+      end else if (stage_valid[4]) begin
+        operand_sum_mode[group] <= 1'b1;
+        operand_half[group] <= value_half;
+        operand_sub[group] <= STEPS == 4 && stage_sweep[4][0];
+      end
     end
   end
 

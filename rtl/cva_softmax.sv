@@ -35,7 +35,7 @@ module cva_softmax (
   output logic [7:0]         sbank_read_address,
   input  logic [255:0]       sbank_read_data,
   output logic [11:0]        weight,
-  output logic               weight_valid,
+  output logic [1:0]         weight_valid,
   output logic [19:0]        row_sum
 );
 
@@ -117,9 +117,9 @@ module cva_softmax (
 
   assign exponent = exponent_high + 20'(exponent_low);
 
-  // look up p = EXP[tf] >> ti
+  // Look up p = EXP[tf] >> ti. The key-valid bit goes with p, one copy for each lane group.
   always_ff @(posedge softmax_clk) begin
-    weight_valid <= key_valid;
+    weight_valid <= {2{key_valid}};
     if (key_valid && exponent[23:10] < 14'd12) begin
       weight <= EXP_TABLE[exponent[9:4]] >> exponent[13:10];
     end else begin
