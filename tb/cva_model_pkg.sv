@@ -23,7 +23,12 @@ package cva_model_pkg;
     int unsigned valid_samples;
     int unsigned invalid_anchors;
     int unsigned clamped_taps;
+    int unsigned taps_left;
+    int unsigned taps_right;
+    int unsigned taps_above;
+    int unsigned taps_below;
     int unsigned saturated_scores;
+    int unsigned saturated_low;
     int unsigned equal_score_queries;
     int unsigned empty_queries;
   } head_stats_t;
@@ -200,6 +205,10 @@ package cva_model_pkg;
             weight = 0;
             stats.clamped_taps++;
           end
+          if (tap_x < 0) stats.taps_left++;
+          if (tap_x >= width) stats.taps_right++;
+          if (tap_y < 0) stats.taps_above++;
+          if (tap_y >= height) stats.taps_below++;
           if (tap_x < 0) tap_x = 0;
           if (tap_x >= width) tap_x = width - 1;
           if (tap_y < 0) tap_y = 0;
@@ -340,6 +349,9 @@ package cva_model_pkg;
           scores[k] = score(dot);
           if (scores[k] != (dot + 4) >>> 3) begin
             stats.saturated_scores++;
+          end
+          if (scores[k] == -32768) begin
+            stats.saturated_low++;
           end
           if (!any_valid || scores[k] > maximum) begin
             maximum = scores[k];

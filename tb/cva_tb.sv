@@ -938,27 +938,24 @@ module cva_tb;
       end
     endfunction
 
+    // Choose the kinds with plain ifs over a random default. As a case with a constant arm,
+    // the build of Verilator 5.046 dropped x from the anchor word.
     static function automatic bit [63:0] make_anchor(anchor_kind_t kind);
       int x;
       int y;
       int z;
-      case (kind)
-        ANCHOR_CENTRAL: begin
-          z = int'(pick(4096, 32767));
-          x = int'(pick(0, z / 2)) - z / 4;
-          y = int'(pick(0, z / 2)) - z / 4;
-        end
-        ANCHOR_NONE: begin
-          x = 0;
-          z = 0;
-          y = int'(pick(0, 65535)) - 32768;
-        end
-        default: begin
-          x = int'(pick(0, 65535)) - 32768;
-          y = int'(pick(0, 65535)) - 32768;
-          z = int'(pick(0, 65535)) - 32768;
-        end
-      endcase
+      x = int'(pick(0, 65535)) - 32768;
+      y = int'(pick(0, 65535)) - 32768;
+      z = int'(pick(0, 65535)) - 32768;
+      if (kind == ANCHOR_CENTRAL) begin
+        z = int'(pick(4096, 32767));
+        x = int'(pick(0, z / 2)) - z / 4;
+        y = int'(pick(0, z / 2)) - z / 4;
+      end
+      if (kind == ANCHOR_NONE) begin
+        x = 0;
+        z = 0;
+      end
       return {16'($urandom), 16'(z), 16'(y), 16'(x)};
     endfunction
 
@@ -975,18 +972,19 @@ module cva_tb;
         int c;
         q = i / 64;
         c = i % 64;
-        case (kind)
-          QUERY_SMALL: queries[q][c] = 8'(int'(pick(0, 31)) - 16);
-          QUERY_EXTREME: begin
-            case (q)
-              0: queries[q][c] = 8'h7f;
-              1: queries[q][c] = 8'h80;
-              2: queries[q][c] = (c % 2 == 0) ? 8'h7f : 8'h80;
-              default: queries[q][c] = 8'($urandom);
-            endcase
-          end
-          default: queries[q][c] = 8'($urandom);
-        endcase
+        queries[q][c] = 8'($urandom);
+        if (kind == QUERY_SMALL) begin
+          queries[q][c] = 8'(int'(pick(0, 31)) - 16);
+        end
+        if (kind == QUERY_EXTREME && q == 0) begin
+          queries[q][c] = 8'h7f;
+        end
+        if (kind == QUERY_EXTREME && q == 1) begin
+          queries[q][c] = 8'h80;
+        end
+        if (kind == QUERY_EXTREME && q == 2) begin
+          queries[q][c] = (c % 2 == 0) ? 8'h7f : 8'h80;
+        end
       end
     endfunction
 
@@ -1494,12 +1492,19 @@ module cva_tb;
 
       // the stimulus must have reached every edge
       step("checking that every edge case was reached");
-      $display("edges: %0d invalid anchors, %0d clamped taps, %0d saturated scores, %0d equal-score queries, %0d empty queries",
-               run_stats.invalid_anchors, run_stats.clamped_taps, run_stats.saturated_scores,
-               run_stats.equal_score_queries, run_stats.empty_queries);
+      $display("edges: %0d invalid anchors, taps off the map %0d left, %0d right, %0d above, %0d below",
+               run_stats.invalid_anchors, run_stats.taps_left, run_stats.taps_right, run_stats.taps_above,
+               run_stats.taps_below);
+      $display("edges: %0d saturated scores (%0d low), %0d equal-score queries, %0d empty queries",
+               run_stats.saturated_scores, run_stats.saturated_low, run_stats.equal_score_queries,
+               run_stats.empty_queries);
       if (run_stats.invalid_anchors < 64 + 1) fail("edges: no anchor outside every camera in a mixed tile");
-      if (run_stats.clamped_taps == 0) fail("edges: no tap clamped");
-      if (run_stats.saturated_scores == 0) fail("edges: no saturated score");
+      if (run_stats.taps_left == 0) fail("edges: no tap left of a map");
+      if (run_stats.taps_right == 0) fail("edges: no tap right of a map");
+      if (run_stats.taps_above == 0) fail("edges: no tap above a map");
+      if (run_stats.taps_below == 0) fail("edges: no tap below a map");
+      if (run_stats.saturated_low == 0) fail("edges: no score saturated low");
+      if (run_stats.saturated_scores <= run_stats.saturated_low) fail("edges: no score saturated high");
       if (run_stats.equal_score_queries < 16) fail("edges: no tile with all scores equal");
       if (run_stats.empty_queries < 16) fail("edges: no query without a valid key");
     endtask
