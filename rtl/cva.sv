@@ -555,7 +555,12 @@ module cva #(
 
     logic [7:0] data_byte;
 
-    assign data_byte = group_word[GROUP][(8*(LANES == 16 ? int'(operand_sub[GROUP]) : 0) + INDEX)*8 +: 8] & {8{data_enable[GROUP]}};
+    if (LANES == 16) begin : g_sub
+      assign data_byte = (operand_sub[GROUP] ? group_word[GROUP][(HALF+INDEX)*8 +: 8] : group_word[GROUP][INDEX*8 +: 8])
+                         & {8{data_enable[GROUP]}};
+    end else begin : g_whole
+      assign data_byte = group_word[GROUP][INDEX*8 +: 8] & {8{data_enable[GROUP]}};
+    end
 
     cva_mac_lane u_lane (
       .clk              (GROUP == 0 ? lanes_a_clk : lanes_b_clk),

@@ -43,25 +43,42 @@ module cva_score_tree #(
   localparam int HALF = LANES / 2;
   localparam int QUADS = LANES / 4;
   localparam int PAIRS = LANES / 16;
-  localparam int SUB_WEIGHT = (LANES == 16) ? 8 : 0;
 
   logic [511:0] shadow_query;
   logic [511:0] current_query;
 
   // fill the shadow query a word at a time
   always_ff @(posedge query_clk) begin
-    if (shadow_write) begin
-      shadow_query[shadow_word*32 +: 32] <= shadow_data;
+    for (int word = 0; word < 16; word++) begin
+      if (shadow_write && shadow_word == 4'(word)) begin
+        shadow_query[word*32 +: 32] <= shadow_data;
+      end
     end
     if (query_swap) begin
       current_query <= shadow_query;
     end
   end
 
-  // broadcast the channels of this step
+  // select the 16 channels of each group's bank word in this half of the query
+  logic [127:0] group_query [2];
+
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      query_slice[lane*8 +: 8] = current_query[(32*int'(operand_half[lane/HALF]) + 16*(lane/HALF) + SUB_WEIGHT*int'(operand_sub[lane/HALF]) + lane%HALF)*8 +: 8];
+    for (int group = 0; group < 2; group++) begin
+      if (operand_half[group]) begin
+        group_query[group] = current_query[(32+16*group)*8 +: 128];
+      end else begin
+        group_query[group] = current_query[16*group*8 +: 128];
+      end
+    end
+  end
+
+  // broadcast them to the lanes, at 16 lanes eight at a time
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slice
+    if (LANES == 16) begin : g_sub
+      assign query_slice[lane*8 +: 8] = operand_sub[lane/HALF] ? group_query[lane/HALF][(HALF+lane%HALF)*8 +: 8]
+                                                               : group_query[lane/HALF][(lane%HALF)*8 +: 8];
+    end else begin : g_whole
+      assign query_slice[lane*8 +: 8] = group_query[lane/HALF][(lane%HALF)*8 +: 8];
     end
   end
 

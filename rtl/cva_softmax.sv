@@ -100,7 +100,7 @@ module cva_softmax (
   logic signed [15:0] selected_score;
 
   always_ff @(posedge softmax_clk) begin
-    selected_score <= sbank_read_data[stage1_bank*64 + stage1_slot*16 +: 16];
+    selected_score <= sbank_read_data[{stage1_bank, stage1_slot, 4'd0} +: 16];
   end
 
   // form d = M - S, then t = d * SCALE in two halves of SCALE, added in the next stage
