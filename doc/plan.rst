@@ -219,9 +219,14 @@ Units
    * - ``cva_sram_*``
      - one wrapper for each macro type
 
-``LANES`` is the sizing parameter, 32 as planned. It may also be 16, where each
-lane takes two channels of its group's bank word over two cycles. It is set to
-the legal value whose synthesized logic-cell count is nearest 50,000.
+``LANES`` is the sizing parameter. It may be 32 or 16, and at 16 each lane
+takes two channels of its group's bank word over two cycles (48 does not divide
+the head at the grain of a bank word). It is set to the legal value whose
+synthesized logic-cell count, buffers and ties aside, is nearest 50,000. The
+first synthesis of the full design gave 61,839 logic cells at 32 lanes and
+54,093 at 16, so ``LANES`` is 16 (runs record "Lane count from the first
+synthesis"). The score and sum passes then take 16,384 cycles each, and a head
+about 36,870 cycles, which is 20,486 when scaled to 32 lanes.
 
 Datapath
 ~~~~~~~~
@@ -301,7 +306,7 @@ sweep starts only when the result stream holds no complete pair of beats, so the
 normalizer always finds room for the sweep that has just ended before the next
 capture, and ``res_tready`` stalls the engine only at the start of a sweep. With
 every sample valid and a bridge that answers at once, a head takes 20,484 cycles
-at 32 lanes in simulation.
+at 32 lanes and 36,868 at 16 lanes in simulation.
 
 The bilinear lanes keep four 25-bit accumulators each, one for each quarter of
 a tap (key low, key high, value low, value high), and write a 256-bit quarter
@@ -487,7 +492,8 @@ word and group B (K1, K3, V1, V3) channels 16 to 31. Each group is two facing
 pairs whose pin edges share a channel that opens south. The macros are placed
 MX (pins west) and R180 (pins east), so that their clock, enable and address
 pins sit at the south mouth of the channel. Under each group sit its 16
-bilinear lanes and 16 MAC lanes, over the ``feat_data`` bits that they take.
+bilinear lanes and its half of the MAC lanes (8 at 16 lanes), over the
+``feat_data`` bits that they take.
 The score banks form a 2 x 2 block at the east end, next to the softmax,
 normalizer and result stream, over the ``res_*`` pins. The query banks, anchor
 memory and calibration table sit at the west end, beside the registers, the

@@ -1,7 +1,7 @@
 // Oropendola-CVA
 
 module cva #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic          core_clk,
   input  logic          cfg_clk,
