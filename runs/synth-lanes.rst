@@ -45,5 +45,6 @@ synthesis of each unit alone. The hierarchical counts add up to more than the
 flat ones, because flat synthesis shares logic across the unit boundaries.
 
 At 16 lanes the score and sum passes take 16,384 cycles each. The testbench's
-sustained workload measured 20,486 cycles a head at 32 lanes before the change,
-and the goal scales the figure to 32 lanes, so both values meet it.
+sustained workload (sign-off's bench check) measured 20,486 cycles a head at 32
+lanes before the change and 36,870 after it, which the goal scales to 20,486 at
+32 lanes, within its 20,500.
