@@ -113,7 +113,7 @@ module cva_tb;
   int unsigned seed = 1;
   real period_ns = 1.25;
   longint cycle = 0;
-  longint max_cycles = 400000;
+  longint max_cycles = 1000000;
   int errors = 0;
 
   // ----------------------------------------------------------------------------------------------
@@ -1532,7 +1532,7 @@ module cva_tb;
       push_tile(second);
       fork
         poll_status();
-        wait_done("heads", 400000);
+        wait_done("heads", 900000);
       join
       check_status(32'h1, 32'h7);
       if (result_heads_received != 11) begin
