@@ -18,11 +18,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.0
 
 # Space the top straps 1 um apart, as their length asks, and the cuts as the deck
-# asks: V6 at 78 nm and V8 at 114 nm. M6 reaches M9 where no M8 strap lies between.
+# asks: V6 at 78 nm and V8 at 114 nm. M6 reaches M9 where no M8 strap lies between,
+# through two columns of cuts. Full arrays left an M7 pad across each M9 strap every
+# 5.4 um, and the vertical clock trunks dropped to M5 at every pad; one column
+# raised the estimated drop from 3.6% to 5.0%.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: M5 straps across their M4 supply stripes, up to the M8 straps
