@@ -1066,7 +1066,7 @@ module cva_tb;
         bit user;
         last = (beat == length - 1) && shape != BLOCK_MISSING_LAST;
         user = !(shape == BLOCK_USER_FLIP && beat == 5);
-        push_beat(anchor_beat(tile, beat % 16), user, last, beat == 0 && shape != BLOCK_NOT_STARTING, tile);
+        push_beat(anchor_beat(tile, beat % 16), user, last, beat == 0 && shape == BLOCK_GOOD, tile);
       end
     endfunction
 
@@ -1616,6 +1616,7 @@ module cva_tb;
 
     static task automatic run_malformed();
       tile_config_t configuration;
+      longint beats;
       int tile;
       int eaten;
       int aborted;
@@ -1631,17 +1632,15 @@ module cva_tb;
       expect_frame_error("query block first");
 
       // anchor blocks with an early qry_tlast, a late one, and a flipped qry_tuser
+      // A tile whose anchor block is dropped never runs, so any request from it fails the run
       step("anchor blocks with an early qry_tlast, a late one, and a flipped qry_tuser");
       tile = plan_tile(1);
-      tile_abort_head[tile] = 0;
       push_anchor_block(tile, BLOCK_EARLY_LAST);
       expect_frame_error("anchor block of 10 beats");
       tile = plan_tile(1);
-      tile_abort_head[tile] = 0;
       push_anchor_block(tile, BLOCK_LATE_LAST);
       expect_frame_error("anchor block of 18 beats");
       tile = plan_tile(1);
-      tile_abort_head[tile] = 0;
       push_anchor_block(tile, BLOCK_USER_FLIP);
       expect_frame_error("anchor block with qry_tuser = 0 in beat 5");
 
@@ -1704,12 +1703,19 @@ module cva_tb;
         fail($sformatf("malformed: %0d result heads, expected 4", result_heads_received));
       end
 
-      // A query block while ENABLE = 0 is no anchor block, so qry_tready must not hold it off
+      // With ENABLE = 0 the first beat of any block is held off while an anchor block is
+      // expected; once enabled, the query block is taken and dropped
       step("a query block where an anchor block is expected, with ENABLE = 0");
       set_enable(1'b0);
       tile = plan_tile(1);
+      beats = query_beats_accepted;
       push_query_block(tile, 0);
-      wait_accepted("query block with ENABLE = 0", 2000);
+      wait_cycles(500);
+      if (query_beats_accepted != beats) begin
+        fail("a block was taken while ENABLE = 0 and an anchor block was expected");
+      end
+      set_enable(1'b1);
+      wait_accepted("query block after ENABLE = 1", 2000);
       wait_cycles(20);
       check_status(32'h3, 32'h3);
     endtask
@@ -1955,6 +1961,10 @@ module cva_tb;
       step("the first access after the reset, then the defaults");
       check_register(ADDR_SCALE, 32'h40);
       check_defaults();
+
+      // The staging register keeps its word through the reset, so a high word alone commits it
+      step("a row committed through the word staged before the reset");
+      write_register(ADDR_CALIB + 12'h4, calibration[0][63:32]);
       write_configuration(configuration);
       set_enable(1'b1);
 
