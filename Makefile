@@ -141,3 +141,6 @@ clock-report: $(DONE)/route
 	cat $(REPORTS)/clock_report.txt
 	python3 scripts/clock_wiring.py --def $(RESULTS)/5_route.def > $(REPORTS)/clock_wiring.txt; \
 	    status=$$?; cat $(REPORTS)/clock_wiring.txt; exit $$status
+
+# own checks of the routed design
+include checks.mk
