@@ -142,5 +142,9 @@ clock-report: $(DONE)/route
 	python3 scripts/clock_wiring.py --def $(RESULTS)/5_route.def > $(REPORTS)/clock_wiring.txt; \
 	    status=$$?; cat $(REPORTS)/clock_wiring.txt; exit $$status
 
+# equivalence and the checks of every landing
+include tools/equiv.mk
+include ci.mk
+
 # own checks of the routed design
-include checks.mk
+-include checks.mk
