@@ -95,6 +95,26 @@ check-skew: $(REPORTS)/clock_report.txt
 check-skew-bad: $(REPORTS)/clock_report.txt
 	$(call expect_failure,check-skew-bad,$(SKEW_CHECK) --limit-ps 1,a limit of 1 ps)
 
+# Grade derates and transition limits
+
+# Each mode's committed SDC is read in one timer session a corner, with the
+# variables that sign-off sets, and the constraints in force are written back.
+GRADE_DIR = $(CHECKS_DIR)/grade
+GRADE_CHECK = python3 scripts/check_grade.py --config signoff/cva.toml --netlist $(FINAL_NETLIST) \
+    --platform $(PLATFORM_DIR) --threads $(CHECK_THREADS)
+
+check-grade: $(FINAL_NETLIST) scripts/grade_session.tcl
+	$(GRADE_CHECK) --out $(GRADE_DIR)/final
+
+# Show the check failing on a copy of the grade with the slow late data derate loosened
+check-grade-bad: $(FINAL_NETLIST) scripts/grade_session.tcl tests/cases/grade_loose.sed
+	@rm -rf $(GRADE_DIR)/bad && mkdir -p $(GRADE_DIR)/bad/constraints
+	cp constraints/* $(GRADE_DIR)/bad/constraints/
+	sed -f tests/cases/grade_loose.sed constraints/cva_grade.tcl > $(GRADE_DIR)/bad/constraints/cva_grade.tcl
+	@if cmp -s constraints/cva_grade.tcl $(GRADE_DIR)/bad/constraints/cva_grade.tcl; then \
+	    echo "check-grade-bad: the change matched nothing in the grade"; exit 1; fi
+	$(call expect_failure,check-grade-bad,$(GRADE_CHECK) --sdc-root $(GRADE_DIR)/bad --out $(GRADE_DIR)/bad,the loosened grade)
+
 # SLVT share
 
 check-slvt: $(FINAL_DEF)
