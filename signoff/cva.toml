@@ -1,10 +1,14 @@
 include = "signoff/cva.limits.toml"
 design = "design.json"
 
+# a run on a kept copy of the layout takes -D layout=FOLDER
+[vars]
+layout = "build/flow/results/asap7/cva/base"
+
 [files]
-synth = "build/flow/results/asap7/cva/base/1_synth.v"
-def = "build/flow/results/asap7/cva/base/6_final.def"
-gds = "build/flow/results/asap7/cva/base/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
