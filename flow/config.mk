@@ -36,6 +36,10 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 
 # placement
+# Keep a tenth of each slew and load limit in hand: sign-off's extraction read one
+# hold buffer's slew at 150.4 ps where the flow's repair saw it within 150 ps.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(CVA_FLOW_DIR)/global_place_done.tcl
 export POST_RESIZE_TCL = $(CVA_FLOW_DIR)/resize_done.tcl
 export POST_DETAIL_PLACE_TCL = $(CVA_FLOW_DIR)/place_report.tcl

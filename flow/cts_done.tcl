@@ -87,6 +87,23 @@ foreach {iterm clock} $::macro_clock_pins {
               [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     incr count
 }
+
+# Size up the drivers of the nets that feed the mouth buffers. A BUFx4 that the tree
+# had sized for three leaf cells came to 167 ps of slew at SS with six mouth buffers
+# 80 um away.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set resized {}
+foreach buffer [lmap inst [$block getInsts] { expr {[string match clkbuf_macro_* [$inst getName]] ? $inst : [continue]} }] {
+    foreach driver [[[$buffer findITerm A] getNet] getITerms] {
+        set inst [$driver getInst]
+        if {[$driver isOutputSignal] && $inst ni $resized &&
+            [regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> size] && $size < 16} {
+            $inst swapMaster $strong
+            lappend resized $inst
+        }
+    }
+}
+puts "cts_done: [llength $resized] feeding tree cells sized up to BUFx16f"
 global_connect
 detailed_placement
 
