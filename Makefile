@@ -148,3 +148,4 @@ include ci.mk
 
 # own checks of the routed design
 -include checks.mk
+include handoff.mk

@@ -16,3 +16,10 @@ ci-function:
 ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
+
+# Full sign-off, outside CI: the layout to GDS, the hand-off views, the command and
+# the project's own checks. Its failures are the next work.
+.PHONY: signoff
+signoff: gds handoff
+	signoff run signoff/cva.toml
+	$(MAKE) own-checks
