@@ -22,6 +22,7 @@ package cva_model_pkg;
   typedef struct packed {
     int unsigned valid_samples;
     int unsigned invalid_anchors;
+    int unsigned deep_anchors;
     int unsigned clamped_taps;
     int unsigned taps_left;
     int unsigned taps_right;
@@ -122,7 +123,7 @@ package cva_model_pkg;
 
   // Find the first camera that sees an anchor. Returns -1 for none.
   function automatic int find_camera(bit [63:0] anchor, calib_table_t calib, tile_config_t configuration,
-                                     output longint u, output longint v);
+                                     output longint u, output longint v, output longint depth);
     longint point [4];
     longint sum [3];
     longint unsigned r;
@@ -133,6 +134,7 @@ package cva_model_pkg;
     point[3] = 256;
     u = 0;
     v = 0;
+    depth = 0;
     for (int camera = 0; camera <= int'(configuration.cameras_m1); camera++) begin
       for (int i = 0; i < 3; i++) begin
         sum[i] = 0;
@@ -145,6 +147,7 @@ package cva_model_pkg;
         u = (sum[0] * longint'(r)) >>> e;
         v = (sum[1] * longint'(r)) >>> e;
         if (u >= 0 && u <= 65535 && v >= 0 && v <= 65535) begin
+          depth = sum[2];
           return camera;
         end
       end
@@ -168,6 +171,7 @@ package cva_model_pkg;
     longint tap_x;
     longint tap_y;
     longint weight;
+    longint depth;
     int camera;
     bit [31:0] offset;
     camera = -1;
@@ -175,9 +179,12 @@ package cva_model_pkg;
       int level;
       level = k % 4;
       if (level == 0) begin
-        camera = find_camera(anchors[k / 4], calib, configuration, u, v);
+        camera = find_camera(anchors[k / 4], calib, configuration, u, v, depth);
         if (camera < 0) begin
           stats.invalid_anchors++;
+        end
+        if (depth >= 64'sd1 << 30) begin
+          stats.deep_anchors++;
         end
       end
       projection.valid[k] = camera >= 0;

@@ -915,6 +915,14 @@ module cva_tb;
       end
     endfunction
 
+    // A camera with entries near full scale, whose depth reaches 2^31 for anchors far along
+    // (1, 1, 1). Its rows keep u and v negative for anchors on the y axis.
+    static function automatic void make_wide_camera(ref calib_table_t table_rows, input int camera);
+      table_rows[3 * camera] = {16'd0, 16'd12000, -16'sd8192, 16'd16383};
+      table_rows[3 * camera + 1] = {-16'sd50, 16'd9000, 16'd16383, -16'sd8000};
+      table_rows[3 * camera + 2] = {16'd127, 16'd32767, 16'd32767, 16'd32767};
+    endfunction
+
     static function automatic void make_bases(ref calib_table_t table_rows, input int camera, input base_kind_t kind);
       bit [31:0] base;
       for (int level = 0; level < 4; level++) begin
@@ -1465,6 +1473,7 @@ module cva_tb;
       stimulus::make_camera(calibration, 0, 0, 512, 0);
       stimulus::make_camera(calibration, 1, 1, 300, 7);
       stimulus::make_camera(calibration, 2, 2, 200, -5);
+      stimulus::make_wide_camera(calibration, 3);
 
       // every key 127: saturated and equal scores
       step("every key 127: saturated and equal scores");
@@ -1476,12 +1485,18 @@ module cva_tb;
 
       // small maps: taps off every edge, anchors in no camera, keys of both extremes
       step("small maps: taps off every edge, anchors in no camera, keys of both extremes");
-      configuration = make_configuration(1, 3, 2, 3, 2);
+      configuration = make_configuration(1, 4, 2, 3, 2);
       configuration.level_width[3] = 11'd1;
       configuration.level_height[3] = 11'd1;
       write_configuration(configuration);
       mixed = plan_tile(1, ANCHOR_ANY, QUERY_EXTREME);
       empty = plan_tile(1, ANCHOR_NONE, QUERY_ANY);
+
+      // Put four anchors where only the wide camera sees them, at depths above 2^30
+      for (int a = 60; a < 64; a++) begin
+        tile_anchors[mixed][a] = {16'($urandom), 16'(random_range(28000, 30000)), 16'(random_range(30500, 32767)),
+                                  16'(-int'(random_range(1000, 3000)))};
+      end
       push_tile(mixed);
       push_tile(empty);
       fork
@@ -1495,9 +1510,9 @@ module cva_tb;
       $display("edges: %0d invalid anchors, taps off the map %0d left, %0d right, %0d above, %0d below",
                run_stats.invalid_anchors, run_stats.taps_left, run_stats.taps_right, run_stats.taps_above,
                run_stats.taps_below);
-      $display("edges: %0d saturated scores (%0d low), %0d equal-score queries, %0d empty queries",
+      $display("edges: %0d saturated scores (%0d low), %0d equal-score queries, %0d empty queries, %0d deep anchors",
                run_stats.saturated_scores, run_stats.saturated_low, run_stats.equal_score_queries,
-               run_stats.empty_queries);
+               run_stats.empty_queries, run_stats.deep_anchors);
       if (run_stats.invalid_anchors < 64 + 1) fail("edges: no anchor outside every camera in a mixed tile");
       if (run_stats.taps_left == 0) fail("edges: no tap left of a map");
       if (run_stats.taps_right == 0) fail("edges: no tap right of a map");
@@ -1507,6 +1522,7 @@ module cva_tb;
       if (run_stats.saturated_scores <= run_stats.saturated_low) fail("edges: no score saturated high");
       if (run_stats.equal_score_queries < 16) fail("edges: no tile with all scores equal");
       if (run_stats.empty_queries < 16) fail("edges: no query without a valid key");
+      if (run_stats.deep_anchors < 4) fail("edges: fewer than 4 anchors with a depth of 2^30 or more");
     endtask
 
     static task automatic run_heads();
