@@ -251,14 +251,14 @@ def main():
         return None
 
     def loads_through_buffers(net):
-        """Input pins and ports that a net reaches through buffers."""
+        """Input pins and ports that a net reaches through buffers and inverters."""
         found, pending = [], [net]
         while pending:
             for inst, pin in members.get(pending.pop(), []):
                 if inst == "PIN":
                     found.append((inst, pin))
                 elif not is_output(inst, pin):
-                    if re.match(r"(BUF|HB)", placed[inst][0]):
+                    if re.match(r"(BUF|HB|INV)", placed[inst][0]):
                         pending.append(net_of[(inst, "Y")])
                     else:
                         found.append((inst, pin))
