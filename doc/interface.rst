@@ -269,8 +269,9 @@ sweep, never in the middle of one.
 Registers
 ---------
 
-Registers are 32 bits wide on the AXI4-Lite port. Reads of unused bits return
-0. Writes honour ``axil_wstrb``. Writes to read-only registers are ignored and
+Registers are 32 bits wide on the AXI4-Lite port. Address bits 1:0 are
+ignored, so an access addresses the whole word that holds it. Reads of unused
+bits return 0. Writes honour ``axil_wstrb``. Writes to read-only registers are ignored and
 return OKAY. Accesses to addresses not listed return SLVERR, and reads of them
 return 0.
 
