@@ -325,7 +325,6 @@ module cva_tb;
   bit query_taken = 1'b0;
   int query_gap_percent = 0;
   longint query_beats_accepted = 0;
-  longint query_last_accept_cycle = 0;
 
   function automatic void query_source();
     query_beat_t beat;
@@ -338,7 +337,6 @@ module cva_tb;
     if (query_taken) begin
       beat = query_queue.pop_front();
       query_beats_accepted++;
-      query_last_accept_cycle = cycle;
       note_progress();
       if (beat.start) begin
         tile_start(int'(beat.tile));
@@ -1284,8 +1282,7 @@ module cva_tb;
       repeat (count) @(posedge core_clk);
     endtask
 
-    // Wait for every expected result and request, then for IDLE
-    // Read STATUS now and then until the traffic is done
+    // Read STATUS now and then until the traffic is done; the master checks IDLE on every read
     static task automatic poll_status();
       logic [31:0] status;
       while (!traffic_done()) begin
@@ -1294,6 +1291,7 @@ module cva_tb;
       end
     endtask
 
+    // Wait for every expected result and request, then for IDLE
     static task automatic wait_done(string what, longint limit = 200000);
       longint start;
       bit [31:0] status;
@@ -1618,7 +1616,6 @@ module cva_tb;
     endtask
 
     static task automatic check_defaults();
-      tile_config_t configuration;
       check_register(ADDR_CTRL, 32'h0);
       check_register(ADDR_HEADS, 32'h0);
       check_register(ADDR_CAMERAS, 32'h0);
