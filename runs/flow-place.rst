@@ -72,3 +72,24 @@ utilization (placed)   54.3 %
 Its worst paths are arithmetic in one cycle, all met: the bilinear
 multiply-accumulate (+28 to +35 ps, 30 cells), the reciprocal multiply of the
 projection (+29 ps, 28 cells) and the 13 x 8 lane product (+32 ps, 27 cells).
+
+The RTL then took LANES = 16 and a copy of the operand select for each lane group,
+which removed the fan-out of the first run's worst path. The core shrank to
+307 x 152 um. Placement of that netlist:
+
+=====================  =============
+figure                 16 lanes
+=====================  =============
+WNS at SS              +60.8 ps
+TNS at SS              0
+cells (taps aside)     67,690
+flops                  11,791
+SLVT share             7.8 %
+utilization (placed)   53.8 % (51.7 % at the floorplan)
+=====================  =============
+
+Its worst paths are the 13 x 8 lane products (+60.8 to +79.7 ps, 23 to 29 cells),
+the level scaling of the projection (+73.4 ps, 30 cells) and the bilinear
+accumulate (+79.7 ps, 30 cells). Repair had put an inverter pair on one scan input,
+which the floorplan check first read as a broken chain; it now follows chains
+through inverters.
