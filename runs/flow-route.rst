@@ -1,7 +1,8 @@
 Clock tree, routing and GDS
 ===========================
 
-Seven runs took the full design from placement to a merged GDS. The tree builder
+Nine runs took the full design from placement to a merged GDS, the last one with
+LANES at 16. The tree builder
 balances the registers alone; the macros' clock pins are held back and hung on the
 finished tree, the constraints are read again so that the port budgets count from
 the mean clock arrival, and setup and hold are repaired with the grade in force.
@@ -63,45 +64,58 @@ Timing is sign-off's (``signoff run --only slack,electrical``, extracted, every 
 and corner); the drop is the final report's estimate at SS, 0.63 V, with the
 platform's power and no macro power of its own.
 
-==============================  ============  ============  ============  ============
-figure                          run 2         run 4         run 5         run 7
-==============================  ============  ============  ============  ============
-placed WNS at SS                +30.7 ps      +54.7 ps      +28.2 ps      +36.8 ps
-hold buffers (tree, routing)    11,140        6,837, 2,062  5,651, 2,285  6,200, 1,773
-routing faults                  3             0             0             0
-sign-off setup slack            not run       +40.0 ps      +12.0 ps      +27.8 ps
-sign-off hold slack             not run       -46.3 ps      +3.1 ps       +8.3 ps
-sign-off electrical             not run       2 fail        1 fail        pass
-worst drop VDD / VSS at SS      8.0 / 3.7 %   3.0 / 4.7 %   2.5 / 2.3 %   3.7 / 3.4 %
-clock trunk wire on M6 and M7   96.8 %        97.7 %        95.6 %        96.3 %
-==============================  ============  ============  ============  ============
+==============================  ============  ============  ============  ============  ============
+figure                          run 2         run 4         run 5         run 7         run 9
+==============================  ============  ============  ============  ============  ============
+lanes                           32            32            32            32            16
+placed WNS at SS                +30.7 ps      +54.7 ps      +28.2 ps      +36.8 ps      +60.8 ps
+hold buffers (tree, routing)    11,140        6,837, 2,062  5,651, 2,285  6,200, 1,773  5,237, 1,675
+routing faults                  3             0             0             0             0
+sign-off setup slack            not run       +40.0 ps      +12.0 ps      +27.8 ps      +25.4 ps
+sign-off hold slack             not run       -46.3 ps      +3.1 ps       +8.3 ps       +6.4 ps
+sign-off electrical             not run       2 fail        1 fail        pass          pass
+estimated drop VDD / VSS at SS  8.0 / 3.7 %   3.0 / 4.7 %   2.5 / 2.3 %   3.7 / 3.4 %   3.1 / 3.0 %
+sign-off drop                   not run       not run       not run       1.05 %        0.75 %
+clock trunk wire on M6 and M7   96.8 %        97.7 %        95.6 %        96.3 %        97.2 %
+==============================  ============  ============  ============  ============  ============
 
-Run 7 took the RTL as it stood then (13,461 flops). Its clock report, from the
-extracted routed design, gives the register clock arrival midway between early and
-late::
-
-    core_clk  slow   13103    209.1    228.0    239.9     30.8
-    core_clk  fast   13103    110.6    121.3    128.2     17.7
-    cfg_clk   slow     374    179.5    181.3    182.6      3.1
-    cfg_clk   fast     374    143.0    144.0    144.9      1.9
-
-The core skew is 30.8 ps at SS and 17.7 ps at FF, and the cfg_clk registers sit
-47 ps before (SS) and 23 ps after (FF) the core_clk registers, both inside the
-80 ps. The drop estimate moves between 2.1% and 3.7% from run to run with the
+Sign-off's own drop check, at the workload's power with the macro power of the
+limits, read 1.05% (7.3 mV at 104.4 mW) on run 7 and 0.75% (5.2 mV at 99.7 mW) on
+run 9. On run 9 sign-off's placement, grid, macros, routing, power, drop and
+clocks checks passed as well (clock skew 34.7 ps, latency 342 ps, clock slew
+37 ps). The final report's estimate, at SS with
+the platform's power, moves between 2.1% and 3.7% from run to run with the
 placement of the hold buffers.
+
+Run 9's clock report, from the extracted routed design, gives the register clock
+arrival midway between early and late (registers, least, mean, most, spread)::
+
+    core_clk  slow   11433    197.4    234.1    246.4     49.0
+    core_clk  fast   11433    104.6    124.0    131.2     26.7
+    cfg_clk   slow     374    180.4    182.1    182.9      2.6
+    cfg_clk   fast     374    143.4    144.5    145.0      1.7
+
+The core skew is 49.0 ps at SS and 26.7 ps at FF, and the cfg_clk registers sit
+52 ps before (SS) and 21 ps after (FF) the core_clk registers, both inside the
+80 ps. The macro clock pins arrive with the registers (233 to 257 ps late at SS).
+
+Run 9 needed two more fixes. With the smaller core a BUFx4 of the tree fed six
+mouth buffers 80 um away, and sign-off read 167 ps of slew at their inputs; the
+flow now sizes such feeding cells up to BUFx16f. One hold buffer read 150.4 ps
+against the 150 ps limit, where the flow's repair had seen it within; repair now
+keeps a tenth of the slew and load limits in hand.
 
 Open
 ----
 
-* Six short trunk segments (0.9 to 1.2 um in run 7) run on M5 away from any pin,
-  where the vertical trunks on M7 meet the landing pads of the supply's M6-to-M9
-  via stacks every 5.4 um. ``scripts/clock_wiring.py`` fails on them. A trial that
-  kept signal wires off M7 under every M9 strap left three such segments but moved
-  90 um more trunk wire onto M5 beside the pins, and was not kept. Moving the via
-  stacks off the trunk tracks is the next change to try.
-* The drop estimate is over the 2% limit at SS with the platform's power; sign-off's
-  own drop check, at its workload power, has not been run.
+* Six short trunk segments (0.1 to 3.0 um in run 9) run on M5 and M4 away from any
+  pin, where the vertical trunks on M7 meet the landing pads of the supply's
+  M6-to-M9 via stacks under the M9 straps. ``scripts/clock_wiring.py`` fails on
+  them. Two columns of cuts in those stacks took the trunk wire on M6 and M7 from
+  95.6% to 98.5% on one netlist (97.2% in run 9); one column raised the drop
+  estimate from 3.6% to 5.0%, and a trial that kept signal wires off M7 under every
+  M9 strap moved 90 um more trunk wire onto M5 beside the pins. Neither was kept.
 * In run 5 one port, res_tvalid, lost its buffer: the buffer chain strip removed a
   port buffer that placement had named like a chain buffer. The strip leaves the
   kept port buffers alone since run 6.
-* DRC and LVS decks, power, IR and the full sign-off run were not run here.
+* The DRC and LVS decks, antennas and the full sign-off run were not run here.
