@@ -5,14 +5,14 @@ XCHECK_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_FLAGS = --top xcheck_tb --timescale 1ns/1ps --threads 1 --build-threads 2 --seed 1
 XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-xcheck check-xcheck-bad
+.PHONY: check-xcheck check-xcheck-bad check-xcheck-synth check-xcheck-final
 
-# Run the harness on a list of RTL files: $(1) folder, $(2) RTL files
+# Run the harness: $(1) folder, $(2) design and cell files, $(3) more options
 define xcheck_run
 	@mkdir -p $(1)
-	@( ls models/*.v; echo "-v $(XCHECK_CELLS)"; for file in $(2); do echo $$file; done; echo tests/xcheck_tb.sv ) > $(1)/files.f
-	@echo "check-xcheck: simulating $(words $(2)) RTL files from $(dir $(firstword $(2))) in four states"
-	@poppy sim -f $(1)/files.f $(XCHECK_FLAGS) > $(1)/xcheck.log 2>&1; code=$$?; \
+	@( ls models/*.v; for file in $(2); do echo $$file; done; echo tests/xcheck_tb.sv ) | sed '/^-v$$/{N;s/\n/ /}' > $(1)/files.f
+	@echo "check-xcheck: simulating $(lastword $(2)) and its models in four states ($(1)/files.f)"
+	@poppy sim -f $(1)/files.f $(XCHECK_FLAGS) $(3) > $(1)/xcheck.log 2>&1; code=$$?; \
 	grep -E '^(xcheck|XCHECK)' $(1)/xcheck.log; \
 	if [ $$code -eq 0 ] && grep -qx 'XCHECK PASS' $(1)/xcheck.log && ! grep -q 'XCHECK FAIL' $(1)/xcheck.log; then \
 		echo "check-xcheck: pass"; \
@@ -22,7 +22,7 @@ define xcheck_run
 endef
 
 check-xcheck: tests/xcheck_tb.sv $(XCHECK_RTL)
-	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(XCHECK_RTL))
+	$(call xcheck_run,$(XCHECK_DIR)/rtl,-v $(XCHECK_CELLS) $(XCHECK_RTL))
 
 # Show the check failing on RTL whose write response valid register has no reset
 check-xcheck-bad: tests/xcheck_tb.sv tests/cases/xcheck_no_reset.patch $(XCHECK_RTL)
@@ -39,4 +39,23 @@ check-xcheck-bad: tests/xcheck_tb.sv tests/cases/xcheck_no_reset.patch $(XCHECK_
 
 .PHONY: xcheck-bad-run
 xcheck-bad-run:
-	$(call xcheck_run,$(XCHECK_DIR)/bad,$(addprefix $(XCHECK_DIR)/bad/,$(XCHECK_RTL)))
+	$(call xcheck_run,$(XCHECK_DIR)/bad,-v $(XCHECK_CELLS) $(addprefix $(XCHECK_DIR)/bad/,$(XCHECK_RTL)))
+
+# Netlists
+# The kit's scan flop, flop and clock gate models lose their data in a simulator
+# without timing checks, so the project's own models of those cells stand in, and
+# every LVT and SLVT cell gets a wrapper around its RVT model.
+XCHECK_KIT_MODELS = $(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+
+define xcheck_netlist
+	@mkdir -p $(1)
+	python3 scripts/cell_aliases.py --netlist $(2) --kit $(XCHECK_KIT_MODELS) --own tests/cells/asap7_seq_cells.v \
+	    --out $(1)/cell_aliases.v
+	$(call xcheck_run,$(1),tests/cells/asap7_seq_cells.v $(1)/cell_aliases.v $(addprefix -v ,$(XCHECK_KIT_MODELS)) $(2),-nospecify)
+endef
+
+check-xcheck-synth: tests/xcheck_tb.sv $(RESULTS)/1_synth.v
+	$(call xcheck_netlist,$(XCHECK_DIR)/synth,$(RESULTS)/1_synth.v)
+
+check-xcheck-final: tests/xcheck_tb.sv $(RESULTS)/6_final.v
+	$(call xcheck_netlist,$(XCHECK_DIR)/final,$(RESULTS)/6_final.v)
