@@ -9,7 +9,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
     check-slvt check-slvt-bad check-floorplan-placed check-clock-wiring
 
 # Run every check, and report each one's verdict before failing
-OWN_CHECKS = check-scan check-xcheck check-skew check-grade check-slvt check-floorplan-placed check-clock-wiring
+OWN_CHECKS = check-scan check-xcheck check-xcheck-synth check-xcheck-final check-skew check-grade check-slvt check-floorplan-placed check-clock-wiring
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
