@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach iterm [$out getITerms] {
-        if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             dict lappend leaves [clock_root [[$inst findITerm A] getNet]] $inst
             break
         }
