@@ -5,7 +5,7 @@ CHECK_THREADS ?= 4
 FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_DEF = $(RESULTS)/6_final.def
 
-.PHONY: own-checks check-scan check-scan-bad check-skew check-skew-bad check-grade check-grade-bad \
+.PHONY: own-checks own-checks-bad check-scan check-scan-bad check-skew check-skew-bad check-grade check-grade-bad \
     check-slvt check-slvt-bad check-floorplan-placed check-clock-wiring
 
 # Run every check, and report each one's verdict before failing
@@ -21,6 +21,18 @@ own-checks:
 		fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; \
+	exit $$status
+
+# Run every check on its bad input
+OWN_BAD_CHECKS = check-scan-bad check-xcheck-bad check-skew-bad check-grade-bad check-slvt-bad
+own-checks-bad:
+	@status=0; \
+	for check in $(OWN_BAD_CHECKS); do \
+		echo "own-checks-bad: $$check"; \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own-checks-bad: every check failed on its bad input"; \
+	else echo "own-checks-bad: FAIL"; fi; \
 	exit $$status
 
 # Expect a check to fail on its bad input: $(1) target, $(2) command, $(3) bad input

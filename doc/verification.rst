@@ -1,0 +1,305 @@
+Oropendola-CVA own checks
+=========================
+
+The block ``cva`` is signed off by the sign-off command, which judges the
+testbench, equivalence, timing, electrical limits, the layout and the decks. A
+few targets of the block are not measured there: the scan chains, unknown
+control outputs after reset, the core skew, the automotive grade in every mode
+and corner, and the SLVT share of the routed design. The project checks these
+with its own short scripts, which this guide describes.
+
+Every check reads the results of the layout flow in ``build/flow`` as they
+stand and never starts a layout run, so you build the design first
+(``make gds``). A check fails when a file, a tool or a report section that it
+needs is missing, or when it cannot read a line. Each one prints its progress
+and its figures as it runs.
+
+Running the checks
+------------------
+
+``make own-checks`` runs every check below, prints each verdict, and fails if
+any of them fails. The checks use at most four threads (``CHECK_THREADS``) and
+run one at a time. A full pass takes about seven minutes, most of it in the
+grade check and the build of the scan simulation. Intermediate files go to
+``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``check-scan``
+     - shift through all 16 chains of the routed netlist
+     - every chain returns its pattern after its stitched length
+   * - ``check-xcheck``
+     - control outputs of the RTL after both resets, in four states
+     - 0 or 1 in every cycle
+   * - ``check-xcheck-synth``
+     - the same on the synthesized netlist
+     - 0 or 1 in every cycle
+   * - ``check-xcheck-final``
+     - the same on the routed netlist
+     - 0 or 1 in every cycle
+   * - ``check-skew``
+     - spread of register clock arrival over both clocks, and the offset of
+       ``cfg_clk`` against ``core_clk``, at SS and FF
+     - 80 ps
+   * - ``check-grade``
+     - derates and transition limits in force in each sign-off mode and corner
+     - the grade's values exactly
+   * - ``check-slvt``
+     - SLVT share of the standard cells in the final DEF
+     - 32% of instances
+   * - ``check-floorplan-placed``
+     - the flow's floorplan and scan check on the placed DEF
+     - as that check sets them
+   * - ``check-clock-wiring``
+     - the flow's clock wire check on the routed DEF
+     - trunks on M6 and M7, pin access aside
+
+Scan shift
+----------
+
+The scan chains are described in the Oropendola-CVA interface, section "Scan".
+``check-scan`` works on the flow's routed netlist (``6_final.v``) in two steps.
+
+First, ``scripts/scan_chains.py`` traces each chain from ``scan_in[n]``
+through buffers, inverters and scan flops to ``scan_out[n]``, and compares its
+length, first and last flop with the flow's stitching report
+(``scan_chains.txt``). It also counts the inversions on the way. The SDFH cells
+of the kit have only a QN output, so every stage inverts, and a chain must
+invert an odd number of times exactly when its length is odd.
+
+Second, the netlist is simulated in Verilator with ``tests/scan_shift_tb.sv``.
+With ``test_mode`` and ``scan_en`` at 1 and both clocks running in phase at the
+10 ns shift period, a random pattern of 200 bits is shifted into every chain,
+and each ``scan_out`` must return the bit that entered its chain one stitched
+length earlier, inverted for a chain of odd length. The lengths come from the
+stitching report, not from the netlist, so a chain that is cut or shortened in
+the netlist fails the simulation as well as the trace. The flops start from
+random values. The build takes about a minute and the run under a second.
+
+The kit's models of the scan flops, flops and clock gates feed their storage
+from copies of the pins that only a timing check drives. In Verilator each
+stage of a chain then takes its neighbour's new value and a whole chain shifts
+in one edge. ``tests/cells/asap7_seq_cells.v`` holds the project's own models of
+those cells, and they replace the kit's by name. The kit ships RVT models only,
+so ``scripts/cell_aliases.py`` writes a wrapper for every LVT and SLVT cell of
+the netlist around its RVT model. The macros use the project's models in
+``models/``.
+
+Control outputs after reset
+---------------------------
+
+``check-xcheck`` runs ``tests/xcheck_tb.sv`` in the simulator in four states
+(``tools/checks_sim.mk``). Both resets are held for 8 ``core_clk`` cycles and
+released together. From then on, in each of 45,000 ``core_clk`` cycles, the
+harness requires every one of these outputs to be 0 or 1:
+
+``qry_tready``, ``tap_valid``, ``feat_credit``, ``res_tvalid``, ``res_tlast``,
+``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``,
+``axil_rvalid``, ``axil_bresp``, ``axil_rresp`` and ``scan_out`` (with
+``scan_en`` and ``test_mode`` at 0).
+
+The traffic writes the calibration rows of one camera and the registers of
+one head, sends one anchor block and one query block with idle cycles between
+the beats, accepts tap requests with a random ``tap_ready``, sends one feature
+beat for each credit, takes the results with a random ``res_tready``, and
+keeps the AXI4-Lite port busy with register reads, writes of ``SCALE`` and
+reads of an unlisted address. The run must see all 48 query beats, 16 feature
+beats for each tap request and all 64 result beats of the head, or it fails
+as traffic that did not run. A watchdog fails a run that hangs.
+
+``check-xcheck-synth`` and ``check-xcheck-final`` run the same harness on the
+synthesized and the routed netlist, with the kit's combinational cell models
+and the project's own sequential models, as in the scan check.
+
+Core skew
+---------
+
+The flow's clock report (``flow/clock_report.tcl``, written by
+``make clock-report``) gives, for each clock and corner, the number of
+registers and the least, mean and greatest clock arrival, midway between early
+and late, with propagated clocks on the extracted routed design.
+``scripts/check_skew.py`` reads that section and, at SS and at FF, takes the
+registers of both clocks as one population, since paths cross between them. It
+fails when the spread from the earliest to the latest register exceeds 80 ps,
+or when the mean arrival of the ``cfg_clk`` registers lies more than 80 ps from
+that of the ``core_clk`` registers. The arrival includes the 100 ps source
+latency that the constraints give ``cfg_clk``. The check refuses a report
+older than the routed database, and ``make check-skew`` writes the report
+again in that case.
+
+Automotive grade
+----------------
+
+The grade's derates and transition limits are given in the Oropendola-CVA
+plan, section "Timing budgets", and the targets in section "Targets".
+``scripts/check_grade.py`` takes the modes and their SDC files from the
+sign-off configuration, and reads each mode at SS, FF and TT in an OpenROAD
+session of its own (``scripts/grade_session.tcl``) on the routed netlist with
+that corner's libraries. Each session sets ``SIGNOFF_MODE``,
+``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` as sign-off does, sources the sign-off
+helper with the clock tree marked as built, reads the SDC, and writes back the
+constraints in force with ``write_sdc``. The check then requires exactly these
+values, on rise and fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (role)
+     - Data cells
+     - Clock-tree cells
+     - Nets
+     - Macros
+   * - SS (slow)
+     - 1.09 / 0.95
+     - 1.12 / 0.92
+     - 1.05 / 0.95
+     - 1.14 / 0.90
+   * - FF (fast)
+     - 1.05 / 0.95
+     - 1.08 / 0.92
+     - 1.05 / 0.95
+     - 1.10 / 0.90
+   * - TT (typical)
+     - 1.05 / 0.95
+     - 1.08 / 0.92
+     - 1.05 / 0.95
+     - 1.10 / 0.90
+
+The figures are late and early derates. The macro derates must apply to
+every macro's lib cell on both clock and data arcs. Sign-off also times a
+typical corner, which the grade gives the fast table (OCV and the clock-tree
+allowance, without aging), and the check holds it to that table. A derate
+that the grade does not set fails the check, as does a transition limit other
+than 150 ps on the design, a clock-path limit other than 70 ps on either clock,
+or any limit above those. The six sessions take about three and a half
+minutes.
+
+SLVT share
+----------
+
+``scripts/check_slvt.py`` counts the standard cells of the final DEF by
+threshold and fails when the SLVT share exceeds 32%. Taps, fill and decap cells
+carry no logic and stand in no netlist, so they are left out, as are the
+macros. The share is then over the same cells as the synthesis report's. A
+component whose master is of no known kind fails the check.
+
+Floorplan and clock wiring
+--------------------------
+
+``own-checks`` also runs the flow's own checks, ``scripts/check_floorplan.py``
+on the placed DEF and ``scripts/clock_wiring.py`` on the routed DEF. Their
+targets in the Makefile rebuild the layout when its inputs change, so
+``check-floorplan-placed`` and ``check-clock-wiring`` run the same scripts on
+the results as they stand.
+
+Bad inputs
+----------
+
+Each check has a target that runs it on a bad input and passes only when the
+check fails, printing that it failed as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Bad input
+     - Seen
+   * - ``check-scan-bad``
+     - the routed netlist with the scan input of ``u_cfg.bresp_reg[0]`` tied
+       low, which cuts the ``cfg_clk`` chain (``tests/cases/scan_cut.sed``)
+     - trace: chain 15 has 22 stages, not 372; simulation: 95 of 200 bits wrong
+       on chain 15
+   * - ``check-xcheck-bad``
+     - the RTL without the reset of the write response valid register
+       (``tests/cases/xcheck_no_reset.patch``)
+     - ``axil_awready``, ``axil_wready`` and ``axil_bvalid`` unknown in every
+       cycle, and the traffic hangs
+   * - ``check-skew-bad``
+     - a limit of 1 ps
+     - both corners over the limit
+   * - ``check-grade-bad``
+     - a copy of the grade with the late data derate at SS loosened from 1.09 to
+       1.05 (``tests/cases/grade_loose.sed``)
+     - ``func`` and ``shift`` fail at SS, and pass at FF and TT
+   * - ``check-slvt-bad``
+     - the final DEF with every RVT inverter and buffer made SLVT
+       (``tests/cases/slvt_bad.sed``)
+     - SLVT share 45.5%
+
+``make own-checks-bad`` runs all five.
+
+Results
+-------
+
+The figures come from the routed design that the flow wrote on 2026-12-23 at
+06:30 (16 lanes, 11,807 registers on the clock tree, 74,973 standard cells),
+checked with the scripts as committed that day.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Target
+     - Result
+     - Figures
+   * - ``check-scan``
+     - pass
+     - 15 ``core_clk`` chains of 761 flops and one ``cfg_clk`` chain of 372,
+       each matching the stitching report, 200 bits through each with none wrong
+   * - ``check-xcheck``
+     - fail
+     - ``axil_bresp`` unknown for 10 cycles after reset and ``axil_rresp`` for
+       158, until the first response of each kind; every other output known
+   * - ``check-xcheck-synth``
+     - fail
+     - as on the RTL
+   * - ``check-xcheck-final``
+     - fail
+     - as on the RTL, and ``scan_out`` unknown from 153 cycles up to the whole
+       run (``scan_out[10]``)
+   * - ``check-skew``
+     - pass
+     - SS: spread 66.0 ps, ``cfg_clk`` offset -52.0 ps; FF: spread 40.4 ps,
+       offset +20.5 ps
+   * - ``check-grade``
+     - pass
+     - all six sessions hold the grade's derates and limits exactly
+   * - ``check-slvt``
+     - pass
+     - 4,782 SLVT of 74,973 cells, 6.38%
+   * - ``check-floorplan-placed``
+     - pass
+     -
+   * - ``check-clock-wiring``
+     - fail
+     - 97.2% of the trunk wire on M6 and M7, six trunk segments of 0.1 to 3.0 um
+       on M4 and M5 away from pins
+
+Open problems
+-------------
+
+* The response registers ``bresp_reg`` and ``rresp_reg`` of the register unit
+  have no reset, so ``axil_bresp`` and ``axil_rresp`` are unknown until the
+  first response. A copy of the RTL that resets both to OKAY passed all 45,000
+  cycles. The fix belongs in the RTL.
+* Each ``scan_out`` of the routed netlist is the output of the last flop of its
+  chain, a datapath register with no reset, so it is unknown in functional mode
+  until that register is loaded. Ending each chain on a reset register, or
+  gating ``scan_out`` with ``scan_en``, would give a known value. The fix
+  belongs in the scan stitching.
+* The clock wiring check fails on six short trunk segments, as the routing run
+  record describes.
+* The stitching report gives only the first and last flop of a chain, so the
+  scan check holds the length and the ends of each chain, not the order of the
+  flops inside it.
+* The skew check takes the clock report's arrival midway between early and late
+  and leaves the macro clock pins out of the population, as the report does.
+* The grade check reads the constraints on the routed netlist without
+  parasitics. It shows which derates and limits are in force, not the delays
+  that result.
