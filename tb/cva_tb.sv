@@ -531,7 +531,7 @@ module cva_tb;
       3: begin
         if (result_window == 0) begin
           result_window_open = !result_window_open;
-          result_window = result_window_open ? int'(random_range(1, 300)) : int'(random_range(500, 4000));
+          result_window = result_window_open ? int'(random_range(1, 300)) : int'(random_range(200, 1200));
         end
         result_window--;
         res_tready = result_window_open;
