@@ -28,15 +28,19 @@ def plain(name):
 
 # Read the stitching report: index, clock, length, first and last flop
 expected = {}
-with open(args.report) as report:
-    for number, line in enumerate(report, 1):
-        if not line.strip():
-            continue
-        fields = line.split()
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
-            fail(f"{args.report} line {number} cannot be read: {line.rstrip()}")
-        index, clock, length, first, last = fields
-        expected[int(index)] = (clock, int(length), plain(first.replace("\\", "")), plain(last.replace("\\", "")))
+try:
+    report_lines = open(args.report).read().splitlines()
+    netlist_lines = open(args.netlist).read().splitlines(keepends=True)
+except OSError as error:
+    fail(str(error))
+for number, line in enumerate(report_lines, 1):
+    if not line.strip():
+        continue
+    fields = line.split()
+    if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+        fail(f"{args.report} line {number} cannot be read: {line.rstrip()}")
+    index, clock, length, first, last = fields
+    expected[int(index)] = (clock, int(length), plain(first.replace("\\", "")), plain(last.replace("\\", "")))
 if sorted(expected) != list(range(16)):
     fail(f"{args.report} lists chains {sorted(expected)}, not 0 to 15")
 print(f"scan_chains: {len(expected)} chains in {args.report}")
@@ -47,33 +51,32 @@ loads = {}
 cells = {}
 assigned = {}
 statement = []
-with open(args.netlist) as netlist:
-    in_module = False
-    for line in netlist:
-        if line.startswith("module "):
-            in_module = True
-        if not in_module:
-            continue
-        statement.append(line)
-        if not line.rstrip().endswith(";"):
-            continue
-        text = " ".join(statement)
-        statement = []
-        match = re.match(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;\s*$", text)
-        if match:
-            assigned.setdefault(plain(match.group(2)), []).append(plain(match.group(1)))
-            continue
-        match = re.match(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*)\);\s*$", text, re.S)
-        if not match:
-            continue
-        master, name, body = match.groups()
-        name = plain(name)
-        pins = {}
-        for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
-            pins[pin] = plain(net)
-        cells[name] = (master, pins)
-        for pin, net in pins.items():
-            loads.setdefault(net, []).append((name, pin))
+in_module = False
+for line in netlist_lines:
+    if line.startswith("module "):
+        in_module = True
+    if not in_module:
+        continue
+    statement.append(line)
+    if not line.rstrip().endswith(";"):
+        continue
+    text = " ".join(statement)
+    statement = []
+    match = re.match(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;\s*$", text)
+    if match:
+        assigned.setdefault(plain(match.group(2)), []).append(plain(match.group(1)))
+        continue
+    match = re.match(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*)\);\s*$", text, re.S)
+    if not match:
+        continue
+    master, name, body = match.groups()
+    name = plain(name)
+    pins = {}
+    for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
+        pins[pin] = plain(net)
+    cells[name] = (master, pins)
+    for pin, net in pins.items():
+        loads.setdefault(net, []).append((name, pin))
 if not cells:
     fail(f"no cells read from {args.netlist}")
 print(f"scan_chains: {len(cells)} cells read from {args.netlist}")
