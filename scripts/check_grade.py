@@ -146,22 +146,31 @@ def judge(path, role):
     return faults, summary
 
 
-# Read the modes from the sign-off configuration
+# Read the modes from the sign-off configuration, with its variables in the paths
 try:
     config = tomllib.loads(Path(args.config).read_text())
 except (OSError, tomllib.TOMLDecodeError) as error:
     fail(f"{args.config}: {error}")
-modes = [(mode.get("name"), mode.get("sdc", [])) for mode in config.get("mode", [])]
-if not modes or any(not name or not sdc for name, sdc in modes):
+
+
+def expand(text):
+    for name, value in config.get("vars", {}).items():
+        text = text.replace(f"${name}", str(value))
+    return text
+
+
+modes = [(mode.get("name"), [expand(name) for name in mode.get("sdc", [])], mode.get("vars", {}))
+         for mode in config.get("mode", [])]
+if not modes or any(not name or not sdc for name, sdc, _ in modes):
     fail(f"{args.config} gives no modes with constraints")
-print(f"check_grade: modes {', '.join(name for name, _ in modes)}, corners {', '.join(CORNERS)}")
+print(f"check_grade: modes {', '.join(name for name, _, _ in modes)}, corners {', '.join(CORNERS)}")
 
 # Run one timer session for each mode and corner, as sign-off does
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 session = Path(__file__).with_name("grade_session.tcl")
 results = []
-for mode, sdc_files in modes:
+for mode, sdc_files, mode_vars in modes:
     sdc = [str(Path(args.sdc_root) / name) for name in sdc_files]
     for corner, role in CORNERS.items():
         lefs, libs = corner_files(corner)
@@ -169,7 +178,9 @@ for mode, sdc_files in modes:
         written.unlink(missing_ok=True)
         environment = dict(os.environ, SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=role,
                            GRADE_LEFS=" ".join(map(str, lefs)), GRADE_LIBS=" ".join(map(str, libs)),
-                           GRADE_NETLIST=args.netlist, GRADE_SDC=" ".join(sdc), GRADE_OUT=str(written))
+                           GRADE_NETLIST=args.netlist, GRADE_SDC=" ".join(sdc), GRADE_OUT=str(written),
+                           GRADE_VARS=" ".join(mode_vars))
+        environment.update({name: str(value) for name, value in mode_vars.items()})
         print(f"check_grade: {mode} {corner}: reading {' '.join(sdc)}")
         log = out / f"{mode}_{corner}.log"
         with open(log, "w") as handle:

@@ -7,6 +7,13 @@ foreach name {GRADE_LEFS GRADE_LIBS GRADE_NETLIST GRADE_SDC GRADE_OUT SIGNOFF_MO
     }
     set ::$name $::env($name)
 }
+
+# Set the mode's own variables in Tcl too, as sign-off does
+if {[info exists ::env(GRADE_VARS)]} {
+    foreach name $::env(GRADE_VARS) {
+        set ::$name $::env($name)
+    }
+}
 puts "grade_session: mode $::SIGNOFF_MODE, corner $::SIGNOFF_CORNER ($::SIGNOFF_ROLE)"
 
 # Load the corner's libraries and the routed netlist
