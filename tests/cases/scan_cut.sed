@@ -1,2 +1,2 @@
 # Cut the cfg_clk chain: tie the scan input of one of its flops low
-/^ *SDFH.* \\u_cfg\.bresp_reg\[0\]\$_DFFE_PP_ /,/;/ s/\.SI([^)]*)/.SI(1'b0)/
+/^ *SDFH.* \\u_cfg\.bresp_reg\[0\]\$[^ ]* /,/;/ s/\.SI([^)]*)/.SI(1'b0)/
