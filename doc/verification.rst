@@ -128,7 +128,8 @@ registers of both clocks as one population, since paths cross between them. It
 fails when the spread from the earliest to the latest register exceeds 80 ps,
 or when the mean arrival of the ``cfg_clk`` registers lies more than 80 ps from
 that of the ``core_clk`` registers. The arrival includes the 100 ps source
-latency that the constraints give ``cfg_clk``. The check refuses a report
+latency that the constraints give ``cfg_clk`` for the divider outside the block,
+because the paths between the clocks see it. The check refuses a report
 older than the routed database, and ``make check-skew`` writes the report
 again in that case.
 
