@@ -141,9 +141,9 @@ plan, section "Timing budgets", and the targets in section "Targets".
 ``scripts/check_grade.py`` takes the modes and their SDC files from the
 sign-off configuration, and reads each mode at SS, FF and TT in an OpenROAD
 session of its own (``scripts/grade_session.tcl``) on the routed netlist with
-that corner's libraries. Each session sets ``SIGNOFF_MODE``,
-``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` as sign-off does, sources the sign-off
-helper with the clock tree marked as built, reads the SDC, and writes back the
+that corner's libraries, in the timer that sign-off reads them in. Each session sets ``SIGNOFF_MODE``,
+``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` as sign-off does, sources sign-off's SDC
+procedures with the clock tree marked as built, reads the SDC, and writes back the
 constraints in force with ``write_sdc``. The check then requires exactly these
 values, on rise and fall:
 

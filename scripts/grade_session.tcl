@@ -27,7 +27,7 @@ foreach lib $::GRADE_LIBS {
 read_verilog $::GRADE_NETLIST
 link_design cva
 
-# Read the mode's constraints after the sign-off helper, with the tree built
+# Read the mode's constraints after sign-off's SDC procedures, with the tree built
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 foreach sdc $::GRADE_SDC {
