@@ -42,16 +42,15 @@ xcheck-bad-run:
 	$(call xcheck_run,$(XCHECK_DIR)/bad,-v $(XCHECK_CELLS) $(addprefix $(XCHECK_DIR)/bad/,$(XCHECK_RTL)))
 
 # Netlists
-# The kit's scan flop, flop and clock gate models lose their data in a simulator
-# without timing checks, so the project's own models of those cells stand in, and
-# every LVT and SLVT cell gets a wrapper around its RVT model.
-XCHECK_KIT_MODELS = $(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+# The kit ships RVT models only, so every LVT and SLVT cell gets a wrapper around
+# its RVT model.
+XCHECK_KIT_MODELS = $(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+    $(XCHECK_CELLS)
 
 define xcheck_netlist
 	@mkdir -p $(1)
-	python3 scripts/cell_aliases.py --netlist $(2) --kit $(XCHECK_KIT_MODELS) --own tests/cells/asap7_seq_cells.v \
-	    --out $(1)/cell_aliases.v
-	$(call xcheck_run,$(1),tests/cells/asap7_seq_cells.v $(1)/cell_aliases.v $(addprefix -v ,$(XCHECK_KIT_MODELS)) $(2),-nospecify)
+	python3 scripts/cell_aliases.py --netlist $(2) --kit $(XCHECK_KIT_MODELS) --out $(1)/cell_aliases.v
+	$(call xcheck_run,$(1),$(1)/cell_aliases.v $(addprefix -v ,$(XCHECK_KIT_MODELS)) $(2),-nospecify)
 endef
 
 check-xcheck-synth: tests/xcheck_tb.sv $(RESULTS)/1_synth.v
