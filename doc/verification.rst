@@ -113,8 +113,10 @@ beats for each tap request and all 64 result beats of the head, or it fails
 as traffic that did not run. A watchdog fails a run that hangs.
 
 ``check-xcheck-synth`` and ``check-xcheck-final`` run the same harness on the
-synthesized and the routed netlist, with the kit's combinational cell models
-and the project's own sequential models, as in the scan check.
+synthesized and the routed netlist, with the kit's cell models and the same
+wrappers for the LVT and SLVT cells as in the scan check. The simulator keeps
+the kit's flop models working without their timing checks, so they need no
+replacement there.
 
 Core skew
 ---------
