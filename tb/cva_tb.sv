@@ -325,6 +325,7 @@ module cva_tb;
   bit query_taken = 1'b0;
   int query_gap_percent = 0;
   longint query_beats_accepted = 0;
+  longint query_edge = 0;
 
   function automatic void query_source();
     query_beat_t beat;
@@ -351,6 +352,9 @@ module cva_tb;
       qry_tlast = beat.last;
     end
     query_taken = qry_tvalid && qry_tready;
+    if (query_taken) begin
+      query_edge = cycle + 1;
+    end
   endfunction
 
   // block shapes for the checker
@@ -2148,6 +2152,40 @@ module cva_tb;
         cfg_reset(4, 1'b1);
         wait_cycles(20);
         check_status(32'h0, 32'h2);
+      end
+
+      // A frame error whose block ends while cfg_rst_n is asserted is not recorded
+      step("frame errors during a cfg reset");
+      for (int phase = 0; phase < 8; phase++) begin
+        longint asserted;
+        longint released;
+        set_enable(1'b1);
+        tile = plan_tile(1);
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        cfg_rst_n = 1'b0;
+        asserted = cycle;
+        repeat (phase) @(posedge core_clk);
+        push_beat(query_beat(tile, 0, 0), 1'b0, 1'b1, 1'b0, tile);
+        repeat (8 - phase) @(posedge core_clk);
+        #(period_ns / 4.0);
+        cfg_rst_n = 1'b1;
+        released = cycle;
+        cfg_release_cycle = cycle;
+        shadow_defaults();
+        if (query_queue.size() > 0) begin
+          set_enable(1'b1);
+        end
+        wait_accepted("frame error after a cfg reset", 2000);
+        wait_cycles(20);
+        $display("cycle %0d: phase %0d: block ended at edge %0d, reset from %0d to %0d", cycle, phase, query_edge,
+                 asserted, released);
+        if (query_edge > asserted && query_edge <= released) begin
+          check_status(32'h0, 32'h2);
+        end else begin
+          check_status(32'h2, 32'h2);
+        end
+        clear_status();
       end
 
       // a tile after all of it
