@@ -9,7 +9,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
     check-slvt check-slvt-bad check-floorplan-placed check-clock-wiring
 
 # Run every check, and report each one's verdict before failing
-OWN_CHECKS = check-scan check-xcheck check-xcheck-synth check-xcheck-final check-skew check-grade check-slvt check-floorplan-placed check-clock-wiring
+OWN_CHECKS = check-scan check-scan-fourstate check-xcheck check-xcheck-synth check-xcheck-final check-skew check-grade check-slvt check-floorplan-placed check-clock-wiring
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -24,7 +24,7 @@ own-checks:
 	exit $$status
 
 # Run every check on its bad input
-OWN_BAD_CHECKS = check-scan-bad check-xcheck-bad check-skew-bad check-grade-bad check-slvt-bad
+OWN_BAD_CHECKS = check-scan-bad check-scan-fourstate-bad check-xcheck-bad check-skew-bad check-grade-bad check-slvt-bad
 own-checks-bad:
 	@status=0; \
 	for check in $(OWN_BAD_CHECKS); do \

@@ -33,6 +33,9 @@ grade check and the build of the scan simulation. Intermediate files go to
    * - ``check-scan``
      - shift through all 16 chains of the routed netlist
      - every chain returns its pattern after its stitched length
+   * - ``check-scan-fourstate``
+     - the same shift in four states with the kit's flop models
+     - as ``check-scan``
    * - ``check-xcheck``
      - control outputs of the RTL after both resets, in four states
      - 0 or 1 in every cycle
@@ -89,6 +92,11 @@ those cells, and they replace the kit's by name. The kit ships RVT models only,
 so ``scripts/cell_aliases.py`` writes a wrapper for every LVT and SLVT cell of
 the netlist around its RVT model. The macros use the project's models in
 ``models/``.
+
+``check-scan-fourstate`` runs the same testbench on the same netlist in the
+simulator, in four states from unknown flops, with the kit's own models of
+every cell. It takes the lengths from the stitching report in the same way, and
+it shows that the project's flop models do not hide a fault of the kit's.
 
 Control outputs after reset
 ---------------------------
@@ -218,6 +226,9 @@ check fails, printing that it failed as it must.
        low, which cuts the ``cfg_clk`` chain (``tests/cases/scan_cut.sed``)
      - trace: chain 15 has 22 stages, not 372; simulation: 95 of 200 bits wrong
        on chain 15
+   * - ``check-scan-fourstate-bad``
+     - the same cut netlist
+     - 109 of 200 bits wrong on chain 15
    * - ``check-xcheck-bad``
      - the RTL without the reset of the write response valid register
        (``tests/cases/xcheck_no_reset.patch``)
@@ -235,7 +246,7 @@ check fails, printing that it failed as it must.
        (``tests/cases/slvt_bad.sed``)
      - SLVT share 45.5%
 
-``make own-checks-bad`` runs all five.
+``make own-checks-bad`` runs all six.
 
 Results
 -------
@@ -255,6 +266,9 @@ checked with the scripts as committed that day.
      - pass
      - 15 ``core_clk`` chains of 761 flops and one ``cfg_clk`` chain of 372,
        each matching the stitching report, 200 bits through each with none wrong
+   * - ``check-scan-fourstate``
+     - pass
+     - as ``check-scan``
    * - ``check-xcheck``
      - fail
      - ``axil_bresp`` unknown for 10 cycles after reset and ``axil_rresp`` for
