@@ -95,8 +95,8 @@ the netlist around its RVT model. The macros use the project's models in
 
 ``check-scan-fourstate`` runs the same testbench on the same netlist in the
 simulator, in four states from unknown flops, with the kit's own models of
-every cell. It takes the lengths from the stitching report in the same way, and
-it shows that the project's flop models do not hide a fault of the kit's.
+every cell. It takes the lengths from the stitching report in the same way, so
+the scan result does not rest on the project's own flop models alone.
 
 Control outputs after reset
 ---------------------------
