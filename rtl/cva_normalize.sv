@@ -133,12 +133,13 @@ module cva_normalize #(
   end
 
   // take the magnitude of one accumulator
-  logic [4:0]         channel;
+  logic [$clog2(LANES)-1:0] channel;
   logic signed [27:0] channel_value;
   logic [27:0]        magnitude;
   logic [5:1]         negative;
 
-  assign channel = 5'(count - 6'd2);
+  // Keep the index inside the capture register, since it runs on between sweeps
+  assign channel = $bits(channel)'(count - 6'd2);
   assign channel_value = captured[channel*28 +: 28];
 
   always_ff @(posedge normalize_clk) begin
