@@ -12,7 +12,7 @@ handoff: $(DONE)/gds
 	@echo "handoff: GDS, netlist, SPEF and constraints"
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/cva.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/cva.spef
-	cp constraints/cva_func.sdc constraints/cva_shift.sdc constraints/cva_ports.tcl constraints/cva_grade.tcl \
+	cp constraints/cva_func.sdc constraints/cva_functional.tcl constraints/cva_shift.sdc constraints/cva_ports.tcl constraints/cva_grade.tcl \
 	    constraints/cva_budgets.tcl $(HANDOFF_DIR)/
 	@echo "handoff: abstract"
 	CVA_ODB=$(abspath $(RESULTS)/6_final.odb) CVA_LEF=$(abspath $(HANDOFF_DIR)/cva.lef) \

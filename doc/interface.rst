@@ -407,7 +407,8 @@ which drives that domain's handshake outputs (``qry_tready``, ``tap_valid``,
 rest of each domain is reset synchronously through its own two-stage
 synchronizer, which both asserts and releases the reset, so the domain's
 registers change on one clock edge. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. A transfer whose handshake falls on the clock edge where a
+reset asserts may or may not be taken, because the assertion is asynchronous.
 
 .. list-table::
    :header-rows: 1

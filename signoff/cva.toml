@@ -1,6 +1,9 @@
 include = "signoff/cva.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by 2 outside the block, with rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
 # a run on a kept copy of the layout takes -D layout=FOLDER
 [vars]
 layout = "build/flow/results/asap7/cva/base"
@@ -53,3 +56,21 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "the registers are 32-bit words and the byte lanes come from axil_wstrb, so address bits 1:0 select nothing"
+
+
+# Each reset port is synchronized on its own clock.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_reset_sync.stage1_n", "u_cfg_reset_sync.stage1_n"]
+modes = ["func"]
+reason = "each reset port is asserted and released through two flops on its own clock"
+
+# The raw resets also force the port handshakes low at once, and the logic behind
+# each port takes the forced handshake, so that no transfer is taken that the other
+# end did not see.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "the forced handshakes reach only flops that the synchronized reset clears two cycles later, or data flops that are loaded again before use; a transfer in the cycle where the reset asserts may or may not be taken, and the interface document says so"
