@@ -6,23 +6,36 @@ EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
 EQUIV_LIBS = $(SYNTH_SLOW_LIBS) $(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_STAGES = $(realpath $(REPORTS))/stages
 comma = ,
+EQUIV_LIBERTY = liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
 
+# Run one proof in its folder: $(1) folder
+define equiv_prove
+	cd $(1) && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; \
+	    tail -1 out/verdict.txt; \
+	    if [ $$status -ne 0 ]; then echo "equiv: FAIL in $(notdir $(1)) (exit $$status)"; exit 1; fi
+endef
+
+# The placed netlist is proved in two steps that chain: the RTL against the synthesized
+# netlist, guided by synthesis's stages, and that netlist against the placed one,
+# register by register. One proof from the RTL to the placed netlist ran past 25 minutes.
 .PHONY: equiv
 equiv: $(DONE)/place
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/rtl/out $(EQUIV_DIR)/place/in $(EQUIV_DIR)/place/out
 	@echo "equiv: reference from $(words $(RTL_FILES)) RTL files"
 	gatesyn ref --top cva $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	    -o $(EQUIV_DIR)/rtl/in/ref.v --findings $(EQUIV_DIR)/rtl/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 scripts/drop_ports.py --top cva --port scan_out $(RESULTS)/1_synth.v $(EQUIV_DIR)/rtl/in/synth.v
+	cp $(EQUIV_DIR)/rtl/in/synth.v $(EQUIV_DIR)/place/in/synth.v
 	@echo "equiv: placed netlist"
 	CVA_ODB=$(abspath $(RESULTS)/3_place.odb) CVA_NETLIST=$(EQUIV_DIR)/placed.v \
 	    $(LAYOUT_SHELL) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
-	python3 scripts/drop_ports.py --top cva --port scan_out $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/in/net.v
+	python3 scripts/drop_ports.py --top cva --port scan_out $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/place/in/placed.v
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
 	   echo "verilog_design1_top: cva"; \
 	   echo "verilog_design2_top: cva"; \
-	   echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	   echo "$(EQUIV_LIBERTY)"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
@@ -32,12 +45,23 @@ equiv: $(DONE)/place
 	   echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
 	   echo "reset_cycles: 4"; \
 	   echo "hints: ['$(EQUIV_STAGES)']"; \
-	   echo "budget_wall_s: 1500"; \
+	   echo "budget_wall_s: 1200"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: out/report.json"; \
-	   echo "log_file: out/equiv.log"; } > $(EQUIV_DIR)/job.yaml
-	@echo "equiv: proving the placed netlist against the RTL"
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; \
-	    tail -3 out/verdict.txt; \
-	    if [ $$status -ne 0 ]; then echo "equiv: FAIL (exit $$status)"; exit 1; fi; \
-	    echo "equiv: PASS"
+	   echo "log_file: out/equiv.log"; } > $(EQUIV_DIR)/rtl/job.yaml
+	@{ echo "input_paths: ['in/synth.v', 'in/placed.v']"; \
+	   echo "verilog_design1_top: cva"; \
+	   echo "verilog_design2_top: cva"; \
+	   echo "$(EQUIV_LIBERTY)"; \
+	   echo "clock: [core_clk, cfg_clk]"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: out/report.json"; \
+	   echo "log_file: out/equiv.log"; } > $(EQUIV_DIR)/place/job.yaml
+	@echo "equiv: proving the synthesized netlist against the RTL"
+	$(call equiv_prove,$(EQUIV_DIR)/rtl)
+	@echo "equiv: proving the placed netlist against the synthesized netlist"
+	$(call equiv_prove,$(EQUIV_DIR)/place)
+	@echo "equiv: PASS"
