@@ -19,7 +19,7 @@ Running the checks
 
 ``make own-checks`` runs every check below, prints each verdict, and fails if
 any of them fails. The checks use at most four threads (``CHECK_THREADS``) and
-run one at a time. A full pass takes about seven minutes, most of it in the
+run one at a time. A full pass takes about three minutes, most of it in the
 grade check and the build of the scan simulation. Intermediate files go to
 ``build/checks``.
 
@@ -187,8 +187,7 @@ typical corner, which the grade gives the fast table (OCV and the clock-tree
 allowance, without aging), and the check holds it to that table. A derate
 that the grade does not set fails the check, as does a transition limit other
 than 150 ps on the design, a clock-path limit other than 70 ps on either clock,
-or any limit above those. The six sessions take about three and a half
-minutes.
+or any limit above those. The six sessions take about two minutes.
 
 SLVT share
 ----------
@@ -252,7 +251,7 @@ Results
 -------
 
 The figures come from the routed design that the flow wrote on 2026-12-23 at
-06:30 (16 lanes, 11,807 registers on the clock tree, 74,973 standard cells),
+07:11 (16 lanes, 11,807 registers on the clock tree, 74,241 standard cells),
 checked with the scripts as committed that day.
 
 .. list-table::
@@ -282,21 +281,21 @@ checked with the scripts as committed that day.
        run (``scan_out[10]``)
    * - ``check-skew``
      - pass
-     - SS: spread 66.0 ps, ``cfg_clk`` offset -52.0 ps; FF: spread 40.4 ps,
-       offset +20.5 ps
+     - SS: spread 49.5 ps, ``cfg_clk`` offset -37.3 ps; FF: spread 47.3 ps,
+       offset +27.9 ps
    * - ``check-grade``
      - pass
      - all six sessions hold the grade's derates and limits exactly
    * - ``check-slvt``
      - pass
-     - 4,782 SLVT of 74,973 cells, 6.38%
+     - 5,807 SLVT of 74,241 cells, 7.82%
    * - ``check-floorplan-placed``
      - pass
      -
    * - ``check-clock-wiring``
      - fail
-     - 97.2% of the trunk wire on M6 and M7, six trunk segments of 0.1 to 3.0 um
-       on M4 and M5 away from pins
+     - 98.4% of the trunk wire on M6 and M7, one trunk segment of 0.41 um on M5
+       away from pins
 
 Open problems
 -------------
@@ -310,8 +309,8 @@ Open problems
   until that register is loaded. Ending each chain on a reset register, or
   gating ``scan_out`` with ``scan_en``, would give a known value. The fix
   belongs in the scan stitching.
-* The clock wiring check fails on six short trunk segments, as the routing run
-  record describes.
+* The clock wiring check fails on one short trunk segment on M5, of the kind
+  that the routing run record describes.
 * The stitching report gives only the first and last flop of a chain, so the
   scan check holds the length and the ends of each chain, not the order of the
   flops inside it.

@@ -65,19 +65,27 @@ all control outputs        158                  0
 Figures
 -------
 
-======================  ========  =========================================
-check                   result    figures
-======================  ========  =========================================
-scan shift              pass      15 chains of 761 and one of 372, 200 bits each
-control outputs, RTL    fail      response codes unknown after reset
-control outputs, nets   fail      as the RTL, and ``scan_out`` on the routed one
-core skew, SS           pass      spread 66.0 ps, ``cfg_clk`` offset -52.0 ps
-core skew, FF           pass      spread 40.4 ps, ``cfg_clk`` offset +20.5 ps
-grade                   pass      6 sessions, every derate and limit exact
-SLVT share              pass      6.38 %
-floorplan and scan      pass
-clock wiring            fail      97.2 % on M6 and M7, 6 segments below
-======================  ========  =========================================
+The second column is the first run, the third a run on the layout of 07:11, after
+the tree and the clock report changed.
+
+======================  =====================  =====================
+check                   06:30 layout           07:11 layout
+======================  =====================  =====================
+scan shift              pass                   pass
+control outputs, RTL    fail (response codes)  fail (response codes)
+control outputs, nets   fail, and scan_out     fail, and scan_out
+core skew, SS           66.0 / -52.0 ps        49.5 / -37.3 ps
+core skew, FF           40.4 / +20.5 ps        47.3 / +27.9 ps
+grade                   pass                   pass
+SLVT share              6.38 %                 7.82 %
+floorplan and scan      pass                   pass
+clock wiring            fail, 6 segments       fail, 1 segment
+======================  =====================  =====================
+
+The skew figures are the spread over the registers of both clocks and the
+offset of the ``cfg_clk`` registers against the ``core_clk`` registers. In
+both layouts the 15 ``core_clk`` chains held 761 flops each and the ``cfg_clk``
+chain 372, and 200 bits went through each chain with none wrong.
 
 Every check also ran on its bad input (``make own-checks-bad``) and failed
 there. The order of the flops inside a chain was not checked, and the macro
