@@ -7,10 +7,10 @@ CI_SIGNOFF = signoff run signoff/cva.toml
 ci: ci-function ci-flow equiv ci-early check-floorplan-bad
 	@echo "ci: PASS"
 
-# testbench, mutants and the locked limits
+# testbench, coverage, mutants and the locked limits
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(CI_SIGNOFF) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # constraints and taps on the placed design
 ci-early: $(DONE)/place
