@@ -1,0 +1,103 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS with the grade's
+derates, in ps. Figures of the layout stages come from the flow's reports, those
+of the sign-off rows from the sign-off command. A dash marks a figure that the
+run did not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 11 10 9 9 8 8 21
+
+   * - Run
+     - Lanes
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (cells, core)
+   * - synthesis at 32 lanes
+     - 32
+     - synthesis
+     - -150 (ideal)
+     - -26,555
+     - -
+     - -
+     - -
+     - 24,204 um2
+   * - synthesis at 16 lanes
+     - 16
+     - synthesis
+     - -147 (ideal)
+     - -23,810
+     - -
+     - -
+     - -
+     - 22,981 um2
+   * - placement 1
+     - 32
+     - placement
+     - -82.5
+     - -2,774
+     - -
+     - -
+     - -
+     - 54.9% of 316 x 157 um
+   * - placement 2
+     - 32
+     - placement
+     - +41.3
+     - 0
+     - -
+     - -
+     - -
+     - 54.5%
+   * - routing 4
+     - 32
+     - GDS
+     - +40.0
+     - 0
+     - -46.3
+     - 0
+     - 0 router
+     - -
+   * - routing 7
+     - 32
+     - GDS
+     - +27.8
+     - 0
+     - +8.3
+     - 0
+     - 0 router
+     - -
+   * - routing 9
+     - 16
+     - GDS
+     - +25.4
+     - 0
+     - +6.4
+     - 0
+     - 0 router
+     - 53.8% placed of 307 x 152 um
+   * - full sign-off 1 (commit a5c0d90)
+     - 16
+     - sign-off
+     - +21.8
+     - 0
+     - +7.2
+     - 0
+     - 555 deck
+     - 10,430 um2 in 46,757 um2
+
+Records
+-------
+
+* Lane count from the first synthesis (synth-lanes.rst)
+* Placement of the first full synthesis (flow-place.rst)
+* Clock tree, routing and GDS (flow-route.rst)
+* The first full sign-off run (signoff-full-1.rst)
+* The project's own checks (own-checks.rst)
+* RTL freeze (rtl-freeze.rst)
