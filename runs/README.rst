@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. Timing is at SS with the grade's
 derates, in ps. Figures of the layout stages come from the flow's reports, those
 of the sign-off rows from the sign-off command. A dash marks a figure that the
-run did not measure.
+run did not record. The global router's overflow was not kept for these runs; the
+detailed router ended each of them with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ run did not measure.
      - +40.0
      - 0
      - -46.3
-     - 0
+     - -
      - 0 router
      - -
    * - routing 7
@@ -70,7 +71,7 @@ run did not measure.
      - +27.8
      - 0
      - +8.3
-     - 0
+     - -
      - 0 router
      - -
    * - routing 9
@@ -79,7 +80,7 @@ run did not measure.
      - +25.4
      - 0
      - +6.4
-     - 0
+     - -
      - 0 router
      - 53.8% placed of 307 x 152 um
    * - full sign-off 1 (commit a5c0d90)
@@ -88,7 +89,7 @@ run did not measure.
      - +21.8
      - 0
      - +7.2
-     - 0
+     - -
      - 555 deck
      - 10,430 um2 in 46,757 um2
 
