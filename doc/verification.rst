@@ -243,7 +243,7 @@ check fails, printing that it failed as it must.
    * - ``check-slvt-bad``
      - the final DEF with every RVT inverter and buffer made SLVT
        (``tests/cases/slvt_bad.sed``)
-     - SLVT share 45.5%
+     - SLVT share 48.1%
 
 ``make own-checks-bad`` runs all six.
 
