@@ -22,10 +22,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 # through two columns of cuts. Full arrays left an M7 pad across each M9 strap every
 # 5.4 um, and the vertical clock trunks dropped to M5 at every pad; one column
 # raised the estimated drop from 3.6% to 5.0%.
+# On the 288 nm straps the V6 cuts are 288 nm bars, which the generator sets 34 nm
+# apart across the strap. The deck wants 45 nm between V6 cuts, so the columns are
+# set 340 nm apart.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: M5 straps across their M4 supply stripes, up to the M8 straps
@@ -36,4 +39,8 @@ define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
     -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+# Limit the stacks from M5 to M8 to eight rows of cuts. A full column under the
+# 1.6 um M8 strap leaves M6 landing pads 1.5 um tall, beyond M6's width limit of
+# 640 nm, and puts the end V7 cuts on the ends of their M7 pads, with no enclosure.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
