@@ -314,7 +314,9 @@ module cva_cfg #(
 
   // Answer the write
   always_ff @(posedge clk) begin
-    if (write_go) begin
+    if (!reset_n) begin
+      bresp_reg <= RESP_OKAY;
+    end else if (write_go) begin
       bresp_reg <= (write_listed & ~write_refused) ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -348,6 +350,14 @@ module cva_cfg #(
   always_ff @(posedge clk) begin
     if (read_go) begin
       rdata_reg <= read_value;
+    end
+  end
+
+  // Reset the read response, a control output, so that it is never unknown
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rresp_reg <= RESP_OKAY;
+    end else if (read_go) begin
       rresp_reg <= read_listed ? RESP_OKAY : RESP_SLVERR;
     end
   end
