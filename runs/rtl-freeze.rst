@@ -30,3 +30,14 @@ equiv, rtl   passed
 ===========  ===========================================
 
 Coverage joins the checks of every landing from the freeze on.
+
+Changes after the freeze
+------------------------
+
+=========  ===============================================  ===========================================
+commit     change                                           report that asked for it
+=========  ===============================================  ===========================================
+1b9682c    reset of the AXI4-Lite write and read responses  four-state check of the control outputs:
+                                                            ``axil_bresp`` and ``axil_rresp`` unknown
+                                                            after reset until the first response
+=========  ===============================================  ===========================================
