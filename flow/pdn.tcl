@@ -37,7 +37,10 @@ set macro_names [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
 }]]
 define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
     -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+
+# Set the M5 straps 1.35 um apart to make up for the short via stacks below. At
+# 2.7 um sign-off read 1.12% of drop at the calibration table, at 1.35 um 0.70%.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # Limit the stacks from M5 to M8 to eight rows of cuts. A full column under the
