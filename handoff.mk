@@ -31,3 +31,11 @@ handoff: $(DONE)/gds
 	        || { tail -5 $(HANDOFF_DIR)/view_$$name.log; exit 1; }; \
 	done
 	@ls $(HANDOFF_DIR)
+
+# Picture of the routed layout for the README
+pictures: runs/pictures/cva_routed.png
+
+runs/pictures/cva_routed.png: $(DONE)/gds flow/picture.tcl
+	@mkdir -p $(dir $@)
+	CVA_DEF=$(abspath $(RESULTS)/6_final.def) CVA_IMAGE=$(abspath $@) CVA_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
