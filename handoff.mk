@@ -30,6 +30,10 @@ handoff: $(DONE)/gds
 	        $(LAYOUT_SHELL) flow/write_views.tcl > $(HANDOFF_DIR)/view_$$name.log 2>&1 \
 	        || { tail -5 $(HANDOFF_DIR)/view_$$name.log; exit 1; }; \
 	done
+	@# The per-layer report of clock wire goes with the views; own-checks holds its verdict.
+	@echo "handoff: clock wire by layer"
+	@python3 scripts/clock_wiring.py --def $(RESULTS)/5_route.def > $(HANDOFF_DIR)/clock_wiring.txt; \
+	    echo "handoff: clock wiring report written, its check exits $$? ($$(tail -1 $(HANDOFF_DIR)/clock_wiring.txt))"
 	@ls $(HANDOFF_DIR)
 
 # Picture of the routed layout for the README
