@@ -130,4 +130,5 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the GDS, LEF, Liberty for the slow and fast corners,
-the final netlist, the SPEF and the SDC of both modes into build/handoff/.
+the final netlist, the SPEF, the SDC of both modes and the per-layer report of
+clock wire into build/handoff/.
