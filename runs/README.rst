@@ -92,6 +92,15 @@ detailed router ended each of them with no violation.
      - -
      - 555 deck
      - 10,430 um2 in 46,757 um2
+   * - full sign-off 2 (commit e166314)
+     - 16
+     - sign-off
+     - +29.3
+     - 0
+     - +8.8
+     - -
+     - 0 deck
+     - 10,333 um2 in 46,773 um2
 
 Records
 -------
@@ -100,5 +109,7 @@ Records
 * Placement of the first full synthesis (flow-place.rst)
 * Clock tree, routing and GDS (flow-route.rst)
 * The first full sign-off run (signoff-full-1.rst)
+* Grid vias and the DRC deck (flow-drc.rst)
+* The second full sign-off run (signoff-full-2.rst)
 * The project's own checks (own-checks.rst)
 * RTL freeze (rtl-freeze.rst)
