@@ -250,9 +250,9 @@ check fails, printing that it failed as it must.
 Results
 -------
 
-The figures come from the routed design that the flow wrote on 2026-12-23 at
-07:11 (16 lanes, 11,807 registers on the clock tree, 74,241 standard cells),
-checked with the scripts as committed that day.
+The figures come from the routed design that a clean checkout of commit
+e166314 built with ``make gds``, checked with ``make own-checks`` on that
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -269,41 +269,36 @@ checked with the scripts as committed that day.
      - pass
      - as ``check-scan``
    * - ``check-xcheck``
-     - fail
-     - ``axil_bresp`` unknown for 10 cycles after reset and ``axil_rresp`` for
-       158, until the first response of each kind; every other output known
+     - pass
+     - 45,000 cycles, no unknown control output
    * - ``check-xcheck-synth``
-     - fail
+     - pass
      - as on the RTL
    * - ``check-xcheck-final``
      - fail
-     - as on the RTL, and ``scan_out`` unknown from 153 cycles up to the whole
-       run (``scan_out[10]``)
+     - ``scan_out`` unknown in functional mode, in all 45,000 cycles for one
+       chain; every other output known
    * - ``check-skew``
      - pass
-     - SS: spread 49.5 ps, ``cfg_clk`` offset -37.3 ps; FF: spread 47.3 ps,
-       offset +27.9 ps
+     - SS: spread 52.7 ps, ``cfg_clk`` offset -26.3 ps; FF: spread 55.0 ps,
+       offset +33.5 ps
    * - ``check-grade``
      - pass
      - all six sessions hold the grade's derates and limits exactly
    * - ``check-slvt``
      - pass
-     - 5,807 SLVT of 74,241 cells, 7.82%
+     - SLVT share 6.57%
    * - ``check-floorplan-placed``
      - pass
      -
    * - ``check-clock-wiring``
      - fail
-     - 98.4% of the trunk wire on M6 and M7, one trunk segment of 0.41 um on M5
+     - 98.1% of the trunk wire on M6 and M7, one trunk segment of 0.02 um on M5
        away from pins
 
 Open problems
 -------------
 
-* The response registers ``bresp_reg`` and ``rresp_reg`` of the register unit
-  have no reset, so ``axil_bresp`` and ``axil_rresp`` are unknown until the
-  first response. A copy of the RTL that resets both to OKAY passed all 45,000
-  cycles. The fix belongs in the RTL.
 * Each ``scan_out`` of the routed netlist is the output of the last flop of its
   chain, a datapath register with no reset, so it is unknown in functional mode
   until that register is loaded. Ending each chain on a reset register, or
