@@ -95,3 +95,10 @@ load_ff = 4.0
 figure = "head_cycles_at_32_lanes"
 value = "bench_head_cycles - 524288 / bench_lanes + 16384"
 max = 20500
+
+# Outline at the RTL freeze: a 2:1 die whose core the synthesized cells, counted with
+# their scan flops, and the 16 macros fill to 52% (48,776.5 um2 with a 2.16 um margin).
+[[goal]]
+figure = "die_area_um2"
+min = 48500
+max = 49000
