@@ -149,3 +149,6 @@ include ci.mk
 # own checks of the routed design
 -include checks.mk
 include handoff.mk
+
+# stand-alone constraints for the hand-off
+-include sdc.mk
