@@ -66,6 +66,53 @@ foreach {clock count} $shares {
     }
 }
 
+# Find the flops that the reset clears: with both resets asserted and the
+# synchronizers bypassed, their D pins are constant
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en core_rst_n cfg_rst_n}]
+set cleared {}
+dict for {clock flops} $domains {
+    foreach flop $flops {
+        lassign $flop inst x y
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name==D"]
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            dict set cleared $inst [list $clock $x $y]
+        }
+    }
+}
+unset_case_analysis [get_ports {test_mode scan_en core_rst_n cfg_rst_n}]
+puts "scan_stitch: [dict size $cleared] scan flops cleared by the reset"
+
+# End each chain on the cleared flop of its clock nearest its last flop, so that
+# scan_out is known from the reset on in functional mode. Most bands hold no
+# cleared flop, so an end may come from a neighbouring band.
+set ends {}
+foreach chain $chains {
+    lassign $chain clock flops
+    set last [lindex $flops end]
+    lassign [lrange [lsearch -inline -exact -index 0 [dict get $domains $clock] $last] 1 2] end_x end_y
+    set best ""
+    dict for {candidate place} $cleared {
+        lassign $place candidate_clock x y
+        if {$candidate_clock ne $clock || $candidate in $ends} {
+            continue
+        }
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: no cleared flop is left to end a $clock chain"
+    }
+    lappend ends $best
+}
+set chains [lmap chain $chains end $ends {
+    lassign $chain clock flops
+    list $clock [concat [lmap flop $flops { expr {$flop in $ends ? [continue] : $flop} }] [list $end]]
+}]
+
 # Hang each chain between its scan ports. SDFH has only QN, so every stage inverts.
 proc port_net {name} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
