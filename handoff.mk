@@ -1,40 +1,110 @@
 # Hand-off views
 
 HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+# The views are written from the layout that the flow builds. To write them from a
+# kept results folder without running the layout, give RESULTS that folder and set
+# HANDOFF_LAYOUT empty.
+HANDOFF_LAYOUT = $(DONE)/gds
+
 VIEW_VTS = LVT RVT SLVT
 view_libs = $(foreach vt,$(VIEW_VTS),$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))) \
     $(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+view_role = $(if $(filter SS,$(1)),slow,fast)
 
-.PHONY: handoff
-handoff: $(DONE)/gds
-	@mkdir -p $(HANDOFF_DIR)
-	@echo "handoff: GDS, netlist, SPEF and constraints"
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/cva.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/cva.spef
-	cp constraints/cva_func.sdc constraints/cva_functional.tcl constraints/cva_shift.sdc constraints/cva_ports.tcl constraints/cva_grade.tcl \
-	    constraints/cva_budgets.tcl $(HANDOFF_DIR)/
-	@echo "handoff: abstract"
-	CVA_ODB=$(abspath $(RESULTS)/6_final.odb) CVA_LEF=$(abspath $(HANDOFF_DIR)/cva.lef) \
-	    CVA_NETLIST=$(abspath $(HANDOFF_DIR)/cva.v) \
-	    $(LAYOUT_SHELL) flow/write_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1
-	@# Write each corner's view in a session of its own: with both corners loaded the fast
-	@# view takes the slow clock-to-output delays and hides hold at the level above.
-	@for corner in SS:slow FF:fast; do \
-	    name=$${corner%%:*}; role=$${corner##*:}; \
-	    echo "handoff: timing view $$name"; \
-	    if [ $$name = SS ]; then libs="$(call view_libs,SS)"; else libs="$(call view_libs,FF)"; fi; \
-	    CVA_ODB=$(abspath $(RESULTS)/6_final.odb) CVA_SPEF=$(abspath $(RESULTS)/6_final.spef) \
-	    CVA_SDC=$(abspath constraints/cva_func.sdc) CVA_VIEW_LIBS="$$libs" CVA_VIEW_ROLE=$$role \
-	    CVA_VIEW_CORNER=$$name CVA_VIEW_LIB=$(abspath $(HANDOFF_DIR))/cva_$$name.lib \
-	        $(LAYOUT_SHELL) flow/write_views.tcl > $(HANDOFF_DIR)/view_$$name.log 2>&1 \
-	        || { tail -5 $(HANDOFF_DIR)/view_$$name.log; exit 1; }; \
-	done
-	@# The per-layer report of clock wire goes with the views; own-checks holds its verdict.
-	@echo "handoff: clock wire by layer"
-	@python3 scripts/clock_wiring.py --def $(RESULTS)/5_route.def > $(HANDOFF_DIR)/clock_wiring.txt; \
-	    echo "handoff: clock wiring report written, its check exits $$? ($$(tail -1 $(HANDOFF_DIR)/clock_wiring.txt))"
+# The platform's extraction rules hold one model, which serves every corner.
+SPEF_CORNERS = SS TT FF
+SPEF_MODELS = SS 0 TT 0 FF 0
+VIEW_CORNERS = SS FF
+PHYSICAL_CELLS = ^(TAPCELL|FILLER|DECAP)
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cva.gds cva.v cva_physical.v cva.lef \
+    $(foreach corner,$(VIEW_CORNERS),cva_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),cva_$(corner).spef) clock_wiring.txt)
+
+# The stand-alone constraints of both modes come from their own rules where present.
+HANDOFF_SDC = $(if $(wildcard sdc.mk),handoff-sdc)
+
+.PHONY: handoff check-lef-pins check-lef-pins-bad
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDC) check-lef-pins
+	@$(if $(HANDOFF_SDC),,echo "handoff: no stand-alone constraints, because sdc.mk is missing")
 	@ls $(HANDOFF_DIR)
+
+# GDS
+$(HANDOFF_DIR)/cva.gds: $(HANDOFF_LAYOUT) $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@echo "handoff: merged GDS"
+	cp $(RESULTS)/6_final.gds $@
+
+# Abstract and netlists
+$(HANDOFF_WORK)/cva_written.lef $(HANDOFF_DIR)/cva.v $(HANDOFF_DIR)/cva_physical.v &: $(HANDOFF_LAYOUT) \
+    $(RESULTS)/6_final.odb flow/write_abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: abstract and netlists"
+	CVA_ODB=$(abspath $(RESULTS)/6_final.odb) CVA_LEF=$(abspath $(HANDOFF_WORK)/cva_written.lef) \
+	    CVA_NETLIST=$(abspath $(HANDOFF_DIR)/cva.v) CVA_PHYSICAL_NETLIST=$(abspath $(HANDOFF_DIR)/cva_physical.v) \
+	    CVA_PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
+	    $(LAYOUT_SHELL) flow/write_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	@grep '^write_abstract:' $(HANDOFF_WORK)/abstract.log
+
+# The written abstract blocks every layer in use over the whole die, the pins and the
+# M9 supply pins included. Block M1 to M7 only, with a window at each edge pin.
+$(HANDOFF_DIR)/cva.lef: $(HANDOFF_WORK)/cva_written.lef scripts/abstract_obstructions.py
+	python3 scripts/abstract_obstructions.py --lef $< --out $@
+
+# Parasitics
+$(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/cva_$(corner).spef) &: $(HANDOFF_LAYOUT) $(RESULTS)/6_final.odb \
+    flow/write_spef.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: parasitics at $(SPEF_CORNERS)"
+	CVA_ODB=$(abspath $(RESULTS)/6_final.odb) CVA_SPEF_DIR=$(abspath $(HANDOFF_DIR)) CVA_SPEF_MODELS='$(SPEF_MODELS)' \
+	    CVA_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(LAYOUT_SHELL) flow/write_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spef.log; exit 1; }
+	@grep '^write_spef:' $(HANDOFF_WORK)/spef.log
+
+# Constraints of the timing views
+# Drop every set_driving_cell from a copy of the functional constraints, because the
+# timing model would count the clock port's driving cell into every arc.
+VIEW_SDC_DIR = $(HANDOFF_WORK)/constraints
+$(VIEW_SDC_DIR)/cva_func.sdc: $(wildcard constraints/*.sdc constraints/*.tcl)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	@if grep -n 'set_driving_cell' $(@D)/*; then echo "handoff: a driving cell is left in the view constraints"; exit 1; fi
+
+# Timing views
+# Write each corner's view in a session of its own: with both corners loaded the fast
+# view takes the slow clock-to-output delays and hides hold at the level above.
+$(HANDOFF_DIR)/cva_%.lib: $(HANDOFF_LAYOUT) $(RESULTS)/6_final.odb $(HANDOFF_DIR)/cva_%.spef $(VIEW_SDC_DIR)/cva_func.sdc \
+    flow/write_views.tcl
+	@echo "handoff: timing view $*"
+	CVA_ODB=$(abspath $(RESULTS)/6_final.odb) CVA_SPEF=$(abspath $(HANDOFF_DIR)/cva_$*.spef) \
+	    CVA_SDC=$(abspath $(VIEW_SDC_DIR)/cva_func.sdc) CVA_VIEW_LIBS="$(call view_libs,$*)" \
+	    CVA_VIEW_ROLE=$(call view_role,$*) CVA_VIEW_CORNER=$* CVA_VIEW_LIB=$(abspath $@) \
+	    $(LAYOUT_SHELL) flow/write_views.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/view_$*.log; exit 1; }
+	@grep '^write_views:' $(HANDOFF_WORK)/view_$*.log
+
+# Clock wire by layer
+# The report goes with the views, and own-checks holds its verdict.
+$(HANDOFF_DIR)/clock_wiring.txt: $(HANDOFF_LAYOUT) $(RESULTS)/5_route.def scripts/clock_wiring.py
+	@mkdir -p $(@D)
+	@python3 scripts/clock_wiring.py --def $(RESULTS)/5_route.def > $@; \
+	    echo "handoff: clock wiring report written, its check exits $$? ($$(tail -1 $@))"
+
+# Abstract pins against the routed DEF
+check-lef-pins: $(HANDOFF_DIR)/cva.lef
+	python3 scripts/check_lef_pins.py --lef $< --def $(RESULTS)/6_final.def
+
+# Show the pin check failing on an abstract with one pin moved 100 um along the edge
+check-lef-pins-bad: $(HANDOFF_DIR)/cva.lef tests/cases/lef_pin_moved.sed
+	sed -f tests/cases/lef_pin_moved.sed $< > $(HANDOFF_WORK)/cva_moved.lef
+	@if cmp -s $< $(HANDOFF_WORK)/cva_moved.lef; then echo "check-lef-pins-bad: the change matched nothing in the LEF"; exit 1; fi
+	@if python3 scripts/check_lef_pins.py --lef $(HANDOFF_WORK)/cva_moved.lef --def $(RESULTS)/6_final.def; then \
+	    echo "check-lef-pins-bad: the check passed a moved pin"; exit 1; \
+	else \
+	    echo "check-lef-pins-bad: the check failed on the moved pin, as it must"; \
+	fi
 
 # Picture of the routed layout for the README
 pictures: runs/pictures/cva_routed.png
