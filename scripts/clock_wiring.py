@@ -61,7 +61,8 @@ def main():
                 ny = y if py == "*" else int(py)
                 if x is not None:
                     access = near(x / units, y / units) or near(nx / units, ny / units)
-                    segments.append((layer, (abs(nx - x) + abs(ny - y)) / units, access))
+                    ends = (x / units, y / units, nx / units, ny / units)
+                    segments.append((layer, (abs(nx - x) + abs(ny - y)) / units, access, ends))
                 x, y = nx, ny
         clock_nets[name] = (leaf, segments)
     if not clock_nets:
@@ -71,7 +72,7 @@ def main():
     # wire length by layer
     totals = {}
     for leaf, segments in clock_nets.values():
-        for layer, length, _ in segments:
+        for layer, length, _, _ in segments:
             key = ("leaf" if leaf else "trunk", layer)
             totals[key] = totals.get(key, 0.0) + length
     layers = sorted({layer for _, layer in totals}, key=lambda layer: (len(layer), layer))
@@ -81,17 +82,22 @@ def main():
     for layer in layers:
         print(f"{layer:<8}{totals.get(('trunk', layer), 0.0):12.1f}{totals.get(('leaf', layer), 0.0):12.1f}")
 
-    # trunk segments off M6 and M7 beyond pin access
-    stray = [(name, layer, length) for name, (leaf, segments) in clock_nets.items() if not leaf
-             for layer, length, access in segments if layer not in TRUNK_LAYERS and length > 0 and not access]
+    # every trunk segment off M6 and M7, with its pin access flag
+    off_rule = sorted(((name, layer, length, access, ends) for name, (leaf, segments) in clock_nets.items() if not leaf
+                       for layer, length, access, ends in segments if layer not in TRUNK_LAYERS and length > 0),
+                      key=lambda item: (item[3], -item[2], item[0]))
+    stray = [item for item in off_rule if not item[3]]
     trunk_total = sum(length for (kind, _), length in totals.items() if kind == "trunk")
     trunk_on_rule = sum(length for (kind, layer), length in totals.items()
                         if kind == "trunk" and layer in TRUNK_LAYERS)
     share = 100 * trunk_on_rule / trunk_total if trunk_total else 0.0
-    print(f"clock_wiring: {share:.1f} % of the trunk wire on M6 and M7, "
-          f"{len(stray)} trunk segments below M6 away from the pins of their net")
-    for name, layer, length in sorted(stray, key=lambda item: -item[2])[:10]:
-        print(f"clock_wiring:   {name} {layer} {length:.2f} um")
+    print(f"clock_wiring: {share:.1f} % of the trunk wire on M6 and M7, {len(off_rule)} trunk segments off M6 and M7, "
+          f"{len(stray)} of them away from the pins of their net")
+    if off_rule:
+        print(f"{'net':<36}{'layer':<7}{'um':>8}  {'from (um)':<22}{'to (um)':<22}pin access")
+    for name, layer, length, access, (x, y, nx, ny) in off_rule:
+        print(f"{name:<36}{layer:<7}{length:8.3f}  {f'{x:.3f} {y:.3f}':<22}{f'{nx:.3f} {ny:.3f}':<22}"
+              f"{'yes' if access else 'no'}")
     if stray or not trunk_total:
         print("clock_wiring: FAIL the trunks leave M6 and M7 beyond pin access")
         return 1
