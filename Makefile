@@ -23,16 +23,18 @@ CONSTRAINTS = $(filter-out constraints/cva_shift.sdc,$(wildcard constraints/*.sd
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
 CTS_INPUTS = flow/config.mk flow/cts_start.tcl flow/cts_done.tcl flow/write_def.tcl tools/flow.mk
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/route_start.tcl flow/write_def.tcl tools/flow.mk tools/eco_repair.tcl tools/route_rules.tcl
 FINISH_INPUTS = flow/config.mk flow/final_start.tcl flow/write_def.tcl tools/flow.mk
 ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/write_def.tcl tools/flow.mk tools/route_rules.tcl
 PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
 
-.PHONY: synth floorplan place cts route gds clock-report pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route eco gds clock-report pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
 synth: $(DONE)/synth
 floorplan: $(DONE)/floorplan
 place: $(DONE)/place
 cts: $(DONE)/cts
 route: $(DONE)/route
+eco: $(DONE)/eco
 gds: $(DONE)/gds
 
 # Stage digests
@@ -54,7 +56,9 @@ $(DIGESTS)/cts: $(DIGESTS)/place FORCE
 	$(call digest,$< $(CTS_INPUTS))
 $(DIGESTS)/route: $(DIGESTS)/cts FORCE
 	$(call digest,$< $(ROUTE_INPUTS))
-$(DIGESTS)/gds: $(DIGESTS)/route FORCE
+$(DIGESTS)/eco: $(DIGESTS)/route FORCE
+	$(call digest,$< $(ECO_INPUTS))
+$(DIGESTS)/gds: $(DIGESTS)/eco FORCE
 	$(call digest,$< $(FINISH_INPUTS))
 
 # Write a stage's DEF beside its database
@@ -98,8 +102,19 @@ $(DONE)/route: $(DIGESTS)/route | $(DONE)/cts
 	$(call stage_def,5_route)
 	touch $@
 
+# post-route repair of what is left on the extracted wires; the finish reads its
+# database in place of the routed one
+$(DONE)/eco: $(DIGESTS)/eco | $(DONE)/route
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(FLOW_DIR)/logs/eco.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/eco.log; exit 1; }
+	grep '^eco:' $(FLOW_DIR)/logs/eco.log
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(call stage_def,5_4_eco)
+	$(call stage_def,5_route)
+	touch $@
+
 # fill, final report with extraction, and the merged GDS
-$(DONE)/gds: $(DIGESTS)/gds | $(DONE)/route
+$(DONE)/gds: $(DIGESTS)/gds | $(DONE)/eco
 	$(LAYOUT) do-finish
 	$(LAYOUT) do-gds
 	$(call stage_def,6_final)
