@@ -30,10 +30,14 @@ set_clock_uncertainty -hold 58 -from [get_clocks cfg_clk] -to [get_clocks core_c
 source [file join $constraints_dir cva_grade.tcl]
 source [file join $constraints_dir cva_ports.tcl]
 
+# scan ports
+source [file join $constraints_dir cva_scan.tcl]
+
 # functional inputs
-# The port budgets hold in functional mode only. The tester holds the functional
-# inputs still during the shift, so bound their paths to one period from the pin
-# and drop their hold checks.
+# The port budgets hold in functional mode only. These inputs reach only the D pins
+# of scan flops, which take SI while scan_en is 1, so nothing captures them during
+# the shift and no tester budget applies. Bound their paths to one period from the
+# pin and drop their hold checks.
 set core_inputs [get_ports {qry_tvalid qry_tlast qry_tuser qry_tdata[*] tap_ready
                             feat_valid feat_data[*] res_tready}]
 set axil_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*]
