@@ -91,16 +91,36 @@ Port timing
      - west
      - ``cfg_clk``
      - 1.25 ns
-   * - ``scan_*``, ``test_mode``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - west
-     - both
+     - ``core_clk``
+     - 250 ps, shift only
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - west
+     - ``cfg_clk``
      - 250 ps, shift only
 
-Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded by
-4 fF. The delays count from the mean clock arrival at the block's registers.
-The south edge holds 907 pins from west to east in the bridge's order:
-``qry_*``, ``tap_*``, ``feat_*``, ``res_*``, each group with its control
-signals first and then its data bits in ascending order.
+The outside delay is the latest that an input may change, and the latest that
+the receiver may capture an output, after the clock edge. The earliest is the
+clock edge itself (a minimum delay of 0), so setup and hold are both timed at
+every port in the table. Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R``
+and outputs as loaded by 4 fF. The delays count from the mean clock arrival at
+the block's registers. The south edge holds 907 pins from west to east in the
+bridge's order: ``qry_*``, ``tap_*``, ``feat_*``, ``res_*``, each group with its
+control signals first and then its data bits in ascending order.
+
+``scan_en`` and ``test_mode`` are static and have no budget. Set them at least
+one ``core_clk`` period (1.25 ns) before the first clock edge that depends on
+them, and hold them for the whole test. In shift mode the functional ports have
+no budget either, because no register captures a functional input while
+``scan_en`` is 1 and no tester strobes a functional output.
+
+``make handoff-sdc`` writes the constraints of each mode as one stand-alone SDC
+(``cva_func.sdc`` and ``cva_shift.sdc`` in build/handoff/), resolved on the
+routed netlist at the slow corner. It needs neither the project's Tcl files nor
+the sign-off installation. Each port delay names the clock pin of the register
+nearest the mean clock arrival as its reference pin, and the header of the file
+gives that arrival in picoseconds.
 
 Power
 -----
@@ -122,9 +142,16 @@ Test
 
 Scan is full scan with 16 chains from ``scan_in[n]`` to ``scan_out[n]``. Hold
 ``test_mode`` at 1 during scan tests, which bypasses the reset synchronizers,
-and ``scan_en`` at 1 to shift. The ``cfg_clk`` flops lie on chains of their
-own. Both clocks shift at 100 MHz. In functional operation ``scan_en`` and
-``test_mode`` must be 0.
+and ``scan_en`` at 1 to shift. Chains 0 to 14 hold the ``core_clk`` flops and
+chain 15 the ``cfg_clk`` flops. Both clocks shift at 100 MHz (10 ns), with their
+rising edges aligned as in functional operation. In functional operation
+``scan_en`` and ``test_mode`` must be 0.
+
+The tester drives each ``scan_in[n]`` and strobes each ``scan_out[n]`` on the
+clock of its chain, within the 250 ps budget of the port timing table. You must
+not change ``scan_in[n]`` before the clock edge, because the first flop of a
+chain holds its input against the edge itself. ``scan_out[n]`` changes no
+earlier than the clock edge and is stable 250 ps before the next one.
 
 Hand-off views
 --------------

@@ -113,3 +113,4 @@ Records
 * The second full sign-off run (signoff-full-2.rst)
 * The project's own checks (own-checks.rst)
 * RTL freeze (rtl-freeze.rst)
+* Scan port constraints in shift mode (shift-constraints.rst)
