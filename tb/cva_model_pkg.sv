@@ -23,6 +23,7 @@ package cva_model_pkg;
     int unsigned valid_samples;
     int unsigned invalid_anchors;
     int unsigned deep_anchors;
+    int unsigned unit_depth_anchors;
     int unsigned clamped_taps;
     int unsigned taps_left;
     int unsigned taps_right;
@@ -185,6 +186,9 @@ package cva_model_pkg;
         end
         if (depth >= 64'sd1 << 30) begin
           stats.deep_anchors++;
+        end
+        if (camera >= 0 && depth == 1) begin
+          stats.unit_depth_anchors++;
         end
       end
       projection.valid[k] = camera >= 0;

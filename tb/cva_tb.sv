@@ -925,6 +925,14 @@ module cva_tb;
       table_rows[3 * camera + 2] = {16'd127, 16'd32767, 16'd32767, 16'd32767};
     endfunction
 
+    // A camera whose depth and u sums are both minus x, so that an anchor at x = -1 on the
+    // axis lands at a depth sum of 1, where the reciprocal index comes from below the point
+    static function automatic void make_unit_camera(ref calib_table_t table_rows, input int camera);
+      table_rows[3 * camera] = {16'd0, 16'd0, 16'd0, -16'sd1};
+      table_rows[3 * camera + 1] = 64'd0;
+      table_rows[3 * camera + 2] = {16'd0, 16'd0, 16'd0, -16'sd1};
+    endfunction
+
     static function automatic void make_bases(ref calib_table_t table_rows, input int camera, input base_kind_t kind);
       bit [31:0] base;
       for (int level = 0; level < 4; level++) begin
@@ -1467,6 +1475,7 @@ module cva_tb;
       int equal;
       int mixed;
       int empty;
+      int unit;
       stimulus::make_calibration(calibration);
 
       // camera 0 reads 127 everywhere, camera 1 reads -128, camera 2 hashes
@@ -1476,6 +1485,7 @@ module cva_tb;
       stimulus::make_camera(calibration, 1, 1, 300, 7);
       stimulus::make_camera(calibration, 2, 2, 200, -5);
       stimulus::make_wide_camera(calibration, 3);
+      stimulus::make_unit_camera(calibration, 4);
 
       // every key 127: saturated and equal scores
       step("every key 127: saturated and equal scores");
@@ -1507,6 +1517,18 @@ module cva_tb;
       join
       check_status(32'h1, 32'h7);
 
+      // Only the unit camera sees the anchors at (-1, 0, 0), at a depth sum of exactly 1
+      step("anchors at a depth sum of 1");
+      configuration = make_configuration(1, 5, 2, 1024, 512);
+      write_configuration(configuration);
+      unit = plan_tile(1, ANCHOR_NONE, QUERY_ANY);
+      for (int a = 0; a < 64; a += 21) begin
+        tile_anchors[unit][a] = {16'($urandom), 16'd0, 16'd0, -16'sd1};
+      end
+      push_tile(unit);
+      wait_done("unit depth", 100000);
+      check_status(32'h1, 32'h7);
+
       // the stimulus must have reached every edge
       step("checking that every edge case was reached");
       $display("edges: %0d invalid anchors, taps off the map %0d left, %0d right, %0d above, %0d below",
@@ -1515,6 +1537,7 @@ module cva_tb;
       $display("edges: %0d saturated scores (%0d low), %0d equal-score queries, %0d empty queries, %0d deep anchors",
                run_stats.saturated_scores, run_stats.saturated_low, run_stats.equal_score_queries,
                run_stats.empty_queries, run_stats.deep_anchors);
+      $display("edges: %0d anchors at a depth sum of 1", run_stats.unit_depth_anchors);
       if (run_stats.invalid_anchors < 64 + 1) fail("edges: no anchor outside every camera in a mixed tile");
       if (run_stats.taps_left == 0) fail("edges: no tap left of a map");
       if (run_stats.taps_right == 0) fail("edges: no tap right of a map");
@@ -1525,6 +1548,7 @@ module cva_tb;
       if (run_stats.equal_score_queries < 16) fail("edges: no tile with all scores equal");
       if (run_stats.empty_queries < 16) fail("edges: no query without a valid key");
       if (run_stats.deep_anchors < 4) fail("edges: fewer than 4 anchors with a depth of 2^30 or more");
+      if (run_stats.unit_depth_anchors < 4) fail("edges: fewer than 4 anchors at a depth sum of 1");
     endtask
 
     static task automatic run_heads();
