@@ -5,10 +5,14 @@ BENCH_JOBS ?= 2
 BENCH_PERIOD_NS ?= 1.25
 BENCH_CELLS ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The clock gate check is bound inside the design, which the sign-off bench of design.json
+# must not do, so it joins the bench here alone.
+BENCH_CHECKS = tb/cva_gate_check.sv
+
 # sources and runs come from design.json
 BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); print("\n".join($(1)))'
 BENCH_RTL := $(shell $(call BENCH_JSON,d["files"]))
-BENCH_TB := $(shell $(call BENCH_JSON,d["bench"]["files"]))
+BENCH_TB := $(shell $(call BENCH_JSON,d["bench"]["files"])) $(BENCH_CHECKS)
 BENCH_MODELS := $(wildcard models/*.v)
 
 BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module cva_tb --timescale 1ns/1ps --x-initial unique \
@@ -54,5 +58,36 @@ bench-random: $(BENCH_DIR)/cva_tb
 	@status=0; \
 	for seed in $(BENCH_SEEDS); do \
 		( $(call BENCH_RUN_ALL,+verilator+rand+reset+2 +verilator+seed+$$seed,$(comma)random=$$seed) ) || status=1; \
+	done; \
+	exit $$status
+
+# Show the bench failing on mutants of the RTL that it once missed. Each entry names a patch
+# in tests/cases/, the run that must fail on it and the words that its log must hold.
+BENCH_MUTANT_DIR = $(BENCH_DIR)/mutants
+BENCH_MUTANTS = gate_test_enable:core_reset:gated.clock.pulsed.while.its.enable.was.low \
+	unit_depth_exponent:edges:request.*expected
+
+.PHONY: bench-mutants-bad
+bench-mutants-bad: $(BENCH_TB) $(BENCH_MODELS) $(BENCH_RTL) $(foreach entry,$(BENCH_MUTANTS),tests/cases/$(firstword $(subst :, ,$(entry))).patch)
+	@status=0; \
+	for entry in $(BENCH_MUTANTS); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; words=$${rest#*:}; \
+		folder=$(BENCH_MUTANT_DIR)/$$name; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+		patch -s -p1 -d $$folder < tests/cases/$$name.patch || { status=1; continue; }; \
+		echo "bench-mutants-bad: building the bench on $$name"; \
+		if ! verilator $(BENCH_FLAGS) -Mdir $$folder/obj -o ../cva_tb $(BENCH_MODELS) -v $(BENCH_CELLS) \
+			$(addprefix $$folder/,$(BENCH_RTL)) $(BENCH_TB) > $$folder/build.log 2>&1; then \
+			echo "bench-mutants-bad: the bench did not build on $$name"; status=1; continue; \
+		fi; \
+		$$folder/cva_tb +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $$folder/$$run.log 2>&1; \
+		last=$$(grep -v '^- ' $$folder/$$run.log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ]; then \
+			echo "bench-mutants-bad: $$run passed on $$name"; status=1; \
+		elif ! grep -q -E "$$words" $$folder/$$run.log; then \
+			echo "bench-mutants-bad: $$run failed on $$name, but not with '$$words'"; status=1; \
+		else \
+			echo "bench-mutants-bad: $$run failed on $$name, as it must: $$(grep -m 1 -E "$$words" $$folder/$$run.log)"; \
+		fi; \
 	done; \
 	exit $$status
