@@ -11,9 +11,13 @@ SIM_JSON = python3 -c 'import json; d = json.load(open("design.json")); print("\
 
 .PHONY: sim-bench sim-random
 
-$(SIM_DIR)/files.f: design.json $(wildcard models/*.v)
+# the bench's own checks from tb/bench.mk
+SIM_CHECKS ?= $(BENCH_CHECKS)
+
+$(SIM_DIR)/files.f: design.json $(wildcard models/*.v) $(SIM_CHECKS)
 	mkdir -p $(SIM_DIR)
-	( ls models/*.v; echo "-v $(SIM_CELLS)"; $(call SIM_JSON,d["files"] + d["bench"]["files"]) ) > $@
+	( ls models/*.v; echo "-v $(SIM_CELLS)"; $(call SIM_JSON,d["files"] + d["bench"]["files"]); \
+	  for check in $(SIM_CHECKS); do echo $$check; done ) > $@
 
 # A run passes when poppy exits 0 and the bench printed BENCH PASS and no BENCH FAIL
 SIM_VERDICT = \
