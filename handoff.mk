@@ -2,6 +2,7 @@
 
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+include tools/views.mk
 
 # The views are written from the layout that the flow builds. To write them from a
 # kept results folder without running the layout, give RESULTS that folder and set
@@ -26,7 +27,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cva.gds cva.v cva_physical.v cva.lef
 # The stand-alone constraints of both modes come from their own rules where present.
 HANDOFF_SDC = $(if $(wildcard sdc.mk),handoff-sdc)
 
-.PHONY: handoff check-lef-pins check-lef-pins-bad
+.PHONY: handoff check-lef-pins check-lef-pins-bad check-views check-views-bad spef-totals
 handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDC) check-lef-pins
 	@$(if $(HANDOFF_SDC),,echo "handoff: no stand-alone constraints, because sdc.mk is missing")
 	@ls $(HANDOFF_DIR)
@@ -77,13 +78,15 @@ $(VIEW_SDC_DIR)/cva_func.sdc: $(wildcard constraints/*.sdc constraints/*.tcl)
 # Write each corner's view in a session of its own: with both corners loaded the fast
 # view takes the slow clock-to-output delays and hides hold at the level above.
 $(HANDOFF_DIR)/cva_%.lib: $(HANDOFF_LAYOUT) $(RESULTS)/6_final.odb $(HANDOFF_DIR)/cva_%.spef $(VIEW_SDC_DIR)/cva_func.sdc \
-    flow/write_views.tcl
+    flow/write_views.tcl tools/views.mk tools/view_derates.py
 	@echo "handoff: timing view $*"
 	CVA_ODB=$(abspath $(RESULTS)/6_final.odb) CVA_SPEF=$(abspath $(HANDOFF_DIR)/cva_$*.spef) \
 	    CVA_SDC=$(abspath $(VIEW_SDC_DIR)/cva_func.sdc) CVA_VIEW_LIBS="$(call view_libs,$*)" \
-	    CVA_VIEW_ROLE=$(call view_role,$*) CVA_VIEW_CORNER=$* CVA_VIEW_LIB=$(abspath $@) \
+	    CVA_VIEW_ROLE=$(call view_role,$*) CVA_VIEW_CORNER=$* CVA_VIEW_LIB=$(abspath $(HANDOFF_WORK)/cva_$*_written.lib) \
+	    CVA_VIEW_SHARES=$(abspath $(HANDOFF_WORK)/derate_shares_$*.txt) \
 	    $(LAYOUT_SHELL) flow/write_views.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/view_$*.log; exit 1; }
 	@grep '^write_views:' $(HANDOFF_WORK)/view_$*.log
+	$(VIEW_ARCS) --lib $(HANDOFF_WORK)/cva_$*_written.lib --shares $(HANDOFF_WORK)/derate_shares_$*.txt --out $@
 
 # Clock wire by layer
 # The report goes with the views, and own-checks holds its verdict.
@@ -113,3 +116,56 @@ runs/pictures/cva_routed.png: $(DONE)/gds flow/picture.tcl
 	@mkdir -p $(dir $@)
 	CVA_DEF=$(abspath $(RESULTS)/6_final.def) CVA_IMAGE=$(abspath $@) CVA_RESOLUTION=0.5 \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
+
+# Views against flat timing
+# Time every port with a budget at each view corner twice: flat, on the routed
+# netlist with its parasitics, and at a top of the abstract and the timing view.
+COMPARE_DIR = $(HANDOFF_WORK)/compare
+VIEW_TOLERANCE_PS = 6
+VIEW_PESSIMISM_PS = 20
+
+$(COMPARE_DIR)/flat_%.txt: $(HANDOFF_DIR)/cva_%.spef $(RESULTS)/6_final.odb flow/compare_views.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	CVA_COMPARE_SIDE=flat CVA_COMPARE_DIR=$(abspath $(@D)) CVA_VIEW_CORNER=$* CVA_VIEW_ROLE=$(call view_role,$*) \
+	    CVA_VIEW_LIBS="$(call view_libs,$*)" CVA_ODB=$(abspath $(RESULTS)/6_final.odb) \
+	    CVA_SPEF=$(abspath $(HANDOFF_DIR)/cva_$*.spef) CVA_SDC=$(abspath constraints/cva_func.sdc) \
+	    $(LAYOUT_SHELL) flow/compare_views.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
+	@grep '^compare_views:' $(@D)/flat_$*.log
+
+# Time the top from given views: $(1) corner, $(2) Liberty, $(3) result name
+define top_timing
+	@mkdir -p $(COMPARE_DIR)
+	CVA_COMPARE_SIDE=$(3) CVA_COMPARE_DIR=$(abspath $(COMPARE_DIR)) CVA_VIEW_CORNER=$(1) CVA_VIEW_LIBS="$(call view_libs,$(1))" \
+	    CVA_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CVA_LEF=$(abspath $(HANDOFF_DIR)/cva.lef) \
+	    CVA_VIEW_LIB=$(abspath $(2)) CVA_TOP_SDC=$(abspath flow/views_top.sdc) CVA_ROOT=$(abspath .) \
+	    $(LAYOUT_SHELL) flow/compare_views.tcl > $(COMPARE_DIR)/$(3)_$(1).log 2>&1 || { tail -5 $(COMPARE_DIR)/$(3)_$(1).log; exit 1; }
+	@grep '^compare_views:' $(COMPARE_DIR)/$(3)_$(1).log
+endef
+
+$(COMPARE_DIR)/top_%.txt: $(HANDOFF_DIR)/cva_%.lib $(HANDOFF_DIR)/cva.lef flow/compare_views.tcl flow/views_top.sdc \
+    constraints/cva_budgets.tcl
+	$(call top_timing,$*,$<,top)
+
+VIEW_COMPARE = python3 scripts/compare_views.py --tolerance-ps $(VIEW_TOLERANCE_PS) --pessimism-ps $(VIEW_PESSIMISM_PS)
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/top_$(corner).txt)
+	$(VIEW_COMPARE) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/top_$(corner).txt)
+
+# Show the comparison failing on a slow view that gives core_clk no late arrival
+check-views-bad: $(COMPARE_DIR)/flat_SS.txt $(HANDOFF_DIR)/cva_SS.lib tests/cases/view_arrival_wrong.sed
+	@mkdir -p $(COMPARE_DIR)
+	sed -f tests/cases/view_arrival_wrong.sed $(HANDOFF_DIR)/cva_SS.lib > $(COMPARE_DIR)/cva_SS_wrong.lib
+	@if cmp -s $(HANDOFF_DIR)/cva_SS.lib $(COMPARE_DIR)/cva_SS_wrong.lib; then \
+	    echo "check-views-bad: the change matched nothing in the view"; exit 1; fi
+	$(call top_timing,SS,$(COMPARE_DIR)/cva_SS_wrong.lib,wrong)
+	@if $(VIEW_COMPARE) --corner SS $(COMPARE_DIR)/flat_SS.txt $(COMPARE_DIR)/wrong_SS.txt; then \
+	    echo "check-views-bad: the comparison passed the wrong view"; exit 1; \
+	else \
+	    echo "check-views-bad: the comparison failed on the wrong view, as it must"; \
+	fi
+
+# Totals of the hand-off parasitics against another extraction of the same layout,
+# such as a sign-off run's: SPEF_REFERENCE names its folder of CORNER.spef files
+spef-totals: $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/cva_$(corner).spef)
+	@if [ -z "$(SPEF_REFERENCE)" ]; then echo "spef-totals: give SPEF_REFERENCE a folder of SS.spef, TT.spef and FF.spef"; exit 1; fi
+	$(foreach corner,$(SPEF_CORNERS),python3 scripts/spef_totals.py $(SPEF_REFERENCE)/$(corner).spef $(HANDOFF_DIR)/cva_$(corner).spef;)

@@ -25,7 +25,32 @@ foreach clock {core_clk cfg_clk} {
     puts "write_views: $corner $clock reference register [get_full_name $reference], early $early ps, late $late ps"
 }
 
+# Record each output's arrival with the grade's derates
+set outputs [get_ports -filter "direction == output" *]
+set derated {}
+foreach port $outputs {
+    dict set derated [get_full_name $port] [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        get_property $port $property
+    }]
+}
+
 write_timing_model -library_name cva_$corner $::env(CVA_VIEW_LIB)
+
+# Write the derates' share of each output's arrival
+# The timing model leaves the derates out of its clock-to-output arcs, though its
+# checks carry them. The share is measured here, without the derates, and added to
+# the arcs afterwards.
+unset_timing_derate
+set file [open $::env(CVA_VIEW_SHARES) w]
+foreach port $outputs {
+    set name [get_full_name $port]
+    set plain [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        get_property $port $property
+    }]
+    puts $file "$name [lmap with [dict get $derated $name] without $plain { format %.3f [expr {$with - $without}] }]"
+}
+close $file
+puts "write_views: derate shares of [llength $outputs] outputs written to $::env(CVA_VIEW_SHARES)"
 
 # Note the typical-only macros and the reference arrivals in the library comment
 set note "cva at $corner with the automotive grade in force. Arcs through the SRAM and register-file\
@@ -34,8 +59,7 @@ set note "cva at $corner with the automotive grade in force. Arcs through the SR
 set file [open $::env(CVA_VIEW_LIB)]
 set text [read $file]
 close $file
-set marked [string map [list {comment : "";} "comment : \"$note\";"] $text]
-if {[string length $marked] == [string length $text]} {
+if {![regsub {\n  comment\s*:\s*"";} $text "\n  comment : \"$note\";" marked]} {
     error "write_views: no empty library comment to fill in $::env(CVA_VIEW_LIB)"
 }
 set file [open $::env(CVA_VIEW_LIB) w]
