@@ -156,6 +156,48 @@ earlier than the clock edge and is stable 250 ps before the next one.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty for the slow and fast corners,
-the final netlist, the SPEF, the SDC of both modes and the per-layer report of
-clock wire into build/handoff/.
+``make handoff`` writes the views into build/handoff/ from the routed layout.
+You can write them from a kept results folder with ``RESULTS=FOLDER
+HANDOFF_LAYOUT=``, which skips the layout stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made and checked
+   * - GDS
+     - ``cva.gds``
+     - the merged GDS of the final stage
+   * - Netlists
+     - ``cva.v``, ``cva_physical.v``
+     - the routed netlist, and one with taps, fill, decaps and supply connections for LVS
+   * - Abstract
+     - ``cva.lef``
+     - pins on M5 (south) and M4 (west), supply pins on M9, obstructions on M1 to M7 with a
+       window at each edge pin; ``make check-lef-pins`` holds pins and outline to the DEF
+   * - Timing
+     - ``cva_SS.lib``, ``cva_FF.lib``
+     - one session a corner, with the grade in force and no driving cells; ``make check-views``
+       compares each budgeted port with flat timing
+   * - Parasitics
+     - ``cva_SS.spef``, ``cva_TT.spef``, ``cva_FF.spef``
+     - extracted with the platform's rules, which hold one model for all three
+   * - Constraints
+     - ``cva_func.sdc``, ``cva_shift.sdc``
+     - one stand-alone SDC a mode
+   * - Clock wire
+     - ``clock_wiring.txt``
+     - trunk and leaf wire by layer, and every trunk segment off M6 and M7 with its net and
+       whether it is pin access
+
+The view's library comment gives the clock arrival at the reference register
+of each clock's port budgets. M8 carries the block's own grid and is not in the
+abstract, so you must route no signal over the block above M7. Arcs through the
+SRAM and register-file macros are estimates, because those views are typical only.
+
+With the clocks reaching the block's pins at once, set each input delay to the
+budget plus the late arrival (``-max``) or the early arrival (``-min``), and
+each output delay to the budget less the early arrival (``-max``) or less the
+late arrival (``-min``). The block's timing is then met at the top within the
+figures of the run record "Hand-off views against flat timing".

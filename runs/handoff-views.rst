@@ -1,0 +1,90 @@
+Hand-off views against flat timing
+==================================
+
+The views were written with ``make handoff`` from the kept layout of commit
+e166314, the one that the second full sign-off run passed, and compared with
+``make check-views``. Every port with a budget (1,013 of them, without the
+clocks, resets and scan ports, which have only ``set_max_delay`` bounds) was
+timed twice at SS and at FF: flat, on the routed netlist with the hand-off
+SPEF and the sign-off constraints, and at a top that reads the abstract and
+the Liberty view of the corner, with the clocks reaching the block's pins at
+once and the port budgets of the integration notes.
+
+Clock-to-output arcs
+--------------------
+
+The first comparison put every output 30 ps to 47 ps of setup slack better at
+the top than flat at SS, and 12 ps to 15 ps of hold. On ``res_tdata[5]`` the
+view's clock-to-output arc was 460.3 ps where flat timing had a late arrival of
+507.2 ps. A session with the derates taken out gave 459.7 ps, so the timing
+model writes these arcs without the grade's derates, while its setup and hold
+checks carry them. The view session now measures each output's arrival with and
+without the derates and adds the difference to the output's arcs (tools/README.rst
+names the step). The same comparison after the change:
+
+========  ==================  =====================  ======================
+corner    ports               before (setup, hold)   after (setup, hold)
+========  ==================  =====================  ======================
+SS        ``core_clk`` outputs  +30 to +47, +12 to +15  -2 to -17, -17
+SS        ``cfg_clk`` outputs   +15 to +20, +5 to +7    -4 to -11, -4 to -11
+SS        inputs              +3 to +5, +4 to +5     unchanged
+FF        outputs             not run                -5 to -14, -5 to -14
+========  ==================  =====================  ======================
+
+Differences are top minus flat, in ps of slack, so a positive figure means the
+top reads the port better than the block does.
+
+Results
+-------
+
+SS, worst ports:
+
+=================  ======  ==========  ======  =====  ==========  ======  =====
+port               dir     setup flat  top     diff   hold flat   top     diff
+=================  ======  ==========  ======  =====  ==========  ======  =====
+``tap_addr[111]``  output  440.9       423.6   -17.3  100.8       84.3    -16.5
+``tap_addr[124]``  output  440.6       423.4   -17.2  103.7       87.2    -16.5
+``tap_addr[123]``  output  451.8       434.6   -17.2  92.9        76.4    -16.5
+``axil_wvalid``    input   824.4       829.0   +4.6   77.4        82.8    +5.4
+=================  ======  ==========  ======  =====  ==========  ======  =====
+
+FF, worst ports:
+
+==================  ======  ==========  ======  =====  ==========  ======  =====
+port                dir     setup flat  top     diff   hold flat   top     diff
+==================  ======  ==========  ======  =====  ==========  ======  =====
+``res_tdata[229]``  output  550.7       536.6   -14.2  39.2        24.9    -14.3
+``res_tdata[112]``  output  555.1       540.9   -14.2  36.1        21.9    -14.3
+``res_tdata[82]``   output  552.9       538.7   -14.2  38.1        23.9    -14.3
+==================  ======  ==========  ======  =====  ==========  ======  =====
+
+At SS the top gains at most 5.4 ps and loses at most 17.3 ps, and at FF 2.4 ps
+and 14.3 ps, which the check allows (+6 ps, -20 ps).
+
+The outputs lose slack at the top because the flat timing removes the
+pessimism of the clock path that the output register shares with the reference
+register of the budgets (20.2 ps on ``tap_addr[111]`` at SS, setup and hold),
+and the top has no common path to remove. The loss is on the safe side. The
+inputs gain 3 ps to 5.4 ps, the ``cfg_clk`` inputs the most. Of that, about
+2 ps is the driving cell's delay into the view's pin capacitance, against the
+port net of the SPEF in flat timing. The rest was not traced further.
+
+Parasitics
+----------
+
+The hand-off SPEF comes from the platform's rules, which hold one model, so
+SS, TT and FF are the same extraction. Against the sign-off run's extraction
+(``make spef-totals``) it has the same 81,530 nets, 8.5% more capacitance
+(78.27 pF against 72.17 pF) and 1.7% less resistance (21.2 against 21.6 Mohm
+in total). Flat timing at SS on the hand-off SPEF gave a worst setup slack of
+22.2 ps against 26.3 ps on the sign-off SPEF, and port slacks differed by up to
+59 ps, because the sign-off SPEF keeps far more coupling capacitors. The views
+therefore lean to the pessimistic side of sign-off's own parasitics.
+
+Unchecked
+---------
+
+The top was timed only in functional mode. The clock, reset and scan ports
+were not compared. The abstract was checked against the DEF, but not read by a
+router at a top. The comparison ran on the kept layout, not on a build of the
+present checkout.
