@@ -22,14 +22,14 @@ checks carry them. The view session now measures each output's arrival with and
 without the derates and adds the difference to the output's arcs (tools/README.rst
 names the step). The same comparison after the change:
 
-========  ==================  =====================  ======================
-corner    ports               before (setup, hold)   after (setup, hold)
-========  ==================  =====================  ======================
-SS        ``core_clk`` outputs  +30 to +47, +12 to +15  -2 to -17, -17
-SS        ``cfg_clk`` outputs   +15 to +20, +5 to +7    -4 to -11, -4 to -11
-SS        inputs              +3 to +5, +4 to +5     unchanged
-FF        outputs             not run                -5 to -14, -5 to -14
-========  ==================  =====================  ======================
+======  =====================  ======================  ======================
+corner  ports                  before (setup, hold)    after (setup, hold)
+======  =====================  ======================  ======================
+SS      ``core_clk`` outputs   +30 to +47, +12 to +15  -2 to -17, -17
+SS      ``cfg_clk`` outputs    +15 to +20, +5 to +7    -4 to -11, -4 to -11
+SS      inputs                 +3 to +5, +4 to +5      unchanged
+FF      outputs                not run                 -5 to -14, -5 to -14
+======  =====================  ======================  ======================
 
 Differences are top minus flat, in ps of slack, so a positive figure means the
 top reads the port better than the block does.
