@@ -74,3 +74,11 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "the forced handshakes reach only flops that the synchronized reset clears two cycles later, or data flops that are loaded again before use; a transfer in the cycle where the reset asserts may or may not be taken, and the interface document says so"
+
+# Scan ports in shift mode: a tester interface on each chain's shift clock, at the
+# budget of the integration notes (Test)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
