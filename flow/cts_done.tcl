@@ -88,12 +88,52 @@ foreach {iterm clock} $::macro_clock_pins {
     incr count
 }
 
-# Size up the drivers of the nets that feed the mouth buffers to BUFx24. At BUFx16f
-# the inputs of the mouth buffers at the score banks, 100 um from their driver, came
-# to 84 ps of slew at SS, over the 70 ps clock limit.
+# Feed each clock gate from a buffer of its own beside it, hung on the net above
+# the tree cell that drove it. The router counts the clock pin of a clock gate as a
+# register's and routes a net into one below M6 whatever its layer range says; the
+# net from the new buffer is then only the way into the gate's pin.
+set gated 0
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "cts_done: [$gate getName] has no tree buffer on its clock pin"
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_gate_$gated]
+    lassign [$gate getLocation] x y
+    $buffer setLocation [expr {$x - [[$driver getMaster] getWidth]}] $y
+    $buffer setOrient [$gate getOrient]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_gate_$gated]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+
+    # Remove the old tree cell once nothing else hangs on it
+    if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+    }
+    puts "cts_done: clkbuf_gate_$gated feeds [$gate getName]"
+    incr gated
+}
+
+# Size up the drivers of the nets that feed the mouth and gate buffers to BUFx24. At
+# BUFx16f the inputs of the mouth buffers at the score banks and of the gate buffers
+# farthest out, 100 um and more from their driver, came to 84 ps of slew at SS, over
+# the 70 ps clock limit.
 set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set resized {}
-foreach buffer [lmap inst [$block getInsts] { expr {[string match clkbuf_macro_* [$inst getName]] ? $inst : [continue]} }] {
+foreach buffer [lmap inst [$block getInsts] { expr {[regexp {^clkbuf_(macro|gate)_} [$inst getName]] ? $inst : [continue]} }] {
     foreach driver [[[$buffer findITerm A] getNet] getITerms] {
         set inst [$driver getInst]
         if {[$driver isOutputSignal] && $inst ni $resized &&
@@ -103,7 +143,7 @@ foreach buffer [lmap inst [$block getInsts] { expr {[string match clkbuf_macro_*
         }
     }
 }
-puts "cts_done: [llength $resized] feeding tree cells sized up to BUFx24"
+puts "cts_done: [llength $resized] tree cells that feed mouth and gate buffers sized up to BUFx24"
 global_connect
 detailed_placement
 
