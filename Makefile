@@ -149,6 +149,14 @@ runs/pictures/cva_placed.png: $(DONE)/place flow/picture.tcl
 	CVA_DEF=$(abspath $(RESULTS)/3_place.def) CVA_IMAGE=$(abspath $@) CVA_RESOLUTION=0.3 \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
+# Placement by top-level unit, with the macros named
+pictures: runs/pictures/cva_units.svg
+
+runs/pictures/cva_units.svg: $(DONE)/place scripts/unit_picture.py
+	@mkdir -p $(dir $@)
+	python3 scripts/unit_picture.py --def $(RESULTS)/3_place.def --out $@ \
+	    --title "cva placed, colored by unit (scripts/unit_picture.py on 3_place.def of commit $$(git rev-parse --short HEAD))"
+
 # Clock latency, macro offsets and skew of the routed design, and the clock wire by
 # layer with the trunk layer rule
 clock-report: $(DONE)/route
