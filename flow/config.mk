@@ -55,6 +55,7 @@ export PRE_CTS_TCL = $(CVA_FLOW_DIR)/cts_start.tcl
 export POST_CTS_TCL = $(CVA_FLOW_DIR)/cts_done.tcl
 export CTS_ARGS = -max_skew 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+export CVA_CFG_CLOCK_DELAY_STAGES = 6
 export HOLD_SLACK_MARGIN = 5
 
 # routing

@@ -144,6 +144,30 @@ foreach buffer [lmap inst [$block getInsts] { expr {[regexp {^clkbuf_(macro|gate
     }
 }
 puts "cts_done: [llength $resized] tree cells that feed mouth and gate buffers sized up to BUFx24"
+# Delay the cfg_clk tree at its root. cfg_clk reaches the pin 100 ps after
+# core_clk, and its two-level tree is some 235 ps shorter than the core_clk tree at
+# SS, which leaves the cfg_clk registers 135 ps early on extracted wires. The
+# chain takes about 120 ps at SS and 65 ps at FF, so that both corners end within
+# 30 ps.
+set root [[$block findBTerm cfg_clk] getNet]
+set loads [lmap iterm [$root getITerms] { set iterm }]
+lassign [[[lindex $loads 0] getInst] getLocation] x y
+set net $root
+for {set stage 0} {$stage < $::env(CVA_CFG_CLOCK_DELAY_STAGES)} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clkbuf_cfg_delay_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_cfg_delay_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "cts_done: $::env(CVA_CFG_CLOCK_DELAY_STAGES) delay buffers at the cfg_clk root"
+
 global_connect
 detailed_placement
 
