@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/clock_report.spef
+read_spef $::env(RESULTS_DIR)/clock_report.spef
 set report [open $::env(REPORTS_DIR)/clock_report.txt w]
 
 # Spread and mean of the register clock arrival at each corner, midway between early

@@ -7,9 +7,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set log [open $::env(REPORTS_DIR)/eco.txt w]
 
-# Time on the extracted wires. The extraction reaches the timer only with -for_timing.
+# Time on the extracted wires, passed to the timer through a SPEF
 proc eco_state {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
     set file [file join $::env(REPORTS_DIR) eco_slew.rpt]
     report_check_types -max_slew -max_capacitance -violators > $file
     set text [open $file]
