@@ -6,6 +6,38 @@ facing the bridge and the west edge facing the clock, reset and configuration
 network. This document lists what the SoC must provide at the block's
 boundary. Port functions are in the Oropendola-CVA interface document.
 
+Placing the block
+-----------------
+
+The block is a 311.472 x 156.6 um rectangle (48,776.5 um2, about 2:1) with
+the long edges north and south. Its 16 SRAM and register-file macros stand in a
+band along the north edge, so the north and east edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - south
+     - M5, 0.024 x 0.192 um
+     - west to east: ``qry_*`` (260), ``tap_*`` (130), ``feat_*`` (258), ``res_*`` (259), each group with its control signals first and its data bits in ascending order
+   * - west
+     - M4, 0.192 x 0.024 um
+     - north to south, below the macro band: the AXI4-Lite write address, write data and write response, read address, read data, then ``core_clk``, ``cfg_clk``, the resets, ``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode``
+   * - supply
+     - M9
+     - ``VDD`` and ``VSS`` straps 1.6 um wide on a 10.8 um pitch
+
+Eight engines can be placed in a row along their NoC bridges, each with its
+south edge facing its bridge. Leave the bridge and the clock, reset and
+AXI4-Lite network room on the south and west sides. An engine can be mirrored
+about the y axis (pins then on the east edge) but not rotated, because its
+clock trunks run on M6 and M7 in the block's own directions. The SoC grid must
+reach the M9 straps of every engine from above. The abstract blocks M1 to M7
+over the whole block and M8 carries the block's own grid, so SoC signals must be
+routed around each engine.
+
 Clocks
 ------
 

@@ -512,6 +512,54 @@ The south edge carries 907 pins from west to east: ``qry_*`` (260), ``tap_*``
 in ascending order. The west edge carries the AXI4-Lite port, the clocks,
 resets and scan.
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+The placed layout by top-level unit is drawn in ``runs/pictures/cva_units.svg``
+(``make pictures``). The placer puts each unit next to the memories and pins that
+it reads most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Where it sits
+     - Why
+   * - configuration registers
+     - west end, by the AXI4-Lite pins
+     - the registers and the calibration table port face the west edge
+   * - stream in, sequencer
+     - south-west corner
+     - over the ``qry_*`` pins and beside the query banks
+   * - projection
+     - west half, under the anchor memory and calibration table
+     - it reads both every cycle of a projection
+   * - feature receiver
+     - middle, and along the south edge
+     - between the ``feat_*`` pins and the bilinear lanes
+   * - bilinear lanes
+     - under the key and value banks of both groups
+     - each group's lanes write their group's banks
+   * - MAC lanes, score tree, normalizer
+     - the wide channel between the two bank groups
+     - they read the keys and values of both groups
+   * - softmax
+     - beside the score tree, in two parts
+     - one part under the west banks, one beside the score banks
+   * - stream out
+     - south-east, over the ``res_*`` pins
+     - the result stream leaves there
+
+The core below the score banks at the east end stays nearly empty, while the
+west and the middle are full. The score path (score tree, softmax, score banks)
+is not among the worst paths, so no logic was moved toward the score banks. In
+the sign-off timing of the layout its first endpoint (``u_score_tree.quad_sum``)
+ranks 82nd at +51 ps of setup slack, against +24 ps for the worst path, and no
+softmax or score bank endpoint is among the 400 worst endpoints of ``core_clk``.
+The worst paths are the feature buffer read into the bilinear weights, the
+``qry_tvalid`` input budget into the tile configuration, and the projection's
+multipliers (run record "Closure of the layout").
+
 Power and clock
 ---------------
 
