@@ -42,9 +42,13 @@ microns from the buffer into the gate lie below.
      - none
      - 82.4 (limit 80)
      - 0
-   * - gate buffers after the tree, feeders BUFx24 (final)
-     - see the closing run
-     - 75.8
+   * - gate buffers after the tree, feeders BUFx24
+     - 2.28 um, a drop to a buffer pin on ``clknet_0__013266_``
+     - 75.8 (estimates)
+     - 4, at the score banks' mouth buffers
+   * - the same with the ``cfg_clk`` root delayed (commit 5433df4)
+     - 2.28 um, the same drop
+     - 41.6 (extracted)
      - 4, at the score banks' mouth buffers
 
 Put in before the tree, the gate buffers made the tree builder add three
@@ -119,8 +123,8 @@ The global router reports the tracks over the capacity that is left after its
    * - gate buffers after the tree, first try
      - 226 on 225 edges
      - 0 violations
-   * - final
-     - see the closing run
+   * - commit 5433df4
+     - 214 on 210 edges
      - 0 violations
 
 Not done
