@@ -144,6 +144,7 @@ foreach buffer [lmap inst [$block getInsts] { expr {[regexp {^clkbuf_(macro|gate
     }
 }
 puts "cts_done: [llength $resized] tree cells that feed mouth and gate buffers sized up to BUFx24"
+
 # Delay the cfg_clk tree at its root. cfg_clk reaches the pin 100 ps after
 # core_clk, and its two-level tree is some 235 ps shorter than the core_clk tree at
 # SS, which leaves the cfg_clk registers 135 ps early on extracted wires. The
@@ -168,8 +169,17 @@ foreach iterm $loads {
 }
 puts "cts_done: $::env(CVA_CFG_CLOCK_DELAY_STAGES) delay buffers at the cfg_clk root"
 
+# Move the tree buffers on the trunks clear of the grid, and legalize the rest
+# around them
+source $::env(CVA_ROOT)/flow/trunk_sinks.tcl
+set cleared [clear_trunk_buffers]
+puts "cts_done: [llength $cleared] trunk-fed tree buffers moved clear of the grid"
 global_connect
 detailed_placement
+foreach inst $cleared {
+    $inst setPlacementStatus PLACED
+}
+count_unclear_trunk_buffers "after the tree"
 
 # Hold the trunks to the grade's layers and rule
 grade_clock_wiring
@@ -181,6 +191,7 @@ source $::env(CVA_ROOT)/constraints/cva_flow.sdc
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+count_unclear_trunk_buffers "after repair"
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

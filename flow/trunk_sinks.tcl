@@ -1,0 +1,173 @@
+# Tree buffers on the clock trunks, clear of the grid
+
+# A trunk reaches each of its pins on M6 and M7 and drops to the pin on M5, so each
+# pin of a trunk net must lie where M5, M6 and M7 are free: away from the M6 straps
+# in y, away from the M5 straps in x, and out of the columns under the M9 straps,
+# whose via stacks put an M7 pad across the column every 5.4 um.
+set ::trunk_clearance {M5 0.3 M6 0.6 M9 0.3}
+
+# Collect the spans that a trunk pin must avoid, in x and in y
+proc trunk_keepouts {} {
+    set block [ord::get_db_block]
+    set keep_x {}
+    set keep_y {}
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    continue
+                }
+                set layer [[$sbox getTechLayer] getName]
+                if {![dict exists $::trunk_clearance $layer]} {
+                    continue
+                }
+                set clearance [ord::microns_to_dbu [dict get $::trunk_clearance $layer]]
+                if {$layer eq "M6"} {
+                    lappend keep_y [list [expr {[$sbox yMin] - $clearance}] [expr {[$sbox yMax] + $clearance}]]
+                } else {
+                    lappend keep_x [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox xMax] + $clearance}]]
+                }
+            }
+        }
+    }
+    return [list [lsort -unique $keep_x] [lsort -unique $keep_y]]
+}
+
+proc spans_meet {spans low high} {
+    foreach span $spans {
+        if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# List the tree buffers on the trunks, each with its pins on trunk nets: the input
+# of a buffer that a trunk feeds, and the output of one that drives a trunk. The
+# delay chain at the cfg_clk root and the buffers beside the clock gates stay.
+proc trunk_fed_buffers {} {
+    set pins {}
+    foreach net [grade_clock_trunks] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] &&
+                ![regexp {^clkbuf_(cfg_delay|gate)_} [$inst getName]]} {
+                dict lappend pins $inst $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# Tell whether a buffer at (x, y) has its trunk pins clear of the keep-outs
+proc trunk_pin_clear {keepouts inst iterms x y} {
+    lassign $keepouts keep_x keep_y
+    set master [$inst getMaster]
+    set origin [lindex [$master getOrigin] 0]
+    if {[spans_meet $keep_y $y [expr {$y + [$master getHeight]}]]} {
+        return 0
+    }
+    foreach iterm $iterms {
+        set pin [[$iterm getMTerm] getBBox]
+        if {[spans_meet $keep_x [expr {$x + [$pin xMin] - $origin}] [expr {$x + [$pin xMax] - $origin}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Move each trunk-fed buffer whose pin is not clear to the nearest free sites that
+# are, and hold it there as FIRM through legalization. Returns the moved cells.
+proc clear_trunk_buffers {} {
+    set block [ord::get_db_block]
+    set keepouts [trunk_keepouts]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+
+    # Map the rows and what each row holds
+    set rows {}
+    set orients {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+        dict set orients [$box yMin] [$row getOrient]
+    }
+    set row_origin [tcl::mathfunc::min {*}[dict keys $rows]]
+    set occupied {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set row_y [expr {$row_origin + (([$box yMin] - $row_origin) / $row_height) * $row_height}]
+        for {} {$row_y < [$box yMax]} {incr row_y $row_height} {
+            dict lappend occupied $row_y [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    set moved {}
+    foreach {inst iterms} [trunk_fed_buffers] {
+        lassign [$inst getLocation] x y
+        if {[trunk_pin_clear $keepouts $inst $iterms $x $y]} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+
+        # Search rows outward, and sites outward in each row, for the nearest spot
+        set best ""
+        for {set step 0} {$step <= 20} {incr step} {
+            set row_step [expr {$step % 2 ? ($step + 1) / 2 : -$step / 2}]
+            set new_y [expr {$y + $row_step * $row_height}]
+            set row_cost [expr {abs($row_step) * $row_height}]
+            if {![dict exists $rows $new_y] || ($best ne "" && $row_cost >= $best_cost)} {
+                continue
+            }
+            for {set sites 0} {$sites <= 200} {incr sites} {
+                set cost [expr {$row_cost + $sites * $site_width}]
+                if {$best ne "" && $cost >= $best_cost} {
+                    break
+                }
+                foreach new_x [list [expr {$x + $sites * $site_width}] [expr {$x - $sites * $site_width}]] {
+                    set new_right [expr {$new_x + $width}]
+                    set inside 0
+                    foreach span [dict get $rows $new_y] {
+                        if {$new_x >= [lindex $span 0] && $new_right <= [lindex $span 1]} {
+                            set inside 1
+                        }
+                    }
+                    if {$inside && ![spans_meet [expr {[dict exists $occupied $new_y] ? [dict get $occupied $new_y] : {}}] $new_x $new_right] &&
+                        [trunk_pin_clear $keepouts $inst $iterms $new_x $new_y]} {
+                        set best [list $new_x $new_y]
+                        set best_cost $cost
+                        break
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "trunk_sinks: [$inst getName] has no free spot clear of the grid nearby"
+            continue
+        }
+        lassign $best new_x new_y
+        $inst setOrient [dict get $orients $new_y]
+        $inst setLocation $new_x $new_y
+        $inst setPlacementStatus FIRM
+        dict lappend occupied $new_y [list $new_x [expr {$new_x + $width}]]
+        lappend moved $inst
+    }
+    return $moved
+}
+
+# Count the trunk-fed buffers whose pin is not clear, and name them
+proc count_unclear_trunk_buffers {stage} {
+    set keepouts [trunk_keepouts]
+    set count 0
+    set total 0
+    foreach {inst iterms} [trunk_fed_buffers] {
+        incr total
+        lassign [$inst getLocation] x y
+        if {![trunk_pin_clear $keepouts $inst $iterms $x $y]} {
+            puts "trunk_sinks: [$inst getName] is not clear of the grid $stage"
+            incr count
+        }
+    }
+    puts "trunk_sinks: $count of $total trunk-fed tree buffers not clear of the grid $stage"
+}
