@@ -10,8 +10,12 @@ FINAL_DEF = $(RESULTS)/6_final.def
 
 # Run every check, and report each one's verdict before failing
 OWN_CHECKS = check-scan check-scan-fourstate check-xcheck check-xcheck-synth check-xcheck-final check-skew check-grade check-slvt check-floorplan-placed check-clock-wiring
+# Refuse make -i, which passes the ignore flag to each check and turns every
+# verdict into a pass
 own-checks:
-	@status=0; \
+	@case "$(filter-out -% %=%,$(firstword $(MAKEFLAGS)))" in *i*) \
+		echo "own-checks: refused under make -i, whose checks cannot fail"; exit 1;; esac; \
+	status=0; \
 	for check in $(OWN_CHECKS); do \
 		echo "own-checks: $$check"; \
 		if $(MAKE) --no-print-directory $$check; then \

@@ -20,6 +20,9 @@ ci-early: $(DONE)/place
 # Full sign-off, outside CI: the layout to GDS, the hand-off views, the command and
 # the project's own checks. Its failures are the next work.
 .PHONY: signoff
+# Both verdicts are printed before the target fails, so make -i is never needed.
 signoff: gds handoff
-	signoff run signoff/cva.toml
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/cva.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
