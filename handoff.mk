@@ -122,15 +122,25 @@ runs/pictures/cva_routed.png: $(DONE)/gds flow/picture.tcl
 # netlist with its parasitics, and at a top of the abstract and the timing view.
 COMPARE_DIR = $(HANDOFF_WORK)/compare
 VIEW_TOLERANCE_PS = 6
-VIEW_PESSIMISM_PS = 20
+VIEW_PESSIMISM_PS = 6
+
+# Flat timing is taken twice: as signed off, and raw, without the credit for the
+# clock path that an output register shares with the budgets' reference register.
+# The top cannot give that credit, so the views are held to the raw figures.
+define flat_timing
+	@mkdir -p $(COMPARE_DIR)
+	CVA_COMPARE_SIDE=$(2) CVA_COMPARE_DIR=$(abspath $(COMPARE_DIR)) CVA_VIEW_CORNER=$(1) CVA_VIEW_ROLE=$(call view_role,$(1)) \
+	    CVA_VIEW_LIBS="$(call view_libs,$(1))" CVA_ODB=$(abspath $(RESULTS)/6_final.odb) \
+	    CVA_SPEF=$(abspath $(HANDOFF_DIR)/cva_$(1).spef) CVA_SDC=$(abspath constraints/cva_func.sdc) \
+	    $(LAYOUT_SHELL) flow/compare_views.tcl > $(COMPARE_DIR)/$(2)_$(1).log 2>&1 || { tail -5 $(COMPARE_DIR)/$(2)_$(1).log; exit 1; }
+	@grep '^compare_views:' $(COMPARE_DIR)/$(2)_$(1).log
+endef
 
 $(COMPARE_DIR)/flat_%.txt: $(HANDOFF_DIR)/cva_%.spef $(RESULTS)/6_final.odb flow/compare_views.tcl $(wildcard constraints/*)
-	@mkdir -p $(@D)
-	CVA_COMPARE_SIDE=flat CVA_COMPARE_DIR=$(abspath $(@D)) CVA_VIEW_CORNER=$* CVA_VIEW_ROLE=$(call view_role,$*) \
-	    CVA_VIEW_LIBS="$(call view_libs,$*)" CVA_ODB=$(abspath $(RESULTS)/6_final.odb) \
-	    CVA_SPEF=$(abspath $(HANDOFF_DIR)/cva_$*.spef) CVA_SDC=$(abspath constraints/cva_func.sdc) \
-	    $(LAYOUT_SHELL) flow/compare_views.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
-	@grep '^compare_views:' $(@D)/flat_$*.log
+	$(call flat_timing,$*,flat)
+
+$(COMPARE_DIR)/flat_raw_%.txt: $(HANDOFF_DIR)/cva_%.spef $(RESULTS)/6_final.odb flow/compare_views.tcl $(wildcard constraints/*)
+	$(call flat_timing,$*,flat_raw)
 
 # Time the top from given views: $(1) corner, $(2) Liberty, $(3) result name
 define top_timing
@@ -148,17 +158,21 @@ $(COMPARE_DIR)/top_%.txt: $(HANDOFF_DIR)/cva_%.lib $(HANDOFF_DIR)/cva.lef flow/c
 
 VIEW_COMPARE = python3 scripts/compare_views.py --tolerance-ps $(VIEW_TOLERANCE_PS) --pessimism-ps $(VIEW_PESSIMISM_PS)
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/top_$(corner).txt)
-	$(VIEW_COMPARE) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/top_$(corner).txt)
+check-views: $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/flat_raw_$(corner).txt \
+    $(COMPARE_DIR)/top_$(corner).txt)
+	@echo "check-views: the views against signed-off flat timing, for the record"
+	$(VIEW_COMPARE) --report-only $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/top_$(corner).txt)
+	@echo "check-views: the views against raw flat timing"
+	$(VIEW_COMPARE) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(COMPARE_DIR)/flat_raw_$(corner).txt $(COMPARE_DIR)/top_$(corner).txt)
 
 # Show the comparison failing on a slow view that gives core_clk no late arrival
-check-views-bad: $(COMPARE_DIR)/flat_SS.txt $(HANDOFF_DIR)/cva_SS.lib tests/cases/view_arrival_wrong.sed
+check-views-bad: $(COMPARE_DIR)/flat_raw_SS.txt $(HANDOFF_DIR)/cva_SS.lib tests/cases/view_arrival_wrong.sed
 	@mkdir -p $(COMPARE_DIR)
 	sed -f tests/cases/view_arrival_wrong.sed $(HANDOFF_DIR)/cva_SS.lib > $(COMPARE_DIR)/cva_SS_wrong.lib
 	@if cmp -s $(HANDOFF_DIR)/cva_SS.lib $(COMPARE_DIR)/cva_SS_wrong.lib; then \
 	    echo "check-views-bad: the change matched nothing in the view"; exit 1; fi
 	$(call top_timing,SS,$(COMPARE_DIR)/cva_SS_wrong.lib,wrong)
-	@if $(VIEW_COMPARE) --corner SS $(COMPARE_DIR)/flat_SS.txt $(COMPARE_DIR)/wrong_SS.txt; then \
+	@if $(VIEW_COMPARE) --corner SS $(COMPARE_DIR)/flat_raw_SS.txt $(COMPARE_DIR)/wrong_SS.txt; then \
 	    echo "check-views-bad: the comparison passed the wrong view"; exit 1; \
 	else \
 	    echo "check-views-bad: the comparison failed on the wrong view, as it must"; \

@@ -6,7 +6,7 @@ foreach lib $::env(CVA_VIEW_LIBS) {
     read_liberty $lib
 }
 
-if {$session eq "flat"} {
+if {[string match flat* $session]} {
     # Time the routed block with its parasitics and the sign-off constraints
     read_db $::env(CVA_ODB)
     read_spef $::env(CVA_SPEF)
@@ -14,6 +14,13 @@ if {$session eq "flat"} {
     set ::env(SIGNOFF_ROLE) $::env(CVA_VIEW_ROLE)
     set ::clock_tree_built 1
     source $::env(CVA_SDC)
+
+    # Drop the common clock path credit for the raw flat timing. The top has the
+    # output register's and the reference register's clock paths in separate arcs,
+    # so it cannot give that credit.
+    if {$session eq "flat_raw"} {
+        set ::sta_crpr_enabled 0
+    }
 } else {
     # Read the abstract and the timing view, and wrap the block in a top of its pins
     read_lef $::env(CVA_TECH_LEF)
@@ -52,6 +59,10 @@ if {$session eq "flat"} {
     puts "compare_views: $corner reference arrivals $arrival"
     source $::env(CVA_TOP_SDC)
 }
+
+# Leave out the paths from the reset ports, which have only a bound on the block
+# and none at the top
+set_false_path -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Write the worst setup and hold slack of every port with a budget
 set out [open [file join $::env(CVA_COMPARE_DIR) ${session}_$corner.txt] w]

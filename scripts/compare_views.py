@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=5.0, help="most slack that the top may gain on flat timing")
     parser.add_argument("--pessimism-ps", type=float, default=20.0, help="most slack that the top may lose")
     parser.add_argument("--worst", type=int, default=5, help="ports listed for each corner")
+    parser.add_argument("--report-only", action="store_true", help="list the differences and judge none")
     args = parser.parse_args()
 
     failed = 0
@@ -65,6 +66,8 @@ def main():
         pessimistic = [row for row in rows if min(row[4], row[7]) < -args.pessimism_ps]
         print(f"compare_views: {corner}: the top gains at most {max(max(row[4], row[7]) for row in rows):.1f} ps "
               f"and loses at most {-min(min(row[4], row[7]) for row in rows):.1f} ps of slack")
+        if args.report_only:
+            continue
         if optimistic or pessimistic:
             print(f"compare_views: {corner}: FAIL {len(optimistic)} ports gain more than {args.tolerance_ps:g} ps, "
                   f"{len(pessimistic)} lose more than {args.pessimism_ps:g} ps")
@@ -72,6 +75,9 @@ def main():
         else:
             print(f"compare_views: {corner}: every one of {len(rows)} ports within +{args.tolerance_ps:g} "
                   f"and -{args.pessimism_ps:g} ps")
+    if args.report_only:
+        print("compare_views: differences listed, none judged")
+        return 0
     if failed:
         print("compare_views: FAIL")
         return 1
