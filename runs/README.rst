@@ -4,8 +4,9 @@ Runs
 Each row is one run that decided something. Timing is at SS with the grade's
 derates, in ps. Figures of the layout stages come from the flow's reports, those
 of the sign-off rows from the sign-off command. A dash marks a figure that the
-run did not record. The global router's overflow was not kept for these runs; the
-detailed router ended each of them with no violation.
+run did not record. The global router's overflow was kept from the closure runs
+on, in tracks over capacity and the edges they lie on; the detailed router ended
+every run with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,24 @@ detailed router ended each of them with no violation.
      - -
      - 0 deck
      - 10,333 um2 in 46,773 um2
+   * - routing, clock gate buffers and ``cfg_clk`` delay (commit 5433df4)
+     - 16
+     - GDS and ECO
+     - +21.1
+     - 0
+     - +5.5
+     - 214 on 210
+     - 0 router
+     - -
+   * - routing, trunk pins clear of the grid (commit d683fad)
+     - 16
+     - GDS and ECO
+     - +46.4
+     - 0
+     - +6.4
+     - 290 on 284
+     - 0 router
+     - -
 
 Records
 -------
@@ -114,3 +133,5 @@ Records
 * The project's own checks (own-checks.rst)
 * RTL freeze (rtl-freeze.rst)
 * Scan port constraints in shift mode (shift-constraints.rst)
+* Closure of the layout (flow-closure.rst)
+* Hand-off views (handoff-views.rst)

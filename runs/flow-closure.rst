@@ -57,6 +57,74 @@ levels to every branch (CTS-0017: 7 to 10) and 40 ps of latency, and the
 layout hangs the gate buffers after the tree and sizes the feeders of the gate
 and mouth buffers to BUFx24.
 
+Clock trunks clear of the grid
+------------------------------
+
+The segment left on commit 5433df4 dropped 2.28 um on M5 from the M6 trunk to
+``clkbuf_leaf_9__013266_``, after a 1.67 um jog on M4. The route guide had the
+trunk come down on M7 at x = 145 um and run on M6 in the routing cell just above
+an M6 strap pair, and the buffer's pin lay under an M9 strap. The grid's via
+stacks from M6 to M9 put a 1.6 um M7 pad across each M9 strap at every M6 strap,
+so M7 cannot pass down the columns under the M9 straps, and beside an M6 strap
+the double-spaced trunk found no M6 track. The detailed router then went round
+on M5 and M4.
+
+The fix works on the pins, since a rectilinear tree runs its wires along the x
+and y of its pins. After the tree, every buffer pin on a trunk net (the input of
+a buffer that a trunk feeds, the output of one that drives a trunk) is moved to
+the nearest free sites at least 0.6 um from the M6 straps in y, 0.3 um from the
+M5 straps in x and 0.3 um from the M9 strap columns, and held there through
+legalization (flow/trunk_sinks.tcl). The global router gets no M7 capacity in
+the M9 strap columns. The mouth buffers at the macro channels and the buffers
+beside the clock gates keep their places.
+
+Each try below rebuilt the layout from the tree on the same placement. The
+segment column lists trunk wire off M6 and M7 beyond 1 um of the net's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Segments off M6 and M7
+     - Trunk wire on M6 and M7
+     - Overflow (tracks, edges)
+   * - commit 5433df4
+     - 2.28 um on M5, the drop above
+     - 98.1%
+     - 214 on 210
+   * - input pins moved off the M5 and M6 straps, 0.8 um
+     - 1.22 um on M5 round an M7 pad under an M9 strap
+     - 98.6%
+     - not kept
+   * - and M7 obstructions under the M9 straps
+     - the detailed route broke spacing to the M7 pads (1,311 faults), dropped
+     - not measured
+     - 269 on 261
+   * - M7 capacity taken away there instead
+     - 0.75 um on M5; the global router put 12 and 23 um of guides on M5 where
+       the buffers of ``clknet_0__013266_`` lay in a column
+     - 98.4%
+     - 303 on 295
+   * - M9 columns in the keep-out, moved buffers held through legalization
+     - 3.07 um on M5 at the output of ``clkbuf_0__013266_``, under an M5 strap
+     - 98.5%
+     - 302 on 295
+   * - output pins on trunk nets kept clear too (commit d683fad)
+     - none
+     - 99.0%
+     - 290 on 284
+
+The last try moved 273 of the 355 buffers on the trunks. After the timing repair
+24 are not clear of the grid: the 13 mouth buffers, which were not moved, and 11
+that legalization or sizing shifted, and the routes reach all of them within
+pin access. On that layout the ECO stage read setup +46.4 ps and hold +6.4 ps
+on the flow's extraction and changed nothing.
+
+The check still counts a segment below M6 as pin access when either end lies
+within 1 um of a cell of the net, whatever its length. In the fourth try that
+passed a 9.3 um M5 run between two buffer pins. On the final layout the longest
+segment so counted is 1.48 um (M3, from a clock gate to its tree buffer).
+
 Scan chain ends
 ---------------
 
@@ -125,6 +193,9 @@ The global router reports the tracks over the capacity that is left after its
      - 0 violations
    * - commit 5433df4
      - 214 on 210 edges
+     - 0 violations
+   * - trunk pins clear of the grid (commit d683fad)
+     - 290 on 284 edges
      - 0 violations
 
 Not done

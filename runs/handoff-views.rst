@@ -69,6 +69,43 @@ inputs gain 3 ps to 5.4 ps, the ``cfg_clk`` inputs the most. Of that, about
 2 ps is the driving cell's delay into the view's pin capacitance, against the
 port net of the SPEF in flat timing. The rest was not traced further.
 
+Comparison on the closing layout
+--------------------------------
+
+The layout that a clean checkout of commit 78b9a5c built (the closing sign-off
+run) was compared again with ``make check-views`` after commit d8912d3. Against
+the signed-off flat timing the outputs now lost 29 ps (``core_clk``) and 46 ps
+(``cfg_clk``) of slack at SS, beyond the 20 ps that the comparison allowed, and
+``res_tvalid`` gained 41 ps of setup slack.
+
+Both came from the flat side. The loss is the credit that flat timing gives for
+the clock path that the output register shares with the budgets' reference
+register. The top holds the two clock paths in separate arcs and cannot give it,
+and the credit grew with the six-buffer delay at the ``cfg_clk`` root and the
+larger feeders of the gate and mouth buffers. The gain was the bound from
+``core_rst_n`` to ``res_tvalid``, the worst path to that port on the block, which
+the top does not time.
+
+The comparison now leaves the paths from the reset ports out on both sides, and
+judges the views against a second flat timing without the common path credit,
+within 6 ps both ways. The signed-off flat timing is still listed.
+
+======  ================================  ====================  ==================
+corner  flat timing                       top gains at most     top loses at most
+======  ================================  ====================  ==================
+SS      as signed off                     5.2 ps                46.3 ps
+SS      without the common path credit    5.2 ps                none (gains 2.3)
+FF      as signed off                     2.3 ps                18.9 ps
+FF      without the common path credit    2.3 ps                1.1 ps
+======  ================================  ====================  ==================
+
+Against the raw flat timing every port gains 2.3 ps to 5.2 ps at SS, inputs and
+outputs alike, so the offset is not the driving cell's alone. It was not traced
+further. ``make check-views-bad`` still fails on the view with no late
+``core_clk`` arrival (907 ports gain more than 6 ps). A top that reads the
+views is therefore up to 46 ps pessimistic on the outputs at SS against the
+block's own timing, which the integration notes state.
+
 Parasitics
 ----------
 
@@ -85,6 +122,7 @@ Unchecked
 ---------
 
 The top was timed only in functional mode. The clock, reset and scan ports
-were not compared. The abstract was checked against the DEF, but not read by a
-router at a top. The comparison ran on the kept layout, not on a build of the
-present checkout.
+were not compared, and neither were the paths from the reset ports. The
+abstract was checked against the DEF, but not read by a router at a top. The
+first comparison ran on the kept layout of commit e166314, the second on the
+build of a clean checkout of commit 78b9a5c.
