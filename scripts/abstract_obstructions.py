@@ -73,7 +73,7 @@ def main():
     for _, layer, rect in pin_shapes(lef):
         by_layer.setdefault(layer, []).append(rect)
 
-    # Block each signal layer over the die, with windows at the pins
+    # Block signal layers around the pins
     lines = ["  OBS"]
     for layer in args.layers:
         rects = obstructions(width, height, by_layer.get(layer, []), args.clearance)

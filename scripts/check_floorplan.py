@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed cva layout."""
+"""Floorplan and scan check of the placed layout"""
 
 import argparse
 import glob
@@ -94,7 +94,7 @@ def box(cells, master, place):
 
 
 def bank_label(name):
-    """kbank2 for u_kbank2.u_macro or g_kv_bank[2].u_kbank.u_macro"""
+    """Short bank name, such as kbank2 for u_kbank2.u_macro or g_kv_bank[2].u_kbank.u_macro"""
     plain = name.replace("\\", "")
     match = re.search(r"u_([kvsq])bank(\d+)\.", plain)
     if match:
@@ -125,12 +125,12 @@ def main():
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # outline
+    # Check the outline
     width, height = die[2] - die[0], die[3] - die[1]
     check("outline", abs(width / height - 2.0) < 0.02,
           f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f}, long edge south")
 
-    # utilization of the floorplan: synthesized cells with scan, and macros
+    # Check utilization at the floorplan
     _, _, _, floorplan_parts = sections(args.floorplan)
     floorplan = components(floorplan_parts["COMPONENTS"], units)
     area = sum(cells[master]["size"][0] * cells[master]["size"][1]
@@ -141,7 +141,7 @@ def main():
     placed_area = sum(cells[master]["size"][0] * cells[master]["size"][1] for master, _ in placed.values())
     print(f"check_floorplan: placed utilization {100 * placed_area / core_area:.1f} % with taps and repair buffers")
 
-    # macros
+    # Check the macros
     macros = {name: (master, place) for name, (master, place) in placed.items() if cells[master]["block"]}
     counts = {master: sum(1 for found, _ in macros.values() if found == master) for master in MACRO_COUNTS}
     check("macro count", counts == MACRO_COUNTS, f"{counts}")
@@ -167,7 +167,7 @@ def main():
           and max(boxes[name][2] for name in east) > core[2] - 0.05,
           "query banks flush west, score banks flush east")
 
-    # channels between facing pin edges, and their keep-outs
+    # Find the channels between facing pin edges
     blockages = []
     for statement in parts["BLOCKAGES"]:
         if statement.startswith("- PLACEMENT") and "SOFT" not in statement and "PARTIAL" not in statement:
@@ -183,7 +183,7 @@ def main():
                     and overlap((0, left_box[1], 1, left_box[3]), (0, right_box[1], 1, right_box[3])):
                 channels.append((left_box[2], max(left_box[1], right_box[1]), right_box[0],
                                  min(left_box[3], right_box[3])))
-    # merge the pairs that share one channel
+    # Merge pairs that share a channel
     merged = {}
     for x1, y1, x2, y2 in channels:
         key = (round(x1, 2), round(x2, 2))
@@ -203,7 +203,7 @@ def main():
     row_intruders = [row for row in rows if any(overlap(row, c) for c in channels)]
     check("channel rows", not row_intruders, f"{len(row_intruders)} row segments in the channels")
 
-    # pins
+    # Check pin sides and order
     pins = {}
     for statement in parts["PINS"]:
         match = re.match(r"- (\S+) .*?\+ LAYER (\w+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement, re.S)
@@ -222,14 +222,14 @@ def main():
           "907 pins west to east in the bridge's order" if south_order == SOUTH_ORDER else
           f"position {first_wrong}: {south_order[first_wrong] if first_wrong is not None else '-'}")
 
-    # routing layers
+    # Check routing layers
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     pin_layers = {layer for layer, _, _ in pins.values()}
     check("routing layers", (low, high) == ("M2", "M7")
           and all(LAYERS.index("M2") <= LAYERS.index(layer) <= LAYERS.index("M7") for layer in pin_layers),
           f"signals on {low} to {high}, pins on {sorted(pin_layers)}")
 
-    # scan chains
+    # Trace the scan chains
     net_of = {}
     members = {}
     for statement in parts["NETS"]:

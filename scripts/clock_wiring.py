@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock wire length by layer, and the trunk layer rule, from a routed cva DEF."""
+"""Clock wire length by layer and the trunk layer rule"""
 
 import argparse
 import os
@@ -36,7 +36,7 @@ def main():
         re.search(r"^PINS \d+ ;(.*?)^END PINS", body, re.M | re.S).group(1), re.M | re.S)}
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", body, re.M | re.S).group(1).split(";")
 
-    # clock nets with their sinks and wires
+    # Collect clock nets, sinks and wires
     clock_nets = {}
     for statement in nets:
         if "+ USE CLOCK" not in statement:
@@ -44,8 +44,8 @@ def main():
         name = re.match(r"\s*- (\S+)", statement).group(1)
         pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+ ROUTED")[0])
         leaf = any(inst != "PIN" and SINK_CELL.match(masters.get(inst, "")) for inst, _ in pins)
-        # a segment below the trunk layers that starts or ends at a cell or port of the
-        # net is the way into that pin
+        # Count a segment below the trunk layers as pin access when it starts or ends
+        # at a cell or port of the same net.
         reach = args.reach
         boxes = [box(cells, masters[inst], placed[inst][1]) for inst, _ in pins if inst != "PIN" and placed[inst][1]]
         boxes += [ports[pin] * 2 for inst, pin in pins if inst == "PIN" and pin in ports]
@@ -69,7 +69,7 @@ def main():
         print("clock_wiring: FAIL no net of the DEF is marked as a clock")
         return 1
 
-    # wire length by layer
+    # Sum wire length by layer
     totals = {}
     for leaf, segments in clock_nets.values():
         for layer, length, _, _ in segments:
@@ -82,7 +82,7 @@ def main():
     for layer in layers:
         print(f"{layer:<8}{totals.get(('trunk', layer), 0.0):12.1f}{totals.get(('leaf', layer), 0.0):12.1f}")
 
-    # every trunk segment off M6 and M7, with its pin access flag
+    # List trunk segments off M6 and M7
     off_rule = sorted(((name, layer, length, access, ends) for name, (leaf, segments) in clock_nets.items() if not leaf
                        for layer, length, access, ends in segments if layer not in TRUNK_LAYERS and length > 0),
                       key=lambda item: (item[3], -item[2], item[0]))

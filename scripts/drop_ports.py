@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Drop output ports from the top module of a flat netlist, keeping their nets as wires."""
+"""Drop output ports of a flat netlist"""
 import argparse
 import re
 import sys
@@ -13,7 +13,7 @@ args = parser.parse_args()
 
 text = open(args.netlist).read()
 
-# find the top module's header and body
+# Find the top module
 match = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\((.*?)\);", text, re.S)
 if not match:
     sys.exit(f"drop_ports: module {args.top} not found in {args.netlist}")
@@ -22,12 +22,12 @@ header_ports = [name.strip() for name in match.group(1).split(",")]
 body = text[match.end():body_end]
 
 for port in args.port:
-    # remove the port from the header
+    # Remove the port from the header
     if port not in header_ports:
         sys.exit(f"drop_ports: {port} is not a port of {args.top}")
     header_ports.remove(port)
 
-    # turn its output declaration into a wire
+    # Keep its net as a wire
     declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
     body, count = declaration.subn(r"\1wire\2" + port + ";", body)
     if count != 1:

@@ -45,8 +45,7 @@ if sorted(expected) != list(range(16)):
     fail(f"{args.report} lists chains {sorted(expected)}, not 0 to 15")
 print(f"scan_chains: {len(expected)} chains in {args.report}")
 
-# Read the cells, their pin connections and the port assignments. Macros and the
-# module header are skipped.
+# Read cells, pins and port assignments
 loads = {}
 cells = {}
 assigned = {}
@@ -82,7 +81,7 @@ if not cells:
 print(f"scan_chains: {len(cells)} cells read from {args.netlist}")
 
 
-# Follow a net through buffers and inverters to the scan inputs and scan ports it reaches
+# Follow a net through buffers and inverters
 def reached(net):
     found = []
     pending = [(net, 0)]
@@ -147,7 +146,7 @@ for index in range(16):
         problems.append(f"chain {index} inverts {inversions} times over {length} stages")
     print(f"scan_chains: chain {index:2d}  {clock:8s}  {len(stages):4d} stages  {inversions:4d} inversions  {verdict}")
 
-# Hand the report's lengths to the simulation, which measures them again
+# Pass the lengths to the simulation
 with open(args.plusargs, "w") as out:
     for index in range(16):
         out.write(f"+chain{index}={expected[index][1]}\n")
