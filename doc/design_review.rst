@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by people who had no part in it
-and who had only the requirements and the plan. Each finding below is a failing
-case that they worked through, the fix that went into the plan, and the
-testbench run or flow run that covers it. Runs named ``test=...`` are runs of
-the top-level testbench (testbench guide). A second review of the plan later
-added the cases numbered 19 to 23.
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. Each row gives a failing case
+that they worked through, the fix that went into the plan, and the testbench
+run or flow run that covers it. Runs named ``test=...`` are runs of the
+top-level testbench, which the document "Testbench" describes. A second
+review of the plan later added the cases numbered 19 to 23.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ added the cases numbered 19 to 23.
        256-entry descriptor FIFO, 10,000 to 20,000 cells.
      - serious
      - At most 16 outstanding requests, which cover a 224-cycle bridge round
-       trip, stated in the interface document.
+       trip, stated in the Oropendola-CVA interface.
      - ``test=workload`` (head cycles at the bound), synthesis count of
        ``cva_feat_rx``
    * - 6
@@ -110,7 +110,7 @@ added the cases numbered 19 to 23.
      - moderate
      - Sizing uses the synthesized logic-cell count, and the README reports
        both counts.
-     - first synthesis record in runs/
+     - run record "Lane count from the first synthesis"
    * - 13
      - ``LANES`` = 16 had no datapath.
      - moderate
@@ -183,7 +183,7 @@ added the cases numbered 19 to 23.
      - The head target relies on a bridge that fetches before credits arrive,
        which the interface did not require.
      - moderate
-     - The interface document requires the bridge to fetch and hold every
+     - The Oropendola-CVA interface requires the bridge to fetch and hold every
        accepted request and to send a held beat within 4 cycles of its
        credit.
      - ``test=workload`` (bridge model at those bounds)

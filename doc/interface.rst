@@ -4,9 +4,9 @@ Oropendola-CVA interface
 Oropendola-CVA (block ``cva``) computes deformable cross-view attention for tiles of
 16 queries. You feed it anchor and query blocks on the query stream, it fetches
 feature taps through the NoC bridge, and it returns one BF16 result head for each
-query block. This document gives everything that is visible at the ports and
-registers. The arithmetic that turns inputs into results is defined in the plan
-(Oropendola-CVA plan, section "Arithmetic"), and the reference model follows it
+query block. Everything that you can see at the ports and registers is specified
+here. The arithmetic that turns inputs into results is defined in the
+Oropendola-CVA plan, section "Arithmetic", and the reference model follows it
 bit for bit.
 
 Ports
@@ -134,7 +134,7 @@ divided by two outside the block, with rising edges aligned.
      - in
      - 1
      -
-     - Test mode, bypasses the reset synchronizers; 0 in functional operation
+     - Test mode, which bypasses the reset synchronizers, 0 in functional operation
    * - ``scan_in``
      - in
      - 16
@@ -193,7 +193,7 @@ including the next beat with ``qry_tlast`` = 1. A beat with ``qry_tlast`` = 1
 that arrives early is the last dropped beat. After the drop it expects an anchor
 block. A dropped block produces nothing. A tile whose anchor block is dropped never
 runs and issues no tap request. If a dropped query block belongs to a tile
-that has started, the tile is aborted: the heads whose query blocks were
+that has started, the tile is aborted. The heads whose query blocks were
 complete produce their results, and the head of the dropped block and all later
 heads of that tile produce none. Tap requests already accepted for an aborted
 head are served in full (every credit is still sent), and their data is
@@ -201,14 +201,14 @@ discarded.
 
 ``qry_tready`` is held low in these cases only:
 
-* while ``core_rst_n`` is asserted and until the engine leaves reset;
-* at the first beat of a block where an anchor block is expected, while
-  ``CTRL.ENABLE`` is 0 or the next anchor half holds a tile in flight;
-* at the first beat of a block where a query block is expected, while the next
-  query bank is not free;
-* while the previous beat is still being written to memory (a query beat takes
-  8 cycles to write, an anchor beat 4);
-* for one cycle when the projection unit reads the anchor memory in the same
+* While ``core_rst_n`` is asserted and until the engine leaves reset.
+* At the first beat of a block where an anchor block is expected, while
+  ``CTRL.ENABLE`` is 0 or the next anchor half holds a tile in flight.
+* At the first beat of a block where a query block is expected, while the next
+  query bank is not free.
+* While the previous beat is still being written to memory (a query beat takes
+  8 cycles to write, an anchor beat 4).
+* For one cycle when the projection unit reads the anchor memory in the same
   cycle as a pending anchor write (the read wins).
 
 Tiles and heads
@@ -232,7 +232,7 @@ Tap requests and feature beats
 Sample *k* (0 to 255) of a head belongs to anchor *k* / 4 and feature level
 *k* mod 4. The engine issues one tap request for each sample that lands in a
 camera, in ascending *k*, and no request for one that lands in none. Each
-request carries four byte addresses (plan, section "Arithmetic").
+request carries four byte addresses (Oropendola-CVA plan, section "Arithmetic").
 
 The bridge answers every request with 16 feature beats, in request order. The
 beats of one request are tap-major (tap 00, 10, 01, 11), and within a tap they
@@ -288,37 +288,39 @@ return 0.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``: new tiles may start
+     - bit 0 ``ENABLE``, new tiles may start
    * - 0x004
      - ``STATUS``
      - RO, W1C
      - 0x1
-     - bit 0 ``IDLE`` (RO): no tile in flight; bit 1 ``FRAME_ERR`` (W1C): a block was dropped; bit 2 ``CALIB_ERR`` (W1C): a calibration write was refused
+     - * bit 0 ``IDLE`` (RO), no tile in flight
+       * bit 1 ``FRAME_ERR`` (W1C), a block was dropped
+       * bit 2 ``CALIB_ERR`` (W1C), a calibration write was refused
    * - 0x008
      - ``LANES``
      - RO
      - LANES
-     - bits 7:0: the number of MAC lanes (16 or 32)
+     - bits 7:0, the number of MAC lanes (16 or 32)
    * - 0x00C
      - ``HEADS``
      - RW
      - 0
-     - bits 2:0: heads per tile minus 1 (1 to 8 heads)
+     - bits 2:0, heads per tile minus 1 (1 to 8 heads)
    * - 0x010
      - ``CAMERAS``
      - RW
      - 0
-     - bits 2:0: cameras minus 1 (1 to 8 cameras)
+     - bits 2:0, cameras minus 1 (1 to 8 cameras)
    * - 0x014
      - ``SCALE``
      - RW
      - 0x40
-     - bits 7:0: softmax scale, in 1/1024 of a power of two per score unit
+     - bits 7:0, softmax scale in 1/1024 of a power of two per score unit
    * - 0x018
      - ``HEAD_STRIDE``
      - RW
      - 0
-     - bits 31:0: byte distance between the feature maps of consecutive heads
+     - bits 31:0, byte distance between the feature maps of consecutive heads
    * - 0x020 + 4\ *l*
      - ``LEVEL``\ *l*
      - RW
@@ -333,11 +335,11 @@ return 0.
      - ``CALIB_HI``
      - WO
      -
-     - high word of calibration row *r*; commits the row
+     - high word of calibration row *r*, which commits the row
 
-``IDLE`` is 1 when no tile is in flight: every started tile has emitted its
-last result beat or was aborted, and no tap request is outstanding. It is also
-1 while the engine is in reset. A level size of 0 is not allowed, and the
+``IDLE`` is 1 when no tile is in flight, that is, when every started tile has
+emitted its last result beat or was aborted and no tap request is outstanding.
+It is also 1 while the engine is in reset. A level size of 0 is not allowed, and the
 results for one are not defined.
 
 Calibration table
@@ -363,7 +365,7 @@ write to ``CALIB_HI`` of row *r* writes row *r* with the high word and the
 staged low word. Writes to the window are accepted only while ``CTRL.ENABLE``
 is 0 and ``STATUS.IDLE`` is 1. At any other time the write returns SLVERR,
 sets ``CALIB_ERR`` and changes nothing, the staging register included. The
-window is write-only: reads return 0 with SLVERR. The table is not cleared by
+window is write-only, and reads return 0 with SLVERR. The table is not cleared by
 either reset.
 
 Where requests meet
@@ -376,7 +378,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - Calibration write and projection read
-     - Cannot meet: writes are refused while a tile is in flight.
+     - Cannot meet, because writes are refused while a tile is in flight.
    * - Anchor write and projection read of the anchor memory
      - The projection read wins, and ``qry_tready`` is low for that cycle. Each
        tile has its own half of the memory, so a write never changes the anchors
@@ -401,12 +403,12 @@ Resets
 ------
 
 The two resets are independent. Each is asserted asynchronously at its port,
-which drives that domain's handshake outputs (``qry_tready``, ``tap_valid``,
-``feat_credit``, ``res_tvalid`` for the core; ``axil_awready``, ``axil_wready``,
-``axil_bvalid``, ``axil_arready``, ``axil_rvalid`` for cfg) low at once. The
-rest of each domain is reset synchronously through its own two-stage
-synchronizer, which both asserts and releases the reset, so the domain's
-registers change on one clock edge. No port accepts a transfer while the logic
+which drives that domain's handshake outputs low at once. These are
+``qry_tready``, ``tap_valid``, ``feat_credit`` and ``res_tvalid`` for the core,
+and ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
+``axil_rvalid`` for cfg. The rest of each domain is reset synchronously
+through its own two-stage synchronizer, which both asserts and releases the
+reset, so the domain's registers change on one clock edge. No port accepts a transfer while the logic
 behind it is in reset. A transfer whose handshake falls on the clock edge where a
 reset asserts may or may not be taken, because the assertion is asynchronous.
 
@@ -419,10 +421,10 @@ reset asserts may or may not be taken, because the assertion is asynchronous.
      - Effect
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - Stops the engine and clears all traffic state: tiles in flight,
-       outstanding requests, credits, query bank ownership, the block checker
-       (which then expects an anchor block) and the result stream. Registers
-       and the calibration table keep their values. The NoC bridge's ends of
+     - Stops the engine and clears all traffic state, which is the tiles in
+       flight, outstanding requests, credits, query bank ownership, the block
+       checker (which then expects an anchor block) and the result stream.
+       Registers and the calibration table keep their values. The NoC bridge's ends of
        all four south-edge ports must share this reset.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles

@@ -10,9 +10,8 @@ the softmax-weighted sum of the sample values as BF16. The block is ``cva``, one
 flat ASAP7 block at 800 MHz (``core_clk``) with a 400 MHz ``cfg_clk`` for its
 AXI4-Lite registers, with about 50,000 cells and 16 SRAM macros.
 
-The ports, registers, stream formats and reset behaviour are in the
-Oropendola-CVA interface document. This plan gives the arithmetic, the schedule,
-the units and the physical design.
+You will find the ports, registers, stream formats and reset behaviour in the
+Oropendola-CVA interface.
 
 Schedule of a head
 ------------------
@@ -43,9 +42,9 @@ at most 20,500 cycles a head in sustained operation, scaled to 32 lanes, which
 leaves 20 cycles for the seams between phases. They are hidden as follows:
 
 * The projection of the next head runs during the sum pass, and its first 16
-  tap requests are accepted there. The bridge fetches them at once (interface
-  document, section "Tap requests and feature beats"), so the round trip of up
-  to 224 cycles is hidden.
+  tap requests are accepted there. The bridge fetches them at once
+  (Oropendola-CVA interface, section "Tap requests and feature beats"), so the
+  round trip of up to 224 cycles is hidden.
 * The first value write of a sample comes 14 beats after its first beat, so
   credits for the next head start 14 cycles before the sum pass ends.
 * A shadow query register is loaded from the query bank while the current
@@ -189,7 +188,7 @@ Units
    * - Unit
      - Function
    * - ``cva``
-     - top: ports, unit instances, memory wrappers
+     - top level with the ports, unit instances and memory wrappers
    * - ``cva_cfg``
      - AXI4-Lite slave on ``cfg_clk``, registers, calibration write port
    * - ``cva_stream_in``
@@ -201,7 +200,7 @@ Units
    * - ``cva_bilinear``
      - 32 bilinear lanes, one per channel of a beat, key and value bank writes
    * - ``cva_mac_lane``
-     - one MAC lane: 13 x 8 signed multiplier, operand and product registers, 28-bit accumulator
+     - one MAC lane, with a 13 x 8 signed multiplier, operand and product registers and a 28-bit accumulator
    * - ``cva_score_tree``
      - shadow and current query registers, pipelined adder tree, scaling and saturation to 16 bits, score word packing
    * - ``cva_softmax``
@@ -224,7 +223,7 @@ takes two channels of its group's bank word over two cycles (48 does not divide
 the head at the grain of a bank word). It is set to the legal value whose
 synthesized logic-cell count, buffers and ties aside, is nearest 50,000. The
 first synthesis of the full design gave 61,839 logic cells at 32 lanes and
-54,093 at 16, so ``LANES`` is 16 (runs record "Lane count from the first
+54,093 at 16, so ``LANES`` is 16 (run record "Lane count from the first
 synthesis"). The score and sum passes then take 16,384 cycles each, and a head
 about 36,870 cycles, which is 20,486 when scaled to 32 lanes.
 
@@ -353,7 +352,7 @@ word in a write cycle. Their simulation models are the project's own.
    * - ``u_kbank0..3``
      - ``fakeram_256x128``
      - 16.72 x 84
-     - keys, 16 channels a bank, address = sample
+     - keys, 16 channels a bank, addressed by sample
    * - ``u_vbank0..3``
      - ``fakeram_256x128``
      - 16.72 x 84
@@ -515,9 +514,9 @@ resets and scan.
 Placement by unit
 ~~~~~~~~~~~~~~~~~
 
-The placed layout by top-level unit is drawn in ``runs/pictures/cva_units.svg``
-(``make pictures``). The placer puts each unit next to the memories and pins that
-it reads most:
+``make pictures`` draws the placed layout colored by top-level unit
+(``runs/pictures/cva_units.svg``). The placer puts each unit next to the memories
+and pins that it reads most:
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +588,10 @@ Targets
      - SS, 0.63 V, 100 C
    * - Hold
      - SS and FF
-   * - Uncertainty
-     - setup 40 ps on ``core_clk``, 75 ps on ``cfg_clk`` and between the clocks; hold 8 ps
+   * - Setup uncertainty
+     - 40 ps on ``core_clk``, 75 ps on ``cfg_clk`` and between the clocks
+   * - Hold uncertainty
+     - 8 ps
    * - Maximum transition at SS
      - 150 ps data, 70 ps clock
    * - Core skew

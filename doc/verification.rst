@@ -6,10 +6,10 @@ testbench, equivalence, timing, electrical limits, the layout and the decks. A
 few targets of the block are not measured there: the scan chains, unknown
 control outputs after reset, the core skew, the automotive grade in every mode
 and corner, and the SLVT share of the routed design. The project checks these
-with its own short scripts, which this guide describes.
+with short scripts of its own.
 
 Every check reads the results of the layout flow in ``build/flow`` as they
-stand and never starts a layout run, so you build the design first
+stand and never starts a layout run, so you must build the design first
 (``make gds``). A check fails when a file, a tool or a report section that it
 needs is missing, or when it cannot read a line. Each one prints its progress
 and its figures as it runs.
@@ -17,9 +17,9 @@ and its figures as it runs.
 Running the checks
 ------------------
 
-``make own-checks`` runs every check below, prints each verdict, and fails if
-any of them fails. The checks use at most four threads (``CHECK_THREADS``) and
-run one at a time. A full pass takes about three minutes, most of it in the
+You run every check below with ``make own-checks``, which prints each verdict
+and fails if any of them fails. The checks use at most four threads
+(``CHECK_THREADS``) and run one at a time. A full pass takes about three minutes, most of it in the
 grade check and the build of the scan simulation. Intermediate files go to
 ``build/checks``.
 
@@ -223,8 +223,8 @@ check fails, printing that it failed as it must.
    * - ``check-scan-bad``
      - the routed netlist with the scan input of ``u_cfg.bresp_reg[0]`` tied
        low, which cuts the ``cfg_clk`` chain (``tests/cases/scan_cut.sed``)
-     - trace: chain 15 has 22 stages, not 372; simulation: 95 of 200 bits wrong
-       on chain 15
+     - the trace finds 22 stages on chain 15, not 372, and the simulation
+       95 of 200 bits wrong on chain 15
    * - ``check-scan-fourstate-bad``
      - the same cut netlist
      - 109 of 200 bits wrong on chain 15
@@ -245,7 +245,7 @@ check fails, printing that it failed as it must.
        (``tests/cases/slvt_bad.sed``)
      - SLVT share 48.1%
 
-``make own-checks-bad`` runs all six.
+You run all six with ``make own-checks-bad``.
 
 Results
 -------
@@ -276,12 +276,12 @@ commit.
      - as on the RTL
    * - ``check-xcheck-final``
      - fail
-     - ``scan_out`` unknown in functional mode, in all 45,000 cycles for one
-       chain; every other output known
+     - ``scan_out`` unknown in functional mode, for one chain in all 45,000
+       cycles, and every other output known
    * - ``check-skew``
      - pass
-     - SS: spread 52.7 ps, ``cfg_clk`` offset -26.3 ps; FF: spread 55.0 ps,
-       offset +33.5 ps
+     - spread 52.7 ps and ``cfg_clk`` offset -26.3 ps at SS, spread 55.0 ps
+       and offset +33.5 ps at FF
    * - ``check-grade``
      - pass
      - all six sessions hold the grade's derates and limits exactly
@@ -305,7 +305,7 @@ Open problems
   gating ``scan_out`` with ``scan_en``, would give a known value. The fix
   belongs in the scan stitching.
 * The clock wiring check fails on one short trunk segment on M5, of the kind
-  that the routing run record describes.
+  that the run record "Clock tree, routing and GDS" describes.
 * The stitching report gives only the first and last flop of a chain, so the
   scan check holds the length and the ends of each chain, not the order of the
   flops inside it.
