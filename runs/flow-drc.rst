@@ -36,8 +36,8 @@ V7 enclosure. In the same stacks the M7 pads are exactly one cut wide (32 nm), a
 the 21 V7 cuts fill 1.592 um of the 1.6 um strap, so the first and last cut sit on
 the ends of the pad. Those end cuts have no M7 on either pair of opposite sides.
 
-The clock trunks' double-width rule on M6 and M7 plays no part: none of the
-markers lies on a trunk wire.
+The clock trunks' double-width rule on M6 and M7 plays no part, because none
+of the markers lies on a trunk wire.
 
 Fix
 ---

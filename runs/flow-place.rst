@@ -8,9 +8,9 @@ with the 16 macros in the north band, six blocked channels and 52% of the core
 filled by the synthesized cells (counted with their scan twins) and the macros.
 
 The first placement missed the period at the slow corner by 82.5 ps, 20 ps beyond
-the allowance for placement. Its worst paths were these (slack in ps at SS with the
-grade's derates and 40 ps of uncertainty; depth counts the cells on the path,
-buffers included)::
+the allowance for placement. Its worst paths were these, with their slack in ps
+at SS under the grade's derates and 40 ps of uncertainty, and their depth in
+cells, buffers included::
 
     -82.5  49  u_sequencer.operand_sum_mode  ->  g_lane[9].u_lane.operand_b[6]
     -65.0  30  u_softmax.distance[1]         ->  u_softmax.exponent[23]
@@ -18,7 +18,7 @@ buffers included)::
     -54.7  34  u_bilinear.stage_first        ->  u_bilinear.g_group[0].g_lane[10].sum[3][23]
     -47.6  32  u_sequencer.project_config[56] -> u_project.scaled_y[18]
 
-The worst path is a fan-out fault rather than logic: one sequencer register selects
+The worst path is a fan-out fault rather than logic. One sequencer register selects
 the bank-word multiplexer of both lane groups (256 select inputs spread over about
 250 um), and placement had buffered it as a chain of 40 buffers that took 1,000 ps.
 The other paths are arithmetic in one cycle (the exponent of the softmax and the
@@ -42,13 +42,13 @@ utilization (placed)   54.9 %         54.5 %
 
 After the second run the worst path is
 ``u_sequencer.stage_first[7] -> g_lane[11].u_lane.accumulator[27]`` at +41.3 ps
-with 35 cells. The long paths above stay in the RTL and are listed for its owner;
-the flow does not hide them with exceptions or copies of registers.
+with 35 cells. The long paths above stay in the RTL and are listed for its owner,
+and the flow does not hide them with exceptions or copies of registers.
 
 The floorplan and scan check passed on the second run (16 chains over 13,741
 flops, one of them on cfg_clk), and so did the CI checks of both modes' constraints,
 the macros and the supplies. The early sign-off run (lock, placement, exceptions,
-sdc) passed after the scan and test ports took bounds in place of port delays; its
+sdc) passed after the scan and test ports took bounds in place of port delays. Its
 constrained check first failed in shift mode on the functional inputs, which now
 carry bounds as well. Hold was not judged at this stage.
 
@@ -91,5 +91,5 @@ utilization (placed)   53.8 % (51.7 % at the floorplan)
 Its worst paths are the 13 x 8 lane products (+60.8 to +79.7 ps, 23 to 29 cells),
 the level scaling of the projection (+73.4 ps, 30 cells) and the bilinear
 accumulate (+79.7 ps, 30 cells). Repair had put an inverter pair on one scan input,
-which the floorplan check first read as a broken chain; it now follows chains
+which the floorplan check first read as a broken chain. It now follows chains
 through inverters.

@@ -2,10 +2,10 @@ Clock tree, routing and GDS
 ===========================
 
 Nine runs took the full design from placement to a merged GDS, the last one with
-LANES at 16. The tree builder
-balances the registers alone; the macros' clock pins are held back and hung on the
-finished tree, the constraints are read again so that the port budgets count from
-the mean clock arrival, and setup and hold are repaired with the grade in force.
+LANES at 16. The tree builder balances the registers alone. The macros' clock pins
+are held back and hung on the finished tree, the constraints are read again so that
+the port budgets count from the mean clock arrival, and setup and hold are repaired
+with the grade in force.
 The trunk nets get the double-width, double-spacing rule and the layers M6 and M7.
 
 Macro clock pins
@@ -50,8 +50,8 @@ Other faults
   edge. A 1 um gap between stacked macros cleared them.
 * The top straps at 0.4 um spacing broke the spacing that their length asks for
   (1 um), at every M8 and M9 strap.
-* Sign-off found 12 ports without a buffer: the scan ports had no loads when the
-  ports were buffered, and repair had removed others. Every signal port now gets a
+* Sign-off found 12 ports without a buffer, because the scan ports had no loads
+  when the ports were buffered and repair had removed others. Every signal port now gets a
   buffer after the chains are stitched, kept with dont_touch.
 * The notch beside the calibration table held hold buffers far from the straps and
   read the worst ground drop (29 mV at SS). The column above the west macros is
@@ -61,7 +61,7 @@ Figures
 -------
 
 Timing is sign-off's (``signoff run --only slack,electrical``, extracted, every mode
-and corner); the drop is the final report's estimate at SS, 0.63 V, with the
+and corner). The drop is the final report's estimate at SS, 0.63 V, with the
 platform's power and no macro power of its own.
 
 ==============================  ============  ============  ============  ============  ============
@@ -100,9 +100,9 @@ The core skew is 49.0 ps at SS and 26.7 ps at FF, and the cfg_clk registers sit
 80 ps. The macro clock pins arrive with the registers (233 to 257 ps late at SS).
 
 Run 9 needed two more fixes. With the smaller core a BUFx4 of the tree fed six
-mouth buffers 80 um away, and sign-off read 167 ps of slew at their inputs; the
+mouth buffers 80 um away, and sign-off read 167 ps of slew at their inputs. The
 flow now sizes such feeding cells up to BUFx16f. One hold buffer read 150.4 ps
-against the 150 ps limit, where the flow's repair had seen it within; repair now
+against the 150 ps limit, where the flow's repair had seen it within. Repair now
 keeps a tenth of the slew and load limits in hand.
 
 Open
@@ -112,10 +112,10 @@ Open
   pin, where the vertical trunks on M7 meet the landing pads of the supply's
   M6-to-M9 via stacks under the M9 straps. ``scripts/clock_wiring.py`` fails on
   them. Two columns of cuts in those stacks took the trunk wire on M6 and M7 from
-  95.6% to 98.5% on one netlist (97.2% in run 9); one column raised the drop
+  95.6% to 98.5% on one netlist (97.2% in run 9). One column raised the drop
   estimate from 3.6% to 5.0%, and a trial that kept signal wires off M7 under every
   M9 strap moved 90 um more trunk wire onto M5 beside the pins. Neither was kept.
-* In run 5 one port, res_tvalid, lost its buffer: the buffer chain strip removed a
-  port buffer that placement had named like a chain buffer. The strip leaves the
+* In run 5 one port, res_tvalid, lost its buffer, because the buffer chain strip
+  removed a port buffer that placement had named like a chain buffer. The strip leaves the
   kept port buffers alone since run 6.
 * The DRC and LVS decks, antennas and the full sign-off run were not run here.

@@ -4,8 +4,8 @@ Own checks on the routed design
 The own checks first ran on the routed design of 2026-12-23 06:30 (16 lanes,
 74,973 standard cells, 11,807 registers on the clock tree). The scan shift, core
 skew, grade and SLVT share checks passed. The control output check failed on
-the RTL and on both netlists, and the flow's clock wire check failed as the
-routing run record describes.
+the RTL and on both netlists, and the flow's clock wire check failed as the run
+record "Clock tree, routing and GDS" describes.
 
 Scan models in Verilator
 ------------------------

@@ -37,7 +37,7 @@ Changes after the freeze
 =========  ===============================================  ===========================================
 commit     change                                           report that asked for it
 =========  ===============================================  ===========================================
-1b9682c    reset of the AXI4-Lite write and read responses  four-state check of the control outputs:
-                                                            ``axil_bresp`` and ``axil_rresp`` unknown
-                                                            after reset until the first response
+1b9682c    reset of the AXI4-Lite write and read responses  four-state check of the control outputs,
+                                                            which found ``axil_bresp`` and ``axil_rresp``
+                                                            unknown after reset until the first response
 =========  ===============================================  ===========================================

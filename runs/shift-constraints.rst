@@ -1,12 +1,13 @@
 Scan port constraints in shift mode
-==================================
+===================================
 
 Until this change the scan ports were bounded to one ``core_clk`` period from
 the pin in every mode, and the hold checks from ``scan_in`` were dropped. The
 tester interface was therefore untimed for hold. In shift mode ``scan_in`` and
-``scan_out`` now take the tester budget of the integration notes (section "Port
-timing"): 250 ps at most and 0 ps at least, from the mean clock arrival, on
-``cfg_clk`` for chain 15 and on ``core_clk`` for chains 0 to 14. The layout
+``scan_out`` now take the tester budget of the Oropendola-CVA integration notes,
+section "Port timing", which is 250 ps at most and 0 ps at least from the mean
+clock arrival. Chain 15 counts from ``cfg_clk`` and chains 0 to 14 from
+``core_clk``. The layout
 constraints carry the same budgets at the functional periods, so that the
 flow repairs hold on these paths. Functional mode keeps its bounds, because no
 tester drives the scan ports there.

@@ -21,7 +21,7 @@ SLVT share                    6.2 %        5.8 %
 
 At 16 lanes the count is 4,093 from 50,000, against 11,839 at 32, so ``LANES``
 is 16. The count per unit, from a synthesis with the unit hierarchy kept, shows
-where the difference lies: the MAC lanes halve, and the rest barely moves.
+where the difference lies. The MAC lanes halve, and the rest barely moves.
 
 ==================================  ===========  ===========
 unit                                32 lanes     16 lanes
@@ -40,7 +40,7 @@ unit                                32 lanes     16 lanes
 ``cva`` (top-level muxes)           829          843
 ==================================  ===========  ===========
 
-The front-end units do not depend on ``LANES``; their counts come from
+The front-end units do not depend on ``LANES``, and their counts come from
 synthesis of each unit alone. The hierarchical counts add up to more than the
 flat ones, because flat synthesis shares logic across the unit boundaries.
 
