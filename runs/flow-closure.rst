@@ -198,11 +198,83 @@ The global router reports the tracks over the capacity that is left after its
      - 290 on 284 edges
      - 0 violations
 
+Closing run
+-----------
+
+A clean checkout of commit 78b9a5c, with an empty build folder, ran ``make
+signoff`` (24 minutes at 8 threads, with other work on the machine). It built
+the layout, the ECO stage, which changed nothing, and the hand-off views, and
+ran the sign-off command and the own checks. The sign-off run failed only its
+record check, on two figures that had moved for the reasons above:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 6092, recorded as 6140 (within 0.02)
+   fail setup_slack_ns: 0.054354, recorded as 0.029316 (within 0.025)
+   SIGNOFF FAIL cva (not signed off): 28 passed; failed: record; ...
+   own-checks: PASS
+
+The excepted endpoints fell with the shift-mode scan port budgets, and setup
+rose with the trunk pins cleared of the grid. The run with ``--record`` then
+gave ``SIGNOFF PASS cva: 28 passed``. signoff/reports holds the excerpt
+(cva-full-78b9a5c.txt) and the worst paths (worst-paths-78b9a5c.txt).
+
+==============================  ===========  ===========
+figure                          e166314      78b9a5c
+==============================  ===========  ===========
+setup at SS, func               +29.3 ps     +54.4 ps
+hold at FF                      +8.8 ps      +7.0 ps
+hold at SS                      +27.1 ps     +26.0 ps
+register clock skew (sign-off)  50.5 ps      41.3 ps
+clock slew at TT                38 ps        39.3 ps
+IR drop                         0.70%        0.70%
+power, TT workload              99.6 mW      99.7 mW
+cell area                       10,333 um2   10,422 um2
+wire length                     486,298 um   487,870 um
+==============================  ===========  ===========
+
+Worst paths
+~~~~~~~~~~~
+
+The three worst setup paths in ``func`` at SS:
+
+* +54.4 ps and +56.7 ps, ``u_bilinear.g_group[0].g_lane[6].feature[3]`` to
+  ``sum[3][22]`` and ``sum[3][23]``. The bilinear lane's weighted sum takes
+  about 30 cells in one cycle, most of them a chain of full adders, from a
+  register on the free-running tree to one behind the lane group's clock gate.
+  The timer credits 33 ps of common clock path to it.
+* +55.7 ps, ``u_normalize.reciprocal[11]`` to ``product_part[2][31]``, a
+  partial product of the normalizer's multiply.
+
+Both are datapath logic in one cycle at the 800 MHz clock. With the RTL frozen,
+the next step would be SLVT on the full-adder chains only (the share is 6.6%
+against a limit of 32%), or a second repair round aimed at them.
+
+The worst path in ``shift`` (+8.80 ns) is the same bilinear path at the 10 ns
+shift clock. The scan ports' own budgets were met with more room (scan outputs
++9.34 ns setup, +0.147 ns hold at SS).
+
+The worst hold paths:
+
+* FF, +7.0 ps: ``u_bilinear.g_group[1].g_lane[8].sum[3][3]`` to ``sum[3][6]``,
+  a scan shift path between two flops of one lane group behind its clock gate.
+  The flow repairs hold to a margin of 0, so it stops a few picoseconds above.
+  A hold margin in the ECO stage (``CVA_ECO_HOLD_MARGIN``) would raise it, at
+  about 2,000 buffers for 7 ps, as the demonstration run above showed.
+* SS, +26.0 ps: ``u_sequencer.stage_query[2][2]`` to the scan input of
+  ``u_softmax.query_max[7][15]``, also a shift path.
+
+Neither a macro's clock-to-output, nor the score compare, nor a port budget
+limits the block in this run. The worst port path is the bound from
+``core_rst_n`` to ``res_tvalid`` (+345 ps at SS).
+
 Not done
 --------
 
 * The score path is not among the worst paths, so no region guidance was tried
   (plan, "Placement by unit").
 * The 70 ps clock transition misses that the flow reads at the mouth buffers of
-  the score banks were not seen by sign-off, whose extraction and timer read
-  them lower. They remain in the flow's ECO log.
+  the score banks (two in the closing layout) were not seen by sign-off, whose
+  worst clock slew was 39.3 ps at TT, and whose worst transition at FF was
+  67 ps at ``clkbuf_macro_13/A``. They remain in the flow's ECO log.
+* No hold margin was set in the ECO stage, so hold at FF stays at +7.0 ps.
