@@ -247,7 +247,7 @@ The three worst setup paths in ``func`` at SS:
   partial product of the normalizer's multiply.
 
 Both are datapath logic in one cycle at the 800 MHz clock. With the RTL frozen,
-the next step would be SLVT on the full-adder chains only (the share is 6.6%
+the next step would be SLVT on the full-adder chains only (the share is 7.3%
 against a limit of 32%), or a second repair round aimed at them.
 
 The worst path in ``shift`` (+8.80 ns) is the same bilinear path at the 10 ns
