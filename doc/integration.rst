@@ -61,6 +61,22 @@ the block is built so that its registers are clocked together with the
 ``core_clk`` registers. A divider whose output falls outside the window breaks
 the block's timing between the clocks.
 
+Balance the SoC's clock tree against the block's insertion delay, the mean
+arrival at its registers from the clock pin. The closing sign-off run of commit
+78b9a5c measured:
+
+======  ================  ================  ==================================
+corner  ``core_clk``      ``cfg_clk``       spread over both clocks (own check)
+======  ================  ================  ==================================
+SS      355.5 ps          355.3 ps          45.4 ps
+TT      255.9 ps          274.3 ps          not measured
+FF      202.2 ps          230.7 ps          48.9 ps
+======  ================  ================  ==================================
+
+The ``cfg_clk`` figures count from its pin, so they sit on top of the 50 ps to
+150 ps by which ``cfg_clk`` follows ``core_clk``. The SS spread includes the
+register clock pins behind the clock gates.
+
 Resets
 ------
 
@@ -166,8 +182,30 @@ drops of the SoC grid and of the block add, so the SoC must hold its own grid
 to the rest of its budget at the block's pins. The drop analysis takes 4 mW for
 each 256x128 macro, 2.5 mW for each 256x64 macro and 1.5 mW for each other
 macro, 48 mW for the 16 macros together, plus the logic power of the
-testbench's sustained workload. The figures of the last sign-off run are in
-the README.
+testbench's sustained workload.
+
+The closing sign-off run of commit 78b9a5c gave these figures for one engine,
+at TT over the sustained workload (185.8 us of simulated traffic with both
+clocks at their periods):
+
+====================================  ==========
+figure                                value
+====================================  ==========
+total power                           99.7 mW
+SRAM and register-file macros         85.8 mW
+registers                             7.5 mW
+clock tree                            3.3 mW
+other logic                           3.1 mW
+leakage, included above               2.1 mW
+static IR drop on VDD                 0.70% (4.9 mV)
+static IR drop on VSS                 0.66% (4.6 mV)
+====================================  ==========
+
+Eight engines therefore take about 800 mW at TT. The macro figures, and the
+drop that rests on them, are estimates
+from the limits, because the macro views carry no power tables. The drop was
+taken with ideal supplies at the M9 pins, so the SoC grid's own drop comes on
+top of it.
 
 Test
 ----
@@ -233,3 +271,9 @@ budget plus the late arrival (``-max``) or the early arrival (``-min``), and
 each output delay to the budget less the early arrival (``-max``) or less the
 late arrival (``-min``). The block's timing is then met at the top within the
 figures of the run record "Hand-off views against flat timing".
+
+The views are pessimistic on the outputs. The top cannot credit the clock path
+that an output register shares with the reference register, which the block's
+own timing does, so an output reads up to 46 ps less slack at SS and 19 ps less
+at FF than in the block's timing, setup and hold alike. Against the block's
+timing without that credit the views agree within 6 ps at every budgeted port.
