@@ -251,8 +251,8 @@ Results
 -------
 
 The figures come from the routed design that a clean checkout of commit
-e166314 built with ``make gds``, checked with ``make own-checks`` on that
-commit.
+78b9a5c built, checked by ``make signoff`` on that commit (the closing run of
+the run record "Closure of the layout").
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +263,9 @@ commit.
      - Figures
    * - ``check-scan``
      - pass
-     - 15 ``core_clk`` chains of 761 flops and one ``cfg_clk`` chain of 372,
-       each matching the stitching report, 200 bits through each with none wrong
+     - 15 ``core_clk`` chains of 759 to 762 flops and one ``cfg_clk`` chain of
+       372, each matching the stitching report, 200 bits through each with
+       none wrong
    * - ``check-scan-fourstate``
      - pass
      - as ``check-scan``
@@ -275,37 +276,40 @@ commit.
      - pass
      - as on the RTL
    * - ``check-xcheck-final``
-     - fail
-     - ``scan_out`` unknown in functional mode, for one chain in all 45,000
-       cycles, and every other output known
+     - pass
+     - as on the RTL, every chain ending on a flop that the reset clears
    * - ``check-skew``
      - pass
-     - spread 52.7 ps and ``cfg_clk`` offset -26.3 ps at SS, spread 55.0 ps
-       and offset +33.5 ps at FF
+     - spread 45.4 ps and ``cfg_clk`` offset +4.2 ps at SS, spread 48.9 ps
+       and offset +31.1 ps at FF, on extracted wires
    * - ``check-grade``
      - pass
      - all six sessions hold the grade's derates and limits exactly
    * - ``check-slvt``
      - pass
-     - SLVT share 6.57%
+     - SLVT share 7.28%
    * - ``check-floorplan-placed``
      - pass
-     -
+     - 51.7% of the core at the floorplan
    * - ``check-clock-wiring``
-     - fail
-     - 98.1% of the trunk wire on M6 and M7, one trunk segment of 0.02 um on M5
-       away from pins
+     - pass
+     - 99.0% of the trunk wire on M6 and M7, every other trunk segment within
+       pin access
+
+On commit e166314 the four-state check of the routed netlist failed on
+``scan_out``, whose chains then ended on datapath flops with no reset, and the
+clock wiring check failed on a 0.02 um trunk segment on M5. The skew check
+read placement estimates until commit de7e20e, because the clock report did
+not pass its extraction to the timer (52.7 ps there, 157.5 ps on the
+extraction).
 
 Open problems
 -------------
 
-* Each ``scan_out`` of the routed netlist is the output of the last flop of its
-  chain, a datapath register with no reset, so it is unknown in functional mode
-  until that register is loaded. Ending each chain on a reset register, or
-  gating ``scan_out`` with ``scan_en``, would give a known value. The fix
-  belongs in the scan stitching.
-* The clock wiring check fails on one short trunk segment on M5, of the kind
-  that the run record "Clock tree, routing and GDS" describes.
+* The clock wiring check counts a segment below M6 as pin access when either
+  end lies within 1 um of a cell of the net, whatever its length. It passed a
+  9.3 um M5 run between two buffer pins in one trial layout. On the closing
+  layout the longest segment so counted is 1.48 um.
 * The stitching report gives only the first and last flop of a chain, so the
   scan check holds the length and the ends of each chain, not the order of the
   flops inside it.
