@@ -394,10 +394,13 @@ Clocks, resets and modes
      - 10 ns
 
 Paths between the two clocks are timed as synchronous paths of one
-``core_clk`` period, with no synchronizers. The ``cfg_clk`` tree is built to
-the insertion delay of the ``core_clk`` tree, and the SDC gives ``cfg_clk`` a
-source-latency window for the divider outside the block (Oropendola-CVA
-integration notes).
+``core_clk`` period, with no synchronizers. The divider outside the block
+delays ``cfg_clk`` by 50 ps to 150 ps (Oropendola-CVA integration notes). The
+SDC takes the middle of that window as the source latency of ``cfg_clk`` and
+adds its half width to the uncertainty between the clocks. The ``cfg_clk`` tree
+has two levels against the deeper ``core_clk`` tree, so a chain of six BUFx2
+at its root delays it until its registers are clocked with the ``core_clk``
+registers (within 5 ps at SS and 31 ps at FF on the closing layout).
 
 Only control and handshake state is reset. The reset is synchronous, from each
 domain's two-stage synchronizer, which both asserts and releases it, so that
@@ -589,9 +592,9 @@ Targets
    * - Hold
      - SS and FF
    * - Setup uncertainty
-     - 40 ps on ``core_clk``, 75 ps on ``cfg_clk`` and between the clocks
+     - 40 ps on ``core_clk``, 75 ps on ``cfg_clk``, 125 ps between the clocks
    * - Hold uncertainty
-     - 8 ps
+     - 8 ps, 58 ps between the clocks
    * - Maximum transition at SS
      - 150 ps data, 70 ps clock
    * - Core skew
