@@ -11,6 +11,7 @@ endif
 
 include tools/flow.mk
 -include tb/bench.mk
+-include tb/proof.mk
 -include tools/sim.mk
 
 RESULTS = $(FLOW_DIR)/results/asap7/cva/base

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Mutant proof of the projection unit
+#
+# Usage: prove_mutant.sh PATCH EXPECT FOLDER SECONDS
+# PATCH is a patch of tests/cases/ applied to a copy of the RTL, and EXPECT is the
+# verdict that counts as a pass (PASS for a harmless mutant, FAIL for one that
+# changes an output). Anything else, a time-out included, fails.
+
+set -u
+patch_file=$1
+expect=$2
+folder=$3
+seconds=$4
+name=$(basename "$patch_file" .patch)
+
+rm -rf "$folder"
+mkdir -p "$folder/proof"
+
+# Apply the mutant to a copy of the RTL
+cp -r rtl "$folder/rtl"
+if ! patch -s -p1 -d "$folder" < "$patch_file"; then
+    echo "prove: $name: the patch does not apply"
+    exit 1
+fi
+
+# Build the miter with the shared start state
+echo "prove: $name: building the miter"
+if ! MITER_REFERENCE=rtl/cva_project.sv \
+     MITER_MUTANT="$folder/rtl/cva_project.sv" \
+     MITER_SUPPORT="rtl/cva_clock_gate.sv tb/proof_cells.sv tb/cva_project_miter.sv" \
+     MITER_DIR="$folder" MITER_OUTPUT="$folder/proof/miter.il" \
+     yosys -Q -y scripts/mutant_miter.py > "$folder/miter.log" 2>&1; then
+    echo "prove: $name: the miter did not build ($(grep -m 1 -E 'ERROR|mutant_miter: [a-z]' "$folder/miter.log"))"
+    exit 1
+fi
+grep '^mutant_miter:' "$folder/miter.log" | sed "s/^mutant_miter:/prove: $name:/"
+
+# Run the model checker under a time limit
+echo "prove: $name: proving, at most $seconds s"
+cp tb/mutant_proof.sby "$folder/proof/"
+start=$(date +%s)
+( cd "$folder/proof" && timeout "$seconds" sby -f mutant_proof.sby > sby.log 2>&1 )
+code=$?
+elapsed=$(( $(date +%s) - start ))
+verdict=$(cut -d ' ' -f 1 "$folder/proof/mutant_proof/status" 2>/dev/null)
+if [ $code -eq 124 ]; then
+    verdict=TIMEOUT
+fi
+verdict=${verdict:-ERROR}
+grep -m 1 'failed assertion' "$folder/proof/sby.log" | sed "s/^.*summary: */prove: $name: /"
+
+if [ "$verdict" = "$expect" ]; then
+    echo "prove: $name: $verdict after $elapsed s, as expected"
+    exit 0
+fi
+echo "prove: $name: $verdict after $elapsed s, where $expect was expected"
+exit 1
