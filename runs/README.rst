@@ -120,6 +120,24 @@ every run with no violation.
      - 290 on 284
      - 0 router
      - -
+   * - closing sign-off (commit 78b9a5c)
+     - 16
+     - sign-off
+     - +54.4
+     - 0
+     - +7.0
+     - 290 on 284
+     - 0 deck
+     - 10,422 um2 in 46,773 um2
+   * - release 1.0 (commit 1b67ae1)
+     - 16
+     - sign-off, ``--release``
+     - +54.4
+     - 0
+     - +7.0
+     - 290 on 284
+     - 0 deck
+     - 10,422 um2 in 46,773 um2
 
 Records
 -------
@@ -135,3 +153,4 @@ Records
 * Scan port constraints in shift mode (shift-constraints.rst)
 * Closure of the layout (flow-closure.rst)
 * Hand-off views (handoff-views.rst)
+* Release 1.0 (release-1.0.rst)
