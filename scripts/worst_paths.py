@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst timing paths of a sign-off run, as a short excerpt for runs/."""
+"""Worst timing paths of a sign-off run, as a short excerpt"""
 
 import argparse
 import re
