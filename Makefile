@@ -24,9 +24,9 @@ CONSTRAINTS = $(filter-out constraints/cva_shift.sdc,$(wildcard constraints/*.sd
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
 CTS_INPUTS = flow/config.mk flow/cts_start.tcl flow/cts_done.tcl flow/trunk_sinks.tcl flow/write_def.tcl tools/flow.mk
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/route_start.tcl flow/write_def.tcl tools/flow.mk tools/eco_repair.tcl tools/route_rules.tcl
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/route_start.tcl flow/trunk_sinks.tcl flow/write_def.tcl tools/flow.mk tools/eco_repair.tcl tools/route_rules.tcl
 FINISH_INPUTS = flow/config.mk flow/final_start.tcl flow/write_def.tcl tools/flow.mk
-ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/write_def.tcl tools/flow.mk tools/route_rules.tcl
+ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/trunk_sinks.tcl flow/write_def.tcl tools/flow.mk tools/route_rules.tcl
 PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
 
 .PHONY: synth floorplan place cts route eco gds clock-report pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE

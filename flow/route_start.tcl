@@ -8,22 +8,15 @@ set ::clock_trunks [grade_clock_wiring]
 # leave a 1.6 um M7 pad across each M9 strap every 5.4 um, and a clock trunk that the
 # global router sent up such a column left M7 at a pad for a jog on M5. An obstruction
 # there would break spacing to the pads, so the capacity is taken away instead.
-set block [ord::get_db_block]
-set die [$block getDieArea]
+source $::env(CVA_ROOT)/flow/trunk_sinks.tcl
+set die [[ord::get_db_block] getDieArea]
 set columns 0
-foreach supply {VDD VSS} {
-    foreach swire [[$block findNet $supply] getSWires] {
-        foreach sbox [$swire getWires] {
-            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
-                continue
-            }
-            set x0 [expr {max([ord::dbu_to_microns [$sbox xMin]] - 0.064, [ord::dbu_to_microns [$die xMin]])}]
-            set x1 [expr {min([ord::dbu_to_microns [$sbox xMax]] + 0.064, [ord::dbu_to_microns [$die xMax]])}]
-            set_global_routing_region_adjustment [list $x0 [ord::dbu_to_microns [$sbox yMin]] $x1 [ord::dbu_to_microns [$sbox yMax]]] \
-                -layer M7 -adjustment 1.0
-            incr columns
-        }
-    }
+foreach stripe [grid_stripes M9] {
+    lassign [lmap value [lrange $stripe 1 end] { ord::dbu_to_microns $value }] x0 y0 x1 y1
+    set x0 [expr {max($x0 - 0.064, [ord::dbu_to_microns [$die xMin]])}]
+    set x1 [expr {min($x1 + 0.064, [ord::dbu_to_microns [$die xMax]])}]
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M7 -adjustment 1.0
+    incr columns
 }
 puts "route_start: no global routes on M7 in $columns columns under the M9 straps"
 

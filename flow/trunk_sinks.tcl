@@ -6,28 +6,33 @@
 # whose via stacks put an M7 pad across the column every 5.4 um.
 set ::trunk_clearance {M5 0.3 M6 0.6 M9 0.3}
 
-# Collect the spans that a trunk pin must avoid, in x and in y
-proc trunk_keepouts {} {
+# List the supply grid's stripes on the given layers, each as {layer x0 y0 x1 y1}
+proc grid_stripes {layers} {
     set block [ord::get_db_block]
-    set keep_x {}
-    set keep_y {}
+    set stripes {}
     foreach supply {VDD VSS} {
         foreach swire [[$block findNet $supply] getSWires] {
             foreach sbox [$swire getWires] {
-                if {[$sbox isVia]} {
-                    continue
-                }
-                set layer [[$sbox getTechLayer] getName]
-                if {![dict exists $::trunk_clearance $layer]} {
-                    continue
-                }
-                set clearance [ord::microns_to_dbu [dict get $::trunk_clearance $layer]]
-                if {$layer eq "M6"} {
-                    lappend keep_y [list [expr {[$sbox yMin] - $clearance}] [expr {[$sbox yMax] + $clearance}]]
-                } else {
-                    lappend keep_x [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox xMax] + $clearance}]]
+                if {![$sbox isVia] && [set layer [[$sbox getTechLayer] getName]] in $layers} {
+                    lappend stripes [list $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
                 }
             }
+        }
+    }
+    return $stripes
+}
+
+# Collect the spans that a trunk pin must avoid, in x and in y
+proc trunk_keepouts {} {
+    set keep_x {}
+    set keep_y {}
+    foreach stripe [grid_stripes [dict keys $::trunk_clearance]] {
+        lassign $stripe layer x0 y0 x1 y1
+        set clearance [ord::microns_to_dbu [dict get $::trunk_clearance $layer]]
+        if {$layer eq "M6"} {
+            lappend keep_y [list [expr {$y0 - $clearance}] [expr {$y1 + $clearance}]]
+        } else {
+            lappend keep_x [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
         }
     }
     return [list [lsort -unique $keep_x] [lsort -unique $keep_y]]
