@@ -76,3 +76,11 @@ Not checked or not met
 * Macro timing, power and drop rest on typical-only views and the limits'
   macro power, so they are estimates. The DRC deck ran on 103 of the 512
   windows, and ASAP7 has no LVS deck for devices, as the sign-off notes say.
+
+After the release
+-----------------
+
+Commit 9720985 lets the trunk pin keep-outs and the M7 columns of global
+routing share one walk of the supply grid's stripes. Rebuilt from the clock
+tree, its final DEF has the same checksum as the release's, and every own check
+passed on it. The sign-off command was not run again.
