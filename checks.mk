@@ -6,10 +6,11 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_DEF = $(RESULTS)/6_final.def
 
 .PHONY: own-checks own-checks-bad check-scan check-scan-bad check-skew check-skew-bad check-grade check-grade-bad \
+    check-clock-transition check-clock-transition-bad \
     check-slvt check-slvt-bad check-floorplan-placed check-clock-wiring
 
 # Run every check, and report each one's verdict before failing
-OWN_CHECKS = check-scan check-scan-fourstate check-xcheck check-xcheck-synth check-xcheck-final check-skew check-grade check-slvt check-floorplan-placed check-clock-wiring
+OWN_CHECKS = check-scan check-scan-fourstate check-xcheck check-xcheck-synth check-xcheck-final check-skew check-clock-transition check-grade check-slvt check-floorplan-placed check-clock-wiring
 # Refuse make -i, which passes the ignore flag to each check and turns every
 # verdict into a pass
 own-checks:
@@ -28,7 +29,7 @@ own-checks:
 	exit $$status
 
 # Run every check on its bad input
-OWN_BAD_CHECKS = check-scan-bad check-scan-fourstate-bad check-xcheck-bad check-skew-bad check-grade-bad check-slvt-bad
+OWN_BAD_CHECKS = check-scan-bad check-scan-fourstate-bad check-xcheck-bad check-skew-bad check-clock-transition-bad check-grade-bad check-slvt-bad
 own-checks-bad:
 	@status=0; \
 	for check in $(OWN_BAD_CHECKS); do \
@@ -110,6 +111,22 @@ check-skew: $(REPORTS)/clock_report.txt
 # Show the check failing at a limit of 1 ps
 check-skew-bad: $(REPORTS)/clock_report.txt
 	$(call expect_failure,check-skew-bad,$(SKEW_CHECK) --limit-ps 1,a limit of 1 ps)
+
+# Clock transition
+
+# Sign-off's electrical check holds a clock-tree pin of a propagated clock to the
+# data limit, so every pin of the clock network is held to the clock limit here, in
+# every mode at SS, on the timer's own extraction of the final layout.
+CLOCK_TRANSITION_DIR = $(CHECKS_DIR)/clock_transition
+CLOCK_TRANSITION_CHECK = python3 scripts/check_clock_transition.py --config signoff/cva.toml --def $(FINAL_DEF) \
+    --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) --threads $(CHECK_THREADS)
+
+check-clock-transition: $(FINAL_DEF) $(FINAL_NETLIST)
+	$(CLOCK_TRANSITION_CHECK) --out $(CLOCK_TRANSITION_DIR)/final --limit-ps 70
+
+# Show the check failing at a limit of 40 ps
+check-clock-transition-bad: $(FINAL_DEF) $(FINAL_NETLIST)
+	$(call expect_failure,check-clock-transition-bad,$(CLOCK_TRANSITION_CHECK) --out $(CLOCK_TRANSITION_DIR)/bad --limit-ps 40,a limit of 40 ps)
 
 # Grade derates and transition limits
 

@@ -9,6 +9,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+import kit_views
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--config", default="signoff/cva.toml", help="sign-off configuration with the modes")
 parser.add_argument("--sdc-root", default=".", help="folder that the modes' SDC paths count from")
@@ -31,7 +33,7 @@ DERATES = {
              "early": {"data": 0.95, "clock": 0.92, "net": 0.95, "macro": 0.90}},
 }
 DERATES["typical"] = DERATES["fast"]
-MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeregfile_64x64"]
+MACROS = kit_views.MACROS
 DATA_TRANSITION_PS = 150.0
 CLOCK_TRANSITION_PS = 70.0
 CLOCKS = ["core_clk", "cfg_clk"]
@@ -44,20 +46,7 @@ def fail(message):
 
 # Find the libraries and views of a corner
 def corner_files(corner):
-    lib = Path(args.platform) / "lib" / "NLDM"
-    lef = Path(args.platform) / "lef"
-    libs = []
-    for vt in ("RVT", "LVT", "SLVT"):
-        libs += [lib / f"asap7sc7p5t_AO_{vt}_{corner}_nldm_211120.lib.gz",
-                 lib / f"asap7sc7p5t_INVBUF_{vt}_{corner}_nldm_220122.lib.gz",
-                 lib / f"asap7sc7p5t_OA_{vt}_{corner}_nldm_211120.lib.gz",
-                 lib / f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib",
-                 lib / f"asap7sc7p5t_SIMPLE_{vt}_{corner}_nldm_211120.lib.gz"]
-    libs += [lib / f"{macro}.lib" for macro in MACROS]
-    lefs = [lef / "asap7_tech_1x_201209.lef"]
-    lefs += [lef / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    lefs += [lef / f"{macro}.lef" for macro in MACROS]
-    missing = [str(path) for path in libs + lefs if not path.is_file()]
+    lefs, libs, missing = kit_views.corner_files(args.platform, corner)
     if missing:
         fail(f"missing {', '.join(missing)}")
     return lefs, libs

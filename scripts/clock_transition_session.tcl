@@ -1,0 +1,75 @@
+# Transition at every pin of the clock network, in one mode and corner
+
+foreach name {CT_LEFS CT_LIBS CT_NETLIST CT_SPEF CT_SDC CT_OUT SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "clock_transition_session: FAIL: $name is not set"
+        exit 1
+    }
+    set ::$name $::env($name)
+}
+if {[info exists ::env(CT_VARS)]} {
+    foreach name $::env(CT_VARS) {
+        set ::$name $::env($name)
+    }
+}
+puts "clock_transition_session: mode $::SIGNOFF_MODE, corner $::SIGNOFF_CORNER ($::SIGNOFF_ROLE)"
+
+# The corner's libraries, the final netlist and its extracted wires
+suppress_message STA 1212
+foreach lef $::CT_LEFS {
+    read_lef $lef
+}
+foreach lib $::CT_LIBS {
+    read_liberty $lib
+}
+read_verilog $::CT_NETLIST
+link_design cva
+read_spef $::CT_SPEF
+
+# The mode's constraints after sign-off's SDC procedures, with the tree built
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+foreach sdc $::CT_SDC {
+    if {[catch {source $sdc} message]} {
+        puts "clock_transition_session: FAIL: $sdc: $message"
+        exit 1
+    }
+}
+set_propagated_clock [all_clocks]
+
+# Every pin on a net of the clock network: tree buffers and inverters, clock gates
+# and the clock pins of registers and macros. Each line gives the pin, its clocks,
+# its slowest transition over both edges in ps, and the pin's direction.
+set out [open $::CT_OUT w]
+puts $out "# clock_transition_session: mode $::SIGNOFF_MODE corner $::SIGNOFF_CORNER role $::SIGNOFF_ROLE"
+set unit [sta::time_sta_ui 1e-12]
+set seen {}
+set nets 0
+foreach db_net [sta::find_all_clk_nets] {
+    incr nets
+    set net [get_nets [$db_net getName]]
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) / $unit}]
+        set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+        puts $out [format "pin %s %s %.2f %s" $name [join $clocks ,] $slew [get_property $pin direction]]
+    }
+}
+
+# The register clock pins that timing knows, so that the list can be held to them
+set register_pins 0
+foreach pin [all_registers -clock_pins] {
+    incr register_pins
+    if {![dict exists $seen [get_full_name $pin]]} {
+        puts $out "missing [get_full_name $pin]"
+    }
+}
+puts $out "nets $nets"
+puts $out "register_clock_pins $register_pins"
+puts $out "end"
+close $out
+puts "clock_transition_session: [dict size $seen] pins on $nets clock nets written to $::CT_OUT"
