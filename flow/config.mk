@@ -56,6 +56,10 @@ export POST_CTS_TCL = $(CVA_FLOW_DIR)/cts_done.tcl
 export CTS_ARGS = -max_skew 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export CVA_CFG_CLOCK_DELAY_STAGES = 6
+# Mouth buffers farther than this from their feed's driver, in um, get a copy of
+# the driver beside them, and gate buffers farther than the second a repeater.
+export CVA_CLOCK_FEED_REACH = 60
+export CVA_CLOCK_REPEAT_REACH = 100
 export HOLD_SLACK_MARGIN = 5
 
 # routing

@@ -145,6 +145,116 @@ foreach buffer [lmap inst [$block getInsts] { expr {[regexp {^clkbuf_(macro|gate
 }
 puts "cts_done: [llength $resized] tree cells that feed mouth and gate buffers sized up to BUFx24"
 
+# Feed far mouth buffers from a copy of their driver, hung on
+# the driver's own input net, so that the macros keep their depth in the tree. On
+# one BUFx24 net the score-bank mouth buffers, 70 to 85 um out, came to 72 ps of
+# slew at SS.
+set feed_reach [ord::microns_to_dbu $::env(CVA_CLOCK_FEED_REACH)]
+set group_reach [ord::microns_to_dbu 30.0]
+set feeds {}
+foreach buffer [lmap inst [$block getInsts] { expr {[regexp {^clkbuf_(macro|gate)_} [$inst getName]] ? $inst : [continue]} }] {
+    set net [[$buffer findITerm A] getNet]
+    if {$net ni $feeds} {
+        lappend feeds $net
+    }
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "cts_done: [$net getName] has no driver"
+}
+set copies 0
+foreach net $feeds {
+    set driver [net_driver $net]
+    lassign [$driver getLocation] driver_x driver_y
+
+    # Group the far mouth buffers by place
+    set groups {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match clkbuf_macro_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $feed_reach} {
+            continue
+        }
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex [lindex $groups $index] 0] first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+                lset groups $index [linsert [lindex $groups $index] end [list $x $y $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list [list $x $y $iterm]]
+        }
+    }
+
+    # Copy the driver halfway from the net above to the middle of each group. Beside
+    # the group, its input came to 66 ps at SS at the end of a 130 um feed.
+    if {[llength $groups]} {
+        lassign [[net_driver [[$driver findITerm A] getNet]] getLocation] above_x above_y
+    }
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_feed_$copies]
+        $copy setLocation [expr {($above_x + $sum_x / [llength $group]) / 2}] [expr {($above_y + $sum_y / [llength $group]) / 2}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block clknet_feed_$copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        set names {}
+        foreach member $group {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+            lappend names [[$iterm getInst] getName]
+        }
+        puts "cts_done: clkbuf_feed_$copies, a copy of [$driver getName], feeds [join $names {, }]"
+        incr copies
+    }
+}
+puts "cts_done: $copies driver copies beside far mouth buffers"
+
+# Put a repeater halfway along the feed of a far gate buffer. A copy of its driver
+# would hang on a net near the root: one on the root net itself came to 139 ps of
+# slew at SS. The gated branch gets one stage more, which the tree does not balance.
+set repeat_reach [ord::microns_to_dbu $::env(CVA_CLOCK_REPEAT_REACH)]
+set repeaters 0
+foreach buffer [lmap inst [$block getInsts] { expr {[string match clkbuf_gate_* [$inst getName]] ? $inst : [continue]} }] {
+    set iterm [$buffer findITerm A]
+    set driver [net_driver [$iterm getNet]]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$buffer getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $repeat_reach} {
+        continue
+    }
+    set repeater [odb::dbInst_create $block [$driver getMaster] clkbuf_repeat_$repeaters]
+    $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block clknet_repeat_$repeaters]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect [$iterm getNet]
+    [$repeater findITerm Y] connect $repeater_net
+    $iterm disconnect
+    $iterm connect $repeater_net
+    puts "cts_done: clkbuf_repeat_$repeaters halfway between [$driver getName] and [$buffer getName]"
+    incr repeaters
+}
+puts "cts_done: $repeaters repeaters on the feeds of far gate buffers"
+
 # Delay the cfg_clk tree at its root. cfg_clk reaches the pin 100 ps after
 # core_clk, and its two-level tree is some 235 ps shorter than the core_clk tree at
 # SS, which leaves the cfg_clk registers 135 ps early on extracted wires. The
@@ -174,9 +284,37 @@ puts "cts_done: $::env(CVA_CFG_CLOCK_DELAY_STAGES) delay buffers at the cfg_clk 
 source $::env(CVA_ROOT)/flow/trunk_sinks.tcl
 set cleared [clear_trunk_buffers]
 puts "cts_done: [llength $cleared] trunk-fed tree buffers moved clear of the grid"
+
+# Abut each clock gate and its gate buffer to the left of the tree buffer that the
+# gate drives. Both nets are then short enough to stay within pin access below M6,
+# where the router lays them whatever their layers; 1.8 um apart, it ran 1.5 um of M3.
+set abutted {}
+foreach gate $gates {
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    set feed [net_driver [[$gate findITerm CLK] getNet]]
+    if {[llength $loads] != 1 || ![string match clkbuf_gate_* [$feed getName]]} {
+        puts "cts_done: [$gate getName] is left in place, with [llength $loads] loads on its clock output"
+        continue
+    }
+    set buffer [lindex $loads 0]
+    lassign [$buffer getLocation] x y
+    set x [expr {$x - [[$gate getMaster] getWidth]}]
+    foreach inst [list $gate $feed] {
+        $inst setOrient [$buffer getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend abutted $inst
+        if {$inst eq $gate} {
+            set x [expr {$x - [[$feed getMaster] getWidth]}]
+        }
+    }
+    puts "cts_done: [$gate getName] and [$feed getName] abut [$buffer getName]"
+}
 global_connect
 detailed_placement
-foreach inst $cleared {
+foreach inst [concat $cleared $abutted] {
     $inst setPlacementStatus PLACED
 }
 count_unclear_trunk_buffers "after the tree"
