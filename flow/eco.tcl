@@ -123,5 +123,24 @@ foreach pin [dict get $after limits] {
 puts $log "$added cells added, $resized resized, $removed removed"
 puts "eco: [eco_line after $after]"
 puts "eco: $added cells added, $resized resized, $removed removed"
+
+# Stop on whatever the rounds could not mend, and keep that layout only under
+# another name, so that no later stage takes it for a finished one
+set left {}
+if {[dict get $after setup] < 0} {
+    lappend left [format "setup %.1f ps" [dict get $after setup]]
+}
+if {[dict get $after hold] < 0} {
+    lappend left [format "hold %.1f ps" [dict get $after hold]]
+}
+foreach pin [dict get $after limits] {
+    lappend left "$pin over a slew or load limit"
+}
+if {[llength $left]} {
+    puts $log "left unmended: [join $left {; }]"
+    close $log
+    write_db $::env(RESULTS_DIR)/5_4_eco_unmended.odb
+    error "eco: the repair rounds left [llength $left] misses: [join $left {; }]"
+}
 close $log
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
