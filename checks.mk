@@ -6,7 +6,7 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_DEF = $(RESULTS)/6_final.def
 
 .PHONY: own-checks own-checks-bad check-scan check-scan-bad check-skew check-skew-bad check-grade check-grade-bad \
-    check-clock-transition check-clock-transition-bad \
+    check-clock-transition check-clock-transition-bad check-clock-wiring-bad \
     check-slvt check-slvt-bad check-floorplan-placed check-clock-wiring
 
 # Run every check, and report each one's verdict before failing
@@ -29,7 +29,7 @@ own-checks:
 	exit $$status
 
 # Run every check on its bad input
-OWN_BAD_CHECKS = check-scan-bad check-scan-fourstate-bad check-xcheck-bad check-skew-bad check-clock-transition-bad check-grade-bad check-slvt-bad
+OWN_BAD_CHECKS = check-scan-bad check-scan-fourstate-bad check-xcheck-bad check-skew-bad check-clock-transition-bad check-grade-bad check-slvt-bad check-clock-wiring-bad
 own-checks-bad:
 	@status=0; \
 	for check in $(OWN_BAD_CHECKS); do \
@@ -166,6 +166,12 @@ check-floorplan-placed: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 
 check-clock-wiring: $(RESULTS)/5_route.def
 	python3 scripts/clock_wiring.py --def $<
+
+# Show the check failing on a routed DEF with a 9.3 um M5 run from a trunk driver
+check-clock-wiring-bad: $(RESULTS)/5_route.def tests/cases/clock_wiring_long_access.py
+	@mkdir -p $(CHECKS_DIR)/clock_wiring
+	python3 tests/cases/clock_wiring_long_access.py $< $(CHECKS_DIR)/clock_wiring/5_route_bad.def
+	$(call expect_failure,check-clock-wiring-bad,python3 scripts/clock_wiring.py --def $(CHECKS_DIR)/clock_wiring/5_route_bad.def,the DEF with the long run)
 
 # The simulator's targets of the own checks
 -include tools/checks_sim.mk

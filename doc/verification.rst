@@ -4,8 +4,8 @@ Oropendola-CVA own checks
 The block ``cva`` is signed off by the sign-off command, which judges the
 testbench, equivalence, timing, electrical limits, the layout and the decks. A
 few targets of the block are not measured there: the scan chains, unknown
-control outputs after reset, the core skew, the automotive grade in every mode
-and corner, and the SLVT share of the routed design. The project checks these
+control outputs after reset, the core skew, the clock transition at every pin of the clock tree, the
+automotive grade in every mode and corner, and the SLVT share of the routed design. The project checks these
 with short scripts of its own.
 
 Every check reads the results of the layout flow in ``build/flow`` as they
@@ -49,6 +49,10 @@ grade check and the build of the scan simulation. Intermediate files go to
      - spread of register clock arrival over both clocks, and the offset of
        ``cfg_clk`` against ``core_clk``, at SS and FF
      - 80 ps
+   * - ``check-clock-transition``
+     - transition at every pin of both clock networks, in ``func`` and
+       ``shift`` at SS, on an extraction of the final DEF
+     - 70 ps
    * - ``check-grade``
      - derates and transition limits in force in each sign-off mode and corner
      - the grade's values exactly
@@ -60,7 +64,8 @@ grade check and the build of the scan simulation. Intermediate files go to
      - as that check sets them
    * - ``check-clock-wiring``
      - the flow's clock wire check on the routed DEF
-     - trunks on M6 and M7, pin access aside
+     - trunks on M6 and M7, pin access aside, each access wire no longer than
+       its net's largest pin and one row
 
 Scan shift
 ----------
@@ -143,6 +148,26 @@ because the paths between the clocks see it. The check refuses a report
 older than the routed database, and ``make check-skew`` writes the report
 again in that case.
 
+Clock transition
+----------------
+
+The specification holds every clock pin to 70 ps of transition at SS. Sign-off's
+electrical check applies the SDC's ``set_max_transition -clock_path`` only to
+pins of an ideal clock, and holds the pins of the propagated clocks to the
+150 ps data limit, so ``check-clock-transition`` stands in for it.
+``scripts/check_clock_transition.py`` first extracts the final DEF in OpenROAD
+(``scripts/extract_session.tcl``), with the via resistances that the kit's wire
+setup gives each cut layer, since its technology LEF gives none. It then reads
+each mode of the sign-off configuration at SS in a timer session of its own
+(``scripts/clock_transition_session.tcl``), with the grade in force and the
+clocks propagated, and lists the slower edge's transition at every pin of every
+clock net: tree buffers and inverters, clock gates, and the clock pins of
+registers and macros. The check fails when a pin is over 70 ps, when a
+register clock pin that timing knows is on no clock net, or when a listing is
+cut short, and it prints the pins that it read and the worst of them. The two
+sessions run side by side and take about a minute and a half with the
+extraction.
+
 Automotive grade
 ----------------
 
@@ -202,7 +227,17 @@ Floorplan and clock wiring
 --------------------------
 
 ``own-checks`` also runs the flow's own checks, ``scripts/check_floorplan.py``
-on the placed DEF and ``scripts/clock_wiring.py`` on the routed DEF. Their
+on the placed DEF and ``scripts/clock_wiring.py`` on the routed DEF.
+
+The clock wire check lets a trunk net leave M6 and M7 only to reach a pin. A
+segment below M6 counts as pin access when one of its ends lies within 1 um of
+a cell or port of its net and it is no longer than the net's access wire. The
+router reaches a cell's pin on M1 through a via over the pin's shape, and the
+stack of vias above may step across the cell's row to a free track, so the
+access wire is the longest side of the net's largest pin shape in the kit's LEF
+plus the height of the core row (0.27 um). For a net of the BUFx24 tree cells,
+whose output pin is 1.292 um long, that is 1.562 um. A longer run below M6
+fails whatever its ends touch. Their
 targets in the Makefile rebuild the layout when its inputs change, so
 ``check-floorplan-placed`` and ``check-clock-wiring`` run the same scripts on
 the results as they stand.
@@ -244,8 +279,15 @@ check fails, printing that it failed as it must.
      - the final DEF with every RVT inverter and buffer made SLVT
        (``tests/cases/slvt_bad.sed``)
      - SLVT share 48.1%
+   * - ``check-clock-transition-bad``
+     - a limit of 40 ps
+     - both modes over the limit
+   * - ``check-clock-wiring-bad``
+     - the routed DEF with a 9.3 um M5 run added to the first trunk net of the
+       tree from its driving cell (``tests/cases/clock_wiring_long_access.py``)
+     - the run is listed as away from the pins of its net
 
-You run all six with ``make own-checks-bad``.
+You run all eight with ``make own-checks-bad``.
 
 Results
 -------

@@ -2,6 +2,7 @@
 """Clock wire length by layer and the trunk layer rule"""
 
 import argparse
+import glob
 import os
 import re
 import sys
@@ -10,8 +11,44 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import box, components, read_lefs  # noqa: E402
 
 TRUNK_LAYERS = {"M6", "M7"}
+CORE_SITE = "asap7sc7p5t"
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
 SINK_CELL = re.compile(r"^(DFF|SDF|fakeram|fakeregfile)")
+
+
+def read_pins(folder):
+    """Longest side of each cell pin's shapes, and the height of the core site"""
+    extents = {}
+    site_height = None
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        with open(path) as text:
+            macro = pin = site = None
+            shapes = []
+            for line in text:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "SITE" and len(words) == 2 and macro is None:
+                    site = words[1]
+                elif site and words[0] == "SIZE":
+                    if site == CORE_SITE:
+                        site_height = float(words[3])
+                    site = None
+                elif words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "PIN":
+                    pin, shapes = words[1], []
+                elif macro and pin and words[0] == "RECT":
+                    shapes.append([float(value) for value in words[1:5]])
+                elif macro and pin and words == ["END", pin]:
+                    if shapes:
+                        width = max(shape[2] for shape in shapes) - min(shape[0] for shape in shapes)
+                        height = max(shape[3] for shape in shapes) - min(shape[1] for shape in shapes)
+                        extents[(macro, pin)] = max(width, height)
+                    pin = None
+                elif macro and words == ["END", macro]:
+                    macro = None
+    return extents, site_height
 
 
 def main():
@@ -20,7 +57,7 @@ def main():
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))
     parser.add_argument("--reach", type=float, default=1.0,
-                        help="distance from a cell of the net within which a segment counts as pin access, um")
+                        help="distance from a cell of the net within which a segment may count as pin access, um")
     args = parser.parse_args()
 
     print(f"clock_wiring: reading {args.def_file}", flush=True)
@@ -28,6 +65,10 @@ def main():
         body = text.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", body).group(1))
     cells = read_lefs(args.lef)
+    extents, site_height = read_pins(args.lef)
+    if site_height is None or not extents:
+        print(f"clock_wiring: FAIL no core site {CORE_SITE} or no pin shapes in {args.lef}")
+        return 1
     statements = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", body, re.M | re.S).group(1).split(";")
     placed = components([statement.strip() for statement in statements], units)
     masters = {name: master for name, (master, _) in placed.items()}
@@ -45,8 +86,14 @@ def main():
         pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+ ROUTED")[0])
         leaf = any(inst != "PIN" and SINK_CELL.match(masters.get(inst, "")) for inst, _ in pins)
         # Count a segment below the trunk layers as pin access when it starts or ends
-        # at a cell or port of the same net.
+        # at a cell or port of the same net and is no longer than the access wire of
+        # the net's largest pin: its whole length and one row across.
         reach = args.reach
+        missing = [f"{masters[inst]}/{pin}" for inst, pin in pins if inst != "PIN" and (masters[inst], pin) not in extents]
+        if missing:
+            print(f"clock_wiring: FAIL no pin shapes for {missing[0]} of {name}")
+            return 1
+        access_length = max([extents[(masters[inst], pin)] for inst, pin in pins if inst != "PIN"] or [0.0]) + site_height
         boxes = [box(cells, masters[inst], placed[inst][1]) for inst, _ in pins if inst != "PIN" and placed[inst][1]]
         boxes += [ports[pin] * 2 for inst, pin in pins if inst == "PIN" and pin in ports]
         near = lambda x, y: any(b[0] - reach <= x <= b[2] + reach and b[1] - reach <= y <= b[3] + reach
@@ -60,9 +107,10 @@ def main():
                 nx = x if px == "*" else int(px)
                 ny = y if py == "*" else int(py)
                 if x is not None:
-                    access = near(x / units, y / units) or near(nx / units, ny / units)
+                    length = (abs(nx - x) + abs(ny - y)) / units
+                    access = length <= access_length and (near(x / units, y / units) or near(nx / units, ny / units))
                     ends = (x / units, y / units, nx / units, ny / units)
-                    segments.append((layer, (abs(nx - x) + abs(ny - y)) / units, access, ends))
+                    segments.append((layer, length, access, ends))
                 x, y = nx, ny
         clock_nets[name] = (leaf, segments)
     if not clock_nets:
