@@ -84,3 +84,21 @@ Commit 9720985 lets the trunk pin keep-outs and the M7 columns of global
 routing share one walk of the supply grid's stripes. Rebuilt from the clock
 tree, its final DEF has the same checksum as the release's, and every own check
 passed on it. The sign-off command was not run again.
+
+Found after the release
+-----------------------
+
+Release 1.0 misses the specification's clock transition limit of 70 ps at SS at
+three pins, by up to 1.8 ps: ``clkbuf_macro_13/A`` at 71.8 ps,
+``clkbuf_macro_12/A`` at 71.7 ps and ``clkbuf_macro_11/A`` at 70.5 ps, the
+inputs of the mouth buffers of the score banks. Nothing measured it at the time.
+Sign-off's electrical check holds the pins of a propagated clock to the 150 ps
+data limit, and its clock check reads register and macro clock pins at TT only.
+The own check ``check-clock-transition``, added afterwards, names the three
+pins on this layout. The ECO stage had listed two of them as over a limit and
+still wrote its database as finished.
+
+The clock wiring check's pin access rule was bounded by length afterwards, and
+this layout fails the bounded rule on the nets out of three clock gates, the
+longest 1.476 um of M3 on ``_013264_``. Release 1.0.1 mends both
+(run record "Release 1.0.1").
