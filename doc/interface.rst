@@ -296,6 +296,7 @@ return 0.
      - * bit 0 ``IDLE`` (RO), no tile in flight
        * bit 1 ``FRAME_ERR`` (W1C), a block was dropped
        * bit 2 ``CALIB_ERR`` (W1C), a calibration write was refused
+       * bit 3 ``LEVEL_ERR`` (W1C), a ``LEVEL`` write was refused (release 1.1)
    * - 0x008
      - ``LANES``
      - RO
@@ -325,7 +326,7 @@ return 0.
      - ``LEVEL``\ *l*
      - RW
      - 0x0001_0001
-     - bits 10:0 width and bits 26:16 height of level *l* (0 to 3), in pixels, 1 to 2,047
+     - bits 10:0 width and bits 26:16 height of level *l* (0 to 3), in pixels, 1 to 2,047, a size of 0 refused
    * - 0x800 + 8\ *r*
      - ``CALIB_LO``
      - WO
@@ -339,8 +340,24 @@ return 0.
 
 ``IDLE`` is 1 when no tile is in flight, that is, when every started tile has
 emitted its last result beat or was aborted and no tap request is outstanding.
-It is also 1 while the engine is in reset. A level size of 0 is not allowed, and the
-results for one are not defined.
+It is also 1 while the engine is in reset.
+
+Level sizes
+~~~~~~~~~~~
+
+A level size of 0 is refused from release 1.1 on. The strobed bytes of a write
+to ``LEVEL``\ *l* are first merged with the old value, and the merged word is
+checked. If its width (bits 10:0) or its height (bits 26:16) is 0, the write
+returns SLVERR, sets ``LEVEL_ERR`` and leaves ``LEVEL``\ *l* as it was. Bits
+15:11 and 31:27 are not stored and play no part, so a written width of 0x800
+counts as 0. Because a ``LEVEL`` register resets to a width and height of 1
+and a refused write changes nothing, it never holds a size of 0. Unlike a
+calibration write, a ``LEVEL`` write is accepted while ``CTRL.ENABLE`` is 1 or a
+tile is in flight, and it is refused for a size of 0 only.
+
+Release 1.0.1 has no such check. It takes the write with OKAY and stores the 0,
+bit 3 of ``STATUS`` reads 0, and the results of a tile that uses that level are
+not defined.
 
 Calibration table
 ~~~~~~~~~~~~~~~~~
@@ -389,6 +406,36 @@ Where requests meet
        dropped block leaves its bank free.
    * - Register write and tile start in the same cycle
      - The tile takes the register values from before the write.
+   * - Refused ``LEVEL`` write and tile start in the same cycle
+     - The tile takes the old value of ``LEVEL``\ *l*, which is also the value
+       after the write.
+   * - Refused ``LEVEL`` write while a tile is in flight
+     - The write is refused as at any other time. The tile runs with the copy
+       that it took at the first beat of its anchor block, and the next tile
+       takes ``LEVEL``\ *l* as it stands at its own first anchor beat, so neither
+       ever sees the refused size.
+   * - Refused ``LEVEL`` write and a write of 1 to ``STATUS`` bit 3
+     - Cannot fall in one cycle, because the port completes one write at a
+       time. They take effect in the order of their responses. A clear after the
+       refused write leaves ``LEVEL_ERR`` at 0, and a refused write after the
+       clear sets it to 1 again.
+   * - Refused ``LEVEL`` write and a dropped block
+     - Independent. ``FRAME_ERR`` and ``LEVEL_ERR`` are set together if both
+       fall in one cycle.
+   * - Refused ``LEVEL`` write and a read of ``LEVEL``\ *l* or ``STATUS``
+     - A read whose ``axil_rvalid`` rises in the cycle where the refused write's
+       ``axil_bvalid`` rises returns ``LEVEL_ERR`` from before the write. A later
+       read returns 1 until a write clears it. Every read of ``LEVEL``\ *l*
+       returns the old value.
+   * - ``LEVEL`` write with some strobes low
+     - The check applies to the merged word. With ``LEVEL``\ *l* at width
+       0x100, a write of 0 to byte 0 alone is taken (width 0x100), and a write of
+       0 to byte 1 alone is refused (width 0). A write with every strobe low is
+       taken with OKAY and changes nothing.
+   * - Refused ``LEVEL`` write and ``cfg_rst_n``
+     - Like any write, a refused write whose ``axil_bvalid`` has not risen when
+       the reset asserts has no effect, so it does not set ``LEVEL_ERR``. The
+       reset clears ``LEVEL_ERR``.
    * - ``CTRL.ENABLE`` cleared during a tile
      - The tile and any tile already started finish. No new anchor block is
        accepted until ``ENABLE`` is 1 again.

@@ -190,7 +190,7 @@ Units
    * - ``cva``
      - top level with the ports, unit instances and memory wrappers
    * - ``cva_cfg``
-     - AXI4-Lite slave on ``cfg_clk``, registers, calibration write port
+     - AXI4-Lite slave on ``cfg_clk``, registers, level size check, calibration write port
    * - ``cva_stream_in``
      - block checker, anchor and query writes, tile start and configuration copy
    * - ``cva_project``
