@@ -176,3 +176,8 @@ include handoff.mk
 
 # stand-alone constraints for the hand-off
 -include sdc.mk
+
+# release 1.1: the functional ECO on the routed database
+-include eco/eco.mk
+-include eco/bench.mk
+-include eco/layout.mk
