@@ -62,15 +62,15 @@ the block is built so that its registers are clocked together with the
 the block's timing between the clocks.
 
 Balance the SoC's clock tree against the block's insertion delay, the mean
-arrival at its registers from the clock pin. The closing sign-off run of commit
-78b9a5c measured:
+arrival at its registers from the clock pin. The ``make signoff`` run of release
+1.0.1 (a clean checkout of commit 91cf956) measured:
 
 ======  ================  ================  ==================================
 corner  ``core_clk``      ``cfg_clk``       spread over both clocks (own check)
 ======  ================  ================  ==================================
-SS      355.5 ps          355.3 ps          45.4 ps
-TT      255.9 ps          274.3 ps          not measured
-FF      202.2 ps          230.7 ps          48.9 ps
+SS      349.1 ps          354.4 ps          47.7 ps
+TT      249.8 ps          273.7 ps          not measured
+FF      196.7 ps          230.3 ps          53.7 ps
 ======  ================  ================  ==================================
 
 The ``cfg_clk`` figures count from its pin, so they sit on top of the 50 ps to
@@ -184,18 +184,18 @@ each 256x128 macro, 2.5 mW for each 256x64 macro and 1.5 mW for each other
 macro, 48 mW for the 16 macros together, plus the logic power of the
 testbench's sustained workload.
 
-The closing sign-off run of commit 78b9a5c gave these figures for one engine,
+The ``make signoff`` run of release 1.0.1 (commit 91cf956) gave these figures for one engine,
 at TT over the sustained workload (185.8 us of simulated traffic with both
 clocks at their periods):
 
 ====================================  ==========
 figure                                value
 ====================================  ==========
-total power                           99.7 mW
+total power                           99.8 mW
 SRAM and register-file macros         85.8 mW
 registers                             7.5 mW
 clock tree                            3.3 mW
-other logic                           3.1 mW
+other logic                           3.2 mW
 leakage, included above               2.1 mW
 static IR drop on VDD                 0.70% (4.9 mV)
 static IR drop on VSS                 0.66% (4.6 mV)

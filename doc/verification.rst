@@ -293,8 +293,8 @@ Results
 -------
 
 The figures come from the routed design that a clean checkout of commit
-78b9a5c built, checked by ``make signoff`` on that commit (the closing run of
-the run record "Closure of the layout").
+91cf956 built, checked by ``make signoff`` on that commit (run record
+"Release 1.0.1").
 
 .. list-table::
    :header-rows: 1
@@ -322,21 +322,30 @@ the run record "Closure of the layout").
      - as on the RTL, every chain ending on a flop that the reset clears
    * - ``check-skew``
      - pass
-     - spread 45.4 ps and ``cfg_clk`` offset +4.2 ps at SS, spread 48.9 ps
-       and offset +31.1 ps at FF, on extracted wires
+     - spread 47.7 ps and ``cfg_clk`` offset +10.3 ps at SS, spread 53.7 ps
+       and offset +36.7 ps at FF, on extracted wires
+   * - ``check-clock-transition``
+     - pass
+     - 12,564 pins on 380 clock nets in each mode, worst 63.6 ps at the clock
+       pin of score bank 2
    * - ``check-grade``
      - pass
      - all six sessions hold the grade's derates and limits exactly
    * - ``check-slvt``
      - pass
-     - SLVT share 7.28%
+     - SLVT share 8.19%
    * - ``check-floorplan-placed``
      - pass
      - 51.7% of the core at the floorplan
    * - ``check-clock-wiring``
      - pass
-     - 99.0% of the trunk wire on M6 and M7, every other trunk segment within
+     - 99.2% of the trunk wire on M6 and M7, every other trunk segment within
        pin access
+
+On the layout of release 1.0 (commit 1b67ae1), ``check-clock-transition``
+failed on three mouth-buffer inputs at SS (71.8 ps, 71.7 ps and 70.5 ps), and
+the bounded clock wiring check on the nets out of three clock gates (up to
+1.476 um of M3).
 
 On commit e166314 the four-state check of the routed netlist failed on
 ``scan_out``, whose chains then ended on datapath flops with no reset, and the

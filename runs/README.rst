@@ -138,19 +138,29 @@ every run with no violation.
      - 290 on 284
      - 0 deck
      - 10,422 um2 in 46,773 um2
+   * - release 1.0.1 (commit 91cf956)
+     - 16
+     - sign-off, ``--release``
+     - +63.8
+     - 0
+     - +4.9
+     - 230 on 227
+     - 0 deck
+     - 10,421 um2 in 46,773 um2
 
 Records
 -------
 
-* Lane count from the first synthesis (synth-lanes.rst)
-* Placement of the first full synthesis (flow-place.rst)
-* Clock tree, routing and GDS (flow-route.rst)
-* The first full sign-off run (signoff-full-1.rst)
-* Grid vias and the DRC deck (flow-drc.rst)
-* The second full sign-off run (signoff-full-2.rst)
-* The project's own checks (own-checks.rst)
-* RTL freeze (rtl-freeze.rst)
-* Scan port constraints in shift mode (shift-constraints.rst)
-* Closure of the layout (flow-closure.rst)
-* Hand-off views (handoff-views.rst)
-* Release 1.0 (release-1.0.rst)
+* Lane count from the first synthesis
+* Placement of the first full synthesis
+* Clock tree, routing and GDS
+* The first full sign-off run
+* Grid vias and the DRC deck
+* The second full sign-off run
+* The project's own checks
+* RTL freeze
+* Scan port constraints in shift mode
+* Closure of the layout
+* Hand-off views
+* Release 1.0
+* Release 1.0.1
