@@ -37,9 +37,13 @@ $(ECO_BENCH_DIR)/cva_tb: $(ECO_BENCH_DIR)/sources.digest $(if $(ECO_BENCH_NETLIS
 		$(ECO_BENCH_MODELS) $(ECO_BENCH_DESIGN) $(ECO_BENCH_TB) > $(ECO_BENCH_DIR)/build.log 2>&1 \
 		|| { tail -20 $(ECO_BENCH_DIR)/build.log; exit 1; }
 
-# Run every plusarg set of the copy's design.json with the macro of tb/bench.mk
+# Run every plusarg set of the copy's design.json with the macro of tb/bench.mk, and
+# the runs that sign-off's limit of twelve leaves out of it: each level size case on
+# its own and the third seed of the stalls
+ECO_BENCH_MORE = "+test=stalls +seed=3", "+test=level_zero", "+test=level_strobe", "+test=level_retry", \
+	"+test=level_clear", "+test=level_tile", "+test=level_reset"
 eco-bench: BENCH_DIR = $(ECO_BENCH_DIR)
-eco-bench: BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join($(1)))'
+eco-bench: BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join($(1) + [$(ECO_BENCH_MORE)]))'
 eco-bench: $(ECO_BENCH_DIR)/cva_tb
 	@$(call BENCH_RUN_ALL,,)
 
@@ -52,7 +56,8 @@ ECO_BENCH_BAD = \
 	level_retry:register.0x024.reads.00140000 \
 	level_clear:STATUS.LEVEL_ERR.reads.0,.the.model.gives.1 \
 	level_tile:tile.1.head.0.request.[0-9]+:.expected \
-	level_reset:STATUS.LEVEL_ERR.reads.0,.the.model.gives.1
+	level_reset:STATUS.LEVEL_ERR.reads.0,.the.model.gives.1 \
+	level:the.model.gives.SLVERR
 
 $(ECO_BENCH_BAD_DIR)/cva_tb: eco/tb.patch $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) design.json
 	rm -rf $(ECO_BENCH_BAD_DIR) && mkdir -p $(ECO_BENCH_BAD_DIR)

@@ -10,7 +10,7 @@ eco-src: $(ECO_SRC)/.applied
 
 # Digest the copied sources and the patches by content
 $(ECO_DIGEST): FORCE
-	$(call digest,$(shell find $(ECO_COPY) -type f | LC_ALL=C sort) $(ECO_PATCHES) eco/eco.mk,$(ECO_COPY) $(ECO_PATCHES))
+	$(call digest,$(shell find $(ECO_COPY) -type f | LC_ALL=C sort) $(ECO_PATCHES) eco/eco.mk scripts/eco_design.py,$(ECO_COPY) $(ECO_PATCHES))
 
 # Copy the sources and apply every patch in name order. A hunk that does not match
 # exactly fails the copy, because a fuzzed hunk can land on the wrong lines.
@@ -26,6 +26,7 @@ $(ECO_SRC)/.applied: $(ECO_DIGEST)
 			exit 1; \
 		fi; \
 	done
+	python3 scripts/eco_design.py $(ECO_SRC) $(ECO_SRC)/design_root.json
 	cp $< $@
 	@echo "eco-src: the copy in $(ECO_SRC) is patched"
 
