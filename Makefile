@@ -181,3 +181,4 @@ include handoff.mk
 -include eco/eco.mk
 -include eco/bench.mk
 -include eco/layout.mk
+-include eco/release.mk
