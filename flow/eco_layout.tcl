@@ -315,6 +315,17 @@ proc distance {first second} {
     lassign [$second getLocation] x1 y1
     expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
+proc nearest {flop candidates} {
+    set best ""
+    foreach inst $candidates {
+        set gap [distance $flop $inst]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_gap $gap
+        }
+    }
+    return $best
+}
 
 # Put each new flop in the chain of its clock beside the nearest flop of that
 # chain, restitching only that link. A chain ends on the flop that the reset clears,
@@ -362,17 +373,10 @@ while {[gets $report line] >= 0} {
 }
 close $report
 foreach {flop clock} $registers {
-    set nearest ""
-    foreach inst [$block getInsts] {
-        if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]] ||
-            [clock_port [$inst findITerm CLK]] ne $clock} {
-            continue
-        }
-        if {$nearest eq "" || [distance $flop $inst] < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance [distance $flop $inst]
-        }
-    }
+    set nearest [nearest $flop [lmap inst [$block getInsts] {
+        expr {$inst ne $flop && [string match SDFH* [[$inst getMaster] getName]] &&
+              [clock_port [$inst findITerm CLK]] eq $clock ? $inst : [continue]}
+    }]]
     if {$nearest eq ""} {
         error "eco_layout: no scan flop on $clock"
     }
@@ -423,7 +427,7 @@ close $report
 
 # Join each new flop's clock pin to the nearest leaf buffer of its clock tree
 foreach {flop clock} $registers {
-    set nearest ""
+    set leaves {}
     foreach inst [$block getInsts] {
         if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"} {
             continue
@@ -439,14 +443,11 @@ foreach {flop clock} $registers {
                 break
             }
         }
-        if {!$leaf || [clock_port [$inst findITerm A]] ne $clock} {
-            continue
-        }
-        if {$nearest eq "" || [distance $flop $inst] < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance [distance $flop $inst]
+        if {$leaf && [clock_port [$inst findITerm A]] eq $clock} {
+            lappend leaves $inst
         }
     }
+    set nearest [nearest $flop $leaves]
     if {$nearest eq ""} {
         error "eco_layout: no leaf buffer on $clock"
     }
@@ -454,7 +455,7 @@ foreach {flop clock} $registers {
     [$flop findITerm CLK] connect $net
     lappend touched $net
     note [format "%s clocked from %s on %s, %.1f um away" [$flop getName] [$nearest getName] [$net getName] \
-              [ord::dbu_to_microns $nearest_distance]]
+              [ord::dbu_to_microns [distance $flop $nearest]]]
 }
 global_connect
 
