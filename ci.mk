@@ -17,12 +17,14 @@ ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
-# Full sign-off, outside CI: the layout to GDS, the hand-off views, the command and
-# the project's own checks. Its failures are the next work.
+# Full sign-off, outside CI, of release 1.0.1 and of release 1.1: the layout to GDS,
+# the hand-off views, the command and the project's own checks, then the same for
+# the ECO on release 1.0.1's routed database. Its failures are the next work.
 .PHONY: signoff
-# Both verdicts are printed before the target fails, so make -i is never needed.
+# Every verdict is printed before the target fails, so make -i is never needed.
 signoff: gds handoff
 	@status=0; \
 	signoff run signoff/cva.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -8,7 +8,7 @@ ECO_SIGNOFF = signoff run signoff/cva_eco.toml
 ECO_OWN = FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) XCHECK_DIR=$(ECO_CHECKS_DIR)/xcheck \
     XCHECK_RTL="$(ECO_RTL_FILES)"
 
-.PHONY: eco-own-checks eco-handoff eco-check-views eco-signoff ci-eco
+.PHONY: eco-own-checks eco-handoff eco-check-views eco-bench-final eco-picture eco-signoff ci-eco
 eco-own-checks: $(ECO_DONE)/gds
 	@$(MAKE) --no-print-directory own-checks $(ECO_OWN)
 
@@ -21,11 +21,30 @@ eco-handoff: $(ECO_DONE)/gds
 eco-check-views: eco-handoff
 	@$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
 
-# Sign off both releases, each with its own checks, and print every verdict before failing
+# The bench, every run of it, on the ECO's final netlist in place of the patched RTL
+ECO_BENCH_FINAL_DIR ?= build/eco/tb-final
+
+eco-bench-final: $(ECO_DONE)/gds
+	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_NETLIST=$(ECO_RESULTS)/6_final.v ECO_BENCH_DIR=$(ECO_BENCH_FINAL_DIR)
+
+# The layout with the ECO's added and removed cells marked, for the run record
+ECO_PICTURE = runs/pictures/cva_eco_1.1.svg
+
+eco-picture: $(ECO_DONE)/gds scripts/eco_picture.py
+	@mkdir -p $(dir $(ECO_PICTURE))
+	python3 scripts/eco_picture.py --base $(ECO_BASE_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	    --out $(ECO_PICTURE) --title "release 1.1 ECO on release 1.0.1 (scripts/eco_picture.py on the final DEFs of commit $$(git rev-parse --short HEAD))"
+
+# Sign off release 1.1: sign-off's run of its configuration, the own checks on the
+# ECO layout, the views against flat timing and the bench on the final netlist.
+# Every verdict is printed before the target fails.
 eco-signoff: eco-layout eco-handoff
 	@status=0; \
 	$(ECO_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	for target in eco-own-checks eco-check-views eco-bench-final; do \
+		if $(MAKE) --no-print-directory $$target; then echo "eco-signoff: $$target passed"; \
+		else echo "eco-signoff: $$target FAILED"; status=1; fi; \
+	done; \
 	exit $$status
 
 # CI: the ECO configuration's locked limits, design and bench on the patched copy
