@@ -4,9 +4,12 @@ Release 1.1 testbench
 Release 1.1 refuses a write to ``LEVEL``\ *l* that leaves a width or height of 0
 after the strobe merge, answers it with SLVERR and sets ``STATUS.LEVEL_ERR``
 (Oropendola-CVA interface, section "Level sizes"). ``eco/tb.patch`` brings the
-reference model and the testbench to that behaviour and adds six runs to the
-bench plusargs of the patched ``design.json``. The twelve runs of release 1.0.1
-are kept as they are.
+reference model and the testbench to that behaviour and adds a run for each of
+seven cases. Sign-off's bench takes twelve runs at most, so the patched
+``design.json`` runs the seven cases in sequence as ``level``, in place of the
+third seed of ``stalls``. ``make eco-bench`` runs that seed and each case on its
+own as well (``ECO_BENCH_MORE`` in eco/bench.mk). The other runs of release
+1.0.1 are kept as they are.
 
 Model and bench
 ---------------
@@ -91,8 +94,26 @@ Runs
        value 0x0001_0001. A cfg reset at 8 phases of a refused write, with
        ``axil_bready`` held in every other phase, leaves ``LEVEL_ERR`` at 0 and
        the size at its reset value.
+   * - ``level_decode``
+     - Writes to every unlisted word whose address differs from a ``LEVEL``
+       word in one of bits 11:4 (0x030, 0x060, 0x0A0, 0x120, 0x220 and 0x420,
+       four words each), and to 0x820 to 0x82C in the calibration window with
+       the engine stopped. Bit 5 leads to ``CTRL`` to ``HEADS`` and is left out.
+       Each word gets a zero word under strobes 1111 and 0000, a zero width, a
+       zero height, all ones under 0011 and 1100, 0x1 under 0001 and a valid
+       size. Every write must get the model's response (SLVERR below 0x800,
+       OKAY in the window) and leave ``LEVEL_ERR`` at 0, each unlisted word
+       must read 0 with SLVERR, and the registers must keep their values. A
+       refused write to a ``LEVEL`` word after each group must still set
+       ``LEVEL_ERR``. The calibration table is then written again, and a tile
+       runs exact.
+   * - ``level``
+     - The seven cases above in one run, in the order tile, zero, strobe,
+       retry, decode, clear and reset, with the engine stopped and the error
+       bits cleared between cases. This is the run that sign-off's bench holds.
 
-The six runs take about 3 seconds together in Verilator at 16 lanes.
+The seven runs take about 3 seconds together in Verilator at 16 lanes, and
+``level`` about 2 seconds.
 
 Running
 -------
@@ -114,9 +135,10 @@ takes about 8 minutes, the twelve old runs pass in about 2 minutes, and the six
 new runs fail on their first refused write, as they must on a design without
 the check.
 
-On the patched RTL all eighteen runs pass in Verilator, from random starts of
-the design with seeds 1 and 2 as well, and in four states in the simulator,
-run from the copy with the bench targets of tools/.
+On the patched RTL all twenty runs of ``make eco-bench`` pass in Verilator.
+Before ``level_decode`` and ``level`` were added, the eighteen runs then listed
+also passed from random starts of the design with seeds 1 and 2, and in four
+states in the simulator, run from the copy with the bench targets of tools/.
 
 ``make eco-bench-bad`` applies ``eco/tb.patch`` alone to a copy of tb/ and
 ``design.json``, builds it on the frozen RTL and expects each new run to fail
@@ -142,6 +164,73 @@ with the words listed in ``ECO_BENCH_BAD``:
    * - ``level_reset``
      - ``STATUS.LEVEL_ERR reads 0, the model gives 1``, the first access after
        the core reset
+   * - ``level_decode``
+     - ``write 0x020 = 00000000, strobe 1111: response OKAY, the model gives SLVERR``,
+       the first refused write after the unlisted words, which pass
+   * - ``level``
+     - ``write 0x020 = 00300000, strobe 1111: response OKAY, the model gives SLVERR``,
+       in its tile case
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check runs the twelve runs of the patched ``design.json``
+against each mutant of the patched RTL. Two of its survivors are taken up here.
+Each was built into a copy of the patched source and run through
+``make eco-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Mutant
+     - Why it survived
+     - Result
+   * - 2: ``write_index[7]`` (address bit 9) stuck at 0 in the ``LEVEL``
+       decode of ``cva_cfg`` (``write_level``)
+     - A zero size written to 0x220 to 0x22C is taken as a refused ``LEVEL``
+       write and sets ``LEVEL_ERR``. Its response is SLVERR either way. No run
+       wrote to these words. The unlisted words written were 0x01C, 0x030 and
+       0x400.
+     - ``level`` and ``level_decode`` fail at the first write to 0x220, with
+       ``STATUS.LEVEL_ERR reads 1, the model gives 0`` from the master and
+       ``write 0x220 = 00000000, strobe 1111 set LEVEL_ERR, which only a LEVEL
+       write may set``. The other runs pass.
+   * - 30: bit 19 of the next value of ``sum_v`` inverted in ``cva_project``
+     - It changes no tap request and no result (see below).
+     - All twenty runs pass. A bit 19 inverted at the load alone fails every
+       run that projects, at request 1 of its first tile.
+
+Sign-off inverts bit 19 at the output of the load multiplexer of ``sum_v``, so
+the flop inverts the bit when the V sum is loaded and again at every datapath
+clock edge that holds it. The V sum is loaded as the V row leaves the sum stage
+and is read by the multiplier two edges later (``recip_second``), after exactly
+one hold, so it is read with its true value. The rows of a camera always reach
+the sum stage as depth, U and V on consecutive edges, and the datapath clock
+runs for the whole search, so no stimulus can change that spacing. An abort
+can leave a depth row without its U and V rows, and the multiplier then reads
+a V sum that has been held for longer. That value can reach only the captured
+U and V of the abandoned search and, through an anchor of the next projection
+that no camera sees, the tap address and descriptor of samples that are not
+found. These are never presented with ``tap_valid`` or pushed, so no bench
+can see them.
+
+The mutant proof of the projection unit (``scripts/prove_mutant.sh``) gives no
+verdict on this mutant. It compares ``tap_addr`` and ``descriptor`` in every
+cycle, and the V sum's copies stay apart at the multiplier after an abort, so
+signal correspondence cannot pair the sample stages. After 600 s it had
+neither proved the mutant nor found the counterexample of the load-only
+mutant, and a run of 1,200 s on the mutant had no verdict either.
+
+The bench's scenes are not too shallow to see a change of the V sum. The
+projection scales V as the V sum times 2^16 over the depth sum. The depth sums
+of the bench's pinhole cameras are at most 2^26, so a change of 2^19 in the V
+sum moves V by at least 512 of its 65,536 steps. Only the wide camera of
+``edges`` reaches depth sums near 2^31, where the change is 16 steps. With
+``sum_v <= row_sum ^ (34'sd1 << 19);`` in place of the load, ``workload``
+fails with ``tile 0 head 0 request 1: expected 322516fd3225167d3224e6fd3224e67d,
+got 322546fd3225467d322516fd3225167d``, and ``level``, ``calib`` and the other
+runs that project fail in the same way.
 
 Unchecked cases
 ---------------

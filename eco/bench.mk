@@ -41,7 +41,7 @@ $(ECO_BENCH_DIR)/cva_tb: $(ECO_BENCH_DIR)/sources.digest $(if $(ECO_BENCH_NETLIS
 # the runs that sign-off's limit of twelve leaves out of it: each level size case on
 # its own and the third seed of the stalls
 ECO_BENCH_MORE = "+test=stalls +seed=3", "+test=level_zero", "+test=level_strobe", "+test=level_retry", \
-	"+test=level_clear", "+test=level_tile", "+test=level_reset"
+	"+test=level_clear", "+test=level_tile", "+test=level_reset", "+test=level_decode"
 eco-bench: BENCH_DIR = $(ECO_BENCH_DIR)
 eco-bench: BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join($(1) + [$(ECO_BENCH_MORE)]))'
 eco-bench: $(ECO_BENCH_DIR)/cva_tb
@@ -57,6 +57,7 @@ ECO_BENCH_BAD = \
 	level_clear:STATUS.LEVEL_ERR.reads.0,.the.model.gives.1 \
 	level_tile:tile.1.head.0.request.[0-9]+:.expected \
 	level_reset:STATUS.LEVEL_ERR.reads.0,.the.model.gives.1 \
+	level_decode:write.0x020.=.00000000,.strobe.1111:.response.OKAY,.the.model.gives.SLVERR \
 	level:the.model.gives.SLVERR
 
 $(ECO_BENCH_BAD_DIR)/cva_tb: eco/tb.patch $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) design.json

@@ -328,7 +328,7 @@
        write_busy = 1'b1;
        aw_done = 1'b0;
        w_done = 1'b0;
-@@ -2221,6 +2258,579 @@
+@@ -2221,6 +2258,657 @@
        wait_done("resets", 200000);
      endtask
  
@@ -547,6 +547,82 @@
 +      if (tile_config[second] != tile_config[first]) begin
 +        fail("bench: the refused writes changed the configuration of the second tile");
 +      end
++    endtask
++
++    // Name the write that set LEVEL_ERR, and clear it so that each such write is reported once
++    static task automatic check_no_level_error(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
++      logic [31:0] status;
++      read_register(ADDR_STATUS, status);
++      if (status[3] !== 1'b0) begin
++        fail($sformatf("write 0x%03h = %08h, strobe %04b set LEVEL_ERR, which only a LEVEL write may set", address,
++                       data, strobe));
++        write_register(ADDR_STATUS, LEVEL_ERR);
++      end
++    endtask
++
++    // The LEVEL decode compares address bits 11:4, so a stuck bit there would take a
++    // write to a word one bit away for a LEVEL write. Bit 5 leads to listed registers
++    // and is left out, and bit 11 leads into the calibration window.
++    static task automatic run_level_decode();
++      tile_config_t configuration;
++      bit [31:0] values [8];
++      bit [3:0] strobes [8];
++      int neighbour_bits [6];
++      bit [11:0] address;
++      logic [31:0] data;
++      int response;
++      int tile;
++      stimulus::make_calibration(calibration);
++      configuration = make_configuration(1, 4, 3, 64, 48);
++      start_engine(configuration);
++      values = '{32'h0000_0000, 32'h0000_0000, level_value(0, 9), level_value(9, 0), 32'hffff_ffff, 32'hffff_ffff,
++                 32'h0000_0001, level_value(5, 6)};
++      strobes = '{4'b1111, 4'b0000, 4'b1111, 4'b1111, 4'b0011, 4'b1100, 4'b0001, 4'b1111};
++      neighbour_bits = '{4, 6, 7, 8, 9, 10};
++
++      // The master judges each response by the model and each quiet STATUS read by its LEVEL_ERR
++      foreach (neighbour_bits[n]) begin
++        step($sformatf("zero sizes at 0x%03h to 0x%03h", ADDR_LEVEL ^ (12'd1 << neighbour_bits[n]),
++                       (ADDR_LEVEL + 12'hc) ^ (12'd1 << neighbour_bits[n])));
++        for (int level = 0; level < 4; level++) begin
++          address = 12'(ADDR_LEVEL + 4 * level) ^ (12'd1 << neighbour_bits[n]);
++          for (int v = 0; v < 8; v++) begin
++            axil_write(address, values[v], strobes[v], response);
++            check_no_level_error(address, values[v], strobes[v]);
++          end
++          read_register(address, data, SLVERR);
++          if (data !== 32'h0) begin
++            fail($sformatf("unlisted register 0x%03h reads %08h, expected 0", address, data));
++          end
++        end
++        check_configuration_registers();
++
++        // a refused write to the LEVEL word itself must still be seen
++        write_level(n % 4, 32'h0000_0000);
++        expect_level_error($sformatf("LEVEL%0d after its neighbours at bit %0d", n % 4, neighbour_bits[n]));
++      end
++
++      // Calibration writes are taken only while the engine is stopped, and the table is
++      // written again afterwards because these writes change rows 4 and 5.
++      step("zero sizes at 0x820 to 0x82c in the calibration window");
++      set_enable(1'b0);
++      for (int level = 0; level < 4; level++) begin
++        address = 12'(ADDR_LEVEL + 4 * level) ^ 12'h800;
++        for (int v = 0; v < 8; v++) begin
++          write_register(address, values[v], OKAY, strobes[v]);
++          check_no_level_error(address, values[v], strobes[v]);
++        end
++      end
++      check_status(32'h1, 32'hf);
++      write_calibration(calibration);
++      set_enable(1'b1);
++      check_configuration_registers();
++
++      step("a tile on the sizes as written");
++      tile = plan_tile(1);
++      push_tile(tile);
++      wait_done("level_decode", 200000);
++      check_status(32'h1, 32'hf);
 +    endtask
 +
 +    static task automatic run_level_clear();
@@ -900,6 +976,8 @@
 +      level_pause("level_strobe");
 +      run_level_retry();
 +      level_pause("level_retry");
++      run_level_decode();
++      level_pause("level_decode");
 +      run_level_clear();
 +      level_pause("level_clear");
 +      run_level_reset();
@@ -908,7 +986,7 @@
      static task automatic run_test();
        case (test_name)
          "workload": run_workload();
-@@ -2233,6 +2843,13 @@
+@@ -2233,6 +2921,14 @@
          "cfg_reset": run_cfg_reset();
          "resets": run_resets();
        "heads": run_heads();
@@ -918,11 +996,12 @@
 +        "level_clear": run_level_clear();
 +        "level_tile": run_level_tile();
 +        "level_reset": run_level_reset();
++        "level_decode": run_level_decode();
 +        "level": run_level();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -2265,7 +2882,7 @@
+@@ -2265,7 +2961,7 @@
      run_stats = '0;
  
      // the model first
