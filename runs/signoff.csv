@@ -16,3 +16,20 @@ cva,setup_slack_ns,0.054354
 cva,synth_cells,54693
 cva,timed_endpoints,51338
 cva,wire_length_um,487870
+cva_eco,bench_cycles,147863
+cva_eco,bench_head_cycles,36870
+cva_eco,bench_lanes,16
+cva_eco,cell_area_um2,10442.8
+cva_eco,core_area_um2,46773.1
+cva_eco,die_area_um2,48776.5
+cva_eco,excepted_endpoints,6098
+cva_eco,exceptions,17
+cva_eco,head_cycles_at_32_lanes,20486
+cva_eco,hold_slack_ns,0.004861
+cva_eco,max_delays_ns,13.75
+cva_eco,period_ns,1.25
+cva_eco,power_mw,99.7605
+cva_eco,setup_slack_ns,0.064007
+cva_eco,synth_cells,54639
+cva_eco,timed_endpoints,51343
+cva_eco,wire_length_um,493263
