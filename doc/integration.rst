@@ -277,3 +277,34 @@ that an output register shares with the reference register, which the block's
 own timing does, so an output reads up to 46 ps less slack at SS and 19 ps less
 at FF than in the block's timing, setup and hold alike. Against the block's
 timing without that credit the views agree within 6 ps at every budgeted port.
+
+Release 1.1
+-----------
+
+Release 1.1 refuses a write that would leave a level size of 0. Software that
+writes ``LEVEL``\ *l* must expect SLVERR for such a write and can read the new
+``STATUS`` bit 3, ``LEVEL_ERR``, which stays set until you write 1 to it or
+``cfg_rst_n`` is asserted (Oropendola-CVA interface, sections "Registers" and
+"Level sizes"). Every other register, the ports, the pin order, the port
+budgets and the outline are those of release 1.0.1, so a floorplan or a
+top-level netlist built for release 1.0.1 takes release 1.1 unchanged.
+
+``make eco-handoff`` writes release 1.1's views into build/eco/handoff/, in the
+same form as those of release 1.0.1. The development build of commit 0fdf001
+gave these figures where release 1.1 differs from release 1.0.1:
+
+==========================================  ===============  ===============
+figure                                      release 1.0.1    release 1.1
+==========================================  ===============  ===============
+``cfg_clk`` registers                       374              375
+``cfg_clk`` mean register arrival, SS, FF   355.3, 233.1 ps  357.4, 234.1 ps
+``core_clk`` mean register arrival, SS, FF  345.0, 196.4 ps  345.9, 196.9 ps
+spread over both clocks at FF (own check)   53.7 ps          54.2 ps
+cell area                                   10,421 um2       10,443 um2
+==========================================  ===============  ===============
+
+The arrivals in that table come from the router's clock report, which reads
+its own extraction and gives up to 4 ps less than the insertion delays in the
+clock table above, so add its changes to that table. Power (99.8 mW) and the
+static IR drop (0.70%) are unchanged, and setup and hold moved by 0.2 ps at
+most.

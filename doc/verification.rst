@@ -289,6 +289,15 @@ check fails, printing that it failed as it must.
 
 You run all eight with ``make own-checks-bad``.
 
+Release 1.1
+-----------
+
+``make eco-own-checks`` runs the same checks on release 1.1, the ECO layout in
+``build/eco/flow``, with the patched RTL in the four-state check of the RTL.
+Its intermediate files go to ``build/eco/checks``. ``make signoff`` runs it
+after the checks of release 1.0.1, and the figures of both are in the run
+record "Release 1.1 ECO layout".
+
 Results
 -------
 

@@ -47,5 +47,23 @@ target                 what it does
                        changed, which must fail
 =====================  ==========================================================
 
-The testbench runs on the copy are in eco/bench.mk, and the synthesis of the
-copy and the layout ECO in eco/layout.mk.
+The testbench runs on the copy are in eco/bench.mk, the synthesis of the copy
+and the layout ECO in eco/layout.mk, and release 1.1's sign-off in
+eco/release.mk:
+
+========================  ==========================================================
+target                    what it does
+========================  ==========================================================
+``make eco-bench``        every bench run on the patched RTL
+``make eco-bench-bad``    the new runs on release 1.0.1's RTL, which must fail
+``make eco-layout``       the ECO on release 1.0.1's routed database
+``make eco-own-checks``   the project's own checks on the ECO layout and patched RTL
+``make eco-handoff``      the hand-off views from the ECO's database
+``make eco-check-views``  those views against flat timing
+``make eco-bench-final``  every bench run on the ECO's final netlist
+``make eco-picture``      the layout picture with the ECO's cells marked
+``make eco-signoff``      sign-off's run of signoff/cva_eco.toml, the own checks,
+                          the view check and the bench on the final netlist
+========================  ==========================================================
+
+``make signoff`` runs ``eco-signoff`` after release 1.0.1's sign-off.

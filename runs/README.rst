@@ -147,6 +147,15 @@ every run with no violation.
      - 230 on 227
      - 0 deck
      - 10,421 um2 in 46,773 um2
+   * - release 1.1 ECO on release 1.0.1, development build (commit 0fdf001)
+     - 16
+     - sign-off
+     - +64.0
+     - 0
+     - +4.9
+     - -
+     - 0 deck
+     - 10,443 um2 in 46,773 um2
 
 Records
 -------
@@ -164,3 +173,4 @@ Records
 * Hand-off views
 * Release 1.0
 * Release 1.0.1
+* Release 1.1 ECO layout
