@@ -290,7 +290,7 @@ budgets and the outline are those of release 1.0.1, so a floorplan or a
 top-level netlist built for release 1.0.1 takes release 1.1 unchanged.
 
 ``make eco-handoff`` writes release 1.1's views into build/eco/handoff/, in the
-same form as those of release 1.0.1. The development build of commit 0fdf001
+same form as those of release 1.0.1. The ``make signoff`` run of commit b7483dd
 gave these figures where release 1.1 differs from release 1.0.1:
 
 ==========================================  ===============  ===============

@@ -147,9 +147,9 @@ every run with no violation.
      - 230 on 227
      - 0 deck
      - 10,421 um2 in 46,773 um2
-   * - release 1.1 ECO on release 1.0.1, development build (commit 0fdf001)
+   * - release 1.1 ECO on release 1.0.1 (commit b7483dd)
      - 16
-     - sign-off
+     - sign-off, ``--release``
      - +64.0
      - 0
      - +4.9

@@ -9,20 +9,31 @@ cleared by ``cfg_rst_n``). The RTL change is eco/rtl.patch, which make applies
 to a copy of the sources. Release 1.0.1 keeps its RTL, constraints and
 scripts, and the ECO is a stage on its routed database.
 
-This record is written from the development build of commit 0fdf001, whose
-layout stages had the same inputs as release 1.0.1's. There ``signoff run
-signoff/cva_eco.toml --record`` gave SIGNOFF PASS (29 checks) and wrote the
-configuration's rows of runs/signoff.csv, and ``make eco-own-checks``,
-``make eco-check-views``, ``make eco-bench-final`` and ``make eco-bench-bad``
-passed. The clean-checkout run of release 1.1 is not yet recorded.
+Release 1.1 is commit b7483dd. A clean checkout of that commit, with an empty
+build folder, ran ``make signoff`` at 8 threads in 61 min, which builds and
+signs off release 1.0.1 and then release 1.1, and then ``signoff run --release``
+on both configurations of the same build.
 
 .. code-block:: text
 
-   SIGNOFF PASS cva_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff:       SIGNOFF PASS cva: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+                       own-checks: PASS
+                       SIGNOFF PASS cva_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+                       own-checks: PASS
+                       eco-signoff: eco-own-checks passed
+                       eco-signoff: eco-check-views passed
+                       eco-signoff: eco-bench-final passed
+   --release, ECO:     SIGNOFF PASS cva_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   --release, 1.0.1:   SIGNOFF PASS cva: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0.1's final DEF from that build has the MD5 checksum
-b3bd092f72440744a48ea4c1144b32d4, which a separate build of commit 91cf956
-also gave, so the frozen release rebuilds unchanged.
+Both reports had the release flag set, and nothing stood in signoff/pending.
+The record check of release 1.1 held the run to the rows of the development
+build's ``--record`` run. The same build's ``make gds`` wrote release
+1.0.1's final DEF with the MD5 checksum b3bd092f72440744a48ea4c1144b32d4, which
+a separate build of commit 91cf956 also gave, so the frozen release rebuilds
+unchanged. Release 1.1's final DEF (MD5 aca6d325d5d3b930ecea8cef55ae5ea2) was
+the same in this build and in the development build. signoff/reports/cva_eco-release-b7483dd.txt holds the verdict lines
+and signoff/reports/worst-paths-eco-b7483dd.txt the worst paths.
 
 Changed registers
 -----------------
@@ -135,7 +146,7 @@ Before and after
 ----------------
 
 Release 1.0.1's figures are those of its record ("Release 1.0.1", the clean
-checkout of commit 91cf956). Release 1.1's come from the development build
+checkout of commit 91cf956). Release 1.1's come from the ``make signoff`` run
 above.
 
 ==============================================  ==================  ==================
@@ -165,6 +176,10 @@ against +8.82 ns. The own check's FF spread grew by 0.5 ps with the new sink on
 
 Tests
 -----
+
+``make signoff`` ran every test below except ``make eco-bench`` and ``make
+eco-bench-bad``, which ran on the development build of commit 0fdf001 with the
+same patches.
 
 ======================================================  =============================
 test                                                    result
