@@ -9,11 +9,11 @@ removed cell of the release as a blue cross, and the new flops as black rings. F
 import argparse
 import collections
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import bank_label, box, components, read_lefs, sections  # noqa: E402
+from check_floorplan import box, components, read_lefs, sections  # noqa: E402
+from unit_picture import legend, macro_label  # noqa: E402
 
 BIN = 2.16
 SKIP = ("TAPCELL", "FILLER", "DECAP")
@@ -123,9 +123,7 @@ def main():
             if not inside(outline):
                 continue
             x0, y0, x1, y1 = clip(outline)
-            label = bank_label(name)
-            if label == name.replace("\\", ""):
-                label = re.sub(r"^u_|\.u_macro$", "", label)
+            label = macro_label(name)
             items.append(f'<rect x="{x_of(x0):.1f}" y="{y_of(y1):.1f}" width="{(x1 - x0) * factor:.1f}" '
                          f'height="{(y1 - y0) * factor:.1f}" fill="#f4f4f4" stroke="black" stroke-width="1"/>')
             items.append(f'<text x="{x_of((x0 + x1) / 2):.1f}" y="{y_of((y0 + y1) / 2):.1f}" font-size="12" '
@@ -161,10 +159,7 @@ def main():
     out += items
     entries = [("#e01010", f"added cells ({len(added)})"), ("#1f4fd0", f"removed cells ({len(removed)})"),
                ("black", f"new flops ({len(flops)}): {', '.join(name.replace(chr(92), '') for name in flops)}")]
-    for index, (color, text) in enumerate(entries):
-        x = 10 + index * (svg_width / 4)
-        out.append(f'<rect x="{x:.1f}" y="{legend_top:.1f}" width="14" height="14" fill="{color}"/>')
-        out.append(f'<text x="{x + 20:.1f}" y="{legend_top + 12:.1f}" font-size="13">{text}</text>')
+    out += legend(entries, 10, legend_top + 11, svg_width / 4, 4)
     if args.title:
         out.append(f'<text x="10" y="{legend_top + 40:.1f}" font-size="12">{args.title}</text>')
     out.append("</svg>")

@@ -24,6 +24,25 @@ LABELS = {
 BIN = 1.08
 
 
+def macro_label(name):
+    """Bank name of a macro, or its instance name without the u_ prefix and macro suffix"""
+    label = bank_label(name)
+    if label == name.replace("\\", ""):
+        label = re.sub(r"^u_|\.u_macro$", "", label)
+    return label
+
+
+def legend(entries, x, y, column_width, columns):
+    """Swatch and caption of each (color, text) entry, left to right and row by row"""
+    items = []
+    for index, (color, text) in enumerate(entries):
+        left = x + (index % columns) * column_width
+        base = y + 22 * (index // columns)
+        items.append(f'<rect x="{left:.1f}" y="{base - 11:.1f}" width="14" height="14" fill="{color}"/>')
+        items.append(f'<text x="{left + 20:.1f}" y="{base:.1f}" font-size="13">{text}</text>')
+    return items
+
+
 def unit_of(name):
     plain = name.replace("\\", "")
     head = re.sub(r"\[\d+\]", "", plain.split(".")[0])
@@ -122,19 +141,14 @@ def main():
                        f'height="{BIN * scale:.1f}" fill="{COLORS[unit]}"/>')
             column += 1
     for name, (x0, y0, x1, y1) in sorted(macros):
-        label = bank_label(name)
-        if label == name.replace("\\", ""):
-            label = re.sub(r"^u_|\.u_macro$", "", label)
+        label = macro_label(name)
         out.append(f'<rect x="{(x0 - die[0]) * scale:.1f}" y="{svg_height - (y1 - die[1]) * scale:.1f}" '
                    f'width="{(x1 - x0) * scale:.1f}" height="{(y1 - y0) * scale:.1f}" fill="#eeeeee" '
                    f'stroke="black" stroke-width="1"/>')
         out.append(f'<text x="{((x0 + x1) / 2 - die[0]) * scale:.1f}" y="{svg_height - ((y0 + y1) / 2 - die[1]) * scale:.1f}" '
                    f'font-size="12" text-anchor="middle" fill="black">{label}</text>')
-    for index, unit in enumerate(COLORS):
-        x = 10 + (index % 4) * (svg_width / 4)
-        y = svg_height + 18 + 22 * (index // 4)
-        out.append(f'<rect x="{x:.1f}" y="{y - 11:.1f}" width="14" height="14" fill="{COLORS[unit]}"/>')
-        out.append(f'<text x="{x + 20:.1f}" y="{y:.1f}" font-size="13">{LABELS[unit]} ({counts[unit]} cells)</text>')
+    out += legend([(COLORS[unit], f"{LABELS[unit]} ({counts[unit]} cells)") for unit in COLORS],
+                  10, svg_height + 18, svg_width / 4, 4)
     if args.title:
         out.append(f'<text x="10" y="{svg_height + legend_height - 6:.1f}" font-size="12">{args.title}</text>')
     out.append("</svg>")
