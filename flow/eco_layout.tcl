@@ -373,10 +373,14 @@ while {[gets $report line] >= 0} {
 }
 close $report
 foreach {flop clock} $registers {
-    set nearest [nearest $flop [lmap inst [$block getInsts] {
-        expr {$inst ne $flop && [string match SDFH* [[$inst getMaster] getName]] &&
-              [clock_port [$inst findITerm CLK]] eq $clock ? $inst : [continue]}
-    }]]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {$inst ne $flop && [string match SDFH* [[$inst getMaster] getName]] &&
+            [clock_port [$inst findITerm CLK]] eq $clock} {
+            lappend flops $inst
+        }
+    }
+    set nearest [nearest $flop $flops]
     if {$nearest eq ""} {
         error "eco_layout: no scan flop on $clock"
     }

@@ -32,7 +32,9 @@ build's ``--record`` run. The same build's ``make gds`` wrote release
 1.0.1's final DEF with the MD5 checksum b3bd092f72440744a48ea4c1144b32d4, which
 a separate build of commit 91cf956 also gave, so the frozen release rebuilds
 unchanged. Release 1.1's final DEF (MD5 aca6d325d5d3b930ecea8cef55ae5ea2) was
-the same in this build and in the development build. signoff/reports/cva_eco-release-b7483dd.txt holds the verdict lines
+the same in this build and in the development build, and again after a later
+commit wrote the ECO script's search for the nearest chain flop as a plain loop.
+signoff/reports/cva_eco-release-b7483dd.txt holds the verdict lines
 and signoff/reports/worst-paths-eco-b7483dd.txt the worst paths.
 
 Changed registers
