@@ -31,8 +31,9 @@ endef
 
 # Layout: the stock flow's stages, run by the router
 export OPENROAD_EXE = /usr/local/bin/laypnr
+LAYOUT_CONFIG ?= flow/config.mk
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+    DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(abspath $(FLOW_DIR)) \
     NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
     CVA_ROUTER_RULES=$(abspath tools/route_rules.tcl) CVA_ECO_REPAIR=$(abspath tools/eco_repair.tcl)
 LAYOUT_SHELL = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
