@@ -488,6 +488,12 @@ The outline is a 2:1 rectangle with the long edge south. The macros take
 6,500 um2 of cells and scan, 52% utilization gives a core of about 42,000 um2,
 near 290 x 145 um. The core is recomputed from each first synthesis.
 
+Releases 1.0.1 and 1.1 have a die of 311.472 x 156.6 um and a core of
+307.152 x 152.28 um, sized by that rule. The SoC now holds this outline, so
+release 2.0 takes the same die and core, and is not sized again from its own
+synthesis. One more site of core for every 9 um2 or so of cells would move
+the die, and with it every south pin.
+
 The eight key and value banks stand in one band along the north edge in two
 groups of four. Group A (K0, K2, V0, V2) serves channels 0 to 15 of every bank
 word and group B (K1, K3, V1, V3) channels 16 to 31. Each group is two facing
@@ -561,6 +567,209 @@ softmax or score bank endpoint is among the 400 worst endpoints of ``core_clk``.
 The worst paths are the feature buffer read into the bilinear weights, the
 ``qry_tvalid`` input budget into the tile configuration, and the projection's
 multipliers (run record "Closure of the layout").
+
+Spare cells
+-----------
+
+Release 2.0 lays out release 1.1's function again with spare cells spread over
+the logic. Once the base layers are taped out, a fix can only be made in metal,
+from cells that are already on the die. The spares serve no present function.
+They count in the placement, power and IR-drop figures, and never toward the
+size target.
+
+Mix
+~~~
+
+The changes that this design can expect are small control fixes, and the mix
+of a group is taken from them:
+
+* a register bit of ``u_cfg`` (a ``STATUS`` flag, a configuration field) with
+  its set, clear and read terms
+* a decode or compare term (an address, a size or a field of zero), which is a
+  NAND2 and NOR2 tree
+* a next-state term of the sequencer or the block checker, one AOI or OAI gate
+  with an inverter
+* a datapath bit (a sign, a rounding or a parity bit), which needs an XOR2 or a
+  multiplexer
+* a hold fix on a short path, and a new net across the die
+
+Every type is one that the netlist already uses, at the drive strength that it
+uses most, in RVT. The kit has no MUX2, so a multiplexer is an AO22 with an
+inverter on its select. The hold buffer is BUFx2, the cell that the flow's hold
+repair inserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Serves
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a new register bit
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 4
+     - decode and enable terms
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - zero and clear terms, a synchronous reset in front of D
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - polarity, a flop's QN to Q
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - read data multiplexer bits
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - next-state terms
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - next-state terms
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 2
+     - a set and hold term with its reset
+   * - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - multiplexers
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - datapath bits, compares
+   * - ``BUFx12f_ASAP7_75t_R``
+     - 1
+     - a new net across the die
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - hold fixes
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - ties of the group's inputs
+
+A group holds 26 spares and 2 tie cells, 12.3 um of row (3.32 um2). Its 62
+inputs are split between the two tie cells, about 31 inputs or 22 fF a tie,
+within the TIELOx1 limit of 46 fF.
+
+The scan flop SDFHx1 has no reset pin and only a QN output. A spare flop that
+is used takes its synchronous reset through a spare gate in front of D, as the
+design's registers do, gets its clock from the nearest leaf buffer of its
+clock, and is stitched into a chain by metal.
+
+Release 1.1's change by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 refused a ``LEVEL`` write with a zero width or height and added
+``STATUS.LEVEL_ERR`` (Oropendola-CVA integration notes, section "Release
+1.1"). Made by hand from spares, with NAND2 and NOR2 gates only where a larger
+gate would save some, it takes the cells below. The nets that the change
+reads are in the netlist already: the ``STATUS`` write enable that clears bits
+0 to 2, byte strobe 0, write data bit 3, the merged ``LEVEL`` value that loads
+``level_width`` and ``level_height``, the shared ``LEVEL`` write enable, the
+synchronized reset, the ``BRESP`` OKAY term and bit 3 of the read multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SDFHx1
+     - NAND2
+     - NOR2
+     - INV
+     - OAI21
+   * - ``LEVEL_ERR`` flop
+     - 1
+     -
+     -
+     -
+     -
+   * - clear term (write enable, strobe 0, data bit 3)
+     -
+     - 1
+     - 1
+     - 1
+     -
+   * - zero width and zero height (two 11-bit NOR trees) and the refuse term
+     -
+     - 6
+     - 14
+     - 4
+     - 1
+   * - next state with set, hold, clear and reset in front of D
+     -
+     -
+     - 1
+     - 2
+     - 1
+   * - ``LEVEL`` write enable gated by the refuse term
+     -
+     - 1
+     -
+     - 1
+     -
+   * - ``BRESP`` OKAY term gated
+     -
+     - 1
+     -
+     - 1
+     -
+   * - read data bit 3
+     -
+     - 2
+     -
+     - 2
+     -
+   * - Total
+     - 1
+     - 11
+     - 16
+     - 11
+     - 2
+
+Four groups hold 8 SDFHx1, 16 NAND2, 16 NOR2, 16 INV and 8 OAI21, so four
+groups near ``u_cfg`` are enough. If the synthesized netlist has one ``LEVEL``
+write enable for each of the four levels in place of a shared one, three more
+NAND2 and three more INV are needed, 14 of each, which four groups still hold.
+The spare stage reports the groups within the cover distance of the ``u_cfg``
+registers, and the run record gives their count.
+
+Spread
+~~~~~~
+
+Every logic cell must have a spare of every type within 30 um, Manhattan, centre
+to centre. Groups are placed on a square grid of pitch *p*, one for each grid
+square that holds logic, at the square's centre. A cell in the square is then
+at most *p* from the centre. A group spans two rows and about 6.2 um, so a
+type's cell lies up to 3.4 um from the group's centre, and the stage may move a
+group by up to 2.5 um to leave a crowded tile or to find free sites. That gives
+*p* + 3.4 + 2.5 <= 30, or *p* <= 24.1 um, and the grid pitch is 23 um.
+
+On release 1.1's placement a 23 um grid has 49 squares with logic, so release
+2.0 has about 49 groups, 1,270 spares and 100 tie cells, about 165 um2. That is
+1.6% of the logic cell area and 0.35 points of utilization. With release 1.1's
+own cells the core is 51.7% full at the floorplan, and about 52.1% with the
+spares, within the 52% bar of the floorplan check (one point either way).
+Squares with no logic, such as the empty core under the score banks, get no
+group.
+
+The stage runs after global placement, when the logic has its place. It
+routes the placed design globally once, only to read the router's use of each
+tile (about 5.7 um square) on M2 to M5, and keeps every group off the tenth of
+the tiles with logic that have the fewest free tracks. Within its 2.5 um window
+a group takes the legal position with the most free tracks. A square whose
+window has no legal position is left out, and a group is then added next to
+every logic cell that is not covered. The stage's report gives the position,
+the tile use and the free tracks of every group.
+
+Connections and naming
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied to one of its group's two TIELOx1 cells, and
+every output is left open. No spare is on a scan chain or a clock net. A spare
+flop's CLK, SE, SI and D are tied. Every spare, tie cell and tie net is named
+``spare_g<group>_<kind><index>`` (``spare_g07_nand2_1``), so that a later
+frozen table can except ``spare*``.
+
+The spares are placed FIXED and marked dont_touch, so that no repair sizes,
+buffers, moves or removes them. The scan stitcher and the floorplan check leave
+``spare_*`` flops out, and the floorplan check shows that none lies on a chain.
 
 Power and clock
 ---------------
