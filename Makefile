@@ -47,12 +47,17 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $(notdir $@) changed"; fi
 endef
 
+# The ECO's results folder has stage rules of its own (eco/layout.mk), which the own
+# checks of that folder must not meet twice
+ECO_DIR ?= build/eco/flow
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)))
+
 $(DIGESTS)/synth: FORCE
 	$(call digest,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk,$(RTL_FILES))
 $(DIGESTS)/floorplan: $(DIGESTS)/synth FORCE
-	$(call digest,$< $(FLOORPLAN_INPUTS))
+	$(call digest,$< $(FLOORPLAN_INPUTS) $(LAYOUT_SETTINGS))
 $(DIGESTS)/place: $(DIGESTS)/floorplan FORCE
-	$(call digest,$< $(PLACE_INPUTS))
+	$(call digest,$< $(PLACE_INPUTS) $(LAYOUT_INPUTS))
 $(DIGESTS)/cts: $(DIGESTS)/place FORCE
 	$(call digest,$< $(CTS_INPUTS))
 $(DIGESTS)/route: $(DIGESTS)/cts FORCE
@@ -120,6 +125,7 @@ $(DONE)/gds: $(DIGESTS)/gds | $(DONE)/eco
 	$(LAYOUT) do-gds
 	$(call stage_def,6_final)
 	touch $@
+endif
 
 # CI: the flow through placement, the checks of both modes' constraints, macros and
 # supplies on the placed design, and the floorplan and scan check
@@ -130,12 +136,14 @@ ci-checks: $(DONE)/place
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) CVA_MODE=shift RUN_LOG_NAME_STEM=ci_shift
 
 check-floorplan: $(DONE)/place
-	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def
+	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
+	    $(addprefix --config ,$(FLOORPLAN_SETTINGS))
 
 # Show the floorplan check failing on a bad layout: a turned bank and no channel keep-outs
 check-floorplan-bad: $(DONE)/place
 	sed -f tests/cases/floorplan_bad.sed $(RESULTS)/3_place.def > $(FLOW_DIR)/3_place_bad.def
-	@if python3 scripts/check_floorplan.py --placed $(FLOW_DIR)/3_place_bad.def --floorplan $(RESULTS)/2_floorplan.def; then \
+	@if python3 scripts/check_floorplan.py --placed $(FLOW_DIR)/3_place_bad.def --floorplan $(RESULTS)/2_floorplan.def \
+	    $(addprefix --config ,$(FLOORPLAN_SETTINGS)); then \
 	    echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else \
 	    echo "check-floorplan-bad: the check failed on the bad layout, as it must"; \
@@ -182,3 +190,7 @@ include handoff.mk
 -include eco/bench.mk
 -include eco/layout.mk
 -include eco/release.mk
+
+# release 2.0: the new base layout with spare cells
+-include rel2/rel2.mk
+-include rel2/checks.mk

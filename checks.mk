@@ -10,7 +10,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
     check-slvt check-slvt-bad check-floorplan-placed check-clock-wiring
 
 # Run every check, and report each one's verdict before failing
-OWN_CHECKS = check-scan check-scan-fourstate check-xcheck check-xcheck-synth check-xcheck-final check-skew check-clock-transition check-grade check-slvt check-floorplan-placed check-clock-wiring
+OWN_CHECKS = check-scan check-scan-fourstate check-xcheck check-xcheck-synth check-xcheck-final check-skew check-clock-transition check-grade check-slvt check-floorplan-placed check-clock-wiring $(OWN_CHECKS_EXTRA)
 # Refuse make -i, which passes the ignore flag to each check and turns every
 # verdict into a pass
 own-checks:
@@ -161,8 +161,10 @@ check-slvt-bad: $(FINAL_DEF) tests/cases/slvt_bad.sed
 
 # Floorplan and clock wire checks of the flow
 # Both read the stage results as they stand, so that no check starts a layout run.
+FLOORPLAN_SETTINGS ?= flow/config.mk
 check-floorplan-placed: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
-	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def
+	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
+	    $(addprefix --config ,$(FLOORPLAN_SETTINGS))
 
 check-clock-wiring: $(RESULTS)/5_route.def
 	python3 scripts/clock_wiring.py --def $<

@@ -25,10 +25,11 @@ proc clock_port {iterm} {
     error "scan_stitch: [[$iterm getInst] getName] has no clock from a port"
 }
 
-# Sort the scan flops by clock, with their placed centres
+# Sort the scan flops by clock, with their placed centres. Spare flops stay off
+# the chains, since a metal fix stitches in the one that it uses.
 set domains {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]

@@ -111,12 +111,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before placement")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append",
+                        help="settings file, repeated with the later ones overriding (default flow/config.mk)")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))
     args = parser.parse_args()
 
-    settings = dict(re.findall(r"^export (\w+) = (.*)$", open(args.config).read(), re.M))
+    settings = {}
+    for path in args.config or ["flow/config.mk"]:
+        settings.update(re.findall(r"^export (\w+) = (.*)$", open(path).read(), re.M))
     cells = read_lefs(args.lef)
     print(f"check_floorplan: reading {args.placed}", flush=True)
     units, die, rows, parts = sections(args.placed)
@@ -135,9 +138,14 @@ def main():
     floorplan = components(floorplan_parts["COMPONENTS"], units)
     area = sum(cells[master]["size"][0] * cells[master]["size"][1]
                for master, _ in floorplan.values() if not master.startswith("TAPCELL"))
+
+    # Count the spares, placed after global placement, as if they stood at the floorplan
+    spare_area = sum(cells[master]["size"][0] * cells[master]["size"][1]
+                     for name, (master, _) in placed.items() if name.startswith("spare_"))
     target = float(settings["CVA_UTILIZATION"])
-    check("utilization", abs(area / core_area - target) < 0.01,
-          f"{100 * area / core_area:.1f} % of the core at the floorplan, target {100 * target:.0f} %")
+    check("utilization", abs((area + spare_area) / core_area - target) < 0.01,
+          f"{100 * (area + spare_area) / core_area:.2f} % of the core at the floorplan with {spare_area:.1f} um2 "
+          f"of spares ({100 * spare_area / core_area:.2f} %), bar {100 * target:.0f} % within one point")
     placed_area = sum(cells[master]["size"][0] * cells[master]["size"][1] for master, _ in placed.values())
     print(f"check_floorplan: placed utilization {100 * placed_area / core_area:.1f} % with taps and repair buffers")
 
@@ -278,10 +286,12 @@ def main():
             net = net_of.get((source[0], "CLK" if master.startswith("ICG") else "A"))
         return None
 
-    scan_flops = {name for name, (master, _) in placed.items() if master.startswith("SDFH")}
-    plain_flops = {name for name, (master, _) in placed.items() if re.match(r"DFF", master)}
+    spare_flops = {name for name, (master, _) in placed.items()
+                   if name.startswith("spare_") and re.match(r"(SDFH|DFF)", master)}
+    scan_flops = {name for name, (master, _) in placed.items() if master.startswith("SDFH")} - spare_flops
+    plain_flops = {name for name, (master, _) in placed.items() if re.match(r"DFF", master)} - spare_flops
     chain_count = int(settings["CVA_SCAN_CHAINS"])
-    visited, problems, domains = set(), [], {}
+    visited, on_chain, problems, domains = set(), set(), [], {}
     for index in range(chain_count):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         length, clocks = 0, set()
@@ -290,6 +300,7 @@ def main():
                      if (inst == "PIN" and pin.startswith("scan_out")) or pin == "SI"]
             if ("PIN", f"scan_out[{index}]") in loads:
                 break
+            on_chain.update(inst for inst, _ in loads if inst in spare_flops)
             if len(loads) != 1 or loads[0][0] not in scan_flops or loads[0][0] in visited:
                 problems.append(f"chain {index} breaks after {length} flops")
                 break
@@ -307,6 +318,8 @@ def main():
           f"{chain_count} chains over {len(visited)} of {len(scan_flops)} scan flops {problems[:3]}")
     check("plain flops", len(plain_flops) == 4 and not plain_flops & visited,
           f"{len(plain_flops)} synchronizer flops stay off the chains")
+    check("spare flops", not on_chain,
+          f"{len(spare_flops)} spare flops, {len(on_chain)} of them on a chain")
     cfg_chains = [index for index, (clocks, _) in domains.items() if clocks == {"cfg_clk"}]
     check("cfg_clk chains", len(cfg_chains) >= 1, f"cfg_clk flops on chains {cfg_chains}")
 
