@@ -6,7 +6,9 @@ it and had only the requirements and the plan. Each row gives a failing case
 that they worked through, the fix that went into the plan, and the testbench
 run or flow run that covers it. Runs named ``test=...`` are runs of the
 top-level testbench, which the document "Testbench" describes. A second
-review of the plan later added the cases numbered 19 to 23.
+review of the plan later added the cases numbered 19 to 23. A review of the
+spare cell plan of release 2.0, before its layout stage was written, added the
+cases numbered from 24.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,128 @@ review of the plan later added the cases numbered 19 to 23.
        accepted request and to send a held beat within 4 cycles of its
        credit.
      - ``test=workload`` (bridge model at those bounds)
+   * - 24
+     - On release 1.0.1's detailed placement a 23 um grid from the core's
+       lower-left corner has logic in 49 squares, as planned, but eight of
+       them hold the outer parts of the wide channel while their centres
+       (x = 128.66 um and 174.66 um) lie 1.5 um inside ``u_vbank`` of bank 2
+       and 1.7 um inside ``u_kbank`` of bank 1. A group must move 5.1 to
+       5.3 um (the overlap plus half its 6.2 um width plus the 0.5 um row
+       halo) to reach a row, so these squares are left out and 775 MAC lane
+       cells are more than 26.6 um from a group. The fallback then needs
+       five groups against the macro edges at x = 133.8 um and 169.4 um,
+       beside the tiles where the routed release 1.0.1 overflowed
+       (x = 128.8 um and 172.1 um to 179.5 um, y = 149.3 um), and the plan
+       does not say whether the congestion rule applies to them.
+     - moderate
+     - The grid starts at the core's lower-left corner. A square whose centre
+       has no free position in reach takes its group at the centroid of its
+       logic instead. A pass then adds a group at the nearest free place to
+       the first uncovered cell, under the same congestion rule, until every
+       cell is covered, and the report gives the count of added groups.
+     - ``make check-spare-cells``, the spare stage's report
+   * - 25
+     - The stage reads cell positions after global placement, where they are
+       not yet legal. On release 1.0.1's global placement 299 cell centres
+       lie inside macros and 237 inside blocked channels, so 75 squares
+       appear to hold logic instead of 49, 34 grid centres cannot take a
+       group, and 303 of the 1,151 cells left uncovered have no legal group
+       position within 20 um (a buffer at x = 102.8 um, y = 96.0 um in the
+       channel between the bank 0 and bank 2 value banks, for example).
+     - moderate
+     - Cells over a macro or a blocked channel are left out of the squares
+       and the cover in the stage, and the spare check measures the cover
+       again on the final layout, where those cells are legal.
+     - ``make check-spare-cells``
+   * - 26
+     - The derivation treats the 2.5 um move as a Manhattan distance, but the
+       stage searches "its 2.5 um window", which is 2.5 um in x and in y. A
+       group moved 2.5 um east and 2.5 um north has moved 5.0 um, so a cell
+       at the square's south-west corner lies 23 + 5.0 + 3.4 = 31.4 um from a
+       spare at the far end of the group.
+     - moderate
+     - The move is a Manhattan distance. It became 3.5 um, because a tap
+       column within 3.1 um of a square's centre left no position in a
+       2.5 um reach, and 23 + 3.4 + 3.5 = 29.9 um still holds the cover.
+     - ``make check-spare-cells``
+   * - 27
+     - The router's tiles are 0.57 um square in this flow, not 5.7 um. The
+       congestion report of release 1.0.1 lists overflow tiles such as
+       (172.14, 155.61) to (172.71, 156.60) um. A group spans about 11 tiles
+       in x and one or two in y, so "the tile" of a group and its free
+       tracks are undefined. Even one crowded tile at a group's centre takes
+       a move of 3.4 um in x to clear, beyond the window, so only moves in y
+       help, and a crowded cluster more than about 4.4 um tall cannot be
+       left. The plan then leaves the square out, and the fallback puts a
+       group in the same cluster.
+     - moderate
+     - The plan names the tile: 10 by 10 of the router's cells (5.7 um
+       square), whose free M2 to M5 tracks are summed. A position takes the
+       figure of the most crowded tile under it, and crowded means the lowest
+       tenth of the tiles with logic. When every position in reach is
+       crowded, the group takes the best crowded one and the report marks
+       it.
+     - the spare stage's report
+   * - 28
+     - The spares are placed after global placement, so the floorplan's
+       database holds none and the floorplan check has no spare area to
+       count. The plan does not say where the check gets it. The utilization
+       figures hold. (8,839.5 + 15,342.3) / 46,773.1 um2 is 51.70%, and
+       49 groups of 3.324 um2 (162.9 um2) give 52.05%. The spare area is
+       1.8% of 8,839.5 um2, not 1.6%.
+     - moderate
+     - The floorplan check adds the area of the spares in the placed layout
+       to the cell area at the floorplan, and prints it. The plan gives
+       1.8%.
+     - ``make check-floorplan``, the spare stage's report
+   * - 29
+     - The 62 inputs of a group load 52.6 fF at SS in RVT (SE of SDFHx1
+       1.02 fF, each XOR2x1 input 1.41 fF, BUFx12f 2.18 fF), so each tie
+       carries 26.3 fF, not 22 fF. The kit's TIELOx1 has no
+       ``max_capacitance`` at all (46.08 fF is the limit of ordinary outputs
+       such as XNOR2x1), and the sign-off run of release 1.0.1 notes that
+       neither Liberty nor the SDC limits fanout, so no sign-off check bounds
+       a tie net.
+     - minor
+     - The plan gives about 26 fF a tie. The spare check holds every tie net
+       to at most 31 inputs, because nothing else checks it.
+     - ``make check-spare-cells``, ``make check-spare-cells-bad``
+   * - 30
+     - The worked example is short of two nets. The RTL refuses a write on
+       ``BRESP`` from the ``LEVEL`` index decode and the zero fields,
+       sampled on ``write_go``, but the netlist's shared ``LEVEL`` write
+       enable also carries ``write_go`` and ``port_reset_n``. A refuse term
+       built from that enable answers OKAY where the RTL answers SLVERR for
+       a zero write while ``port_reset_n`` is low, so the equivalence check
+       of the next ECO fails on ``bresp_reg``. Read data bit 3 also needs
+       the ``STATUS`` read select, which is not among the listed nets. If
+       the netlist holds either decode only inside complex gates, it costs
+       about 7 and 9 more two-input gates, 43 in all against the 32 NAND2
+       and NOR2 of four groups, and the NOR2 count is already 16 of 16.
+     - moderate
+     - The example lists the ``LEVEL`` index decode (without the write
+       handshake) and the ``STATUS`` read select among the nets read, and
+       counts one more OAI21 for the ``BRESP`` refuse term. It counts the
+       two decodes for a netlist that lacks them, which needs six groups.
+       On release 1.0.1's placement the ``u_cfg`` registers span x = 3.1 um
+       to 30.1 um and y = 18.5 um to 66.6 um, and six groups lie within
+       26.6 um of them, so six is realistic.
+     - plan only
+   * - 31
+     - The rule "at the drive strength that it uses most" gives XOR2x2, not
+       XOR2x1. The synthesized netlist of release 1.0.1 holds 557 XOR2x2 and
+       no XOR2x1, and the final one 407 and 160.
+     - minor
+     - The mix takes XOR2x2_ASAP7_75t_R, which is also narrower (0.594 um
+       against 0.648 um).
+     - the spare stage's report
+   * - 32
+     - A spare flop with its CLK tied is an unclocked register. Timed alone
+       with one clocked flop, a tied SDFHx1 gives "There is 1 unclocked
+       register/latch pin" at ``spare_flop/CLK`` and no unconstrained
+       endpoint, so release 2.0 will show about 98 such pins, which the plan
+       does not expect.
+     - moderate
+     - The plan states that every spare flop shows as an unclocked register
+       pin and none as an unconstrained endpoint. No own check counts them.
+     - sign-off's run of release 2.0 (timing and structure)

@@ -631,7 +631,7 @@ repair inserts.
    * - ``AO22x1_ASAP7_75t_R``
      - 2
      - multiplexers
-   * - ``XOR2x1_ASAP7_75t_R``
+   * - ``XOR2x2_ASAP7_75t_R``
      - 1
      - datapath bits, compares
    * - ``BUFx12f_ASAP7_75t_R``
@@ -644,9 +644,10 @@ repair inserts.
      - 2
      - ties of the group's inputs
 
-A group holds 26 spares and 2 tie cells, 12.3 um of row (3.32 um2). Its 62
-inputs are split between the two tie cells, about 31 inputs or 22 fF a tie,
-within the TIELOx1 limit of 46 fF.
+A group holds 26 spares and 2 tie cells, 12.26 um of row (3.31 um2). Its 62
+inputs are split between the two tie cells, 31 inputs or about 26 fF a tie at
+SS. The kit gives TIELOx1 no capacitance limit and no check bounds a tie net,
+so the spare check holds every tie net to 31 inputs at most.
 
 The scan flop SDFHx1 has no reset pin and only a QN output. A spare flop that
 is used takes its synchronous reset through a spare gate in front of D, as the
@@ -663,7 +664,11 @@ gate would save some, it takes the cells below. The nets that the change
 reads are in the netlist already: the ``STATUS`` write enable that clears bits
 0 to 2, byte strobe 0, write data bit 3, the merged ``LEVEL`` value that loads
 ``level_width`` and ``level_height``, the shared ``LEVEL`` write enable, the
-synchronized reset, the ``BRESP`` OKAY term and bit 3 of the read multiplexer.
+``LEVEL`` index decode without the write handshake, the synchronized reset, the
+``BRESP`` OKAY term, the ``STATUS`` read select and bit 3 of the read
+multiplexer. The ``BRESP`` term must be built from the index decode, because
+the write enable also carries the port reset and would answer OKAY where the
+RTL answers SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -704,12 +709,12 @@ synchronized reset, the ``BRESP`` OKAY term and bit 3 of the read multiplexer.
      -
      - 1
      -
-   * - ``BRESP`` OKAY term gated
+   * - ``BRESP`` refuse term from the index decode, and the OKAY term gated
      -
      - 1
      -
      - 1
-     -
+     - 1
    * - read data bit 3
      -
      - 2
@@ -721,42 +726,55 @@ synchronized reset, the ``BRESP`` OKAY term and bit 3 of the read multiplexer.
      - 11
      - 16
      - 11
-     - 2
+     - 3
 
 Four groups hold 8 SDFHx1, 16 NAND2, 16 NOR2, 16 INV and 8 OAI21, so four
-groups near ``u_cfg`` are enough. If the synthesized netlist has one ``LEVEL``
-write enable for each of the four levels in place of a shared one, three more
-NAND2 and three more INV are needed, 14 of each, which four groups still hold.
-The spare stage reports the groups within the cover distance of the ``u_cfg``
-registers, and the run record gives their count.
+groups near ``u_cfg`` are enough when the two decodes are in the netlist. If
+either lies only inside larger gates, about 16 more two-input gates are
+needed, 43 NAND2 and NOR2 in all, which takes six groups. If the netlist has
+one ``LEVEL`` write enable for each of the four levels in place of a shared
+one, three more NAND2 and three more INV are needed. The spare stage reports
+the groups within the cover distance of the ``u_cfg`` registers, and the run
+record gives their count.
 
 Spread
 ~~~~~~
 
 Every logic cell must have a spare of every type within 30 um, Manhattan, centre
-to centre. Groups are placed on a square grid of pitch *p*, one for each grid
-square that holds logic, at the square's centre. A cell in the square is then
-at most *p* from the centre. A group spans two rows and about 6.2 um, so a
-type's cell lies up to 3.4 um from the group's centre, and the stage may move a
-group by up to 2.5 um to leave a crowded tile or to find free sites. That gives
-*p* + 3.4 + 2.5 <= 30, or *p* <= 24.1 um, and the grid pitch is 23 um.
+to centre. Groups are placed on a square grid of pitch *p* from the core's
+lower-left corner, one for each grid square that holds logic, at the square's
+centre. A cell in the square is then at most *p* from the centre. A group spans
+two rows and about 6.2 um, so a type's cell lies up to 3.4 um from the group's
+centre, and the stage may move a group by up to 3.5 um, Manhattan, to leave a
+crowded tile or to find free sites. The move must reach past a tap cell, which
+stands every 25 um in every other row and so splits any pair of rows, and 3.5 um
+is the least that always does. That gives *p* + 3.4 + 3.5 <= 30, or
+*p* <= 23.1 um, and the grid pitch is 23 um.
 
 On release 1.1's placement a 23 um grid has 49 squares with logic, so release
-2.0 has about 49 groups, 1,270 spares and 100 tie cells, about 165 um2. That is
-1.6% of the logic cell area and 0.35 points of utilization. With release 1.1's
-own cells the core is 51.7% full at the floorplan, and about 52.1% with the
-spares, within the 52% bar of the floorplan check (one point either way).
-Squares with no logic, such as the empty core under the score banks, get no
-group.
+2.0 has about 49 groups, 1,270 spares and 100 tie cells, about 162 um2. That is
+1.8% of the logic cell area at the floorplan and 0.35 points of utilization.
+With release 1.1's own cells the core is 51.7% full at the floorplan, and
+about 52.1% with the spares, within the 52% bar of the floorplan check (one
+point either way). The floorplan check adds the spares of the placed layout to
+the cell area at the floorplan. Squares with no logic, such as the empty core
+under the score banks, get no group.
 
-The stage runs after global placement, when the logic has its place. It
-routes the placed design globally once, only to read the router's use of each
-tile (about 5.7 um square) on M2 to M5, and keeps every group off the tenth of
-the tiles with logic that have the fewest free tracks. Within its 2.5 um window
-a group takes the legal position with the most free tracks. A square whose
-window has no legal position is left out, and a group is then added next to
-every logic cell that is not covered. The stage's report gives the position,
-the tile use and the free tracks of every group.
+The stage runs after global placement, when the logic has its place. Cells
+that global placement leaves over a macro or a blocked channel are not yet
+legal, so they are not counted, and the spare check judges the cover again on
+the final layout. The stage routes the placed design globally once, only to
+read the router's use of M2 to M5. It sums the free tracks over tiles of 10 by
+10 of the router's 0.57 um cells (5.7 um square), and marks as crowded the
+tenth of the tiles with logic that have the fewest. A position's figure is
+that of the most crowded tile under it. Within its 3.5 um reach of the
+square's centre, or else of the centroid of the square's logic when the centre
+lies on a macro or a channel, a group takes the legal position off the crowded
+tiles with the most free tracks. Only where every position in reach is
+crowded does it take a crowded one, and the report marks it. The stage then
+adds a group at the nearest free place to the first cell that no group covers,
+until none is left. The stage's report gives the position, the tile use and
+the free tracks of every group.
 
 Connections and naming
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -764,8 +782,10 @@ Connections and naming
 Every input of a spare is tied to one of its group's two TIELOx1 cells, and
 every output is left open. No spare is on a scan chain or a clock net. A spare
 flop's CLK, SE, SI and D are tied. Every spare, tie cell and tie net is named
-``spare_g<group>_<kind><index>`` (``spare_g07_nand2_1``), so that a later
-frozen table can except ``spare*``.
+``spare_g<group>_<cell>_<index>`` (``spare_g07_nand2x1_1``, with the tie cells
+and their nets ``spare_g07_tie_0`` and ``spare_g07_tie_1``), so that a later
+frozen table can except ``spare*``. A spare flop with a tied clock is an
+unclocked register to the timer, with no unconstrained endpoint.
 
 The spares are placed FIXED and marked dont_touch, so that no repair sizes,
 buffers, moves or removes them. The scan stitcher and the floorplan check leave
