@@ -273,7 +273,8 @@ cases numbered from 24.
        a tie net.
      - minor
      - The plan gives about 26 fF a tie. The spare check holds every tie net
-       to at most 31 inputs, because nothing else checks it.
+       to at most 33 inputs (the rows split the 62 inputs 29 and 33), because
+       nothing else checks it.
      - ``make check-spare-cells``, ``make check-spare-cells-bad``
    * - 30
      - The worked example is short of two nets. The RTL refuses a write on

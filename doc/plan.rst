@@ -645,9 +645,9 @@ repair inserts.
      - ties of the group's inputs
 
 A group holds 26 spares and 2 tie cells, 12.26 um of row (3.31 um2). Its 62
-inputs are split between the two tie cells, 31 inputs or about 26 fF a tie at
-SS. The kit gives TIELOx1 no capacitance limit and no check bounds a tie net,
-so the spare check holds every tie net to 31 inputs at most.
+inputs are split between the two tie cells by row, 29 and 33 inputs, about
+26 fF a tie at SS. The kit gives TIELOx1 no capacitance limit and no check
+bounds a tie net, so the spare check holds every tie net to 33 inputs at most.
 
 The scan flop SDFHx1 has no reset pin and only a QN output. A spare flop that
 is used takes its synchronous reset through a spare gate in front of D, as the

@@ -252,7 +252,7 @@ proc place_group {number position} {
         set row_y [expr {$y + $row * $row_height}]
         set orient [lindex [lindex [dict get $rows $row_y] 0] 2]
         set tie [odb::dbInst_create $block $tie_master ${group}_tie_$row]
-        set net [odb::dbNet_create $block ${group}_tie_$row]
+        set net [odb::dbNet_create $block ${group}_tie_${row}_net]
         [$tie findITerm L] connect $net
         set x $x0
         foreach cell [concat [list [list $tie_master 0 $row]] [lindex $rows_of_group $row]] {
