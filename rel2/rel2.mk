@@ -66,3 +66,24 @@ release-checksums-bad: gds
 .PHONY: release-checksum-swapped
 release-checksum-swapped:
 	$(call release_checksum,1.0.1,$(RESULTS)/6_final.def,$(RELEASE_1_1_DEF_MD5))
+
+# The final layout with its spare groups marked, for the run record
+REL2_PICTURE = runs/pictures/cva_rel2_spares.svg
+
+.PHONY: rel2-picture
+rel2-picture: rel2-gds scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(REL2_RESULTS)/6_final.def --out $(REL2_PICTURE) \
+	    --title "release 2.0 with its spare groups (scripts/spare_picture.py on the final DEF of commit $$(git rev-parse --short HEAD))"
+
+# Sign off release 2.0: the checksum run of the earlier releases, sign-off's run of
+# its configuration, the own checks with the spare and abstract checks, the views
+# against flat timing and the bench on the final netlist. Every verdict is printed
+# before the target fails.
+rel2-signoff: release-checksums rel2-handoff
+	@status=0; \
+	$(REL2_SIGNOFF) || status=1; \
+	for target in rel2-own-checks rel2-check-views rel2-bench-final; do \
+		if $(MAKE) --no-print-directory $$target; then echo "rel2-signoff: $$target passed"; \
+		else echo "rel2-signoff: $$target FAILED"; status=1; fi; \
+	done; \
+	exit $$status
