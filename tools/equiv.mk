@@ -15,6 +15,11 @@ define equiv_prove
 	    if [ $$status -ne 0 ]; then echo "equiv: FAIL in $(notdir $(1)) (exit $$status)"; exit 1; fi
 endef
 
+# A layout with spare cells holds flops that nothing reads. EQUIV_SPARES=1 lets the
+# placed proof take them as spares, and the proof must then find every other
+# register of the synthesized netlist.
+EQUIV_SPARES ?=
+
 # The placed netlist is proved in two steps that chain: the RTL against the synthesized
 # netlist, guided by synthesis's stages, and that netlist against the placed one,
 # register by register. One proof from the RTL to the placed netlist ran past 25 minutes.
@@ -56,6 +61,7 @@ equiv: $(DONE)/place
 	   echo "clock: [core_clk, cfg_clk]"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   $(if $(EQUIV_SPARES),echo "unread: spare";) \
 	   echo "budget_wall_s: 1200"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: out/report.json"; \
@@ -65,3 +71,17 @@ equiv: $(DONE)/place
 	@echo "equiv: proving the placed netlist against the synthesized netlist"
 	$(call equiv_prove,$(EQUIV_DIR)/place)
 	@echo "equiv: PASS"
+
+# Show the placed proof failing on the placed netlist with one gate changed: the
+# buffer in front of res_tdata[0] made an inverter
+.PHONY: equiv-bad
+equiv-bad: equiv tests/cases/equiv_gate_changed.py
+	@rm -rf $(EQUIV_DIR)/bad && mkdir -p $(EQUIV_DIR)/bad/in $(EQUIV_DIR)/bad/out
+	cp $(EQUIV_DIR)/place/in/synth.v $(EQUIV_DIR)/place/job.yaml $(EQUIV_DIR)/bad/in/
+	mv $(EQUIV_DIR)/bad/in/job.yaml $(EQUIV_DIR)/bad/job.yaml
+	python3 tests/cases/equiv_gate_changed.py $(EQUIV_DIR)/place/in/placed.v $(EQUIV_DIR)/bad/in/placed.v
+	@if cmp -s $(EQUIV_DIR)/place/in/placed.v $(EQUIV_DIR)/bad/in/placed.v; then \
+	    echo "equiv-bad: the change matched nothing in the placed netlist"; exit 1; fi
+	@cd $(EQUIV_DIR)/bad && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; tail -1 out/verdict.txt; \
+	    if [ $$status -eq 1 ]; then echo "equiv-bad: the proof failed on the changed gate, as it must"; \
+	    else echo "equiv-bad: the proof exited $$status on the changed gate, not 1"; exit 1; fi
