@@ -199,7 +199,9 @@ Each was built into a copy of the patched source and run through
    * - 30: bit 19 of the next value of ``sum_v`` inverted in ``cva_project``
      - It changes no tap request and no result (see below).
      - All twenty runs pass. A bit 19 inverted at the load alone fails every
-       run that projects, at request 1 of its first tile.
+       run that projects, at request 1 of its first tile. ``make
+       proof-mutants`` proves that the mutant changes no output where it is
+       taken.
 
 Sign-off inverts bit 19 at the output of the load multiplexer of ``sum_v``, so
 the flop inverts the bit when the V sum is loaded and again at every datapath
@@ -215,12 +217,19 @@ that no camera sees, the tap address and descriptor of samples that are not
 found. These are never presented with ``tap_valid`` or pushed, so no bench
 can see them.
 
-The mutant proof of the projection unit (``scripts/prove_mutant.sh``) gives no
-verdict on this mutant. It compares ``tap_addr`` and ``descriptor`` in every
-cycle, and the V sum's copies stay apart at the multiplier after an abort, so
-signal correspondence cannot pair the sample stages. After 600 s it had
-neither proved the mutant nor found the counterexample of the load-only
-mutant, and a run of 1,200 s on the mutant had no verdict either.
+The first mutant proof of the projection unit gave no verdict on this mutant.
+It compares ``tap_addr`` and ``descriptor`` in every cycle, and the V sum's
+copies stay apart at the multiplier after an abort, so signal correspondence
+cannot pair the sample stages. It ran 1,200 s without a verdict. The mutant is
+now proved on a second miter, which compares each output of ``cva_project``
+where its consumer takes it (Testbench, section "Mutant proofs"), by
+k-induction of depth 12 with invariants that the same run proves. It ends with
+PASS after about 40 s in ``make proof-mutants``
+(``tests/cases/sum_v_bit19_hold.patch``). In ``make proof-mutants-bad`` the
+same proof fails after 70 to 90 s on ``tests/cases/sum_v_bit19_load.patch``, which
+inverts bit 19 at the load only. Its trace breaks the invariant that the copies
+agree when the multiplier reads the V sum, at step 11, the first such read
+after the reset.
 
 The bench's scenes are not too shallow to see a change of the V sum. The
 projection scales V as the V sum times 2^16 over the depth sum. The depth sums

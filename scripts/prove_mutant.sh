@@ -1,17 +1,41 @@
 #!/usr/bin/env bash
 # Mutant proof of the projection unit
 #
-# Usage: prove_mutant.sh PATCH EXPECT FOLDER SECONDS
+# Usage: prove_mutant.sh PATCH EXPECT FOLDER SECONDS [MITER]
 # PATCH is a patch of tests/cases/ applied to a copy of the RTL, and EXPECT is the
 # verdict that counts as a pass (PASS for a harmless mutant, FAIL for one that
-# changes an output). Anything else, a time-out included, fails.
+# changes an output). Anything else, a time-out included, fails. MITER is outputs
+# (every output in every cycle, the default) or observed (each output where it is
+# taken), which also needs MITER_APART.
 
 set -u
 patch_file=$1
 expect=$2
 folder=$3
 seconds=$4
+miter=${5:-outputs}
 name=$(basename "$patch_file" .patch)
+
+case $miter in
+    outputs)
+        miter_top=cva_project_miter
+        sby_file=tb/mutant_proof.sby
+        unset MITER_APART
+        ;;
+    observed)
+        miter_top=cva_project_observe_miter
+        sby_file=tb/mutant_observe.sby
+        if [ -z "${MITER_APART:-}" ]; then
+            echo "prove: $name: the observed miter needs MITER_APART"
+            exit 1
+        fi
+        ;;
+    *)
+        echo "prove: $name: no miter named $miter"
+        exit 1
+        ;;
+esac
+sby_name=$(basename "$sby_file" .sby)
 
 rm -rf "$folder"
 mkdir -p "$folder/proof"
@@ -24,10 +48,11 @@ if ! patch -s -p1 -d "$folder" < "$patch_file"; then
 fi
 
 # Build the miter with the shared start state
-echo "prove: $name: building the miter"
-if ! MITER_REFERENCE=rtl/cva_project.sv \
+echo "prove: $name: building the $miter miter"
+if ! MITER_TOP=$miter_top \
+     MITER_REFERENCE=rtl/cva_project.sv \
      MITER_MUTANT="$folder/rtl/cva_project.sv" \
-     MITER_SUPPORT="rtl/cva_clock_gate.sv tb/proof_cells.sv tb/cva_project_miter.sv" \
+     MITER_SUPPORT="rtl/cva_clock_gate.sv tb/proof_cells.sv tb/$miter_top.sv" \
      MITER_DIR="$folder" MITER_OUTPUT="$folder/proof/miter.il" \
      yosys -Q -y scripts/mutant_miter.py > "$folder/miter.log" 2>&1; then
     echo "prove: $name: the miter did not build ($(grep -m 1 -E 'ERROR|mutant_miter: [a-z]' "$folder/miter.log"))"
@@ -37,12 +62,12 @@ grep '^mutant_miter:' "$folder/miter.log" | sed "s/^mutant_miter:/prove: $name:/
 
 # Run the model checker under a time limit
 echo "prove: $name: proving, at most $seconds s"
-cp tb/mutant_proof.sby "$folder/proof/"
+cp "$sby_file" "$folder/proof/"
 start=$(date +%s)
-( cd "$folder/proof" && timeout "$seconds" sby -f mutant_proof.sby > sby.log 2>&1 )
+( cd "$folder/proof" && timeout "$seconds" sby -f "$sby_name.sby" > sby.log 2>&1 )
 code=$?
 elapsed=$(( $(date +%s) - start ))
-verdict=$(cut -d ' ' -f 1 "$folder/proof/mutant_proof/status" 2>/dev/null)
+verdict=$(cut -d ' ' -f 1 "$folder/proof/$sby_name/status" 2>/dev/null)
 if [ $code -eq 124 ]; then
     verdict=TIMEOUT
 fi
