@@ -60,9 +60,13 @@ foreach db_net [sta::find_all_clk_nets] {
     }
 }
 
-# The register clock pins that timing knows, so that the list can be held to them
+# The register clock pins that timing knows, so that the list can be held to them.
+# Spare flops have their clock pins tied, so they are left out.
 set register_pins 0
 foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} {
+        continue
+    }
     incr register_pins
     if {![dict exists $seen [get_full_name $pin]]} {
         puts $out "missing [get_full_name $pin]"
