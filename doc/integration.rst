@@ -62,15 +62,18 @@ the block is built so that its registers are clocked together with the
 the block's timing between the clocks.
 
 Balance the SoC's clock tree against the block's insertion delay, the mean
-arrival at its registers from the clock pin. The ``make signoff`` run of release
-1.0.1 (a clean checkout of commit 91cf956) measured:
+arrival at its registers from the clock pin. The figures below are the
+router's clock report (``clock_report.txt``, written by ``make clock-report``
+and the skew check from the routed database) of the ``make signoff`` run of a
+clean checkout of commit b7483dd, which rebuilt release 1.0.1 with its
+recorded final DEF. The spread is the own skew check's, from the same run.
+Release 1.1's figures are in the section "Release 1.1".
 
 ======  ================  ================  ==================================
 corner  ``core_clk``      ``cfg_clk``       spread over both clocks (own check)
 ======  ================  ================  ==================================
-SS      349.1 ps          354.4 ps          47.7 ps
-TT      249.8 ps          273.7 ps          not measured
-FF      196.7 ps          230.3 ps          53.7 ps
+SS      345.0 ps          355.3 ps          47.7 ps
+FF      196.4 ps          233.1 ps          53.7 ps
 ======  ================  ================  ==================================
 
 The ``cfg_clk`` figures count from its pin, so they sit on top of the 50 ps to
@@ -303,8 +306,7 @@ spread over both clocks at FF (own check)   53.7 ps          54.2 ps
 cell area                                   10,421 um2       10,443 um2
 ==========================================  ===============  ===============
 
-The arrivals in that table come from the router's clock report, which reads
-its own extraction and gives up to 4 ps less than the insertion delays in the
-clock table above, so add its changes to that table. Power (99.8 mW) and the
+The arrivals in that table come from the router's clock report of the same
+run, as those of the clock table above do. Power (99.8 mW) and the
 static IR drop (0.70%) are unchanged, and setup and hold moved by 0.2 ps at
 most.
