@@ -174,3 +174,4 @@ Records
 * Release 1.0
 * Release 1.0.1
 * Release 1.1 ECO layout
+* Release 2.0 (in progress)
