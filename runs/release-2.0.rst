@@ -92,6 +92,20 @@ the spare flops for register clock pins on no clock net, and now leaves
 ``spare_*`` pins out. The own clock wiring check found three trunk segments on
 M2 and M3 away from the pins of their nets in the new tree, which is open.
 
+A full run on the rebuilt layout (commit 3eb68f6, 18 min 20 s) passed 29
+checks, frozen, equivalence and gate simulation included, and failed only the
+record check:
+
+::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cva_rel2: run once with --record, and commit it
+   SIGNOFF FAIL cva_rel2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Both misses stand in signoff/pending. Its own checks passed every check but
+the clock wiring one. Setup, hold and cell area were those of the first run;
+power was 99.7 mW.
+
 Before and after
 ----------------
 
@@ -103,16 +117,18 @@ figure                              release 1.1      release 2.0
 placed instances (no fill or taps)  75,256           76,527
 spares and tie cells                none             1,300 and 100, 165.5 um2
 utilization at the floorplan        51.7%            52.05% with spares
-setup at SS                         +64.0 ps         +29.6 ps (b966aa2)
-hold at SS and FF                   +23.0, +4.9 ps   +6.9 ps (b966aa2)
-cell area                           10,443 um2       10,589 um2 (b966aa2)
+setup at SS                         +64.0 ps         +29.6 ps (3eb68f6)
+hold at SS and FF                   +23.0, +4.9 ps   +6.9 ps (3eb68f6)
+cell area                           10,443 um2       10,589 um2 (3eb68f6)
+power                               99.8 mW          99.7 mW (3eb68f6)
 ==================================  ===============  =========================
 
 Not yet run or not yet met
 --------------------------
 
-* Sign-off of the rebuilt layout, its own checks and the bench on its final
-  netlist. The own clock wiring check fails (three trunk segments).
+* The record check (no row for release 2.0) and the own clock wiring check
+  (three trunk segments), and the bench on the final netlist outside
+  sign-off's gate simulation.
 * The clean-checkout ``make signoff`` and ``signoff run --release``.
 * The equivalence proof of the placed netlist with the spare flops taken as
   unread registers, and its failing run on one changed gate (``equiv-bad``):
