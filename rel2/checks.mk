@@ -1,17 +1,10 @@
 # Own checks of release 2.0
 
-REL2_DIR ?= build/rel2/flow
-REL2_RESULTS = $(REL2_DIR)/results/asap7/cva/base
-REL2_REPORTS = $(REL2_DIR)/reports/asap7/cva/base
-REL2_CHECKS_DIR ?= build/rel2/checks
-REL2_HANDOFF_DIR ?= build/rel2/handoff
-ECO_HANDOFF_DIR ?= build/eco/handoff
-ECO_RESULTS_DEF ?= build/eco/flow/results/asap7/cva/base/6_final.def
-
 .PHONY: check-spare-cells check-spare-cells-bad check-lef-match check-lef-match-bad
 
-# These checks read the results as they stand, so that no check starts a layout run.
-# A missing input makes the scripts fail.
+# The folders are those of rel2/rel2.mk and eco/. These checks read the results as
+# they stand, so that no check starts a layout run. A missing input makes the
+# scripts fail.
 
 # Spare cells
 
@@ -30,7 +23,7 @@ check-spare-cells: scripts/check_spare_cells.py
 # its south-west group, and on release 2.0 with one spare input open
 check-spare-cells-bad: scripts/check_spare_cells.py tests/cases/remove_spare_group.py tests/cases/spare_input_open.py
 	@mkdir -p $(REL2_SPARE_DIR)
-	$(call expect_failure,check-spare-cells-bad,$(call rel2_logged,$(REL2_SPARE_CHECK) --def $(ECO_RESULTS_DEF),$(REL2_SPARE_DIR)/release_1_1.log),release 1.1's final DEF)
+	$(call expect_failure,check-spare-cells-bad,$(call rel2_logged,$(REL2_SPARE_CHECK) --def $(ECO_RESULTS)/6_final.def,$(REL2_SPARE_DIR)/release_1_1.log),release 1.1's final DEF)
 
 	python3 tests/cases/remove_spare_group.py $(REL2_SPARE_DEF) $(REL2_SPARE_DIR)/group_removed.def southwest
 	@if cmp -s $(REL2_SPARE_DEF) $(REL2_SPARE_DIR)/group_removed.def; then \

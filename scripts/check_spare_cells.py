@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import box  # noqa: E402
+
 LEF_FOLDER = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 KIT_LEFS = [os.path.join(LEF_FOLDER, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 SPARE_NAME = re.compile(r"^spare_g(\d{2,})_([a-z][a-z0-9]*?)_?(\d+)$")
@@ -189,11 +192,8 @@ def read_chains(path):
 
 
 def centre(cells, master, place):
-    width, height = cells[master]["size"]
-    x, y, orient = place
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return x + width / 2, y + height / 2
+    x0, y0, x1, y1 = box(cells, master, place)
+    return (x0 + x1) / 2, (y0 + y1) / 2
 
 
 def short(master):
