@@ -77,8 +77,8 @@ equiv: $(DONE)/place
 .PHONY: equiv-bad
 equiv-bad: equiv tests/cases/equiv_gate_changed.py
 	@rm -rf $(EQUIV_DIR)/bad && mkdir -p $(EQUIV_DIR)/bad/in $(EQUIV_DIR)/bad/out
-	cp $(EQUIV_DIR)/place/in/synth.v $(EQUIV_DIR)/place/job.yaml $(EQUIV_DIR)/bad/in/
-	mv $(EQUIV_DIR)/bad/in/job.yaml $(EQUIV_DIR)/bad/job.yaml
+	cp $(EQUIV_DIR)/place/in/synth.v $(EQUIV_DIR)/bad/in/
+	cp $(EQUIV_DIR)/place/job.yaml $(EQUIV_DIR)/bad/
 	python3 tests/cases/equiv_gate_changed.py $(EQUIV_DIR)/place/in/placed.v $(EQUIV_DIR)/bad/in/placed.v
 	@if cmp -s $(EQUIV_DIR)/place/in/placed.v $(EQUIV_DIR)/bad/in/placed.v; then \
 	    echo "equiv-bad: the change matched nothing in the placed netlist"; exit 1; fi
