@@ -3,7 +3,7 @@
 CI_DIR = build/ci
 CI_SIGNOFF = signoff run signoff/cva.toml
 
-.PHONY: ci ci-function ci-early ci-rel2
+.PHONY: ci ci-function ci-early
 ci: ci-function ci-eco bench bench-mutants-bad proof-mutants proof-mutants-bad ci-flow equiv ci-early check-floorplan-bad
 	@echo "ci: PASS"
 
@@ -16,13 +16,6 @@ ci-function:
 ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
-
-# Release 2.0's flow through placement with its spares, the checks of the placed
-# design, the equivalence proof and its failing run, and the early sign-off. It is
-# not yet part of ci, because it has not been run to its end.
-ci-rel2: $(ECO_SRC)/.applied
-	@$(MAKE) --no-print-directory ci-flow equiv equiv-bad ci-early check-floorplan-bad $(REL2) EQUIV_SPARES=1 \
-	    FLOORPLAN_SETTINGS="flow/config.mk rel2/config.mk" CI_SIGNOFF="signoff run signoff/cva_rel2.toml"
 
 # Full sign-off, outside CI, of release 1.0.1 and of release 1.1: the layout to GDS,
 # the hand-off views, the command and the project's own checks, then the same for

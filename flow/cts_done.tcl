@@ -312,6 +312,87 @@ foreach gate $gates {
     }
     puts "cts_done: [$gate getName] and [$feed getName] abut [$buffer getName]"
 }
+
+# With CVA_CFG_DELAY_ABUT set, abut the delay chain at the cfg_clk root in one row,
+# in order, each output beside the next input, at the free span nearest its first
+# buffer. Left to legalization, two stages landed 1.1 um apart in adjacent rows, and
+# the router joined them on M2 and M3 beyond pin access.
+if {[info exists ::env(CVA_CFG_DELAY_ABUT)] && $::env(CVA_CFG_DELAY_ABUT)} {
+    set chain [lmap stage [lsort -integer [lmap inst [$block getInsts] {
+        expr {[regexp {^clkbuf_cfg_delay_(\d+)$} [$inst getName] -> stage] ? $stage : [continue]}
+    }]] { $block findInst clkbuf_cfg_delay_$stage }]
+    set width 0
+    foreach inst $chain {
+        incr width [[$inst getMaster] getWidth]
+    }
+    lassign [[lindex $chain 0] getLocation] x y
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    # Spans that the chain must not cover: every cell that legalization will not move
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [$inst isBlock]} {
+            lappend held [$inst getBBox]
+        }
+    }
+    # With CVA_CLOCK_TRUNK_SPACING set, the chain's output keeps that far from the
+    # pins that it drives, as the trunk-fed buffers do (flow/trunk_sinks.tcl)
+    set spacing 0
+    if {[info exists ::env(CVA_CLOCK_TRUNK_SPACING)] && $::env(CVA_CLOCK_TRUNK_SPACING) ne ""} {
+        set spacing [ord::microns_to_dbu $::env(CVA_CLOCK_TRUNK_SPACING)]
+    }
+    set chain_loads [lmap iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getBBox] : [continue]}
+    }]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        set row_cost [expr {abs($row_y - $y)}]
+        if {$best ne "" && $row_cost >= $best_cost} {
+            continue
+        }
+        set row_held [lmap b $held { expr {[$b yMin] < [$box yMax] && [$b yMax] > $row_y ? [list [$b xMin] [$b xMax]] : [continue]} }]
+        for {set sites 0} {$sites <= 400} {incr sites} {
+            set cost [expr {$row_cost + $sites * $site_width}]
+            if {$best ne "" && $cost >= $best_cost} {
+                break
+            }
+            set found 0
+            foreach new_x [list [expr {$x + $sites * $site_width}] [expr {$x - $sites * $site_width}]] {
+                set snapped [expr {[$box xMin] + (($new_x - [$box xMin]) / $site_width) * $site_width}]
+                set far 1
+                foreach load $chain_loads {
+                    if {abs(($snapped + $width) - ([$load xMin] + [$load xMax]) / 2) +
+                        abs($row_y + [$box dy] / 2 - ([$load yMin] + [$load yMax]) / 2) < $spacing} {
+                        set far 0
+                    }
+                }
+                if {$far && $snapped >= [$box xMin] && $snapped + $width <= [$box xMax] &&
+                    ![spans_meet $row_held $snapped [expr {$snapped + $width}]]} {
+                    set best [list $snapped $row_y [$row getOrient]]
+                    set best_cost $cost
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "cts_done: no free span for the cfg_clk delay chain"
+    }
+    lassign $best x y orient
+    foreach inst $chain {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend abutted $inst
+        incr x [[$inst getMaster] getWidth]
+    }
+    puts "cts_done: [llength $chain] cfg_clk delay buffers abut in one row at ([ord::dbu_to_microns [lindex $best 0]], [ord::dbu_to_microns $y])"
+}
 global_connect
 detailed_placement
 foreach inst [concat $cleared $abutted] {

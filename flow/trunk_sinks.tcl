@@ -78,6 +78,49 @@ proc trunk_pin_clear {keepouts inst iterms x y} {
             return 0
         }
     }
+    return [trunk_pin_apart $inst $iterms $x $y]
+}
+
+# With CVA_CLOCK_TRUNK_SPACING (um) set, tell whether each trunk pin of a tree
+# buffer at (x, y) lies at least that far (Manhattan, centre to centre) from the
+# pins of the other tree buffers on its net, the driver and the other loads. The
+# router reaches pins below the trunk layers, and where two pins of a trunk net lay
+# within 1 um to 4.6 um of each other, it joined them there (M3 and M5 over up to
+# 4 um) and left the trunk above: three to six such segments in each of four
+# layouts, at no spacing, at 4 um for drivers and loads or for all pins, and at
+# 6 um with the narrower search. At 6 um with the search below twice as wide, none
+# was left.
+# Only the tree builder's own buffers count (clkbuf_<level>_ and clkbuf_leaf_): the
+# buffers that this flow places beside macros, mouths and gates stand where they
+# are on purpose.
+proc tree_builder_buffer {inst} {
+    return [regexp {^clkbuf_(leaf_)?[0-9]+_} [$inst getName]]
+}
+
+proc trunk_pin_apart {inst iterms x y} {
+    if {![info exists ::env(CVA_CLOCK_TRUNK_SPACING)] || $::env(CVA_CLOCK_TRUNK_SPACING) eq "" ||
+        ![tree_builder_buffer $inst]} {
+        return 1
+    }
+    set spacing [ord::microns_to_dbu $::env(CVA_CLOCK_TRUNK_SPACING)]
+    set master [$inst getMaster]
+    set origin [lindex [$master getOrigin] 0]
+    foreach iterm $iterms {
+        set pin [[$iterm getMTerm] getBBox]
+        set pin_x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2 - $origin}]
+        set pin_y [expr {$y + [$master getHeight] / 2}]
+        foreach other [[$iterm getNet] getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || ![tree_builder_buffer $other_inst] ||
+                ([$iterm isOutputSignal] && [$other isOutputSignal])} {
+                continue
+            }
+            set box [$other getBBox]
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) < $spacing} {
+                return 0
+            }
+        }
+    }
     return 1
 }
 
@@ -108,6 +151,14 @@ proc clear_trunk_buffers {} {
         }
     }
 
+    # Search ten rows and 200 sites each way; with the spacing rule, twice as far,
+    # which left 18 buffers short of a clear spot after repair, against 36
+    set row_steps 20
+    set site_steps 200
+    if {[info exists ::env(CVA_CLOCK_TRUNK_SPACING)] && $::env(CVA_CLOCK_TRUNK_SPACING) ne ""} {
+        set row_steps 40
+        set site_steps 400
+    }
     set moved {}
     foreach {inst iterms} [trunk_fed_buffers] {
         lassign [$inst getLocation] x y
@@ -118,14 +169,14 @@ proc clear_trunk_buffers {} {
 
         # Search rows outward, and sites outward in each row, for the nearest spot
         set best ""
-        for {set step 0} {$step <= 20} {incr step} {
+        for {set step 0} {$step <= $row_steps} {incr step} {
             set row_step [expr {$step % 2 ? ($step + 1) / 2 : -$step / 2}]
             set new_y [expr {$y + $row_step * $row_height}]
             set row_cost [expr {abs($row_step) * $row_height}]
             if {![dict exists $rows $new_y] || ($best ne "" && $row_cost >= $best_cost)} {
                 continue
             }
-            for {set sites 0} {$sites <= 200} {incr sites} {
+            for {set sites 0} {$sites <= $site_steps} {incr sites} {
                 set cost [expr {$row_cost + $sites * $site_width}]
                 if {$best ne "" && $cost >= $best_cost} {
                     break

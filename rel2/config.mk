@@ -16,3 +16,9 @@ export CVA_SPARE_TIE = TIELOx1_ASAP7_75t_R
 export CVA_SPARE_COVER = 30
 export CVA_SPARE_PITCH = 23
 export CVA_SPARE_WINDOW = 3.5
+
+# Clock trunks: the tree buffers on a trunk net at least 6 um apart, and the cfg_clk
+# delay chain abutted in one row, 6 um from its loads, so that the router joins no
+# two trunk pins below M6 beyond pin access
+export CVA_CLOCK_TRUNK_SPACING = 6
+export CVA_CFG_DELAY_ABUT = 1

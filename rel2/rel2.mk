@@ -87,3 +87,11 @@ rel2-signoff: release-checksums rel2-handoff
 		else echo "rel2-signoff: $$target FAILED"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Release 2.0's flow through placement with its spares, the checks of the placed
+# design, the equivalence proof of the placed netlist and its failing run on one
+# changed gate, and the early sign-off
+.PHONY: ci-rel2
+ci-rel2: $(ECO_SRC)/.applied
+	@$(MAKE) --no-print-directory ci-flow equiv equiv-bad ci-early check-floorplan-bad $(REL2) EQUIV_SPARES=1 \
+	    FLOORPLAN_SETTINGS="flow/config.mk rel2/config.mk" CI_SIGNOFF="signoff run signoff/cva_rel2.toml"
