@@ -13,6 +13,21 @@ if {[string match flat* $session]} {
     set ::env(SIGNOFF_MODE) func
     set ::env(SIGNOFF_ROLE) $::env(CVA_VIEW_ROLE)
     set ::clock_tree_built 1
+
+    # The raw flat timing drives the clock pins as the top does, ideally: the
+    # sign-off constraints put the data inputs' driving cell on the clock ports too,
+    # and its delay, derated early for the launch and late for the capture, and its
+    # slew down the tree cost every port about 4 ps at SS that the top, with no
+    # driver on its clocks, cannot show.
+    if {$session eq "flat_raw"} {
+        rename set_driving_cell sdc_set_driving_cell
+        proc set_driving_cell {args} {
+            set ports [lmap port [lindex $args end] {
+                expr {[get_full_name $port] in {core_clk cfg_clk} ? [continue] : $port}
+            }]
+            sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+        }
+    }
     source $::env(CVA_SDC)
 
     # Drop the common clock path credit for the raw flat timing. The top has the
