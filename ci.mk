@@ -17,12 +17,18 @@ ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
-# Full sign-off, outside CI, of release 1.0.1 and of release 1.1: the layout to GDS,
+# Full sign-off, outside CI, of release 2.0: the checksum run of releases 1.0.1
+# and 1.1, release 2.0's layout to GDS and its views, the command on its
+# configuration, the own checks with the spare and abstract checks, the views
+# against flat timing and the bench on the final netlist (rel2/rel2.mk).
+.PHONY: signoff signoff-1.x
+signoff: rel2-signoff
+
+# Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,
 # the hand-off views, the command and the project's own checks, then the same for
-# the ECO on release 1.0.1's routed database. Its failures are the next work.
-.PHONY: signoff
+# the ECO on release 1.0.1's routed database.
 # Every verdict is printed before the target fails, so make -i is never needed.
-signoff: gds handoff
+signoff-1.x: gds handoff
 	@status=0; \
 	signoff run signoff/cva.toml || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -9,8 +9,8 @@ REL2 = FLOW_DIR=$(REL2_DIR) LAYOUT_CONFIG=rel2/config.mk LAYOUT_SETTINGS=rel2/co
     LAYOUT_INPUTS="flow/global_place_spares.tcl flow/spares.tcl" \
     RTL_FILES="$(ECO_RTL_FILES)"
 
-.PHONY: rel2-synth rel2-floorplan rel2-place rel2-cts rel2-route rel2-gds
-rel2-synth rel2-floorplan rel2-place rel2-cts rel2-route rel2-gds: rel2-%: $(ECO_SRC)/.applied
+.PHONY: rel2-synth rel2-floorplan rel2-place rel2-cts rel2-route rel2-gds rel2-clock-report
+rel2-synth rel2-floorplan rel2-place rel2-cts rel2-route rel2-gds rel2-clock-report: rel2-%: $(ECO_SRC)/.applied
 	@$(MAKE) --no-print-directory $* $(REL2)
 
 # Own checks, hand-off views and sign-off
@@ -76,13 +76,13 @@ rel2-picture: rel2-gds scripts/spare_picture.py
 	    --title "release 2.0 with its spare groups (scripts/spare_picture.py on the final DEF of commit $$(git rev-parse --short HEAD))"
 
 # Sign off release 2.0: the checksum run of the earlier releases, sign-off's run of
-# its configuration, the own checks with the spare and abstract checks, the views
-# against flat timing and the bench on the final netlist. Every verdict is printed
-# before the target fails.
+# its configuration, the clock report (latency, skew and clock wire by layer), the
+# own checks with the spare and abstract checks, the views against flat timing and
+# the bench on the final netlist. Every verdict is printed before the target fails.
 rel2-signoff: release-checksums rel2-handoff
 	@status=0; \
 	$(REL2_SIGNOFF) || status=1; \
-	for target in rel2-own-checks rel2-check-views rel2-bench-final; do \
+	for target in rel2-clock-report rel2-own-checks rel2-check-views rel2-bench-final; do \
 		if $(MAKE) --no-print-directory $$target; then echo "rel2-signoff: $$target passed"; \
 		else echo "rel2-signoff: $$target FAILED"; status=1; fi; \
 	done; \
