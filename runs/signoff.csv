@@ -33,3 +33,20 @@ cva_eco,setup_slack_ns,0.064007
 cva_eco,synth_cells,54639
 cva_eco,timed_endpoints,51343
 cva_eco,wire_length_um,493263
+cva_rel2,bench_cycles,147863
+cva_rel2,bench_head_cycles,36870
+cva_rel2,bench_lanes,16
+cva_rel2,cell_area_um2,10569.5
+cva_rel2,core_area_um2,46773.1
+cva_rel2,die_area_um2,48776.5
+cva_rel2,excepted_endpoints,6096
+cva_rel2,exceptions,17
+cva_rel2,head_cycles_at_32_lanes,20486
+cva_rel2,hold_slack_ns,0.00427
+cva_rel2,max_delays_ns,13.75
+cva_rel2,period_ns,1.25
+cva_rel2,power_mw,99.6533
+cva_rel2,setup_slack_ns,0.023344
+cva_rel2,synth_cells,54639
+cva_rel2,timed_endpoints,51342
+cva_rel2,wire_length_um,492590
