@@ -15,9 +15,13 @@ define equiv_prove
 	    if [ $$status -ne 0 ]; then echo "equiv: FAIL in $(notdir $(1)) (exit $$status)"; exit 1; fi
 endef
 
-# A layout with spare cells holds flops that nothing reads. EQUIV_SPARES=1 lets the
-# placed proof take them as spares, and the proof must then find every other
-# register of the synthesized netlist.
+# A layout with spare cells holds flops that nothing reads, which the placed proof
+# would take for registers that the synthesized netlist lacks. With EQUIV_SPARES=1
+# the spare and tie cells are taken out of the placed netlist first, and only where
+# no net of theirs touches the logic or a port (scripts/drop_spares.py); the proof
+# then compares every other register one to one, as without spares. The checker's
+# own setting for unread registers (unread: spare) asks every register of the
+# netlist to have a reset, and 11,496 of this design's 11,899 have none.
 EQUIV_SPARES ?=
 
 # The placed netlist is proved in two steps that chain: the RTL against the synthesized
@@ -35,6 +39,7 @@ equiv: $(DONE)/place
 	CVA_ODB=$(abspath $(RESULTS)/3_place.odb) CVA_NETLIST=$(EQUIV_DIR)/placed.v \
 	    $(LAYOUT_SHELL) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	python3 scripts/drop_ports.py --top cva --port scan_out $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/place/in/placed.v
+	$(if $(EQUIV_SPARES),python3 scripts/drop_spares.py --top cva $(EQUIV_DIR)/place/in/placed.v $(EQUIV_DIR)/place/in/placed.v)
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
@@ -61,7 +66,6 @@ equiv: $(DONE)/place
 	   echo "clock: [core_clk, cfg_clk]"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
-	   $(if $(EQUIV_SPARES),echo "unread: spare";) \
 	   echo "budget_wall_s: 1200"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: out/report.json"; \
@@ -85,3 +89,13 @@ equiv-bad: equiv tests/cases/equiv_gate_changed.py
 	@cd $(EQUIV_DIR)/bad && eqcheck --config job.yaml > out/verdict.txt 2>&1; status=$$?; tail -1 out/verdict.txt; \
 	    if [ $$status -eq 1 ]; then echo "equiv-bad: the proof failed on the changed gate, as it must"; \
 	    else echo "equiv-bad: the proof exited $$status on the changed gate, not 1"; exit 1; fi
+
+# Show the spares' removal refusing a placed netlist in which one spare inverter's
+# output joins a logic net
+.PHONY: drop-spares-bad
+drop-spares-bad: equiv tests/cases/spare_drives_logic.py
+	@mkdir -p $(EQUIV_DIR)/spares_bad
+	python3 scripts/drop_ports.py --top cva --port scan_out $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/spares_bad/placed.v
+	python3 tests/cases/spare_drives_logic.py $(EQUIV_DIR)/spares_bad/placed.v $(EQUIV_DIR)/spares_bad/placed_bad.v
+	$(call expect_failure,drop-spares-bad,python3 scripts/drop_spares.py --top cva $(EQUIV_DIR)/spares_bad/placed_bad.v \
+	    $(EQUIV_DIR)/spares_bad/placed_out.v,the netlist with a spare output on a logic net)
