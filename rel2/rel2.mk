@@ -93,5 +93,5 @@ rel2-signoff: release-checksums rel2-handoff
 # changed gate, and the early sign-off
 .PHONY: ci-rel2
 ci-rel2: $(ECO_SRC)/.applied
-	@$(MAKE) --no-print-directory ci-flow equiv equiv-bad ci-early check-floorplan-bad $(REL2) EQUIV_SPARES=1 \
+	@$(MAKE) --no-print-directory ci-flow equiv equiv-bad drop-spares-bad ci-early check-floorplan-bad $(REL2) EQUIV_SPARES=1 \
 	    FLOORPLAN_SETTINGS="flow/config.mk rel2/config.mk" CI_SIGNOFF="signoff run signoff/cva_rel2.toml"

@@ -100,11 +100,32 @@ FF      without the common path credit    2.3 ps                1.1 ps
 ======  ================================  ====================  ==================
 
 Against the raw flat timing every port gains 2.3 ps to 5.2 ps at SS, inputs and
-outputs alike, so the offset is not the driving cell's alone. It was not traced
-further. ``make check-views-bad`` still fails on the view with no late
+outputs alike, so the offset is not the data inputs' driving cell alone. It
+was traced later to the driving cell on the clock ports (next section). ``make check-views-bad`` still fails on the view with no late
 ``core_clk`` arrival (907 ports gain more than 6 ps). A top that reads the
 views is therefore up to 46 ps pessimistic on the outputs at SS against the
 block's own timing, which the integration notes state.
+
+The clock ports' driving cell (release 2.0)
+--------------------------------------------
+
+On release 2.0's layout (commit c0ddd9a, development build) ``qry_tlast``
+gained 6.0 ps of hold slack at the top at SS, past the check's 6 ps, and the
+check failed. One path, ``qry_tlast`` to ``u_stream_in.beat_tlast``, was timed
+in full on both sides. Flat timing started the clock at ``core_clk`` 5.3 ps
+late for the launch at the reference register and 7.0 ps late for the capture:
+the sign-off constraints put the data inputs' driving cell (BUFx4) on
+``[all_inputs]``, which holds the clock ports too, and its delay is derated
+early on one side and late on the other, with a 20 ps slew at the root of the
+tree. The top, whose clocks reach the block's pins ideally, has neither. That
+was the offset of 2.3 ps to 5.2 ps on every port that earlier comparisons left
+untraced.
+
+The raw flat timing now keeps the driving cell off ``core_clk`` and
+``cfg_clk`` (``flow/compare_views.tcl``), so that both sides drive the clock
+pins alike; the signed-off flat timing, listed for the record, keeps it. On the
+same layout the top then gains at most 2.1 ps and loses at most 1.1 ps at SS,
+and 1.5 ps and 0.9 ps at FF (``make rel2-check-views``, commit ff7944d).
 
 Parasitics
 ----------
