@@ -29,10 +29,12 @@ REL2_OWN = FLOW_DIR=$(REL2_DIR) CHECKS_DIR=$(REL2_CHECKS_DIR) XCHECK_DIR=$(REL2_
 rel2-handoff: rel2-gds
 	@$(MAKE) --no-print-directory handoff $(REL2) HANDOFF_DIR=$(REL2_HANDOFF_DIR)
 
-rel2-own-checks: rel2-handoff
+# The abstract check compares with release 1.1's built LEF, so release 1.1's views
+# are written first
+rel2-own-checks: rel2-handoff eco-handoff
 	@$(MAKE) --no-print-directory own-checks $(REL2) $(REL2_OWN)
 
-rel2-own-checks-bad: rel2-handoff
+rel2-own-checks-bad: rel2-handoff eco-handoff
 	@$(MAKE) --no-print-directory own-checks-bad check-spare-cells-bad check-lef-match-bad $(REL2) $(REL2_OWN)
 
 rel2-check-views: rel2-handoff
