@@ -4,7 +4,7 @@ CI_DIR = build/ci
 CI_SIGNOFF = signoff run signoff/cva.toml
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-eco bench bench-mutants-bad proof-mutants proof-mutants-bad ci-flow equiv ci-early check-floorplan-bad
+ci: ci-function ci-eco bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel2
 	@echo "ci: PASS"
 
 # testbench, coverage, mutants and the locked limits
