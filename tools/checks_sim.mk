@@ -39,7 +39,7 @@ check-xcheck-bad: tests/xcheck_tb.sv tests/cases/xcheck_no_reset.patch $(XCHECK_
 
 .PHONY: xcheck-bad-run
 xcheck-bad-run:
-	$(call xcheck_run,$(XCHECK_DIR)/bad,-v $(XCHECK_CELLS) $(addprefix $(XCHECK_DIR)/bad/,$(XCHECK_RTL)))
+	$(call xcheck_run,$(XCHECK_DIR)/bad,-v $(XCHECK_CELLS) $(addprefix $(XCHECK_DIR)/bad/rtl/,$(notdir $(XCHECK_RTL))))
 
 # Netlists
 # The kit ships RVT models only, so every LVT and SLVT cell gets a wrapper around
