@@ -310,3 +310,48 @@ The arrivals in that table come from the router's clock report of the same
 run, as those of the clock table above do. Power (99.8 mW) and the
 static IR drop (0.70%) are unchanged, and setup and hold moved by 0.2 ps at
 most.
+
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function, registers, ports, pin shapes, pin
+order, port budgets and outline; its abstract matches release 1.1's built LEF
+in size, in every signal and supply pin and within its obstructions
+(``make check-lef-match``). A floorplan or top-level netlist built for release
+1.1 takes it unchanged, but take the timing views and their reference
+arrivals from release 2.0, since its clock tree is new. ``make rel2-handoff``
+writes its views into build/rel2/handoff/.
+
+It holds 50 groups of spare cells, 1,300 spares and 100 tie cells, for a later
+metal-only fix (Oropendola-CVA plan, section "Spare cells"). Their names begin
+with ``spare_``; their inputs are tied low and their outputs are open, so they
+need no constraint and no test. A top that freezes the block's placement can
+except ``spare*``.
+
+The ``make signoff`` run of a clean checkout of commit bc367bd gave these
+figures. The register arrivals come from the router's clock report of that
+run (``make rel2-clock-report``) and the reference arrivals from the views'
+library comments. Release 1.1's register arrivals are those of its run named
+above; its reference arrivals come from its views written again
+(``make eco-handoff``) from the same final DEF, checksum
+aca6d325d5d3b930ecea8cef55ae5ea2:
+
+==============================================  =======================  =======================
+figure                                          release 1.1              release 2.0
+==============================================  =======================  =======================
+``cfg_clk`` mean register arrival, SS, FF       357.4, 234.1 ps          390.9, 249.9 ps
+``core_clk`` mean register arrival, SS, FF      345.9, 196.9 ps          349.2, 200.2 ps
+spread over both clocks, SS, FF (own check)     47.7, 54.2 ps            78.5, 76.6 ps
+``core_clk`` reference arrival at SS, early     290.9, 372.6 ps          296.0, 374.3 ps
+and late
+``core_clk`` reference arrival at FF            168.9, 206.2 ps          172.4, 209.6 ps
+``cfg_clk`` reference arrival at SS             210.4, 271.7 ps          230.1, 294.7 ps
+``cfg_clk`` reference arrival at FF             112.3, 138.1 ps          122.9, 150.3 ps
+power at TT, static IR drop                     99.8 mW, 0.70%           99.7 mW, 0.70%
+==============================================  =======================  =======================
+
+The ``cfg_clk`` registers arrive 41.7 ps after the ``core_clk`` mean at SS,
+against 11.5 ps in release 1.1, because the tree stage now keeps its buffers
+apart on the trunk layers (run record "Release 2.0"). Against flat timing with
+the clocks driven as at a top, release 2.0's views agree within +2.1 ps and
+-1.1 ps at SS and +1.5 ps and -0.9 ps at FF at every budgeted port.

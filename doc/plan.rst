@@ -802,7 +802,11 @@ route on M2 to M7. The IR-drop budget is 2% of the supply. The macros take
 script.
 
 Each clock enters on the west edge. Its trunk, every net above the leaf nets,
-is routed on M6 and M7 with a double-width, double-spacing rule. The register
+is routed on M6 and M7 with a double-width, double-spacing rule. The router
+reaches pins below those layers, and where two pins of one trunk net lie
+within a few micrometres it joins them there, so from release 2.0 on the tree
+stage keeps the tree builder's buffers on a trunk net 6 um apart and abuts the
+``cfg_clk`` delay chain in one row 6 um from its loads. The register
 tree and the macro clock pins are balanced together so that the core skew stays
 within 80 ps. Clock gates cut the idle phases at unit and lane-group level
 (MAC lanes of each group, bilinear lanes of each group, projection, softmax

@@ -294,9 +294,22 @@ Release 1.1
 
 ``make eco-own-checks`` runs the same checks on release 1.1, the ECO layout in
 ``build/eco/flow``, with the patched RTL in the four-state check of the RTL.
-Its intermediate files go to ``build/eco/checks``. ``make signoff`` runs it
-after the checks of release 1.0.1, and the figures of both are in the run
+Its intermediate files go to ``build/eco/checks``. ``make signoff-1.x`` runs
+it after the checks of release 1.0.1, and the figures of both are in the run
 record "Release 1.1 ECO layout".
+
+Release 2.0
+-----------
+
+``make rel2-own-checks`` runs the same checks on release 2.0 in
+``build/rel2/flow``, with the patched RTL, and adds two: ``check-spare-cells``
+(every logic cell within 30 um of every spare type, every spare input on a tie
+net, no spare output loaded, no spare on a chain or clock net) and
+``check-lef-match`` (the abstract against release 1.1's built LEF: size, every
+signal and supply pin, obstructions no larger). ``make rel2-own-checks-bad``
+runs every failing run, the three of each new check included. ``make
+signoff`` runs the own checks of release 2.0, and the figures are in the run
+record "Release 2.0".
 
 Results
 -------

@@ -156,6 +156,15 @@ every run with no violation.
      - -
      - 0 deck
      - 10,443 um2 in 46,773 um2
+   * - release 2.0, new base with spare cells (commit bc367bd, layout of c0ddd9a)
+     - 16
+     - sign-off, ``--release``
+     - +23.3
+     - 0
+     - +4.3
+     - 190 on 186
+     - 0 deck
+     - 10,569 um2 in 46,773 um2, 165.5 um2 of it spares
 
 Records
 -------
@@ -174,4 +183,4 @@ Records
 * Release 1.0
 * Release 1.0.1
 * Release 1.1 ECO layout
-* Release 2.0 (in progress)
+* Release 2.0
