@@ -336,10 +336,7 @@ if {[info exists ::env(CVA_CFG_DELAY_ABUT)] && $::env(CVA_CFG_DELAY_ABUT)} {
     }
     # With CVA_CLOCK_TRUNK_SPACING set, the chain's output keeps that far from the
     # pins that it drives, as the trunk-fed buffers do (flow/trunk_sinks.tcl)
-    set spacing 0
-    if {[info exists ::env(CVA_CLOCK_TRUNK_SPACING)] && $::env(CVA_CLOCK_TRUNK_SPACING) ne ""} {
-        set spacing [ord::microns_to_dbu $::env(CVA_CLOCK_TRUNK_SPACING)]
-    }
+    set spacing [trunk_spacing]
     set chain_loads [lmap iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
         expr {[$iterm isInputSignal] ? [$iterm getBBox] : [continue]}
     }]

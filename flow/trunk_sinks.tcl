@@ -97,12 +97,19 @@ proc tree_builder_buffer {inst} {
     return [regexp {^clkbuf_(leaf_)?[0-9]+_} [$inst getName]]
 }
 
+# The spacing of CVA_CLOCK_TRUNK_SPACING in database units, or 0 where it is not set
+proc trunk_spacing {} {
+    if {![info exists ::env(CVA_CLOCK_TRUNK_SPACING)] || $::env(CVA_CLOCK_TRUNK_SPACING) eq ""} {
+        return 0
+    }
+    return [ord::microns_to_dbu $::env(CVA_CLOCK_TRUNK_SPACING)]
+}
+
 proc trunk_pin_apart {inst iterms x y} {
-    if {![info exists ::env(CVA_CLOCK_TRUNK_SPACING)] || $::env(CVA_CLOCK_TRUNK_SPACING) eq "" ||
-        ![tree_builder_buffer $inst]} {
+    set spacing [trunk_spacing]
+    if {!$spacing || ![tree_builder_buffer $inst]} {
         return 1
     }
-    set spacing [ord::microns_to_dbu $::env(CVA_CLOCK_TRUNK_SPACING)]
     set master [$inst getMaster]
     set origin [lindex [$master getOrigin] 0]
     foreach iterm $iterms {
@@ -155,7 +162,7 @@ proc clear_trunk_buffers {} {
     # which left 18 buffers short of a clear spot after repair, against 36
     set row_steps 20
     set site_steps 200
-    if {[info exists ::env(CVA_CLOCK_TRUNK_SPACING)] && $::env(CVA_CLOCK_TRUNK_SPACING) ne ""} {
+    if {[trunk_spacing]} {
         set row_steps 40
         set site_steps 400
     }
