@@ -9,8 +9,12 @@ here: every net on a spare's pins must connect to spares alone and be no port. A
 other net stops the script, and the proof is not run.
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from drop_ports import find_top  # noqa: E402
 
 IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
 
@@ -32,10 +36,10 @@ def main():
     args = parser.parse_args()
 
     text = open(args.netlist).read()
-    match = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\((.*?)\);", text, re.S)
-    if not match:
+    found = find_top(text, args.top)
+    if not found:
         sys.exit(f"drop_spares: FAIL module {args.top} not found in {args.netlist}")
-    body_end = text.find("endmodule", match.end())
+    match, body_end = found
     if body_end < 0:
         sys.exit(f"drop_spares: FAIL no endmodule after module {args.top}")
     ports = set(IDENTIFIER.findall(match.group(1)))
