@@ -41,6 +41,13 @@ own-checks-bad:
 	exit $$status
 
 # Expect a check to fail on its bad input: $(1) target, $(2) command, $(3) bad input
+# Make each of the targets $(2) in turn, print "$(1): TARGET passed" or "FAILED",
+# and set the shell's status to 1 on any failure, so that every verdict is printed
+# before the caller fails
+define run_targets
+for target in $(2); do if $(MAKE) --no-print-directory $$target; then echo "$(1): $$target passed"; else echo "$(1): $$target FAILED"; status=1; fi; done
+endef
+
 define expect_failure
 	@if $(2); then \
 		echo "$(1): the check passed $(3)"; exit 1; \

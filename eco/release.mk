@@ -41,10 +41,7 @@ eco-picture: $(ECO_DONE)/gds scripts/eco_picture.py
 eco-signoff: eco-layout eco-handoff
 	@status=0; \
 	$(ECO_SIGNOFF) || status=1; \
-	for target in eco-own-checks eco-check-views eco-bench-final; do \
-		if $(MAKE) --no-print-directory $$target; then echo "eco-signoff: $$target passed"; \
-		else echo "eco-signoff: $$target FAILED"; status=1; fi; \
-	done; \
+	$(call run_targets,eco-signoff,eco-own-checks eco-check-views eco-bench-final); \
 	exit $$status
 
 # CI: the ECO configuration's locked limits, design and bench on the patched copy

@@ -84,10 +84,7 @@ rel2-picture: rel2-gds scripts/spare_picture.py
 rel2-signoff: release-checksums rel2-handoff
 	@status=0; \
 	$(REL2_SIGNOFF) || status=1; \
-	for target in rel2-clock-report rel2-own-checks rel2-check-views rel2-bench-final; do \
-		if $(MAKE) --no-print-directory $$target; then echo "rel2-signoff: $$target passed"; \
-		else echo "rel2-signoff: $$target FAILED"; status=1; fi; \
-	done; \
+	$(call run_targets,rel2-signoff,rel2-clock-report rel2-own-checks rel2-check-views rel2-bench-final); \
 	exit $$status
 
 # Release 2.0's flow through placement with its spares, the checks of the placed
