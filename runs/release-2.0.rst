@@ -13,7 +13,10 @@ the bench on the final netlist passing, and signoff/pending empty. ``signoff
 run signoff/cva_rel2.toml --release`` passed on the same build. The layout is
 that of commit c0ddd9a: its final DEF has the same checksum,
 68b74bdac8d10a04bee2ca15313e9e8a, in the development build and in both clean
-checkouts named here, and no later commit changes the flow.
+checkouts named here. Commit 0067f81 later changed how the tree stage reads its
+spacing setting, not what it does: the development build then gave the same
+final DEF and releases 1.0.1 and 1.1 their recorded checksums, and
+``make rel2-own-checks`` and ``make ci-rel2`` passed again.
 
 Spare plan and stage
 --------------------
