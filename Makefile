@@ -194,3 +194,9 @@ include handoff.mk
 # release 2.0: the new base layout with spare cells
 -include rel2/rel2.mk
 -include rel2/checks.mk
+
+# release 2.0.1: the metal-only ECO on release 2.0's routed database
+-include rel201/rel201.mk
+-include rel201/route.mk
+-include rel201/bench.mk
+-include rel201/checks.mk
