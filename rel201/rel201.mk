@@ -56,3 +56,60 @@ $(REL201_DONE)/compare: $(REL201_DONE)/synth
 	    || { tail -20 $(REL201_LOGS)/eco_compare.log; exit 1; }
 	grep '^eco_compare:' $(REL201_LOGS)/eco_compare.log
 	touch $@
+
+# The metal-only ECO on release 2.0's final DEF
+
+REL201_MAP = $(REL201_DIR)/map
+REL201_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(abspath rel2/config.mk) WORK_HOME=$(abspath $(REL201_DIR))
+REL201_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
+REL201_LIBERTY = $(SYNTH_SLOW_LIBS)
+
+# The spare types of a group, the flop left to the script, and the register whose
+# clock and place the new flop takes
+REL201_SPARE_MIX = $(shell sed -n 's/^export CVA_SPARE_MIX = //p' rel2/config.mk)
+REL201_SPARE_TYPES = $(filter-out SDFH%,$(foreach entry,$(REL201_SPARE_MIX),$(firstword $(subst :, ,$(entry)))))
+REL201_ANCHOR = u_cfg.ctrl_enable$$_DFFE_PP_
+
+REL201_LAYOUT_INPUTS = scripts/eco_spares.py scripts/eco_netlist.py tools/eco_map.tcl tools/flow.mk flow/eco_connect.tcl \
+    flow/eco_database.tcl flow/eco_placed_def.tcl scripts/eco_changes.py rel201/rel201.mk $(REL201_ROUTE_INPUTS)
+
+.PHONY: rel201-layout
+rel201-layout: rel2-gds
+	@$(MAKE) --no-print-directory $(REL201_DONE)/layout
+
+$(REL201_DIGESTS)/layout: $(REL201_DONE)/compare FORCE
+	$(call digest,$(REL201_REPORTS)/eco_changed.txt $(REL201_RESULTS)/1_synth.v $(REL2_RESULTS)/6_final.def \
+	    $(REL2_REPORTS)/scan_chains.txt $(REL201_LAYOUT_INPUTS),$(REL201_SPARE_TYPES))
+
+# Map, assign, move the pins, route the changed nets, then the database, netlist, GDS,
+# a placed view without fill and wires, and the change report
+$(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
+	@mkdir -p $(REL201_MAP) $(REL201_LOGS)
+	python3 scripts/eco_spares.py cone --layout $(REL2_RESULTS)/6_final.v --patched $(REL201_RESULTS)/1_synth.v \
+	    --changed $(REL201_REPORTS)/eco_changed.txt --liberty $(REL201_LIBERTY) --lef $(ECO_LEFS) \
+	    --hold scan_en=0 test_mode=0 --cone $(REL201_MAP)/cone.v --cuts $(REL201_MAP)/cuts.json \
+	    --report $(REL201_REPORTS)/eco_cone.txt | grep -v '^eco_spares:   input'
+	$(call map_cone,$(REL201_MAP)/cone.v,$(REL201_MAP)/mapped.v,$(REL201_LOGS)/eco_map.log,$(REL201_SPARE_TYPES))
+	python3 scripts/eco_spares.py assign --layout $(REL2_RESULTS)/6_final.v --def $(REL2_RESULTS)/6_final.def \
+	    --liberty $(REL201_LIBERTY) --lef $(ECO_LEFS) --cuts $(REL201_MAP)/cuts.json --mapped $(REL201_MAP)/mapped.v \
+	    --chains $(REL2_REPORTS)/scan_chains.txt --anchor '$(REL201_ANCHOR)' --edits $(REL201_MAP)/edits.json \
+	    --chains-out $(REL201_REPORTS)/scan_chains.txt --report $(REL201_REPORTS)/eco_spares.txt
+	CVA_ECO_LEFS="$(REL201_LEFS)" CVA_ECO_DEF_IN=$(abspath $(REL2_RESULTS)/6_final.def) \
+	    CVA_ECO_EDITS=$(abspath $(REL201_MAP)/edits.txt) CVA_ECO_DEF_OUT=$(abspath $(REL201_MAP)/eco_connect.def) \
+	    CVA_ECO_NETS=$(abspath $(REL201_MAP)/eco_nets.txt) \
+	    $(LAYOUT_SHELL) flow/eco_connect.tcl > $(REL201_LOGS)/eco_connect.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_connect.log; exit 1; }
+	grep '^eco_connect:' $(REL201_LOGS)/eco_connect.log
+	$(call rel201_route,$(REL201_MAP)/eco_connect.def,$(REL201_MAP)/eco_nets.txt,$(REL201_RESULTS)/6_final.def,$(REL201_MAP)/route)
+	cp $(REL201_MAP)/route/eco_splice.txt $(REL201_REPORTS)/eco_splice.txt
+	CVA_ECO_LEFS="$(REL201_LEFS)" CVA_DEF=$(abspath $(REL201_RESULTS)/6_final.def) \
+	    CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_NETLIST=$(abspath $(REL201_RESULTS)/6_final.v) \
+	    $(LAYOUT_SHELL) flow/eco_database.tcl > $(REL201_LOGS)/eco_database.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_database.log; exit 1; }
+	cp $(REL201_RESULTS)/6_final.def $(REL201_RESULTS)/5_route.def
+	cp $(REL2_RESULTS)/2_floorplan.def $(REL2_RESULTS)/6_final.sdc $(REL201_RESULTS)/
+	@mkdir -p $(REL201_LOGS)/asap7/cva/base
+	$(REL201_LAYOUT) do-gds > $(REL201_LOGS)/eco_gds.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_gds.log; exit 1; }
+	CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_DEF=$(abspath $(REL201_RESULTS)/3_place.def) \
+	    $(LAYOUT_SHELL) flow/eco_placed_def.tcl > $(REL201_LOGS)/3_place_def.log 2>&1
+	python3 scripts/eco_changes.py --base $(REL2_RESULTS)/6_final.def --eco $(REL201_RESULTS)/6_final.def \
+	    --report $(REL201_REPORTS)/eco_changes.txt
+	touch $@

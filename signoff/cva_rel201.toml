@@ -20,8 +20,9 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "$release/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
-reason = "release 2.0's base layers are taped out, so the change is made in metal from its spare cells; the supply layers and M1 keep their shapes"
+layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_g16_sdfhx1_0"]
+reason = "release 2.0's base layers are taped out, so the change is made in metal from its spare cells and the supply layers keep their shapes; M1 is not held, because the V1 vias that reach the spare pins put their bottom shapes on M1; spare_g16_sdfhx1_0 is the spare flop that holds STOP_ON_ERR and is a new sink of the cfg_clk tree on clknet_leaf_14_cfg_clk"
 
 [[mode]]
 name = "func"
@@ -91,3 +92,26 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
+
+# The ECO's own count of its change bounds what the layout may differ by, as its
+# report eco_changes.txt gives it on release 2.0's final DEF: no cell added, removed,
+# resized or moved, and 33 nets added or routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 33
