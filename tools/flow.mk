@@ -43,11 +43,7 @@ tool-versions:
 	@$(SYNTH_EXE) --version | head -1
 	@$(OPENROAD_EXE) -version 2>&1 | tail -1
 
-# Map a cone to the spare types alone: $(1) cone Verilog, $(2) mapped netlist, $(3) log,
-# $(4) spare types
-define map_cone
-	CVA_SPARE_LIBS="$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)" CVA_SPARE_TYPES="$(4)" \
-	    CVA_CONE_RTL=$(abspath $(1)) CVA_CONE_NETLIST=$(abspath $(2)) \
-	    $(SYNTH_EXE) $(abspath tools/eco_map.tcl) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
-	@grep -E '^ +[0-9]+ +[0-9.]+ +[A-Za-z0-9]+_ASAP7' $(3) | sed 's/^/map: /'
-endef
+# Map a cone to the spare types alone, named in CVA_SPARE_TYPES, from CVA_CONE_RTL to
+# CVA_CONE_NETLIST
+MAP_CONE = CVA_SPARE_LIBS="$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)" \
+    $(SYNTH_EXE) $(abspath tools/eco_map.tcl)
