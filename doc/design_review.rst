@@ -8,7 +8,8 @@ run or flow run that covers it. Runs named ``test=...`` are runs of the
 top-level testbench, which the document "Testbench" describes. A second
 review of the plan later added the cases numbered 19 to 23. A review of the
 spare cell plan of release 2.0, before its layout stage was written, added the
-cases numbered from 24.
+cases numbered 24 to 32. A review of release 2.0.1's ECO plan, before its
+layout stage was written, added the cases from 33.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,117 @@ cases numbered from 24.
      - The plan states that every spare flop shows as an unclocked register
        pin and none as an unconstrained endpoint. No own check counts them.
      - sign-off's run of release 2.0 (timing and structure)
+   * - 33
+     - The stop reaches ``ENABLE`` from the frame flag, a ``core_clk`` flop,
+       through ``_072712_`` (INVx1), ``_025221_``, ``spare_g04_aoi21x1_0`` and
+       ``eco_net_1`` to the D pin of ``u_cfg.ctrl_enable``, two x1 gates and
+       about 65 um of wire. The same flag's path into ``u_cfg.frame_error``
+       carries nine hold buffers behind ``_098906_`` (``hold33280`` to
+       ``hold33286`` in BUFx4, ``hold37143`` and ``hold38345`` in BUFx2), about
+       150 ps at FF by the kit's tables. Release 2.0's repair needed them
+       because ``cfg_clk`` reaches its registers about 50 ps after ``core_clk``
+       at FF and the hold uncertainty between the clocks is 58 ps. The new path
+       has no padding, so it is about 100 ps short of hold at FF in ``func``
+       and ``shift``, and the plan times nothing before the route.
+     - serious
+     - The stage pads the flag's branch with spare BUFx2 in front of the AOI21
+       (two in a group, about 14 ps each at FF), sized from a hold report of
+       the connected database at FF in both modes, and routes only when every
+       new path between the clocks meets hold. The plan names that report as a
+       step of the change.
+     - hold in ``func`` and ``shift`` at FF in sign-off's run of release 2.0.1
+   * - 34
+     - The ``[frozen]`` table of release 2.0.1 keeps ``clock_tree`` and holds
+       M1, with no ``except``. Moving ``spare_g16_sdfhx1_0/CLK`` from its tie
+       net to ``clknet_leaf_14_cfg_clk`` changes the clock tree, as
+       ``u_cfg.level_error`` did in release 1.1's ECO, whose table lists it
+       ("clock_tree: frozen.except allows 1 changes"). Every pin that the
+       change connects on M1, such as the output of ``spare_g16_aoi21x1_0``,
+       open until now, is reached through a VIA12, and the check counts a via
+       on each layer that it touches, so ``layer/M1`` fails although no M1
+       wire is added.
+     - moderate
+     - The table lists the used spare flop for the clock tree and the changed
+       nets for M1 under ``except``, with a reason that says that the only M1
+       shapes are V1 landings within the pins, which the router's check of the
+       final DEF proves for every listed net.
+     - ``frozen`` in sign-off's run of release 2.0.1, the route's check of the
+       final DEF
+   * - 35
+     - The stage takes the leaf whose buffer is nearest the spare flop,
+       ``clknet_leaf_14_cfg_clk`` (12.8 um), in place of the leaf of ``CTRL``
+       (``clknet_leaf_12_cfg_clk``), and the flop at (57.3, 59.4) um lies about
+       10 um north of that leaf's 24 sinks (y = 44.5 to 49.4 um). The
+       connection session strips the wiring of every net that it touches, so
+       the signal router routes the whole leaf again, and the ``LEVEL`` width
+       and ``SCALE`` flops on it, whose values reach the tile configuration
+       copy in the core on paths timed between the clocks, get arrivals that
+       no tree step balanced. The plan measures neither skew nor clock
+       transition on the ECO, although ``spare_g15_sdfhx1_0`` lies 3.0 um from
+       a sink of ``clknet_leaf_10_cfg_clk``.
+     - moderate
+     - The new flop is chosen with its leaf, weighing the wire that it adds to
+       a ``cfg_clk`` leaf against the distance to its loads. The leaf keeps
+       its wiring where the router allows, and the clock report, skew and
+       clock transition of the ECO database are compared with release 2.0's
+       before it is taken.
+     - ``make rel201-clock-report``, ``check-skew`` and
+       ``check-clock-transition`` on the ECO database, ``clocks`` and hold in
+       sign-off's run of release 2.0.1
+   * - 36
+     - The spare flop joins chain 15 between ``u_cfg.level_width[1][3]`` and
+       ``u_cfg.calib_staging[35]``, and the chain grows from 373 to 374
+       stages. Every SDFHx1 inverts, so ``scan_out[15]`` gave the complement
+       of ``scan_in[15]`` after 373 shifts and now gives it unchanged after
+       374, and each bit behind ``calib_staging[35]`` moves by one place. Scan
+       patterns made for release 2.0 fail on chain 15, while the integration
+       notes say that a top-level netlist built for release 2.0 takes release
+       2.0.1 unchanged and give no chain length.
+     - moderate
+     - The integration notes on release 2.0.1 give chain 15's length, its even
+       number of inversions and the place of the new flop, and say that the
+       SoC's scan patterns must be made again from the ECO netlist. The ECO's
+       chain report goes out with the hand-off views.
+     - ``check-scan`` on the ECO netlist (trace and shift with
+       ``+chain15=374``) and ``check-scan-bad``, ``check-eco-chains``
+   * - 37
+     - The reset in front of the new flop's D does not come from the
+       synchronized reset, as the plan says. Eleven layout nets matched the
+       patched reset on all 32,768 random patterns, and the script took the
+       one whose driver is nearest ``CTRL``, ``_054956_``. That net is the hold
+       term of ``SCALE``, low in reset and on a ``SCALE`` write, with 14
+       registers in its support, and its write term was 1 in one pattern,
+       under reset. The flop is right only because the ``CTRL`` and ``SCALE``
+       decodes exclude each other. The same list holds the ``LEVEL`` hold
+       terms (``_060466_``, 165 registers) and ``_034036_``, the NOR2 of
+       ``test_mode`` and the synchronizer's ``stage2_n``, which is 0 whenever
+       ``test_mode`` is 1. Taken in its place, it would load 0 into
+       ``STOP_ON_ERR`` on every ``CTRL`` write in test mode, and neither the
+       patterns nor sign-off's equivalence, which holds ``scan_en`` and
+       ``test_mode`` at 0, would see it.
+     - moderate
+     - Among equal candidates the stage prefers one with the patched net's own
+       support (the reset tree's ``net28235``, 19.9 um from ``CTRL``), and
+       proves the connected netlist against the patched synthesis with the
+       equivalence checker before the route, once with ``test_mode`` at 0 and
+       once at 1. The plan describes the reset term as mapped.
+     - ``equiv`` in sign-off's run of release 2.0.1, and an own proof with
+       ``test_mode`` at 1 whose failing run puts ``_034036_`` in the cut
+   * - 38
+     - With ``STOP_ON_ERR`` at 1, a block dropped by a beat whose flag rises on
+       a ``cfg_clk`` edge holds ``qry_tready`` low in the ``core_clk`` cycle
+       that ends on the next ``cfg_clk`` edge, while ``CTRL.ENABLE`` still
+       reads 1, and the interface allows that refusal only while ``ENABLE`` is
+       0. In the other phase a ``CTRL`` write that sets ``STOP_ON_ERR`` on the
+       edge that takes the flag leaves ``ENABLE`` at 1, because that edge saw
+       the old 0, but the flag is still up for one ``core_clk`` cycle, so the
+       first beat of an anchor block is refused once and no stop follows.
+       ``test=stop_write`` writes beside a one-beat drop with no anchor block
+       behind it, so no run sees either refusal.
+     - minor
+     - The ``qry_tready`` rules add a refusal at the first beat of an anchor
+       block while ``STOP_ON_ERR`` and a dropped block's flag are both 1, and
+       "Where requests meet" gives the outcome of a write that sets
+       ``STOP_ON_ERR`` in the ``cfg_clk`` cycle of a dropped block.
+     - ``test=stop_write`` with an anchor block offered behind each drop and
+       ``qry_tready`` checked against the rules
