@@ -10,6 +10,7 @@ RTL_FILES := $(wildcard rtl/*.sv)
 endif
 
 include tools/flow.mk
+include tools/eco_map.mk
 -include tb/bench.mk
 -include tb/proof.mk
 -include tools/sim.mk

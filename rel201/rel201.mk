@@ -70,7 +70,12 @@ REL201_SPARE_MIX = $(shell sed -n 's/^export CVA_SPARE_MIX = //p' rel2/config.mk
 REL201_SPARE_TYPES = $(filter-out SDFH%,$(foreach entry,$(REL201_SPARE_MIX),$(firstword $(subst :, ,$(entry)))))
 REL201_ANCHOR = u_cfg.ctrl_enable$$_DFFE_PP_
 
-REL201_LAYOUT_INPUTS = scripts/eco_spares.py scripts/eco_netlist.py tools/eco_map.tcl tools/flow.mk flow/eco_connect.tcl \
+# Buffers in series on a new path between the clocks: hold between core_clk and
+# cfg_clk carries 58 ps of uncertainty, and the frame flag's path to ENABLE through
+# two new gates missed hold at FF by 43.6 ps. A spare BUFx2 adds about 12 ps there.
+REL201_CROSSING_BUFFERS = 5
+
+REL201_LAYOUT_INPUTS = scripts/eco_spares.py scripts/eco_netlist.py tools/eco_map.tcl tools/eco_map.mk flow/eco_connect.tcl \
     flow/eco_database.tcl flow/eco_placed_def.tcl scripts/eco_changes.py rel201/rel201.mk $(REL201_ROUTE_INPUTS)
 
 .PHONY: rel201-layout
@@ -89,11 +94,23 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 	    --changed $(REL201_REPORTS)/eco_changed.txt --liberty $(REL201_LIBERTY) --lef $(ECO_LEFS) \
 	    --hold scan_en=0 test_mode=0 --cone $(REL201_MAP)/cone.v --cuts $(REL201_MAP)/cuts.json \
 	    --report $(REL201_REPORTS)/eco_cone.txt | grep -v '^eco_spares:   input'
-	$(call map_cone,$(REL201_MAP)/cone.v,$(REL201_MAP)/mapped.v,$(REL201_LOGS)/eco_map.log,$(REL201_SPARE_TYPES))
+	@types="$(REL201_SPARE_TYPES)"; mapped=0; \
+	for round in 1 2 3 4 5 6; do \
+	    echo "map: round $$round with $$types"; \
+	    CVA_SPARE_TYPES="$$types" CVA_CONE_RTL=$(abspath $(REL201_MAP)/cone.v) CVA_CONE_NETLIST=$(abspath $(REL201_MAP)/mapped.v) \
+	        $(MAP_CONE) > $(REL201_LOGS)/eco_map.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_map.log; exit 1; }; \
+	    kept=$$(python3 scripts/eco_spares.py types --layout $(REL2_RESULTS)/6_final.v --def $(REL2_RESULTS)/6_final.def \
+	        --lef $(ECO_LEFS) --mapped $(REL201_MAP)/mapped.v --anchor '$(REL201_ANCHOR)' --types $$types) || exit 1; \
+	    if [ "$$kept" = "$$types" ]; then mapped=1; break; fi; \
+	    types="$$kept"; \
+	done; \
+	if [ $$mapped = 0 ]; then echo "map: no mapping fits the groups nearest the anchor"; exit 1; fi
+	@grep -E '^ +[0-9]+ +[0-9.]+ +[A-Za-z0-9]+_ASAP7' $(REL201_LOGS)/eco_map.log | sed 's/^/map: /'
 	python3 scripts/eco_spares.py assign --layout $(REL2_RESULTS)/6_final.v --def $(REL2_RESULTS)/6_final.def \
 	    --liberty $(REL201_LIBERTY) --lef $(ECO_LEFS) --cuts $(REL201_MAP)/cuts.json --mapped $(REL201_MAP)/mapped.v \
 	    --chains $(REL2_REPORTS)/scan_chains.txt --anchor '$(REL201_ANCHOR)' --edits $(REL201_MAP)/edits.json \
-	    --chains-out $(REL201_REPORTS)/scan_chains.txt --report $(REL201_REPORTS)/eco_spares.txt
+	    --chains-out $(REL201_REPORTS)/scan_chains.txt --report $(REL201_REPORTS)/eco_spares.txt \
+	    --crossing-buffers $(REL201_CROSSING_BUFFERS)
 	CVA_ECO_LEFS="$(REL201_LEFS)" CVA_ECO_DEF_IN=$(abspath $(REL2_RESULTS)/6_final.def) \
 	    CVA_ECO_EDITS=$(abspath $(REL201_MAP)/edits.txt) CVA_ECO_DEF_OUT=$(abspath $(REL201_MAP)/eco_connect.def) \
 	    CVA_ECO_NETS=$(abspath $(REL201_MAP)/eco_nets.txt) \
@@ -105,7 +122,9 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 	    CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_NETLIST=$(abspath $(REL201_RESULTS)/6_final.v) \
 	    $(LAYOUT_SHELL) flow/eco_database.tcl > $(REL201_LOGS)/eco_database.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_database.log; exit 1; }
 	cp $(REL201_RESULTS)/6_final.def $(REL201_RESULTS)/5_route.def
+	cp $(REL201_RESULTS)/6_final.odb $(REL201_RESULTS)/5_route.odb
 	cp $(REL2_RESULTS)/2_floorplan.def $(REL2_RESULTS)/6_final.sdc $(REL201_RESULTS)/
+	cp $(REL2_RESULTS)/6_final.sdc $(REL201_RESULTS)/5_route.sdc
 	@mkdir -p $(REL201_LOGS)/asap7/cva/base
 	$(REL201_LAYOUT) do-gds > $(REL201_LOGS)/eco_gds.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_gds.log; exit 1; }
 	CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_DEF=$(abspath $(REL201_RESULTS)/3_place.def) \
@@ -113,3 +132,50 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 	python3 scripts/eco_changes.py --base $(REL2_RESULTS)/6_final.def --eco $(REL201_RESULTS)/6_final.def \
 	    --report $(REL201_REPORTS)/eco_changes.txt
 	touch $@
+
+# Hand-off views, own checks and sign-off
+
+REL201_CHECKS_DIR ?= build/rel201/checks
+REL201_HANDOFF_DIR ?= build/rel201/handoff
+REL201_SIGNOFF = signoff run signoff/cva_rel201.toml
+
+# The views and checks read the ECO's results as they stand, without a layout run
+REL201_VIEWS = FLOW_DIR=$(REL201_DIR) HANDOFF_DIR=$(REL201_HANDOFF_DIR) HANDOFF_LAYOUT=
+
+.PHONY: rel201-handoff rel201-check-views rel201-bench-final rel201-clock-report rel201-signoff rel201-picture
+rel201-handoff: rel201-layout
+	@$(MAKE) --no-print-directory handoff $(REL201_VIEWS)
+
+rel201-check-views: rel201-handoff
+	@$(MAKE) --no-print-directory check-views $(REL201_VIEWS)
+
+# The bench, every run of it, on the ECO's final netlist
+rel201-bench-final: rel201-layout
+	@$(MAKE) --no-print-directory rel201-bench REL201_BENCH_NETLIST=$(REL201_RESULTS)/6_final.v \
+	    REL201_BENCH_DIR=build/rel201/tb-final
+
+# Latency, skew and clock wire by layer of the ECO layout
+rel201-clock-report: rel201-layout
+	$(REL201_LAYOUT) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report \
+	    > $(REL201_LOGS)/clock_report.log 2>&1 || { tail -20 $(REL201_LOGS)/clock_report.log; exit 1; }
+	cat $(REL201_REPORTS)/clock_report.txt
+	python3 scripts/clock_wiring.py --def $(REL201_RESULTS)/5_route.def > $(REL201_REPORTS)/clock_wiring.txt; \
+	    status=$$?; cat $(REL201_REPORTS)/clock_wiring.txt; exit $$status
+
+# Releases 1.0.1, 1.1 and 2.0 rebuilt from this checkout, against the final DEF
+# checksums of their records
+RELEASE_2_0_DEF_MD5 = 68b74bdac8d10a04bee2ca15313e9e8a
+
+.PHONY: release-checksums-2.0
+release-checksums-2.0: release-checksums rel2-gds
+	$(call release_checksum,2.0,$(REL2_RESULTS)/6_final.def,$(RELEASE_2_0_DEF_MD5))
+
+# Sign off release 2.0.1: the checksum run of the three earlier releases, sign-off's
+# run of its configuration, the clock report, the own checks, the views against flat
+# timing and the bench on the final netlist. Every verdict is printed before the
+# target fails.
+rel201-signoff: release-checksums-2.0 rel201-handoff
+	@status=0; \
+	$(REL201_SIGNOFF) || status=1; \
+	$(call run_targets,rel201-signoff,rel201-clock-report rel201-own-checks rel201-check-views rel201-bench-final); \
+	exit $$status

@@ -36,6 +36,16 @@ assign_command.add_argument("--anchor", required=True, help="register whose cloc
 assign_command.add_argument("--edits", required=True, help="connection edits for the layout session, as JSON")
 assign_command.add_argument("--chains-out", required=True, help="scan_chains.txt with the new flops")
 assign_command.add_argument("--report", required=True)
+assign_command.add_argument("--crossing-buffers", type=int, default=0,
+                            help="spare buffers in series on an input that reaches a register of another clock")
+types_command = commands.add_parser("types", help="the spare types left for the next mapping")
+types_command.add_argument("--layout", required=True)
+types_command.add_argument("--def", dest="def_file", required=True)
+types_command.add_argument("--lef", nargs="+", required=True)
+types_command.add_argument("--mapped", required=True)
+types_command.add_argument("--anchor", required=True)
+types_command.add_argument("--groups", type=int, default=2, help="groups nearest the anchor that must hold the cone")
+types_command.add_argument("--types", nargs="+", required=True)
 args = parser.parse_args()
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -610,6 +620,38 @@ def substitute(layout, patched, library, layout_values, patched_values, mask, ou
     return best
 
 
+# Types
+
+def types():
+    """Bar each type that the mapped cone needs more of than the groups nearest the anchor
+    hold, so that the next mapping keeps the cone in those groups"""
+    sizes, _ = read_lef(args.lef)
+    places = read_def_places(args.def_file)
+    counts = defaultdict(int)
+    for line in open(args.mapped):
+        match = re.match(r"\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", line)
+        if match:
+            counts[match.group(1)] += 1
+    master, x, y, _ = places[args.anchor]
+    groups = defaultdict(lambda: defaultdict(int))
+    centres = defaultdict(list)
+    for name, (cell, cell_x, cell_y, _) in places.items():
+        match = re.match(r"spare_(g\d+)_", name)
+        if match and not cell.startswith("TIE"):
+            groups[match.group(1)][cell] += 1
+            centres[match.group(1)].append((cell_x, cell_y))
+    nearest = sorted(groups, key=lambda group: min(abs(cx - x) + abs(cy - y) for cx, cy in centres[group]))[:args.groups]
+    kept = []
+    for cell in args.types:
+        held = sum(groups[group][cell] for group in nearest)
+        if counts.get(cell, 0) > held:
+            print(f"eco_spares: the cone takes {counts[cell]} {cell}, and the {args.groups} groups nearest "
+                  f"{args.anchor} ({', '.join(nearest)}) hold {held}; the type is barred", file=sys.stderr)
+        else:
+            kept.append(cell)
+    print(" ".join(kept))
+
+
 # Assignment
 
 def read_def_places(path):
@@ -796,6 +838,54 @@ def assign():
         # an output port driven straight from an input or another net
         fail(f"the mapped cone joins {target} to {source} by an assignment; map it through a buffer")
 
+    # Delay an input that reaches a register of another clock by spare buffers in
+    # series, since the clocks' hold uncertainty exceeds the few gates of the new path
+    if args.crossing_buffers:
+        output_clock = {}
+        for entry in cuts["outputs"]:
+            register = entry["register"] if entry["register"] in layout.cells else anchor
+            output_clock[entry["port"]] = clock_root(layout, layout.cells[register][1].get("CLK"))
+        reach = defaultdict(set)
+        for name, master, pins in cells:
+            outputs = library[master]["outputs"]
+            for pin, net in pins.items():
+                if pin not in outputs:
+                    for out_pin in outputs:
+                        if pins.get(out_pin):
+                            reach[net].add(pins[out_pin])
+        for port, net in sorted(port_nets.items()):
+            source = chain_register(layout, net)
+            if source is None:
+                continue
+            source_clock = clock_root(layout, layout.cells[source][1].get("CLK"))
+            seen, stack, crossing = set(), [port], False
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if current in output_clock and output_clock[current] != source_clock:
+                    crossing = True
+                stack.extend(reach.get(current, ()))
+            if not crossing:
+                continue
+            previous = net
+            for index in range(args.crossing_buffers):
+                following = new_net()
+                cells.append((f"delay_{port}_{index}", "BUFx2_ASAP7_75t_R", {"A": f"delay_in_{port}_{index}",
+                                                                           "Y": f"delay_out_{port}_{index}"}))
+                net_map[f"delay_in_{port}_{index}"] = previous
+                net_map[f"delay_out_{port}_{index}"] = following
+                previous = following
+            for name, master, pins in cells:
+                if name.startswith("delay_"):
+                    continue
+                for pin, mapped_net in pins.items():
+                    if mapped_net == port:
+                        pins[pin] = f"delay_out_{port}_{args.crossing_buffers - 1}"
+            log(f"{port} ({net}, from {source} on {source_clock}) reaches a register of another clock, "
+                f"so {args.crossing_buffers} spare buffers delay it", report)
+
     # Places: fixed pins first, then each cell at the mean of what it connects to
     fixed = {}
     for port, net in port_nets.items():
@@ -935,6 +1025,24 @@ def clock_root(netlist, net):
     return net
 
 
+def chain_register(netlist, net):
+    """The register whose output reaches a net through buffers and inverters"""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None
+        master, pins = netlist.cells[driver[0]]
+        if netlist.is_register(master):
+            return driver[0]
+        if master.startswith(("BUF", "INV")):
+            net = pins.get("A")
+            continue
+        return None
+    return None
+
+
 def clock_leaf_nets(netlist):
     """Nets from a clock buffer to register clock pins"""
     leaves = set()
@@ -986,5 +1094,7 @@ def chain_contains(netlist, first, last, flop):
 
 if args.command == "cone":
     cone()
+elif args.command == "types":
+    types()
 else:
     assign()
