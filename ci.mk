@@ -4,13 +4,15 @@ CI_DIR = build/ci
 CI_SIGNOFF = signoff run signoff/cva.toml
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-eco bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel2
+ci: ci-function ci-rel201 bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel2
 	@echo "ci: PASS"
 
-# testbench, coverage, mutants and the locked limits
+# Release 1.0.1's testbench and the locked limits. Coverage and mutants run on the
+# current design, release 2.0.1's copy, in ci-rel201, whose bench holds release 1.1's
+# runs too.
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(CI_SIGNOFF) --only lock,design,bench --out $(CI_DIR)/function
 
 # constraints and taps on the placed design
 ci-early: $(DONE)/place

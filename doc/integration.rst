@@ -355,3 +355,33 @@ against 11.5 ps in release 1.1, because the tree stage now keeps its buffers
 apart on the trunk layers (run record "Release 2.0"). Against flat timing with
 the clocks driven as at a top, release 2.0's views agree within +2.1 ps and
 -1.1 ps at SS and +1.5 ps and -0.9 ps at FF at every budgeted port.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 adds ``CTRL`` bit 1, ``STOP_ON_ERR``, reset to 0 by
+``cfg_rst_n`` (Oropendola-CVA interface, sections "Registers" and "Where
+requests meet"). With it at 0 the block behaves exactly as release 2.0, so
+software that never sets it needs no change. Write ``CTRL`` with bit 1 set to
+keep it: a write of 1 to ``ENABLE`` alone now clears ``STOP_ON_ERR``, and a
+read-modify-write of ``CTRL`` keeps both.
+
+While ``STOP_ON_ERR`` is 1, a dropped block sets ``STATUS.FRAME_ERR`` and clears
+``CTRL.ENABLE`` in the same ``cfg_clk`` cycle. Tiles already started finish,
+including one whose first beat came in just before that edge, and no new tile
+starts. After a stop, do the following:
+
+#. Read ``STATUS`` and ``CTRL``: ``FRAME_ERR`` is 1 and ``ENABLE`` is 0.
+#. Wait for ``STATUS.IDLE`` = 1, and take the results of the tiles that
+   finished. A stopped stream leaves ``qry_tready`` low at the first beat of the
+   next anchor block, so the source holds it.
+#. Write 1 to ``STATUS`` bit 1 to clear ``FRAME_ERR``.
+#. Have the source resend from the start of an anchor block, since the block
+   checker drops every beat up to the next ``qry_tlast`` and then waits for an
+   anchor block.
+#. Write ``CTRL`` = 0x3 to start again with the stop armed, or 0x1 without it.
+
+The ports, pin shapes, pin order, port budgets, outline and placement are
+those of release 2.0: the change is made in metal from release 2.0's spare
+cells, with no cell added, moved or resized, so a floorplan, top-level netlist
+or frozen placement built for release 2.0 takes it unchanged.

@@ -203,7 +203,10 @@ discarded.
 
 * While ``core_rst_n`` is asserted and until the engine leaves reset.
 * At the first beat of a block where an anchor block is expected, while
-  ``CTRL.ENABLE`` is 0 or the next anchor half holds a tile in flight.
+  ``CTRL.ENABLE`` is 0 or the next anchor half holds a tile in flight. From
+  release 2.0.1 also while ``STOP_ON_ERR`` is 1 and a dropped block's flag is up,
+  which is for the two ``core_clk`` cycles after the dropped beat is checked,
+  even where ``ENABLE`` still reads 1.
 * At the first beat of a block where a query block is expected, while the next
   query bank is not free.
 * While the previous beat is still being written to memory (a query beat takes
@@ -288,7 +291,8 @@ return 0.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``, new tiles may start
+     - * bit 0 ``ENABLE``, new tiles may start
+       * bit 1 ``STOP_ON_ERR``, a dropped block clears ``ENABLE`` (release 2.0.1)
    * - 0x004
      - ``STATUS``
      - RO, W1C
@@ -439,6 +443,34 @@ Where requests meet
    * - ``CTRL.ENABLE`` cleared during a tile
      - The tile and any tile already started finish. No new anchor block is
        accepted until ``ENABLE`` is 1 again.
+   * - A dropped block while ``STOP_ON_ERR`` is 1 (release 2.0.1)
+     - The ``cfg_clk`` edge that sets ``FRAME_ERR`` also clears ``ENABLE``, also
+       where ``FRAME_ERR`` is already set. That is the first rising edge of
+       ``cfg_clk`` at least two ``core_clk`` edges after the edge that takes the
+       beat that breaks the block. No anchor block is accepted after that
+       edge until you write ``ENABLE`` = 1. A block whose first beat is taken
+       between the dropped beat and that edge, such as one that follows at once
+       after an early ``qry_tlast``, starts and finishes, and so do the tiles in
+       flight. With ``STOP_ON_ERR`` at 0, ``ENABLE`` stays as it is.
+   * - A stop and a ``CTRL`` write in the same ``cfg_clk`` cycle
+     - The stop wins for ``ENABLE``, which is 0 after that edge whatever was
+       written. ``STOP_ON_ERR`` takes the written value. The write answers OKAY.
+   * - A write that sets ``STOP_ON_ERR`` on the ``cfg_clk`` edge that takes a
+       dropped block's flag
+     - That edge sees the old 0, so ``ENABLE`` stays 1 and no stop follows. The
+       flag is still up for the next ``core_clk`` cycle, so the first beat of an
+       anchor block offered in that cycle is refused once and taken later.
+   * - A stop and a write of 1 to ``STATUS`` bit 1 in the same cycle
+     - ``FRAME_ERR`` is 1 after that edge, because a new dropped block wins over
+       the clear, and ``ENABLE`` is cleared.
+   * - A stop and a tile start in the same ``cfg_clk`` cycle
+     - A tile whose first anchor beat is taken on or before the edge that clears
+       ``ENABLE`` starts with the registers from before any write in that cycle
+       and finishes. The first beat of the next anchor block is refused.
+   * - A stop and ``cfg_rst_n``
+     - A block that is dropped while the reset is in progress is not recorded and
+       clears nothing. The reset clears ``STOP_ON_ERR`` and ``ENABLE``.
+       ``core_rst_n`` leaves both as they are.
    * - Two calibration rows written in one staging
      - Each ``CALIB_HI`` write commits the low word staged last, so you must write
        the low word of a row before its high word.

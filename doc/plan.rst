@@ -791,6 +791,81 @@ The spares are placed FIXED and marked dont_touch, so that no repair sizes,
 buffers, moves or removes them. The scan stitcher and the floorplan check leave
 ``spare_*`` flops out, and the floorplan check shows that none lies on a chain.
 
+Release 2.0.1's change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.1 adds ``CTRL.STOP_ON_ERR``: while it is 1, a dropped block clears
+``CTRL.ENABLE`` in the ``cfg_clk`` cycle where it sets ``STATUS.FRAME_ERR``
+(Oropendola-CVA integration notes, section "Release 2.0.1"). The block
+checker's ready is registered, so the stream input must see the stop one
+``core_clk`` cycle ahead of that edge, while the dropped block's flag is up, or
+it would take the first beat of one more anchor block. The equivalence checker
+finds four register inputs whose function changes: the new flop, ``ENABLE``,
+bit 1 of the read data register and the block checker's ready.
+
+The change is made by ``make rel201-layout`` on release 2.0's final DEF, in five
+steps:
+
+#. The patched copy is synthesized with the release's script, and the
+   equivalence checker lists the changed register inputs.
+#. Both netlists are simulated on 32,768 random patterns, with ``scan_en`` and
+   ``test_mode`` at 0. For each changed input of an existing register, the
+   script looks for a net of its old cone whose loads in that cone, fed a
+   function of that net and of at most two new signals, give the new input, and
+   where no other register reads those loads. The new flop's cone is walked from
+   its D pin and cut at layout nets that equal a net of the cone, or equal it in
+   every pattern where it reaches D.
+#. The small cone that is left is synthesized with every cell type barred but
+   the spare types. A type that the cone needs more of than the two groups
+   nearest the ``CTRL`` register hold is barred too, and the cone is mapped
+   again, so that it stays in those groups.
+#. Each mapped cell takes the nearest free spare of its type to the mean of the
+   pins it connects to. The new flop takes the free SDFHx1 nearest the ``CTRL``
+   register. An input from a ``core_clk`` register that reaches a ``cfg_clk``
+   register passes five spare BUFx2 in series first, because hold between the
+   clocks carries 58 ps of uncertainty and ``cfg_clk`` reaches its registers
+   later.
+#. The pins are moved to their new nets in a session on the DEF, and only the
+   nets whose pins changed are routed again, with every other net held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register input
+     - Function fed to the layout
+     - Cells
+   * - ``ENABLE`` flop D
+     - the old D net with the stop term cleared (old D, ``STOP_ON_ERR``, the
+       frame flag after the five buffers)
+     - OAI21, 2 INV, 5 BUFx2
+   * - ``STOP_ON_ERR`` flop D
+     - hold, or byte 0's write data bit 1 under the ``CTRL`` write term, with the
+       reset term in front of D
+     - OAI22, OAI21, NOR2, 2 INV
+   * - read data bit 1
+     - one input of the read multiplexer's branch that holds ``CTRL``, gated by
+       ``STOP_ON_ERR``
+     - OAI21, 2 INV
+   * - block checker ready
+     - the inverted ``ENABLE`` that the ready's start term reads, forced high by
+       ``STOP_ON_ERR`` and the frame flag
+     - OAI21, INV
+
+The flop's D comes from a spare OAI22 that also takes the reset term, so it is
+reset like the design's own registers. It gets its clock from the nearest leaf
+buffer of ``cfg_clk``, the clock of ``CTRL``, which has no clock gate in the RTL,
+and ``scan_en`` from the net of the nearest ``cfg_clk`` flop. It is stitched into
+the ``cfg_clk`` chain between the two flops whose link it lengthens least, so
+that chain grows from 373 to 374. No gate of release 2.0 loses every load: each
+net whose loads move keeps others.
+
+Against release 1.1's change by hand (1 flop and 41 gates), the search for nets
+that the layout holds leaves 13 gates, because the ``CTRL`` write term, the
+written data bit and the read multiplexer's branch are reused. With the five
+hold buffers, 19 spares are used, from groups g16, g05 and g04 around
+``u_cfg``. The run record (release 2.0.1) lists every spare used with its group
+and its distance to the pins it serves.
+
 Power and clock
 ---------------
 

@@ -70,10 +70,16 @@ REL201_SPARE_MIX = $(shell sed -n 's/^export CVA_SPARE_MIX = //p' rel2/config.mk
 REL201_SPARE_TYPES = $(filter-out SDFH%,$(foreach entry,$(REL201_SPARE_MIX),$(firstword $(subst :, ,$(entry)))))
 REL201_ANCHOR = u_cfg.ctrl_enable$$_DFFE_PP_
 
-# Buffers in series on a new path between the clocks: hold between core_clk and
-# cfg_clk carries 58 ps of uncertainty, and the frame flag's path to ENABLE through
-# two new gates missed hold at FF by 43.6 ps. A spare BUFx2 adds about 12 ps there.
-REL201_CROSSING_BUFFERS = 5
+# Buffers in series on a new path from core_clk to cfg_clk: hold between the clocks
+# carries 58 ps of uncertainty and cfg_clk reaches its registers later, and the frame
+# flag's path to ENABLE through two new gates missed hold at FF by 43.6 ps. A spare
+# BUFx2 adds about 12 ps there. Paths from cfg_clk to core_clk need none.
+REL201_CROSSING_BUFFERS = core_clk:cfg_clk:5
+
+# The spare flop's QN (an x1 output) reached 186 ps of transition at SS on its six
+# loads in two groups and the chain, against 150 ps, so it drives the logic through
+# a group's BUFx12f and the chain alone itself
+REL201_FLOP_BUFFER = BUFx12f_ASAP7_75t_R
 
 REL201_LAYOUT_INPUTS = scripts/eco_spares.py scripts/eco_netlist.py tools/eco_map.tcl tools/eco_map.mk flow/eco_connect.tcl \
     flow/eco_database.tcl flow/eco_placed_def.tcl scripts/eco_changes.py rel201/rel201.mk $(REL201_ROUTE_INPUTS)
@@ -110,7 +116,7 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 	    --liberty $(REL201_LIBERTY) --lef $(ECO_LEFS) --cuts $(REL201_MAP)/cuts.json --mapped $(REL201_MAP)/mapped.v \
 	    --chains $(REL2_REPORTS)/scan_chains.txt --anchor '$(REL201_ANCHOR)' --edits $(REL201_MAP)/edits.json \
 	    --chains-out $(REL201_REPORTS)/scan_chains.txt --report $(REL201_REPORTS)/eco_spares.txt \
-	    --crossing-buffers $(REL201_CROSSING_BUFFERS)
+	    --crossing-buffers $(REL201_CROSSING_BUFFERS) --flop-buffer $(REL201_FLOP_BUFFER)
 	CVA_ECO_LEFS="$(REL201_LEFS)" CVA_ECO_DEF_IN=$(abspath $(REL2_RESULTS)/6_final.def) \
 	    CVA_ECO_EDITS=$(abspath $(REL201_MAP)/edits.txt) CVA_ECO_DEF_OUT=$(abspath $(REL201_MAP)/eco_connect.def) \
 	    CVA_ECO_NETS=$(abspath $(REL201_MAP)/eco_nets.txt) \

@@ -36,8 +36,10 @@ assign_command.add_argument("--anchor", required=True, help="register whose cloc
 assign_command.add_argument("--edits", required=True, help="connection edits for the layout session, as JSON")
 assign_command.add_argument("--chains-out", required=True, help="scan_chains.txt with the new flops")
 assign_command.add_argument("--report", required=True)
-assign_command.add_argument("--crossing-buffers", type=int, default=0,
-                            help="spare buffers in series on an input that reaches a register of another clock")
+assign_command.add_argument("--flop-buffer", help="spare buffer type between a new flop and the logic it feeds")
+assign_command.add_argument("--crossing-buffers", nargs="*", default=[],
+                            help="FROM:TO:COUNT, spare buffers in series on an input from a register of clock FROM "
+                                 "that reaches a register of clock TO")
 types_command = commands.add_parser("types", help="the spare types left for the next mapping")
 types_command.add_argument("--layout", required=True)
 types_command.add_argument("--def", dest="def_file", required=True)
@@ -741,17 +743,25 @@ def assign():
             return centre(driver[0])
         return anchor_place
 
+    # Of equal layout nets, one that a buffer or inverter drives comes first: a net of
+    # a logic gate can match the signal on the patterns simulated alone, and its
+    # driver is sized for its own loads
+    def buffered(net):
+        driver = layout.drivers.get(net)
+        return bool(driver) and layout.cells[driver[0]][0].startswith(("BUF", "INV"))
+
     port_nets = {}
     for entry in cuts["inputs"]:
         if "candidates" in entry:
             plain = [c for c in entry["candidates"] if not c["inverted"]]
             if not plain:
                 fail(f"cut {entry['port']} has only inverted matches; the mapping needs an inverter the cone lacks")
-            best = min(plain, key=lambda c: distance(driver_place(c["net"]), anchor_place))
+            best = min(plain, key=lambda c: (not buffered(c["net"]), distance(driver_place(c["net"]), anchor_place)))
             port_nets[entry["port"]] = best["net"]
 
     # New registers on spare flops
     flops = {}
+    flop_buffers = []
     chain_moves = []
     chains = [line.split() for line in open(args.chains) if line.strip()]
     for entry in cuts["outputs"]:
@@ -768,6 +778,8 @@ def assign():
                 if cut["pin"] != "QN":
                     fail(f"{register} is read from {cut['pin']}; the spare flop has QN only")
                 port_nets[cut["port"]] = output_net
+        if args.flop_buffer:
+            flop_buffers.append((register, output_net))
 
         # Clock from the nearest leaf buffer of the anchor's clock
         anchor_clock = layout.cells[anchor][1]["CLK"]
@@ -834,13 +846,28 @@ def assign():
                 if driven_by_output:
                     continue
                 net_map[net] = new_net()
+    # A spare flop drives the cone through a spare buffer, and the chain alone itself
+    for register, flop_net in flop_buffers:
+        buffered_net = new_net()
+        cells.append((f"drive_{register}", args.flop_buffer, {"A": f"drive_in_{register}", "Y": f"drive_out_{register}"}))
+        net_map[f"drive_in_{register}"] = flop_net
+        net_map[f"drive_out_{register}"] = buffered_net
+        for port, net in list(port_nets.items()):
+            if net == flop_net:
+                port_nets[port] = buffered_net
+                net_map[port] = buffered_net
+        log(f"{register} drives the new logic through a spare {args.flop_buffer}", report)
     for target, source in mapped.assigns:
         # an output port driven straight from an input or another net
         fail(f"the mapped cone joins {target} to {source} by an assignment; map it through a buffer")
 
     # Delay an input that reaches a register of another clock by spare buffers in
     # series, since the clocks' hold uncertainty exceeds the few gates of the new path
-    if args.crossing_buffers:
+    crossing_counts = {}
+    for item in args.crossing_buffers:
+        source_name, target_name, count = item.split(":")
+        crossing_counts[(source_name, target_name)] = int(count)
+    if crossing_counts:
         output_clock = {}
         for entry in cuts["outputs"]:
             register = entry["register"] if entry["register"] in layout.cells else anchor
@@ -858,19 +885,19 @@ def assign():
             if source is None:
                 continue
             source_clock = clock_root(layout, layout.cells[source][1].get("CLK"))
-            seen, stack, crossing = set(), [port], False
+            seen, stack, count = set(), [port], 0
             while stack:
                 current = stack.pop()
                 if current in seen:
                     continue
                 seen.add(current)
-                if current in output_clock and output_clock[current] != source_clock:
-                    crossing = True
+                if current in output_clock:
+                    count = max(count, crossing_counts.get((source_clock, output_clock[current]), 0))
                 stack.extend(reach.get(current, ()))
-            if not crossing:
+            if not count:
                 continue
             previous = net
-            for index in range(args.crossing_buffers):
+            for index in range(count):
                 following = new_net()
                 cells.append((f"delay_{port}_{index}", "BUFx2_ASAP7_75t_R", {"A": f"delay_in_{port}_{index}",
                                                                            "Y": f"delay_out_{port}_{index}"}))
@@ -882,9 +909,9 @@ def assign():
                     continue
                 for pin, mapped_net in pins.items():
                     if mapped_net == port:
-                        pins[pin] = f"delay_out_{port}_{args.crossing_buffers - 1}"
+                        pins[pin] = f"delay_out_{port}_{count - 1}"
             log(f"{port} ({net}, from {source} on {source_clock}) reaches a register of another clock, "
-                f"so {args.crossing_buffers} spare buffers delay it", report)
+                f"so {count} spare buffers delay it", report)
 
     # Places: fixed pins first, then each cell at the mean of what it connects to
     fixed = {}
@@ -897,8 +924,8 @@ def assign():
         for instance, _ in entry.get("loads") or [(register, entry["pin"])]:
             fixed.setdefault(output_nets[entry["port"]], []).append(centre(instance))
     for register, spare in flops.items():
-        for port, net in port_nets.items():
-            if net in [edit[2] for edit in edits if edit[0] == spare and edit[1] == "QN"]:
+        for instance, pin, net in edits:
+            if instance == spare and pin == "QN":
                 fixed.setdefault(net, []).append(centre(spare))
     position = {name: anchor_place for name, _, _ in cells}
 

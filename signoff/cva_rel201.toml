@@ -95,7 +95,7 @@ output_ns = [0.0, 0.25]
 
 # The ECO's own count of its change bounds what the layout may differ by, as its
 # report eco_changes.txt gives it on release 2.0's final DEF: no cell added, removed,
-# resized or moved, and 33 nets added or routed again.
+# resized or moved, and 39 nets added or routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -114,4 +114,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 33
+max = 39
