@@ -9,7 +9,8 @@ top-level testbench, which the document "Testbench" describes. A second
 review of the plan later added the cases numbered 19 to 23. A review of the
 spare cell plan of release 2.0, before its layout stage was written, added the
 cases numbered 24 to 32. A review of release 2.0.1's ECO plan, before its
-layout stage was written, added the cases from 33.
+layout stage was written, added the cases 33 to 38, and a review of the request
+for release 2.0.1, before it was filed, the cases from 39.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +431,55 @@ layout stage was written, added the cases from 33.
        ``STOP_ON_ERR`` in the ``cfg_clk`` cycle of a dropped block.
      - ``test=stop_write`` with an anchor block offered behind each drop and
        ``qry_tready`` checked against the rules
+   * - 39
+     - Every eco/\*.patch is applied in name order to the one copy that
+       releases 1.1 and 2.0 build from, so a new patch there changes both and
+       their final DEF checksums fail.
+     - serious
+     - Release 2.0.1's patches stand in eco/2.0.1/ and are applied after release
+       1.1's to a second copy, build/rel201/src. The first copy and its patch list
+       stay as they are.
+     - the checksum run of releases 1.0.1, 1.1 and 2.0 in ``make signoff``
+       (``release-checksums-2.0``)
+   * - 40
+     - The frozen clock tree covers the tree's cells, places and sinks, so a
+       metal clock fix (a sink moved to another leaf, a buffer tapped again)
+       fails it when only the used flop is excepted.
+     - serious
+     - The frozen table excepts the used flop and every sink or tree buffer
+       that a metal clock fix moves, each with its reason. Release 2.0.1 moves
+       none, so only ``spare_g16_sdfhx1_0`` is listed.
+     - sign-off's frozen check on the ECO layout
+   * - 41
+     - Using a group's only cell of a type leaves logic cells more than 30 um
+       from that type near ``u_cfg``, so the spare check fails while pending
+       must be empty.
+     - serious
+     - On the ECO layout the free spares' cover is reported as a figure, type by
+       type, and the check fails on faults of the spares themselves.
+     - ``check-eco-spare-cells`` on the ECO layout, its failing runs and
+       ``check-eco-spare-cover``
+   * - 42
+     - After an early ``qry_tlast`` the stream input can take a new block's first
+       beat before the ``cfg_clk`` edge that clears ``ENABLE``, so "no new tile
+       starts" is untrue.
+     - serious
+     - No block is accepted after that edge, a block taken before it starts and
+       finishes, and the interface says so.
+     - ``test=stop_early_last``
+   * - 43
+     - Asking the own checks to find a used spare flop off its clock duplicates
+       sign-off's equivalence and constraint checks.
+     - serious
+     - The own checks test the chains, which sign-off does not trace, and the
+       clock transition check counts the used flop's clock pin. Equivalence and
+       clocking of the ECO netlist rest on sign-off.
+     - ``check-eco-chains-bad``; sign-off's equiv, rtl and constrained checks
+   * - 44
+     - "A dropped block that sets ``FRAME_ERR``" is unclear when the flag is
+       already set, the held layers named no via layer, and CI left out the
+       coverage and mutants of the new copy.
+     - minor
+     - Every dropped block clears ``ENABLE``, V7 and V8 are held with M8 and M9,
+       and CI runs the coverage and mutants of the second copy.
+     - ``test=stop_drop``; the frozen layers; ``ci-rel201``

@@ -82,7 +82,7 @@ REL201_CROSSING_BUFFERS = core_clk:cfg_clk:5
 REL201_FLOP_BUFFER = BUFx12f_ASAP7_75t_R
 
 REL201_LAYOUT_INPUTS = scripts/eco_spares.py scripts/eco_netlist.py tools/eco_map.tcl tools/eco_map.mk flow/eco_connect.tcl \
-    flow/eco_database.tcl flow/eco_placed_def.tcl scripts/eco_changes.py rel201/rel201.mk $(REL201_ROUTE_INPUTS)
+    flow/eco_database.tcl flow/eco_placed_def.tcl flow/write_spef.tcl scripts/eco_changes.py rel201/rel201.mk $(REL201_ROUTE_INPUTS)
 
 .PHONY: rel201-layout
 rel201-layout: rel2-gds
@@ -127,6 +127,10 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 	CVA_ECO_LEFS="$(REL201_LEFS)" CVA_DEF=$(abspath $(REL201_RESULTS)/6_final.def) \
 	    CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_NETLIST=$(abspath $(REL201_RESULTS)/6_final.v) \
 	    $(LAYOUT_SHELL) flow/eco_database.tcl > $(REL201_LOGS)/eco_database.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_database.log; exit 1; }
+	CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_SPEF_DIR=$(abspath $(REL201_MAP)) CVA_SPEF_MODELS="X 0" \
+	    CVA_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(LAYOUT_SHELL) flow/write_spef.tcl > $(REL201_LOGS)/eco_spef.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_spef.log; exit 1; }
+	mv $(REL201_MAP)/cva_X.spef $(REL201_RESULTS)/6_final.spef
 	cp $(REL201_RESULTS)/6_final.def $(REL201_RESULTS)/5_route.def
 	cp $(REL201_RESULTS)/6_final.odb $(REL201_RESULTS)/5_route.odb
 	cp $(REL2_RESULTS)/2_floorplan.def $(REL2_RESULTS)/6_final.sdc $(REL201_RESULTS)/
