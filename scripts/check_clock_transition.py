@@ -118,7 +118,7 @@ for mode, listing, log, process in running:
     finish(process, f"{mode} {CORNER}", log)
     if not listing.is_file():
         fail(f"{mode} {CORNER}: no pin list in {listing}")
-    pins, missing_pins, nets, registers, ended = [], [], None, None, False
+    pins, missing_pins, nets, registers, free_spares, ended = [], [], None, None, None, False
     for number, line in enumerate(listing.read_text().splitlines(), 1):
         match = LINE.fullmatch(line)
         if match:
@@ -131,11 +131,13 @@ for mode, listing, log, process in running:
             nets = int(line.split()[1])
         elif re.fullmatch(r"register_clock_pins \d+", line):
             registers = int(line.split()[1])
+        elif re.fullmatch(r"free_spare_clock_pins \d+", line):
+            free_spares = int(line.split()[1])
         elif line == "end":
             ended = True
         else:
             fail(f"{listing} line {number} cannot be read: {line}")
-    if not ended or nets is None or registers is None:
+    if not ended or nets is None or registers is None or free_spares is None:
         fail(f"{listing} is cut short")
     if not pins or not registers:
         fail(f"{mode} {CORNER}: no clock pins were read")
@@ -146,8 +148,8 @@ for mode, listing, log, process in running:
     pins.sort(reverse=True)
     over = [pin for pin in pins if pin[0] > args.limit_ps]
     print(f"check_clock_transition: {mode} {CORNER}: {len(pins)} pins on {nets} clock nets, "
-          f"{registers} register clock pins among them; worst {pins[0][0]:.1f} ps at {pins[0][1]}; "
-          f"{len(over)} over {args.limit_ps:g} ps")
+          f"{registers} register clock pins among them, {free_spares} free spare flops left out; "
+          f"worst {pins[0][0]:.1f} ps at {pins[0][1]}; {len(over)} over {args.limit_ps:g} ps")
     for slew, name, clocks in pins[:max(args.show, len(over))]:
         mark = "OVER" if slew > args.limit_ps else "    "
         print(f"check_clock_transition:   {mark} {slew:6.1f} ps  {name} ({clocks})")

@@ -21,6 +21,8 @@ WEST_PATTERN = re.compile(r"^(axil_\w+|core_clk|cfg_clk|core_rst_n|cfg_rst_n|sca
 MACRO_COUNTS = {"fakeram_256x128": 8, "fakeram_256x64": 4, "fakeram7_256x32": 2,
                 "fakeram7_128x64": 1, "fakeregfile_64x64": 1}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
 
 failures = []
 
@@ -31,27 +33,45 @@ def check(name, passed, detail):
         failures.append(name)
 
 
-def read_lefs(folder):
-    """Size, class and output pins of every cell and macro."""
+def read_lefs(source):
+    """Size, class and pins (direction, use) of every cell and macro, from a folder of
+    LEFs or a list of LEF files."""
+    paths = sorted(glob.glob(os.path.join(source, "*.lef"))) if isinstance(source, str) else source
     cells = {}
-    for path in glob.glob(os.path.join(folder, "*.lef")):
+    for path in paths:
         with open(path) as text:
             name = pin = None
+            definitions = False
             for line in text:
-                words = line.split()
+                words = line.replace(";", " ").split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    cells[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
-                elif name and words[0] == "SIZE":
-                    cells[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[:2] == ["CLASS", "BLOCK"]:
-                    cells[name]["block"] = True
-                elif name and words[0] == "PIN":
+                if words[0] == "PROPERTYDEFINITIONS" or words == ["END", "PROPERTYDEFINITIONS"]:
+                    definitions = words[0] != "END"
+                elif definitions:
+                    continue
+                elif words[0] == "MACRO":
+                    name, pin = words[1], None
+                    if name in cells:
+                        raise ValueError(f"{name} is defined twice, again in {path}")
+                    cells[name] = {"size": (0.0, 0.0), "block": False, "outputs": set(), "pins": {}}
+                elif name is None:
+                    continue
+                elif words == ["END", name]:
+                    name = None
+                elif pin and words == ["END", pin]:
+                    pin = None
+                elif words[0] == "PIN":
                     pin = words[1]
-                elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
-                    cells[name]["outputs"].add(pin)
+                    cells[name]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and words[0] in ("DIRECTION", "USE"):
+                    cells[name]["pins"][pin][words[0].lower()] = words[1]
+                    if words[:2] == ["DIRECTION", "OUTPUT"]:
+                        cells[name]["outputs"].add(pin)
+                elif not pin and words[0] == "SIZE":
+                    cells[name]["size"] = (float(words[1]), float(words[3]))
+                elif not pin and words[:2] == ["CLASS", "BLOCK"]:
+                    cells[name]["block"] = True
     return cells
 
 
@@ -59,18 +79,23 @@ def sections(path):
     """The DEF's die, rows and sections, split into statements."""
     with open(path) as text:
         body = text.read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", body).group(1))
-    die = [float(value) / units for value in
-           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body).groups()]
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", body)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+    if not units or not die:
+        raise ValueError(f"{path} gives no UNITS DISTANCE MICRONS or no DIEAREA")
+    units = float(units.group(1))
+    die = [float(value) / units for value in die.groups()]
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", body, re.M):
         x, y, count, step = (int(value) for value in match.groups())
         rows.append((x / units, y / units, (x + count * step) / units, y / units + 0.27))
     parts = {}
     for name in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
-        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", body, re.M | re.S)
-        parts[name] = [statement.strip() for statement in found.group(1).split(";")
+        found = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", body, re.M | re.S)
+        parts[name] = [statement.strip() for statement in found.group(2).split(";")
                        if statement.strip()] if found else []
+        if found and int(found.group(1)) != len(parts[name]):
+            raise ValueError(f"{path} declares {found.group(1)} {name.lower()} and lists {len(parts[name])}")
     return units, die, rows, parts
 
 
@@ -80,9 +105,57 @@ def components(statements, units):
         match = re.match(r"- (\S+) (\S+)(?:.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+))?", statement, re.S)
         if match:
             name, master, x, y, orient = match.groups()
+            if orient is not None and orient not in ORIENTATIONS:
+                raise ValueError(f"component {name} has orientation {orient}")
             place = (int(x) / units, int(y) / units, orient) if x is not None else None
             found[name] = (master, place)
     return found
+
+
+def nets(statements):
+    """Connections and use of every net. Only the words before a net's first property
+    are connections, so the wires of a routed DEF are passed over."""
+    found = {}
+    for statement in statements:
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            raise ValueError(f"net statement {statement[:60]} cannot be read")
+        name, pins, index = words[1], [], 2
+        while index < len(words) and words[index] != "+":
+            if words[index:index + 1] != ["("] or words[index + 3:index + 4] != [")"]:
+                raise ValueError(f"a connection of net {name} cannot be read: {' '.join(words[index:index + 5])}")
+            pins.append((words[index + 1], words[index + 2]))
+            index += 4
+        use = re.search(r"\+ USE (\w+)", statement)
+        found[name] = {"pins": pins, "use": use.group(1) if use else None}
+    return found
+
+
+def spare_use(placed, connections, cells):
+    """Free and used spares, told apart by their connections: a free spare has every
+    input on a tie cell's net and every output open. Tie cells are left out."""
+    pins_of, tie_nets = {}, set()
+    for name, net in connections.items():
+        for instance, pin in net["pins"]:
+            if instance == "PIN":
+                continue
+            pins_of.setdefault(instance, {})[pin] = name
+            master = placed[instance][0] if instance in placed else ""
+            if TIE_CELL.match(master) and pin in cells[master]["outputs"]:
+                tie_nets.add(name)
+    free, used = set(), set()
+    for name, (master, _) in placed.items():
+        if not name.startswith("spare_") or TIE_CELL.match(master):
+            continue
+        tied, open_outputs = True, True
+        for pin, info in cells[master]["pins"].items():
+            net = pins_of.get(name, {}).get(pin)
+            if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND"):
+                tied = tied and net in tie_nets
+            elif info["direction"] == "OUTPUT" and net is not None:
+                open_outputs = open_outputs and len(connections[net]["pins"]) <= 1
+        (free if tied and open_outputs else used).add(name)
+    return free, used
 
 
 def box(cells, master, place):
@@ -107,23 +180,7 @@ def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--placed", required=True, help="DEF of the placed design")
-    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before placement")
-    parser.add_argument("--config", action="append",
-                        help="settings file, repeated with the later ones overriding (default flow/config.mk)")
-    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                      "platforms/asap7/lef"))
-    args = parser.parse_args()
-
-    settings = {}
-    for path in args.config or ["flow/config.mk"]:
-        settings.update(re.findall(r"^export (\w+) = (.*)$", open(path).read(), re.M))
-    cells = read_lefs(args.lef)
-    print(f"check_floorplan: reading {args.placed}", flush=True)
-    units, die, rows, parts = sections(args.placed)
-    placed = components(parts["COMPONENTS"], units)
+def floorplan_checks(args, settings, cells, units, die, rows, parts, placed):
     margin = float(settings["CVA_CORE_MARGIN"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -237,15 +294,14 @@ def main():
           and all(LAYERS.index("M2") <= LAYERS.index(layer) <= LAYERS.index("M7") for layer in pin_layers),
           f"signals on {low} to {high}, pins on {sorted(pin_layers)}")
 
+
+def scan_checks(settings, cells, parts, placed):
     # Trace the scan chains
+    connections = nets(parts["NETS"])
     net_of = {}
     members = {}
-    for statement in parts["NETS"]:
-        match = re.match(r"- (\S+)", statement)
-        if not match:
-            continue
-        net = match.group(1)
-        members[net] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    for net, found in connections.items():
+        members[net] = found["pins"]
         for inst, pin in members[net]:
             net_of[(inst, pin)] = net
 
@@ -267,7 +323,8 @@ def main():
                     found.append((inst, pin))
                 elif not is_output(inst, pin):
                     if re.match(r"(BUF|HB|INV)", placed[inst][0]):
-                        pending.append(net_of[(inst, "Y")])
+                        if (inst, "Y") in net_of:
+                            pending.append(net_of[(inst, "Y")])
                     else:
                         found.append((inst, pin))
         return found
@@ -286,9 +343,12 @@ def main():
             net = net_of.get((source[0], "CLK" if master.startswith("ICG") else "A"))
         return None
 
+    # A used spare flop joins the chains, and a free one must stay off them
+    _, used_spares = spare_use(placed, connections, cells)
     spare_flops = {name for name, (master, _) in placed.items()
                    if name.startswith("spare_") and re.match(r"(SDFH|DFF)", master)}
-    scan_flops = {name for name, (master, _) in placed.items() if master.startswith("SDFH")} - spare_flops
+    used_flops = spare_flops & used_spares
+    scan_flops = {name for name, (master, _) in placed.items() if master.startswith("SDFH")} - (spare_flops - used_flops)
     plain_flops = {name for name, (master, _) in placed.items() if re.match(r"DFF", master)} - spare_flops
     chain_count = int(settings["CVA_SCAN_CHAINS"])
     visited, on_chain, problems, domains = set(), set(), [], {}
@@ -318,11 +378,40 @@ def main():
           f"{chain_count} chains over {len(visited)} of {len(scan_flops)} scan flops {problems[:3]}")
     check("plain flops", len(plain_flops) == 4 and not plain_flops & visited,
           f"{len(plain_flops)} synchronizer flops stay off the chains")
-    check("spare flops", not on_chain,
-          f"{len(spare_flops)} spare flops, {len(on_chain)} of them on a chain")
+    free_on_chain = sorted(on_chain - used_flops)
+    used_off_chain = sorted(used_flops - visited)
+    check("spare flops", not free_on_chain and not used_off_chain,
+          f"{len(spare_flops)} spare flops, {len(used_flops)} of them used; free on a chain "
+          f"{' '.join(free_on_chain) or 'none'}, used off the chains {' '.join(used_off_chain) or 'none'}")
     cfg_chains = [index for index, (clocks, _) in domains.items() if clocks == {"cfg_clk"}]
     check("cfg_clk chains", len(cfg_chains) >= 1, f"cfg_clk flops on chains {cfg_chains}")
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--placed", help="DEF of the placed design")
+    parser.add_argument("--floorplan", help="DEF of the floorplan, before placement")
+    parser.add_argument("--scan", help="DEF whose scan chains alone are checked, such as the routed DEF of a "
+                                       "metal-only change, in place of --placed and --floorplan")
+    parser.add_argument("--config", action="append",
+                        help="settings file, repeated with the later ones overriding (default flow/config.mk)")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/asap7/lef"))
+    args = parser.parse_args()
+    if (args.placed or args.floorplan) if args.scan else not (args.placed and args.floorplan):
+        parser.error("give --placed and --floorplan, or --scan alone")
+
+    settings = {}
+    for path in args.config or ["flow/config.mk"]:
+        settings.update(re.findall(r"^export (\w+) = (.*)$", open(path).read(), re.M))
+    cells = read_lefs(args.lef)
+    layout = args.scan or args.placed
+    print(f"check_floorplan: reading {layout}", flush=True)
+    units, die, rows, parts = sections(layout)
+    placed = components(parts["COMPONENTS"], units)
+    if not args.scan:
+        floorplan_checks(args, settings, cells, units, die, rows, parts, placed)
+    scan_checks(settings, cells, parts, placed)
     print(f"check_floorplan: {len(failures)} of the checks failed" if failures else "check_floorplan: all checks passed")
     return 1 if failures else 0
 

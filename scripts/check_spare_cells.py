@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import box  # noqa: E402
+from check_floorplan import box, components, nets, read_lefs, sections, spare_use  # noqa: E402
 
 LEF_FOLDER = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 KIT_LEFS = [os.path.join(LEF_FOLDER, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
@@ -19,145 +19,10 @@ CLOCK_PORTS = {"core_clk", "cfg_clk"}
 TIE_INPUTS = 33
 SCAN_PORT = re.compile(r"^scan_(in|out)\[\d+\]$")
 MACRO_CLOCK_PIN = re.compile(r"clk$")
-ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 class CheckError(Exception):
     pass
-
-
-def read_lefs(paths):
-    """Size, class and pins (direction, use) of every cell and macro."""
-    cells = {}
-    for path in paths:
-        with open(path) as text:
-            name = pin = None
-            definitions = False
-            for line in text:
-                words = line.replace(";", " ").split()
-                if not words:
-                    continue
-                if words[0] == "PROPERTYDEFINITIONS" or words == ["END", "PROPERTYDEFINITIONS"]:
-                    definitions = words[0] != "END"
-                elif definitions:
-                    continue
-                elif words[0] == "MACRO":
-                    name, pin = words[1], None
-                    if name in cells:
-                        raise CheckError(f"{name} is defined twice, again in {path}")
-                    cells[name] = {"size": None, "block": False, "pins": {}}
-                elif name is None:
-                    continue
-                elif words == ["END", name]:
-                    name = None
-                elif pin and words == ["END", pin]:
-                    pin = None
-                elif words[0] == "PIN":
-                    pin = words[1]
-                    cells[name]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
-                elif pin and words[0] in ("DIRECTION", "USE"):
-                    cells[name]["pins"][pin][words[0].lower()] = words[1]
-                elif not pin and words[0] == "SIZE":
-                    cells[name]["size"] = (float(words[1]), float(words[3]))
-                elif not pin and words[:2] == ["CLASS", "BLOCK"]:
-                    cells[name]["block"] = True
-    return cells
-
-
-def read_def(path):
-    """Components (master and place) and nets (connections and use) of a DEF."""
-    units = None
-    declared, components, nets = {}, {}, {}
-    section, statement, net = None, [], None
-    with open(path) as text:
-        for number, line in enumerate(text, 1):
-            stripped = line.strip()
-            if section is None:
-                match = re.match(r"^(COMPONENTS|NETS) (\d+) ;$", stripped)
-                if match:
-                    section = match.group(1)
-                    declared[section] = int(match.group(2))
-                elif stripped.startswith("UNITS DISTANCE MICRONS"):
-                    units = int(stripped.split()[3])
-                continue
-            if stripped == f"END {section}":
-                if statement or net:
-                    raise CheckError(f"{path} line {number}: {section} ends inside a statement")
-                section = None
-                continue
-
-            # Gather each component up to its semicolon
-            if section == "COMPONENTS":
-                statement.append(stripped)
-                if stripped.endswith(";"):
-                    add_component(components, " ".join(statement), units, path, number)
-                    statement = []
-                continue
-
-            # Take a net's connections, then its USE, and pass over its wires
-            if stripped.startswith("- "):
-                if net:
-                    raise CheckError(f"{path} line {number}: a net starts before the last one ended")
-                words = stripped.split()
-                net = {"name": words[1], "pins": [], "use": None, "open": True}
-                nets[net["name"]] = net
-                words = words[2:]
-            elif net is None:
-                raise CheckError(f"{path} line {number}: {stripped[:60]} is outside any net")
-            else:
-                words = stripped.split() if net["open"] or "USE" in stripped else [";"] * stripped.endswith(";")
-            add_net_words(net, words, path, number)
-            if words and words[-1] == ";" or stripped.endswith(";"):
-                net = None
-    if units is None:
-        raise CheckError(f"{path} gives no UNITS DISTANCE MICRONS")
-    for section, found in (("COMPONENTS", components), ("NETS", nets)):
-        if section not in declared:
-            raise CheckError(f"{path} has no {section} section")
-        if declared[section] != len(found):
-            raise CheckError(f"{path} declares {declared[section]} {section.lower()} and lists {len(found)}")
-    return components, nets
-
-
-def add_component(components, text, units, path, number):
-    match = re.match(r"^- (\S+) (\S+)(.*);$", text)
-    if not match:
-        raise CheckError(f"{path} line {number}: component {text[:60]} cannot be read")
-    name, master, rest = match.groups()
-    place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-    if place and place.group(4) not in ORIENTATIONS:
-        raise CheckError(f"{path} line {number}: {name} has orientation {place.group(4)}")
-    if not place and re.search(r"\+ (PLACED|FIXED|COVER)\b", rest):
-        raise CheckError(f"{path} line {number}: the place of {name} cannot be read")
-    components[name] = (master, (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4))
-                        if place else None)
-
-
-def add_net_words(net, words, path, number):
-    """Read connections while the net is open, then only its USE and the end."""
-    index = 0
-    while index < len(words):
-        word = words[index]
-        if word == ";":
-            return
-        if net["open"] and word == "(":
-            group = words[index + 1:index + 5]
-            if len(group) >= 3 and group[2] == ")":
-                net["pins"].append((group[0], group[1]))
-                index += 4
-                continue
-            if len(group) == 4 and group[2:] == ["+", "SYNTHESIZED"]:
-                raise CheckError(f"{path} line {number}: a synthesized connection in {net['name']} is not read")
-            raise CheckError(f"{path} line {number}: a connection of {net['name']} cannot be read")
-        if word == "+":
-            net["open"] = False
-            if words[index + 1:index + 2] == ["USE"]:
-                net["use"] = words[index + 2]
-                index += 3
-                continue
-        elif net["open"]:
-            raise CheckError(f"{path} line {number}: {word} in the connections of {net['name']}")
-        index += 1
 
 
 def read_settings(path):
@@ -189,6 +54,21 @@ def read_chains(path):
     if not names:
         raise CheckError(f"{path} lists no chains")
     return names
+
+
+def read_def(path):
+    """Components (master and place) and nets (connections and use) of a DEF."""
+    units, _, _, parts = sections(path)
+    for section in ("COMPONENTS", "NETS"):
+        if not parts[section]:
+            raise CheckError(f"{path} has no {section} section")
+    placed = components(parts["COMPONENTS"], units)
+    if len(placed) != len(parts["COMPONENTS"]):
+        raise CheckError(f"{path} lists {len(parts['COMPONENTS'])} components and {len(placed)} can be read")
+    connections = nets(parts["NETS"])
+    for name, net in connections.items():
+        net["name"] = name
+    return placed, connections
 
 
 def centre(cells, master, place):
@@ -251,6 +131,10 @@ def main():
     parser.add_argument("--config", default="rel2/config.mk", help="settings with CVA_SPARE_MIX and CVA_SPARE_COVER")
     parser.add_argument("--lef", nargs="+", default=None, help="cell and macro LEFs")
     parser.add_argument("--chains", help="scan_chains.txt of the flow")
+    parser.add_argument("--eco", action="store_true",
+                        help="a metal-only change of the base layout: spares may be used, and the cover of the free "
+                             "ones is reported as a figure")
+    parser.add_argument("--near", default="u_cfg", help="unit whose cells the cover figure gives apart (with --eco)")
     args = parser.parse_args()
     lefs = args.lef or KIT_LEFS + sorted(glob.glob(os.path.join(LEF_FOLDER, "fakeram*.lef"))
                                          + glob.glob(os.path.join(LEF_FOLDER, "fakeregfile*.lef")))
@@ -266,13 +150,13 @@ def main():
         if unknown:
             raise CheckError(f"the mix names unknown cells {' '.join(unknown)}")
         print(f"check_spare_cells: reading {args.def_file}", flush=True)
-        components, nets = read_def(args.def_file)
+        placed, connections = read_def(args.def_file)
         chain_names = read_chains(args.chains) if args.chains else None
     except (OSError, CheckError, ValueError, IndexError) as error:
         print(f"check_spare_cells: {error}")
         print("check_spare_cells: FAIL (input cannot be read)")
         return 1
-    unknown = sorted({master for master, _ in components.values() if master not in cells})
+    unknown = sorted({master for master, _ in placed.values() if master not in cells})
     if unknown:
         print(f"check_spare_cells: {len(unknown)} unknown masters: {' '.join(unknown[:10])}")
         print("check_spare_cells: FAIL (unknown masters)")
@@ -281,7 +165,7 @@ def main():
 
     # Sort the components
     groups, ties, spares, logic = {}, {}, {}, {}
-    for name, (master, place) in components.items():
+    for name, (master, place) in placed.items():
         if name.startswith("spare_"):
             match = SPARE_NAME.match(name)
             if not match:
@@ -303,6 +187,8 @@ def main():
                 faults.add("places", f"{name} is not placed")
                 continue
             logic[name] = centre(cells, master, place)
+    free, used = spare_use(placed, connections, cells)
+    free, used = free & set(spares), used & set(spares)
     print(f"check_spare_cells: groups {len(groups)}, spare cells {len(spares)}, tie cells {len(ties)}, "
           f"logic cells {len(logic)}", flush=True)
 
@@ -316,41 +202,18 @@ def main():
         if wrong:
             faults.add("mix", f"group {group} holds {', '.join(wrong)}")
 
-    # Measure the cover of every logic cell by every type of the mix
-    names = sorted(logic)
-    points = [logic[name] for name in names]
-    missing = {}
-    worst = (0.0, None, None)
-    for master in mix:
-        spots = [centre(cells, components[name][0], components[name][1]) for name in spares
-                 if components[name][0] == master and components[name][1] is not None]
-        distances = nearest(points, spots, cover)
-        for name, distance in zip(names, distances):
-            if distance > cover:
-                missing.setdefault(name, []).append(master)
-            if distance > worst[0]:
-                worst = (distance, name, master)
-    if worst[0] == float("inf"):
-        print(f"check_spare_cells: worst cover unbounded, the layout holds no {short(worst[2])} spare")
-    elif worst[1]:
-        print(f"check_spare_cells: worst cover {worst[0]:.2f} um, from {worst[1]} to its nearest {short(worst[2])}, "
-              f"limit {cover:g} um")
-    print(f"check_spare_cells: logic cells without every spare type within {cover:g} um: {len(missing)}", flush=True)
-    for name in sorted(missing, key=lambda name: logic[name])[:20]:
-        x, y = logic[name]
-        kinds = "every type" if len(missing[name]) == len(mix) else " ".join(short(master) for master in missing[name])
-        print(f"check_spare_cells:   {name} at ({x:.2f} {y:.2f}) lacks {kinds}")
-
     # Find the tie, clock and scan nets
     net_of, connected = {}, {}
-    for net in nets.values():
+    for net in connections.values():
         for instance, pin in net["pins"]:
-            if instance != "PIN" and instance not in components:
+            if instance != "PIN" and instance not in placed:
                 faults.add("nets", f"{net['name']} names unknown instance {instance}")
                 continue
             if instance in spares or instance in ties:
                 net_of[(instance, pin)] = net
                 connected.setdefault(instance, set()).add(pin)
+    tie_nets = {id(net_of[(name, pin)]) for name in ties for pin, info in cells[placed[name][0]]["pins"].items()
+                if info["direction"] == "OUTPUT" and (name, pin) in net_of}
 
     def is_clock_net(net):
         if net["use"] == "CLOCK":
@@ -360,7 +223,7 @@ def main():
                 if pin in CLOCK_PORTS:
                     return True
             elif not instance.startswith("spare_"):
-                cell = cells[components[instance][0]]
+                cell = cells[placed[instance][0]]
                 use = cell["pins"].get(pin, {}).get("use")
                 if use == "CLOCK" or (cell["block"] and MACRO_CLOCK_PIN.search(pin)):
                     return True
@@ -371,15 +234,105 @@ def main():
                    for instance, pin in net["pins"])
 
     def is_spare_input(instance, pin):
-        return instance in spares and cells[components[instance][0]]["pins"].get(pin, {}).get("direction") == "INPUT"
+        return instance in spares and cells[placed[instance][0]]["pins"].get(pin, {}).get("direction") == "INPUT"
+
+    def signal_pins(name):
+        return [(pin, info) for pin, info in sorted(cells[placed[name][0]]["pins"].items())
+                if info["use"] not in ("POWER", "GROUND")]
+
+    # Sort out the spares that an ECO left half done. A used spare's logic, clock and
+    # scan nets are for the equivalence and timing checks to judge, not this one.
+    half_done = set()
+    if args.eco:
+        for name in sorted(used):
+            inputs = [(pin, net_of.get((name, pin))) for pin, info in signal_pins(name) if info["direction"] == "INPUT"]
+            outputs = [(pin, net_of.get((name, pin))) for pin, info in signal_pins(name) if info["direction"] == "OUTPUT"]
+            loaded = [(pin, net) for pin, net in outputs if net is not None and len(net["pins"]) > 1]
+            off_tie = [(pin, net) for pin, net in inputs if net is not None and id(net) not in tie_nets]
+            for pin, net in inputs:
+                if net is None:
+                    faults.add("inputs", f"{name}/{pin} is open")
+                    half_done.add(name)
+            if not loaded:
+                for pin, net in off_tie:
+                    faults.add("inputs", f"{name}/{pin} is on {net['name']}, off its tie net, and every output "
+                                         f"of {name} is open")
+                half_done.add(name)
+            elif not off_tie:
+                for pin, net in loaded:
+                    faults.add("outputs", f"{name}/{pin} drives {len(net['pins']) - 1} pins on {net['name']} "
+                                          f"with every input tied")
+                half_done.add(name)
+        used -= half_done
+
+    # Measure the cover of every logic cell by every type of the mix. On an ECO layout
+    # only the free spares count, and the cover is a figure, since the 30 um rule
+    # holds for the base layout alone.
+    if args.eco:
+        for name in used:
+            logic[name] = centre(cells, *placed[name])
+    names = sorted(logic)
+    points = [logic[name] for name in names]
+    near = [index for index, name in enumerate(names) if name.startswith(f"{args.near}.")]
+    candidates = sorted(free) if args.eco else sorted(spares)
+    missing = {}
+    worst = (0.0, None, None)
+    figures = []
+    for master in mix:
+        spots = [centre(cells, *placed[name]) for name in candidates
+                 if placed[name][0] == master and placed[name][1] is not None]
+        distances = nearest(points, spots, cover)
+        beyond = [index for index, distance in enumerate(distances) if distance > cover]
+        for index in beyond:
+            missing.setdefault(names[index], []).append(master)
+        far = max(range(len(distances)), key=distances.__getitem__, default=None)
+        if far is not None and distances[far] > worst[0]:
+            worst = (distances[far], names[far], master)
+        near_worst = max((distances[index] for index in near), default=0.0)
+        figures.append((master, len(spots), distances[far] if far is not None else 0.0, len(beyond), near_worst,
+                        sum(1 for index in near if distances[index] > cover)))
+    if args.eco:
+        print(f"check_spare_cells: cover by the free spares, a figure against the base layout's {cover:g} um, "
+              f"over {len(points)} logic cells and used spares, {len(near)} of them named {args.near}.*")
+        print(f"check_spare_cells:   {'type':<10}{'free':>6}{'worst um':>10}{'beyond':>8}"
+              f"{f'{args.near} worst um':>16}{'beyond':>8}")
+        for master, count, far, beyond, near_worst, near_beyond in figures:
+            print(f"check_spare_cells:   {short(master):<10}{count:>6}{far:>10.2f}{beyond:>8}"
+                  f"{near_worst:>16.2f}{near_beyond:>8}")
+        for master, _, _, _, near_worst, near_beyond in figures:
+            if near_beyond:
+                print(f"check_spare_cells: {short(master)} no longer reaches every {args.near} cell within "
+                      f"{cover:g} um: {near_beyond} cells beyond it, worst {near_worst:.2f} um")
+        if not any(figure[5] for figure in figures):
+            print(f"check_spare_cells: every type still reaches every {args.near} cell within {cover:g} um")
+    else:
+        if worst[0] == float("inf"):
+            print(f"check_spare_cells: worst cover unbounded, the layout holds no {short(worst[2])} spare")
+        elif worst[1]:
+            print(f"check_spare_cells: worst cover {worst[0]:.2f} um, from {worst[1]} to its nearest "
+                  f"{short(worst[2])}, limit {cover:g} um")
+        print(f"check_spare_cells: logic cells without every spare type within {cover:g} um: {len(missing)}",
+              flush=True)
+        for name in sorted(missing, key=lambda name: logic[name])[:20]:
+            x, y = logic[name]
+            kinds = "every type" if len(missing[name]) == len(mix) else " ".join(short(master) for master in missing[name])
+            print(f"check_spare_cells:   {name} at ({x:.2f} {y:.2f}) lacks {kinds}")
+
+    # List the used spares
+    if args.eco:
+        print(f"check_spare_cells: free spares {len(free)}, used spares {len(used)}, "
+              f"neither free nor used {len(half_done)}", flush=True)
+        for name in sorted(used, key=lambda name: (spares[name], name)):
+            pins = " ".join(f"{pin}={net_of[(name, pin)]['name']}" for pin, _ in signal_pins(name)
+                            if (name, pin) in net_of)
+            print(f"check_spare_cells:   used {name} ({short(placed[name][0])}): {pins}")
+    checked_spares = sorted(free) if args.eco else sorted(spares)
 
     # Check every spare pin
     checked, tied = set(), set()
-    for name in sorted(spares):
-        master = components[name][0]
-        for pin, info in sorted(cells[master]["pins"].items()):
-            if info["use"] in ("POWER", "GROUND"):
-                continue
+    for name in checked_spares:
+        master = placed[name][0]
+        for pin, info in signal_pins(name):
             net = net_of.get((name, pin))
             if net is not None and id(net) not in checked:
                 checked.add(id(net))
@@ -406,12 +359,14 @@ def main():
                     faults.add("outputs", f"{name}/{pin} drives {len(net['pins']) - 1} pins on {net['name']}")
             else:
                 faults.add("inputs", f"{name}/{pin} has direction {info['direction']}")
+    for name in sorted(spares):
+        master = placed[name][0]
         for pin in sorted(connected.get(name, set()) - set(cells[master]["pins"])):
             faults.add("nets", f"{name} has no pin {pin} in the LEF of {master}")
 
     # Check every tie cell
     for name in sorted(ties):
-        for pin, info in cells[components[name][0]]["pins"].items():
+        for pin, info in cells[placed[name][0]]["pins"].items():
             net = net_of.get((name, pin))
             if info["direction"] != "OUTPUT" or net is None:
                 continue
@@ -430,13 +385,14 @@ def main():
     if chain_names is not None:
         listed = [name for name in chain_names if name.startswith("spare_")]
         for name in listed:
-            faults.add("scan", f"{name} is listed in {args.chains}")
+            if not args.eco or name not in used:
+                faults.add("scan", f"{name} is listed in {args.chains}")
         print(f"check_spare_cells: chains in {args.chains} {len(chain_names) // 2}, spare names among their ends "
               f"{len(listed)}")
 
     print(f"check_spare_cells: nets on spare pins {len(checked)}, "
           f"faults found {sum(len(found) for found in faults.kinds.values())}", flush=True)
-    summary = [f"uncovered cells {len(missing)}"] if missing else []
+    summary = [f"uncovered cells {len(missing)}"] if missing and not args.eco else []
     summary += [f"{kind} {len(found)}" for kind, found in faults.kinds.items()]
     if summary:
         print(f"check_spare_cells: FAIL ({', '.join(summary)})")

@@ -60,11 +60,45 @@ foreach db_net [sta::find_all_clk_nets] {
     }
 }
 
-# The register clock pins that timing knows, so that the list can be held to them.
-# Spare flops have their clock pins tied, so they are left out.
+# A spare flop is free when every input is on a tie cell's net and its output is
+# open. The clock pin of a free spare is tied and left out, and a used spare's counts.
+proc free_spare {cell} {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+
+        # The timer gives an open pin the net NULL
+        if {$net eq "NULL"} {
+            set net ""
+        }
+        set direction [get_property $pin direction]
+        if {$direction eq "input"} {
+            if {$net eq ""} {
+                return 0
+            }
+            set tied 0
+            foreach other [get_pins -quiet -of_objects $net] {
+                if {[get_property $other direction] eq "output"
+                    && [string match TIE* [get_property [get_cells -of_objects $other] ref_name]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                return 0
+            }
+        } elseif {$direction eq "output" && $net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The register clock pins that timing knows, so that the list can be held to them
 set register_pins 0
+set free_spare_pins 0
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]] && [free_spare $cell]} {
+        incr free_spare_pins
         continue
     }
     incr register_pins
@@ -74,6 +108,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $out "nets $nets"
 puts $out "register_clock_pins $register_pins"
+puts $out "free_spare_clock_pins $free_spare_pins"
 puts $out "end"
 close $out
 puts "clock_transition_session: [dict size $seen] pins on $nets clock nets written to $::CT_OUT"
