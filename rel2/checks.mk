@@ -42,7 +42,8 @@ check-spare-cells-bad: scripts/check_spare_cells.py tests/cases/remove_spare_gro
 # Abstract against release 1.1's
 
 REL2_LEF_DIR = $(REL2_CHECKS_DIR)/lef
-REL2_LEF_COMPARE = python3 scripts/compare_lef.py --reference $(ECO_HANDOFF_DIR)/cva.lef
+REL2_LEF_REFERENCE ?= $(ECO_HANDOFF_DIR)/cva.lef
+REL2_LEF_COMPARE = python3 scripts/compare_lef.py --reference $(REL2_LEF_REFERENCE)
 
 check-lef-match: scripts/compare_lef.py
 	$(REL2_LEF_COMPARE) --lef $(REL2_HANDOFF_DIR)/cva.lef

@@ -82,7 +82,7 @@ REL201_CROSSING_BUFFERS = core_clk:cfg_clk:5
 REL201_FLOP_BUFFER = BUFx12f_ASAP7_75t_R
 
 REL201_LAYOUT_INPUTS = scripts/eco_spares.py scripts/eco_netlist.py tools/eco_map.tcl tools/eco_map.mk flow/eco_connect.tcl \
-    flow/eco_database.tcl flow/eco_placed_def.tcl flow/write_spef.tcl scripts/eco_changes.py rel201/rel201.mk $(REL201_ROUTE_INPUTS)
+    flow/eco_database.tcl flow/eco_placed_def.tcl flow/write_spef.tcl scripts/eco_changes.py $(REL201_ROUTE_INPUTS)
 
 .PHONY: rel201-layout
 rel201-layout: rel2-gds
@@ -90,7 +90,8 @@ rel201-layout: rel2-gds
 
 $(REL201_DIGESTS)/layout: $(REL201_DONE)/compare FORCE
 	$(call digest,$(REL201_REPORTS)/eco_changed.txt $(REL201_RESULTS)/1_synth.v $(REL2_RESULTS)/6_final.def \
-	    $(REL2_REPORTS)/scan_chains.txt $(REL201_LAYOUT_INPUTS),$(REL201_SPARE_TYPES))
+	    $(REL2_REPORTS)/scan_chains.txt $(REL201_LAYOUT_INPUTS),$(REL201_SPARE_TYPES) $(REL201_ANCHOR) \
+	    $(REL201_CROSSING_BUFFERS) $(REL201_FLOP_BUFFER))
 
 # Map, assign, move the pins, route the changed nets, then the database, netlist, GDS,
 # a placed view without fill and wires, and the change report
@@ -171,6 +172,23 @@ rel201-clock-report: rel201-layout
 	cat $(REL201_REPORTS)/clock_report.txt
 	python3 scripts/clock_wiring.py --def $(REL201_RESULTS)/5_route.def > $(REL201_REPORTS)/clock_wiring.txt; \
 	    status=$$?; cat $(REL201_REPORTS)/clock_wiring.txt; exit $$status
+
+# The own checks read the ECO's results folder and the second copy's RTL. The spare
+# and chain checks tell a used spare from a free one by its connections, and the
+# abstract is held to release 2.0's, which matches release 1.1's.
+REL201_OWN = FLOW_DIR=$(REL201_DIR) CHECKS_DIR=$(REL201_CHECKS_DIR) XCHECK_DIR=$(REL201_CHECKS_DIR)/xcheck \
+    XCHECK_RTL="$(REL201_RTL_FILES)" FLOORPLAN_SETTINGS="flow/config.mk rel2/config.mk" \
+    OWN_CHECKS_EXTRA="check-eco-spare-cells check-eco-chains check-lef-match" HANDOFF_DIR=$(REL201_HANDOFF_DIR) \
+    REL2_HANDOFF_DIR=$(REL201_HANDOFF_DIR) REL2_CHECKS_DIR=$(REL201_CHECKS_DIR) \
+    REL2_LEF_REFERENCE=$(abspath $(REL2_HANDOFF_DIR))/cva.lef
+
+.PHONY: rel201-own-checks rel201-own-checks-bad
+rel201-own-checks: rel201-handoff rel2-handoff
+	@$(MAKE) --no-print-directory own-checks $(REL201_OWN)
+
+rel201-own-checks-bad: rel201-handoff rel2-handoff
+	@$(MAKE) --no-print-directory own-checks-bad check-eco-spare-cells-bad check-eco-spare-cover check-eco-chains-bad \
+	    check-lef-match-bad $(REL201_OWN)
 
 # Releases 1.0.1, 1.1 and 2.0 rebuilt from this checkout, against the final DEF
 # checksums of their records
