@@ -788,8 +788,10 @@ frozen table can except ``spare*``. A spare flop with a tied clock is an
 unclocked register to the timer, with no unconstrained endpoint.
 
 The spares are placed FIXED and marked dont_touch, so that no repair sizes,
-buffers, moves or removes them. The scan stitcher and the floorplan check leave
-``spare_*`` flops out, and the floorplan check shows that none lies on a chain.
+buffers, moves or removes them. The scan stitcher leaves ``spare_*`` flops out.
+The own checks tell a free spare (every input on a tie net, every output open)
+from a used one by its connections: the floorplan check shows that no free
+spare flop lies on a chain and that every used one does.
 
 Release 2.0.1's change
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -311,6 +311,26 @@ runs every failing run, the three of each new check included. ``make
 signoff`` runs the own checks of release 2.0, and the figures are in the run
 record "Release 2.0".
 
+Release 2.0.1
+-------------
+
+``make rel201-own-checks`` runs the own checks on the metal-only ECO in
+``build/rel201/flow``, with the second copy's RTL. A spare whose inputs are all
+on a tie net and whose outputs are open is free; any other spare is used. The
+floorplan check's chain test requires a used spare flop to be on a chain and a
+free one to be off every chain, and the clock transition check counts the
+clock pin of every used spare flop. ``check-eco-chains`` traces the chains on
+the final DEF, where the used flop is stitched in metal. ``check-eco-spare-cells``
+fails on a fault of the spares themselves (a free spare input off its tie net, a
+free spare output with a load, a tie net over 33 inputs), lists the used spares
+and gives the cover of the free ones, type by type, as a figure, naming each
+type that no longer reaches every ``u_cfg`` register within 30 um. The abstract
+is held to release 2.0's LEF. ``make rel201-own-checks-bad`` runs every failing
+run, with three spare faults, the used flop taken off its chain and every spare
+flop near ``u_cfg`` taken. The clocks and the equivalence of the ECO netlist rest
+on sign-off's equiv, rtl and constrained checks. The figures are in the run
+record "Release 2.0.1".
+
 Results
 -------
 
