@@ -19,12 +19,13 @@ ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
-# Full sign-off, outside CI, of release 2.0: the checksum run of releases 1.0.1
-# and 1.1, release 2.0's layout to GDS and its views, the command on its
-# configuration, the own checks with the spare and abstract checks, the views
-# against flat timing and the bench on the final netlist (rel2/rel2.mk).
+# Full sign-off, outside CI, of release 2.0.1: the checksum run of releases 1.0.1,
+# 1.1 and 2.0, the metal-only ECO on release 2.0's final layout and its views, the
+# command on its configuration, the clock report, the own checks, the views against
+# flat timing and the bench on the final netlist (rel201/rel201.mk). Release 2.0's
+# sign-off stays as rel2-signoff.
 .PHONY: signoff signoff-1.x
-signoff: rel2-signoff
+signoff: rel201-signoff
 
 # Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,
 # the hand-off views, the command and the project's own checks, then the same for

@@ -864,8 +864,9 @@ net whose loads move keeps others.
 Against release 1.1's change by hand (1 flop and 41 gates), the search for nets
 that the layout holds leaves 13 gates, because the ``CTRL`` write term, the
 written data bit and the read multiplexer's branch are reused. With the five
-hold buffers, 19 spares are used, from groups g16, g05 and g04 around
-``u_cfg``. The run record (release 2.0.1) lists every spare used with its group
+hold buffers and the BUFx12f through which the new flop drives the logic (its
+x1 output alone gave 186 ps of transition at SS), 20 spares are used, from
+groups g16, g05 and g04 around ``u_cfg``. The run record (release 2.0.1) lists every spare used with its group
 and its distance to the pins it serves.
 
 Power and clock
