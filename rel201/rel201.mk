@@ -207,3 +207,13 @@ rel201-signoff: release-checksums-2.0 rel201-handoff
 	$(REL201_SIGNOFF) || status=1; \
 	$(call run_targets,rel201-signoff,rel201-clock-report rel201-own-checks rel201-check-views rel201-bench-final); \
 	exit $$status
+
+# The ECO's used spares and new wires over release 2.0, for the run record
+REL201_PICTURE = runs/pictures/cva_rel201_eco.svg
+
+rel201-picture: rel201-layout scripts/metal_eco_picture.py
+	@mkdir -p $(dir $(REL201_PICTURE))
+	python3 scripts/metal_eco_picture.py --base $(REL2_RESULTS)/6_final.def --eco $(REL201_RESULTS)/6_final.def \
+	    --changes $(REL201_REPORTS)/eco_changes.txt --spares $(REL201_REPORTS)/eco_spares.txt \
+	    --edits $(REL201_MAP)/edits.json --out $(REL201_PICTURE) \
+	    --title "release 2.0.1 metal-only ECO on release 2.0 (scripts/metal_eco_picture.py on the final DEFs of commit $$(git rev-parse --short HEAD))"

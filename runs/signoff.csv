@@ -50,3 +50,20 @@ cva_rel2,setup_slack_ns,0.023344
 cva_rel2,synth_cells,54639
 cva_rel2,timed_endpoints,51342
 cva_rel2,wire_length_um,492590
+cva_rel201,bench_cycles,147863
+cva_rel201,bench_head_cycles,36870
+cva_rel201,bench_lanes,16
+cva_rel201,cell_area_um2,10569.5
+cva_rel201,core_area_um2,46773.1
+cva_rel201,die_area_um2,48776.5
+cva_rel201,excepted_endpoints,6100
+cva_rel201,exceptions,17
+cva_rel201,head_cycles_at_32_lanes,20486
+cva_rel201,hold_slack_ns,0.00427
+cva_rel201,max_delays_ns,13.75
+cva_rel201,period_ns,1.25
+cva_rel201,power_mw,99.6548
+cva_rel201,setup_slack_ns,0.025603
+cva_rel201,synth_cells,54521
+cva_rel201,timed_endpoints,51346
+cva_rel201,wire_length_um,493045
