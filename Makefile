@@ -48,10 +48,11 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $(notdir $@) changed"; fi
 endef
 
-# The ECO's results folder has stage rules of its own (eco/layout.mk), which the own
-# checks of that folder must not meet twice
+# The ECOs' results folders have stage rules of their own (eco/layout.mk and
+# rel201/rel201.mk), which the own checks of those folders must not meet twice
 ECO_DIR ?= build/eco/flow
-ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)))
+REL201_DIR ?= build/rel201/flow
+ifneq ($(filter $(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)) $(abspath $(REL201_DIR))),$(abspath $(FLOW_DIR)))
 
 $(DIGESTS)/synth: FORCE
 	$(call digest,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk,$(RTL_FILES))
