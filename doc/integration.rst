@@ -384,4 +384,32 @@ starts. After a stop, do the following:
 The ports, pin shapes, pin order, port budgets, outline and placement are
 those of release 2.0: the change is made in metal from release 2.0's spare
 cells, with no cell added, moved or resized, so a floorplan, top-level netlist
-or frozen placement built for release 2.0 takes it unchanged.
+or frozen placement built for release 2.0 takes it unchanged. Two things do
+change for the SoC. The ``cfg_clk`` scan chain (``scan_in[15]`` to
+``scan_out[15]``) holds 374 flops, one more than in release 2.0, with the new
+flop between ``u_cfg.level_width[1][3]`` and ``u_cfg.calib_staging[35]``, so
+make the scan patterns again from release 2.0.1's netlist. And take the timing
+views from release 2.0.1 (``make rel201-handoff`` writes them into
+build/rel201/handoff/): their reference register, the one nearest the mean
+clock arrival, is another register than in release 2.0's, although the
+register arrivals are the same within 0.2 ps.
+
+The ``make signoff`` run of a clean checkout of commit 71fa154 gave these
+figures, from the router's clock report and the views' library comments:
+
+==============================================  =======================  =======================
+figure                                          release 2.0              release 2.0.1
+==============================================  =======================  =======================
+``cfg_clk`` mean register arrival, SS, FF       390.9, 249.9 ps          391.1, 250.1 ps
+``core_clk`` mean register arrival, SS, FF      349.2, 200.2 ps          349.2, 200.2 ps
+spread over both clocks, SS, FF (own check)     78.5, 76.6 ps            79.0, 76.7 ps
+``core_clk`` reference arrival at SS, early     296.0, 374.3 ps          300.3, 384.7 ps
+and late
+``core_clk`` reference arrival at FF            172.4, 209.6 ps          179.4, 217.9 ps
+``cfg_clk`` reference arrival at SS             230.1, 294.7 ps          232.6, 297.7 ps
+``cfg_clk`` reference arrival at FF             122.9, 150.3 ps          125.6, 153.8 ps
+power at TT, static IR drop                     99.7 mW, 0.70%           99.7 mW, 0.70%
+==============================================  =======================  =======================
+
+Release 2.0.1's views agree with flat timing within +2.2 ps and -1.1 ps at SS
+and +1.6 ps and -0.9 ps at FF at every budgeted port.

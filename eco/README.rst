@@ -67,3 +67,12 @@ target                    what it does
 ========================  ==========================================================
 
 ``make signoff`` runs ``eco-signoff`` after release 1.0.1's sign-off.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1's patches stand in eco/2.0.1/ and are applied after the patches
+above to a second copy, build/rel201/src (``make rel201-src``, rel201/rel201.mk),
+so that this copy and its patch list stay as releases 1.1 and 2.0 need them.
+eco/2.0.1/TESTS.rst describes its bench runs, and the plan (section "Release
+2.0.1's change") its metal-only layout stage.

@@ -165,6 +165,25 @@ every run with no violation.
      - 190 on 186
      - 0 deck
      - 10,569 um2 in 46,773 um2, 165.5 um2 of it spares
+   * - release 2.0.1, metal-only ECO on release 2.0, first layout (development
+       build)
+     - 16
+     - sign-off
+     - +25.6
+     - 0
+     - -43.6 (FF, new path between the clocks)
+     - -
+     - 0 deck
+     - 10,569 um2 in 46,773 um2, 186 ps transitions at four spare inputs
+   * - release 2.0.1 (commit 71fa154)
+     - 16
+     - sign-off, ``--release``
+     - +25.6
+     - 0
+     - +4.3
+     - -
+     - 0 deck
+     - 10,569 um2 in 46,773 um2, 20 spares used
 
 Records
 -------
@@ -184,3 +203,4 @@ Records
 * Release 1.0.1
 * Release 1.1 ECO layout
 * Release 2.0
+* Release 2.0.1
