@@ -34,12 +34,11 @@ a second copy, build/rel201/src, and the copy that releases 1.1 and 2.0 build
 from keeps its own patch list.
 
 The equivalence checker, run on release 2.0's synthesis and the second copy's,
-found four changed register inputs in two rounds and proved every other equal:
+found four changed register inputs in two rounds (a difference in the first,
+a proof in the second with those four tied) and proved every other equal:
 
 ::
 
-   eco_compare: round 1, eqcheck exit 1, 0 inputs tied
-   eco_compare: round 2, eqcheck exit 0, 4 inputs tied
    eco_compare: 4 register inputs changed, every other input proved equal
 
 ``make rel201-layout`` then maps the change onto the spares (Oropendola-CVA
