@@ -106,8 +106,8 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 	    echo "map: round $$round with $$types"; \
 	    CVA_SPARE_TYPES="$$types" CVA_CONE_RTL=$(abspath $(REL201_MAP)/cone.v) CVA_CONE_NETLIST=$(abspath $(REL201_MAP)/mapped.v) \
 	        $(MAP_CONE) > $(REL201_LOGS)/eco_map.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_map.log; exit 1; }; \
-	    kept=$$(python3 scripts/eco_spares.py types --layout $(REL2_RESULTS)/6_final.v --def $(REL2_RESULTS)/6_final.def \
-	        --lef $(ECO_LEFS) --mapped $(REL201_MAP)/mapped.v --anchor '$(REL201_ANCHOR)' --types $$types) || exit 1; \
+	    kept=$$(python3 scripts/eco_spares.py types --def $(REL2_RESULTS)/6_final.def \
+	        --mapped $(REL201_MAP)/mapped.v --anchor '$(REL201_ANCHOR)' --types $$types) || exit 1; \
 	    if [ "$$kept" = "$$types" ]; then mapped=1; break; fi; \
 	    types="$$kept"; \
 	done; \

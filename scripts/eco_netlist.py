@@ -135,7 +135,7 @@ class Netlist:
     def output_pins(self, master):
         if master in self.library:
             return set(self.library[master]["outputs"])
-        return {"QN", "Q", "GCLK", "Y", "H", "L"} | {pin for pin in ()}
+        return {"QN", "Q", "GCLK", "Y", "H", "L"}
 
     def is_register(self, master):
         return bool(SEQUENTIAL.match(master)) and not master.startswith("ICG")
@@ -144,13 +144,14 @@ class Netlist:
         return {name for name, (master, _) in self.cells.items() if self.is_register(master)}
 
 
-def macro_outputs(netlist, lef_pins):
-    """Output nets of macros, which the simulation takes as free values"""
+def macro_outputs(netlist, cells):
+    """Output nets of macros, which the simulation takes as free values; cells as the
+    floorplan check's read_lefs gives them"""
     nets = {}
     for name, (master, pins) in netlist.cells.items():
-        if master in lef_pins:
+        if cells.get(master, {}).get("block"):
             for pin, net in pins.items():
-                if net is not None and lef_pins[master].get(pin) == "output":
+                if net is not None and pin in cells[master]["outputs"]:
                     nets[net] = f"{name}/{pin}"
     return nets
 

@@ -9,7 +9,9 @@ from collections import defaultdict
 from itertools import combinations
 
 sys.path.insert(0, __import__("os").path.dirname(__file__))
-from eco_netlist import Netlist, Simulation, fail, python_function, read_liberty, verilog_function  # noqa: E402
+from check_floorplan import components, read_lefs, sections  # noqa: E402
+from eco_netlist import (Netlist, Simulation, fail, macro_outputs, python_function, read_liberty,  # noqa: E402
+                         verilog_function)
 
 parser = argparse.ArgumentParser(description=__doc__)
 commands = parser.add_subparsers(dest="command", required=True)
@@ -41,9 +43,7 @@ assign_command.add_argument("--crossing-buffers", nargs="*", default=[],
                             help="FROM:TO:COUNT, spare buffers in series on an input from a register of clock FROM "
                                  "that reaches a register of clock TO")
 types_command = commands.add_parser("types", help="the spare types left for the next mapping")
-types_command.add_argument("--layout", required=True)
 types_command.add_argument("--def", dest="def_file", required=True)
-types_command.add_argument("--lef", nargs="+", required=True)
 types_command.add_argument("--mapped", required=True)
 types_command.add_argument("--anchor", required=True)
 types_command.add_argument("--groups", type=int, default=2, help="groups nearest the anchor that must hold the cone")
@@ -57,29 +57,6 @@ def log(message, report=None):
     print(f"eco_spares: {message}")
     if report is not None:
         report.append(message)
-
-
-def read_lef(paths):
-    """Cell sizes and pin directions"""
-    sizes, directions = {}, {}
-    for path in paths:
-        macro = pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                directions[macro] = {}
-            elif macro and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[0] == "PIN":
-                pin = words[1]
-            elif macro and pin and words[0] == "DIRECTION":
-                directions[macro][pin] = words[1].lower()
-            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = pin = None
-    return sizes, directions
 
 
 def read_changed(path):
@@ -100,7 +77,7 @@ def read_changed(path):
 def cone():
     report = []
     library = read_liberty(args.liberty)
-    _, directions = read_lef(args.lef)
+    cells = read_lefs(args.lef)
     held = {}
     for item in args.hold:
         port, value = item.split("=")
@@ -110,20 +87,8 @@ def cone():
     log(f"{len(layout.cells)} cells in the layout netlist, {len(patched.cells)} in the patched netlist", report)
     changed = read_changed(args.changed)
 
-    macros = {master: pins for master, pins in directions.items()
-              if master not in library and not master.startswith(("TAP", "FILLER", "DECAP"))}
-
-    def macro_nets(netlist):
-        nets = {}
-        for name, (master, pins) in netlist.cells.items():
-            if master in macros:
-                for pin, net in pins.items():
-                    if net is not None and macros[master].get(pin) == "output":
-                        nets[net] = f"{name}/{pin}"
-        return nets
-
-    layout_values = Simulation(layout, args.width, 1, held, macro_nets(layout)).run()
-    patched_values = Simulation(patched, args.width, 1, held, macro_nets(patched)).run()
+    layout_values = Simulation(layout, args.width, 1, held, macro_outputs(layout, cells)).run()
+    patched_values = Simulation(patched, args.width, 1, held, macro_outputs(patched, cells)).run()
     mask = (1 << args.width) - 1
     log(f"{args.width} random patterns on {len(layout_values)} layout nets and {len(patched_values)} patched nets", report)
 
@@ -627,7 +592,6 @@ def substitute(layout, patched, library, layout_values, patched_values, mask, ou
 def types():
     """Bar each type that the mapped cone needs more of than the groups nearest the anchor
     hold, so that the next mapping keeps the cone in those groups"""
-    sizes, _ = read_lef(args.lef)
     places = read_def_places(args.def_file)
     counts = defaultdict(int)
     for line in open(args.mapped):
@@ -657,39 +621,16 @@ def types():
 # Assignment
 
 def read_def_places(path):
-    """Placed cells of a DEF: {name: (master, x, y, orient)} in microns"""
-    places = {}
-    units = 1000
-    in_components = False
-    pending = ""
-    for line in open(path):
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = int(line.split()[3])
-        if line.startswith("COMPONENTS"):
-            in_components = True
-            continue
-        if line.startswith("END COMPONENTS"):
-            break
-        if not in_components:
-            continue
-        pending += " " + line.strip()
-        if not pending.rstrip().endswith(";"):
-            continue
-        words = pending.split()
-        pending = ""
-        if len(words) < 3 or words[0] != "-":
-            continue
-        name, master = words[1].replace("\\", ""), words[2]
-        if "(" in words:
-            index = words.index("(")
-            places[name] = (master, int(words[index + 1]) / units, int(words[index + 2]) / units, words[index + 4])
-    return places
+    """Placed cells of a DEF by their netlist names: {name: (master, x, y, orient)} in microns"""
+    units, _, _, parts = sections(path)
+    return {name.replace("\\", ""): (master, *place)
+            for name, (master, place) in components(parts["COMPONENTS"], units).items() if place}
 
 
 def assign():
     report = []
     library = read_liberty(args.liberty)
-    sizes, _ = read_lef(args.lef)
+    cells_lef = read_lefs(args.lef)
     layout = Netlist(args.layout, library)
     places = read_def_places(args.def_file)
     cuts = json.load(open(args.cuts))
@@ -697,7 +638,7 @@ def assign():
 
     def centre(name):
         master, x, y, _ = places[name]
-        width, height = sizes.get(master, (0, 0))
+        width, height = cells_lef[master]["size"] if master in cells_lef else (0, 0)
         return (x + width / 2, y + height / 2)
 
     def distance(a, b):
@@ -1052,8 +993,9 @@ def clock_root(netlist, net):
     return net
 
 
-def chain_register(netlist, net):
-    """The register whose output reaches a net through buffers and inverters"""
+def driving_cell(netlist, net, wanted):
+    """The cell, of those that wanted() accepts by master, whose output reaches a net
+    through buffers and inverters"""
     seen = set()
     while net is not None and net not in seen:
         seen.add(net)
@@ -1061,13 +1003,18 @@ def chain_register(netlist, net):
         if driver is None:
             return None
         master, pins = netlist.cells[driver[0]]
-        if netlist.is_register(master):
+        if wanted(master):
             return driver[0]
         if master.startswith(("BUF", "INV")):
             net = pins.get("A")
             continue
         return None
     return None
+
+
+def chain_register(netlist, net):
+    """The register whose output reaches a net through buffers and inverters"""
+    return driving_cell(netlist, net, netlist.is_register)
 
 
 def clock_leaf_nets(netlist):
@@ -1084,20 +1031,7 @@ def clock_leaf_nets(netlist):
 
 def chain_source(netlist, net):
     """The flop whose QN drives a scan input, through buffers and inverters"""
-    seen = set()
-    while net is not None and net not in seen:
-        seen.add(net)
-        driver = netlist.drivers.get(net)
-        if driver is None:
-            return None
-        master, pins = netlist.cells[driver[0]]
-        if master.startswith("SDFH"):
-            return driver[0]
-        if master.startswith(("BUF", "INV")):
-            net = pins.get("A")
-            continue
-        return None
-    return None
+    return driving_cell(netlist, net, lambda master: master.startswith("SDFH"))
 
 
 def chain_contains(netlist, first, last, flop):
