@@ -62,6 +62,15 @@ set walker [odb::dbWireShapeItr]
 set bottom M2
 set top M7
 set faults {}
+# The technology or block via of a wire shape
+proc shape_via {shape} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    return $via
+}
+
 proc box_text {box} {
     if {[$box isVia]} {
         set via [$box getTechVia]
@@ -122,11 +131,7 @@ if {!$check_only} {
             while {[$walker next $shape]} {
                 if {[$shape isVia]} {
                     lassign [$shape getViaXY] x y
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    odb::dbSBox_create $swire $via $x $y NONE
+                    odb::dbSBox_create $swire [shape_via $shape] $x $y NONE
                 } else {
                     odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
                         [$shape xMax] [$shape yMax] NONE
@@ -325,11 +330,7 @@ dict for {name net} $listed {
     while {[$walker next $shape]} {
         if {[$shape isVia]} {
             lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            set boxes [via_boxes $via $x $y]
+            set boxes [via_boxes [shape_via $shape] $x $y]
             foreach {layer x0 y0 x1 y1} $boxes {
                 dict set used $layer 1
                 if {$layer eq "M1"} {
