@@ -69,19 +69,25 @@ $(ECO_BENCH_BAD_DIR)/cva_tb: eco/tb.patch $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_T
 		$(addprefix $(ECO_BENCH_BAD_DIR)/,$(BENCH_TB)) > $(ECO_BENCH_BAD_DIR)/build.log 2>&1 \
 		|| { tail -20 $(ECO_BENCH_BAD_DIR)/build.log; exit 1; }
 
-eco-bench-bad: $(ECO_BENCH_BAD_DIR)/cva_tb
+# Run each entry's run on an older bench build, which must fail with the entry's words:
+# $(1) target, $(2) bench folder, $(3) entries run:words, $(4) what the bench was built on
+define expect_bench_failures
 	@status=0; \
-	for entry in $(ECO_BENCH_BAD); do \
+	for entry in $(3); do \
 		run=$${entry%%:*}; words=$${entry#*:}; \
-		log=$(ECO_BENCH_BAD_DIR)/$$run.log; \
-		$(ECO_BENCH_BAD_DIR)/cva_tb +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		log=$(2)/$$run.log; \
+		$(2)/cva_tb +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
 		if [ "$$last" = "BENCH PASS" ]; then \
-			echo "eco-bench-bad: $$run passed on the frozen RTL"; status=1; \
+			echo "$(1): $$run passed on $(4)"; status=1; \
 		elif ! grep -q -E "$$words" $$log; then \
-			echo "eco-bench-bad: $$run failed on the frozen RTL, but not with '$$words'"; status=1; \
+			echo "$(1): $$run failed on $(4), but not with '$$words'"; status=1; \
 		else \
-			echo "eco-bench-bad: $$run failed on the frozen RTL, as it must: $$(grep -m 1 -E "$$words" $$log)"; \
+			echo "$(1): $$run failed on $(4), as it must: $$(grep -m 1 -E "$$words" $$log)"; \
 		fi; \
 	done; \
 	exit $$status
+endef
+
+eco-bench-bad: $(ECO_BENCH_BAD_DIR)/cva_tb
+	$(call expect_bench_failures,eco-bench-bad,$(ECO_BENCH_BAD_DIR),$(ECO_BENCH_BAD),the frozen RTL)

@@ -65,25 +65,10 @@ $(REL201_BAD_DIR)/cva_tb: eco/2.0.1/tb.patch $(REL201_BASE_SRC)/.applied $(REL20
 	    || { tail -20 $(REL201_BAD_DIR)/build.log; exit 1; }
 
 rel201-bench-bad: $(REL201_BAD_DIR)/cva_tb
-	@status=0; \
-	for entry in $(REL201_BENCH_BAD); do \
-		run=$${entry%%:*}; words=$${entry#*:}; \
-		log=$(REL201_BAD_DIR)/$$run.log; \
-		$(REL201_BAD_DIR)/cva_tb +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-		last=$$(grep -v '^- ' $$log | tail -n 1); \
-		if [ "$$last" = "BENCH PASS" ]; then \
-			echo "rel201-bench-bad: $$run passed on release 2.0"; status=1; \
-		elif ! grep -q -E "$$words" $$log; then \
-			echo "rel201-bench-bad: $$run failed on release 2.0, but not with '$$words'"; status=1; \
-		else \
-			echo "rel201-bench-bad: $$run failed on release 2.0, as it must: $$(grep -m 1 -E "$$words" $$log)"; \
-		fi; \
-	done; \
-	exit $$status
+	$(call expect_bench_failures,rel201-bench-bad,$(REL201_BAD_DIR),$(REL201_BENCH_BAD),release 2.0)
 
-# CI: the stop cases on the second copy, and sign-off's function checks of its configuration
-REL201_SIGNOFF = signoff run signoff/cva_rel201.toml
-
+# CI: the stop cases on the second copy, and sign-off's function checks of its
+# configuration (REL201_SIGNOFF of rel201/rel201.mk)
 ci-rel201:
 	@$(MAKE) --no-print-directory rel201-src
 	@$(MAKE) --no-print-directory rel201-bench-new
