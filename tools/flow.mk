@@ -16,7 +16,7 @@ SYNTH_SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),$(foreach kind,AO_$(vt)_SS_nldm_2111
 define synthesize
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files to $(1)"
 	@CVA_RTL_FILES="$(abspath $(RTL_FILES))" \
-	CVA_SYNTH_SDC=$(abspath constraints/cva_flow.sdc) \
+	CVA_SYNTH_SDC=$(abspath $(or $(CONSTRAINTS_DIR),constraints)/cva_flow.sdc) \
 	CVA_NETLIST=$(abspath $(1)) \
 	CVA_SYNTH_REPORTS=$(abspath $(2)) \
 	CVA_THREADS=$(THREADS) \

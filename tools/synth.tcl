@@ -28,7 +28,9 @@ set_design_rules -keep_cells -keep_macros
 set_tie_cells -per_port
 
 read_rtl -top cva {*}$rtl_files
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
+# A speed grade's constraints read the mission's, in the folder beside tools/
+set mission_constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] -read_dir $mission_constraints $sdc_file
 
 synthesize -effort $::env(CVA_SYNTH_EFFORT) -stages $reports/stages
 
