@@ -3,6 +3,10 @@
 FLOW_DIR ?= build/flow
 THREADS ?= 8
 
+# The constraints folder of the grade being built: the mission's, or a speed
+# grade's that sets its periods and reads the mission's files
+CONSTRAINTS_DIR ?= constraints
+
 # RTL sources as design.json lists them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -21,13 +25,16 @@ DIGESTS = $(FLOW_DIR)/digests
 DONE = $(FLOW_DIR)/done
 
 # The flow times functional mode; the shift constraints do not change the layout.
-CONSTRAINTS = $(filter-out constraints/cva_shift.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
+CONSTRAINTS = $(filter-out %/cva_shift.sdc,$(wildcard constraints/*.sdc constraints/*.tcl) \
+    $(if $(filter-out constraints,$(CONSTRAINTS_DIR)),$(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)))
 FLOORPLAN_INPUTS = flow/config.mk flow/stage_setup.tcl flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl tools/flow.mk
 CTS_INPUTS = flow/config.mk flow/cts_start.tcl flow/cts_done.tcl flow/trunk_sinks.tcl flow/write_def.tcl tools/flow.mk
 ECO_INPUTS = flow/config.mk flow/eco.tcl flow/route_start.tcl flow/trunk_sinks.tcl flow/write_def.tcl tools/flow.mk tools/eco_repair.tcl tools/route_rules.tcl
 FINISH_INPUTS = flow/config.mk flow/final_start.tcl flow/write_def.tcl tools/flow.mk
 ROUTE_INPUTS = flow/config.mk flow/route_start.tcl flow/trunk_sinks.tcl flow/write_def.tcl tools/flow.mk tools/route_rules.tcl
+# A grade's own hooks after placement; empty for the mission's layouts
+LAYOUT_STAGE_INPUTS ?=
 PLACE_INPUTS = flow/config.mk flow/resize_done.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/write_def.tcl tools/flow.mk
 
 .PHONY: synth floorplan place cts route eco gds clock-report pictures ci-flow ci-checks check-floorplan check-floorplan-bad FORCE
@@ -61,11 +68,11 @@ $(DIGESTS)/floorplan: $(DIGESTS)/synth FORCE
 $(DIGESTS)/place: $(DIGESTS)/floorplan FORCE
 	$(call digest,$< $(PLACE_INPUTS) $(LAYOUT_INPUTS))
 $(DIGESTS)/cts: $(DIGESTS)/place FORCE
-	$(call digest,$< $(CTS_INPUTS))
+	$(call digest,$< $(CTS_INPUTS) $(LAYOUT_STAGE_INPUTS))
 $(DIGESTS)/route: $(DIGESTS)/cts FORCE
-	$(call digest,$< $(ROUTE_INPUTS))
+	$(call digest,$< $(ROUTE_INPUTS) $(LAYOUT_STAGE_INPUTS))
 $(DIGESTS)/eco: $(DIGESTS)/route FORCE
-	$(call digest,$< $(ECO_INPUTS))
+	$(call digest,$< $(ECO_INPUTS) $(LAYOUT_STAGE_INPUTS))
 $(DIGESTS)/gds: $(DIGESTS)/eco FORCE
 	$(call digest,$< $(FINISH_INPUTS))
 
@@ -80,7 +87,7 @@ $(DONE)/synth: $(DIGESTS)/synth
 	@mkdir -p $(RESULTS) $(REPORTS) $(FLOW_DIR)/logs $(DONE)
 	$(call synthesize,$(RESULTS)/1_2_yosys.v,$(REPORTS))
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
-	echo "source $(abspath constraints/cva_flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(CONSTRAINTS_DIR)/cva_flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) do-1_synth
 	touch $@
 
@@ -134,8 +141,8 @@ endif
 ci-flow: place ci-checks check-floorplan
 
 ci-checks: $(DONE)/place
-	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) CVA_MODE=func RUN_LOG_NAME_STEM=ci_func
-	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) CVA_MODE=shift RUN_LOG_NAME_STEM=ci_shift
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) CVA_MODE=func CVA_CONSTRAINTS=$(abspath $(CONSTRAINTS_DIR)) RUN_LOG_NAME_STEM=ci_func
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) CVA_MODE=shift CVA_CONSTRAINTS=$(abspath $(CONSTRAINTS_DIR)) RUN_LOG_NAME_STEM=ci_shift
 
 check-floorplan: $(DONE)/place
 	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
@@ -202,3 +209,6 @@ include handoff.mk
 -include rel201/route.mk
 -include rel201/bench.mk
 -include rel201/checks.mk
+
+# release 3.0: the 900 MHz grade of release 2.0.1, a new base layout
+-include rel3/rel3.mk

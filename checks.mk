@@ -56,6 +56,10 @@ define expect_failure
 	fi
 endef
 
+# The configuration whose modes and constraints the timer sessions of the checks
+# read: the mission's, or a speed grade's
+CHECK_CONFIG ?= signoff/cva.toml
+
 # Scan shift simulation
 
 # The kit's models of the scan flops and clock gates shift through a whole chain in
@@ -125,7 +129,7 @@ check-skew-bad: $(REPORTS)/clock_report.txt
 # data limit, so every pin of the clock network is held to the clock limit here, in
 # every mode at SS, on the timer's own extraction of the final layout.
 CLOCK_TRANSITION_DIR = $(CHECKS_DIR)/clock_transition
-CLOCK_TRANSITION_CHECK = python3 scripts/check_clock_transition.py --config signoff/cva.toml --def $(FINAL_DEF) \
+CLOCK_TRANSITION_CHECK = python3 scripts/check_clock_transition.py --config $(CHECK_CONFIG) --def $(FINAL_DEF) \
     --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) --threads $(CHECK_THREADS)
 
 check-clock-transition: $(FINAL_DEF) $(FINAL_NETLIST)
@@ -140,7 +144,7 @@ check-clock-transition-bad: $(FINAL_DEF) $(FINAL_NETLIST)
 # Each mode's committed SDC is read in one timer session a corner, with the
 # variables that sign-off sets, and the constraints in force are written back.
 GRADE_DIR = $(CHECKS_DIR)/grade
-GRADE_CHECK = python3 scripts/check_grade.py --config signoff/cva.toml --netlist $(FINAL_NETLIST) \
+GRADE_CHECK = python3 scripts/check_grade.py --config $(CHECK_CONFIG) --netlist $(FINAL_NETLIST) \
     --platform $(PLATFORM_DIR) --threads $(CHECK_THREADS)
 
 check-grade: $(FINAL_NETLIST) scripts/grade_session.tcl
@@ -148,8 +152,9 @@ check-grade: $(FINAL_NETLIST) scripts/grade_session.tcl
 
 # Show the check failing on a copy of the grade with the slow late data derate loosened
 check-grade-bad: $(FINAL_NETLIST) scripts/grade_session.tcl tests/cases/grade_loose.sed
-	@rm -rf $(GRADE_DIR)/bad && mkdir -p $(GRADE_DIR)/bad/constraints
+	@rm -rf $(GRADE_DIR)/bad && mkdir -p $(GRADE_DIR)/bad/constraints $(GRADE_DIR)/bad/$(CONSTRAINTS_DIR)
 	cp constraints/* $(GRADE_DIR)/bad/constraints/
+	cp $(CONSTRAINTS_DIR)/* $(GRADE_DIR)/bad/$(CONSTRAINTS_DIR)/
 	sed -f tests/cases/grade_loose.sed constraints/cva_grade.tcl > $(GRADE_DIR)/bad/constraints/cva_grade.tcl
 	@if cmp -s constraints/cva_grade.tcl $(GRADE_DIR)/bad/constraints/cva_grade.tcl; then \
 	    echo "check-grade-bad: the change matched nothing in the grade"; exit 1; fi

@@ -68,11 +68,15 @@ $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/cva_$(corner).spef) &: $(HANDOFF
 # Constraints of the timing views
 # Drop every set_driving_cell from a copy of the functional constraints, because the
 # timing model would count the clock port's driving cell into every arc.
-VIEW_SDC_DIR = $(HANDOFF_WORK)/constraints
-$(VIEW_SDC_DIR)/cva_func.sdc: $(wildcard constraints/*.sdc constraints/*.tcl)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
-	@if grep -n 'set_driving_cell' $(@D)/*; then echo "handoff: a driving cell is left in the view constraints"; exit 1; fi
+# The copy keeps the folders' layout, so that a grade's files find the mission's.
+VIEW_SDC_ROOT = $(HANDOFF_WORK)/sdc_root
+VIEW_SDC_DIR = $(VIEW_SDC_ROOT)/$(CONSTRAINTS_DIR)
+VIEW_SDC_SOURCES = $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl))
+$(VIEW_SDC_DIR)/cva_func.sdc: $(VIEW_SDC_SOURCES)
+	@rm -rf $(VIEW_SDC_ROOT) && mkdir -p $(VIEW_SDC_ROOT)
+	for file in $^; do mkdir -p $(VIEW_SDC_ROOT)/$$(dirname $$file); \
+	    grep -v '^[[:space:]]*set_driving_cell' $$file > $(VIEW_SDC_ROOT)/$$file; done
+	@if grep -rn 'set_driving_cell' $(VIEW_SDC_ROOT); then echo "handoff: a driving cell is left in the view constraints"; exit 1; fi
 
 # Timing views
 # Write each corner's view in a session of its own: with both corners loaded the fast
@@ -131,15 +135,15 @@ define flat_timing
 	@mkdir -p $(COMPARE_DIR)
 	CVA_COMPARE_SIDE=$(2) CVA_COMPARE_DIR=$(abspath $(COMPARE_DIR)) CVA_VIEW_CORNER=$(1) CVA_VIEW_ROLE=$(call view_role,$(1)) \
 	    CVA_VIEW_LIBS="$(call view_libs,$(1))" CVA_ODB=$(abspath $(RESULTS)/6_final.odb) \
-	    CVA_SPEF=$(abspath $(HANDOFF_DIR)/cva_$(1).spef) CVA_SDC=$(abspath constraints/cva_func.sdc) \
+	    CVA_SPEF=$(abspath $(HANDOFF_DIR)/cva_$(1).spef) CVA_SDC=$(abspath $(CONSTRAINTS_DIR)/cva_func.sdc) \
 	    $(LAYOUT_SHELL) flow/compare_views.tcl > $(COMPARE_DIR)/$(2)_$(1).log 2>&1 || { tail -5 $(COMPARE_DIR)/$(2)_$(1).log; exit 1; }
 	@grep '^compare_views:' $(COMPARE_DIR)/$(2)_$(1).log
 endef
 
-$(COMPARE_DIR)/flat_%.txt: $(HANDOFF_DIR)/cva_%.spef $(RESULTS)/6_final.odb flow/compare_views.tcl $(wildcard constraints/*)
+$(COMPARE_DIR)/flat_%.txt: $(HANDOFF_DIR)/cva_%.spef $(RESULTS)/6_final.odb flow/compare_views.tcl $(VIEW_SDC_SOURCES)
 	$(call flat_timing,$*,flat)
 
-$(COMPARE_DIR)/flat_raw_%.txt: $(HANDOFF_DIR)/cva_%.spef $(RESULTS)/6_final.odb flow/compare_views.tcl $(wildcard constraints/*)
+$(COMPARE_DIR)/flat_raw_%.txt: $(HANDOFF_DIR)/cva_%.spef $(RESULTS)/6_final.odb flow/compare_views.tcl $(VIEW_SDC_SOURCES)
 	$(call flat_timing,$*,flat_raw)
 
 # Time the top from given views: $(1) corner, $(2) Liberty, $(3) result name
@@ -148,12 +152,13 @@ define top_timing
 	CVA_COMPARE_SIDE=$(3) CVA_COMPARE_DIR=$(abspath $(COMPARE_DIR)) CVA_VIEW_CORNER=$(1) CVA_VIEW_LIBS="$(call view_libs,$(1))" \
 	    CVA_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CVA_LEF=$(abspath $(HANDOFF_DIR)/cva.lef) \
 	    CVA_VIEW_LIB=$(abspath $(2)) CVA_TOP_SDC=$(abspath flow/views_top.sdc) CVA_ROOT=$(abspath .) \
+	    $(if $(wildcard $(CONSTRAINTS_DIR)/cva_periods.tcl),CVA_PERIODS=$(abspath $(CONSTRAINTS_DIR)/cva_periods.tcl)) \
 	    $(LAYOUT_SHELL) flow/compare_views.tcl > $(COMPARE_DIR)/$(3)_$(1).log 2>&1 || { tail -5 $(COMPARE_DIR)/$(3)_$(1).log; exit 1; }
 	@grep '^compare_views:' $(COMPARE_DIR)/$(3)_$(1).log
 endef
 
 $(COMPARE_DIR)/top_%.txt: $(HANDOFF_DIR)/cva_%.lib $(HANDOFF_DIR)/cva.lef flow/compare_views.tcl flow/views_top.sdc \
-    constraints/cva_budgets.tcl
+    $(VIEW_SDC_SOURCES)
 	$(call top_timing,$*,$<,top)
 
 VIEW_COMPARE = python3 scripts/compare_views.py --tolerance-ps $(VIEW_TOLERANCE_PS) --pessimism-ps $(VIEW_PESSIMISM_PS)

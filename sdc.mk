@@ -5,7 +5,7 @@ STA_THREADS ?= 4
 SDC_CHECK_DIR = $(HANDOFF_WORK)/sdc
 SDC_MODES = func shift
 HANDOFF_SDCS = $(foreach mode,$(SDC_MODES),$(HANDOFF_DIR)/cva_$(mode).sdc)
-SDC_SOURCES = $(wildcard constraints/*.sdc constraints/*.tcl)
+SDC_SOURCES = $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl))
 SDC_TIMING = CVA_ROOT=$(abspath .) CVA_LIBS="$(call view_libs,SS)" \
     CVA_NETLIST=$(abspath $(RESULTS))/6_final.v CVA_SPEF=$(abspath $(RESULTS))/6_final.spef
 
@@ -14,10 +14,10 @@ handoff-sdc: $(HANDOFF_SDCS)
 
 # Resolve each mode's constraints on the routed netlist. Like the views, they come
 # from a kept results folder when RESULTS names it and HANDOFF_LAYOUT is empty.
-$(HANDOFF_DIR)/cva_%.sdc: $(HANDOFF_LAYOUT) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef constraints/cva_%.sdc \
+$(HANDOFF_DIR)/cva_%.sdc: $(HANDOFF_LAYOUT) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(CONSTRAINTS_DIR)/cva_%.sdc \
     $(SDC_SOURCES) flow/handoff_sdc.tcl
 	@mkdir -p $(dir $@) $(SDC_CHECK_DIR)
-	@$(SDC_TIMING) CVA_MODE=$* CVA_HANDOFF_SDC=$(abspath $@) \
+	@$(SDC_TIMING) CVA_MODE=$* CVA_CONSTRAINTS=$(CONSTRAINTS_DIR) CVA_HANDOFF_SDC=$(abspath $@) \
 	    $(STA_EXE) -no_init -threads $(STA_THREADS) -exit flow/handoff_sdc.tcl > $(SDC_CHECK_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -5 $(SDC_CHECK_DIR)/handoff_$*.log; exit 1; }
 	@grep "^handoff_sdc:" $(SDC_CHECK_DIR)/handoff_$*.log
@@ -34,7 +34,7 @@ endef
 # the project's: $(1) mode, $(2) stand-alone SDC, $(3) name of the copy
 define sdc_compare
 	rm -rf $(SDC_CHECK_DIR)/$(3) && mkdir -p $(SDC_CHECK_DIR)/$(3) && cp $(2) $(SDC_CHECK_DIR)/$(3)/cva_$(1).sdc; \
-	$(call sdc_timing,$(1),constraints/cva_$(1).sdc,project_$(1),1); \
+	$(call sdc_timing,$(1),$(CONSTRAINTS_DIR)/cva_$(1).sdc,project_$(1),1); \
 	$(call sdc_timing,$(1),$(SDC_CHECK_DIR)/$(3)/cva_$(1).sdc,$(3)_$(1)); \
 	if cmp -s $(SDC_CHECK_DIR)/project_$(1).txt $(SDC_CHECK_DIR)/$(3)_$(1).txt; then \
 	    echo "check-handoff-sdc: $(1): $(3) SDC gives the project's timing at every endpoint"; \

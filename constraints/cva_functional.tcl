@@ -2,8 +2,13 @@
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
+# Periods in ps. A speed grade's constraints set ::cva_core_period and
+# ::cva_cfg_period before they source these; the mission's 800 MHz is the default.
+set core_period_ps [expr {[info exists ::cva_core_period] ? $::cva_core_period : 1250}]
+set cfg_period_ps [expr {[info exists ::cva_cfg_period] ? $::cva_cfg_period : 2 * $core_period_ps}]
+
 # core_clk
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -14,7 +19,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # goes into the uncertainty between the two clocks below, the only paths on which
 # the divider moves one edge against the other; as an early and a late latency it
 # would also set cfg_clk's own launch against its own port budgets.
-create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
+create_clock -name cfg_clk -period $cfg_period_ps [get_ports cfg_clk]
 set_clock_latency -source 100 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 75 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]

@@ -32,8 +32,9 @@ proc set_max_delay {args} {
 
 # Read the mode's constraints as sign-off reads them
 set mode $::env(CVA_MODE)
-puts "ci_checks: reading constraints/cva_$mode.sdc"
-source $::env(CVA_ROOT)/constraints/cva_$mode.sdc
+set mode_sdc [file join $::env(CVA_CONSTRAINTS) cva_$mode.sdc]
+puts "ci_checks: reading $mode_sdc"
+source $mode_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[llength $::ci::empty]} {
     lappend failed "constraints that match nothing: [join $::ci::empty {; }]"

@@ -7,7 +7,10 @@ export CVA_ROOT := $(abspath $(CVA_FLOW_DIR)/..)
 export DESIGN_NAME = cva
 export DESIGN_NICKNAME = cva
 export PLATFORM = asap7
-export SDC_FILE = $(CVA_ROOT)/constraints/cva_flow.sdc
+# The layout constraints of the grade being built; the hooks read them again by this
+# name, since the flow unsets SDC_FILE after synthesis
+export CVA_FLOW_SDC = $(CVA_ROOT)/$(or $(CONSTRAINTS_DIR),constraints)/cva_flow.sdc
+export SDC_FILE = $(CVA_FLOW_SDC)
 export LAYER_PARASITICS_FILE = $(CVA_FLOW_DIR)/stage_setup.tcl
 
 # libraries

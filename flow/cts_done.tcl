@@ -57,7 +57,10 @@ proc channel_of {x y} {
     }
     error "cts_done: no channel at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+# The threshold of the buffers that this stage adds to the tree, R unless the
+# layout settings give the tree builder's (CVA_CLOCK_VT: R, L or SL)
+set clock_vt [expr {[info exists ::env(CVA_CLOCK_VT)] && $::env(CVA_CLOCK_VT) ne "" ? $::env(CVA_CLOCK_VT) : "R"}]
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_vt]
 set count 0
 foreach {iterm clock} $::macro_clock_pins {
     lassign [$iterm getAvgXY] found x y
@@ -131,7 +134,7 @@ foreach gate $gates {
 # BUFx16f the inputs of the mouth buffers at the score banks and of the gate buffers
 # farthest out, 100 um and more from their driver, came to 84 ps of slew at SS, over
 # the 70 ps clock limit.
-set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_vt]
 set resized {}
 foreach buffer [lmap inst [$block getInsts] { expr {[regexp {^clkbuf_(macro|gate)_} [$inst getName]] ? $inst : [continue]} }] {
     foreach driver [[[$buffer findITerm A] getNet] getITerms] {
@@ -403,7 +406,7 @@ grade_clock_wiring
 # Read the constraints again against the built tree, so that the port budgets count
 # from the mean clock arrival, then repair setup and hold
 set ::clock_tree_built 1
-source $::env(CVA_ROOT)/constraints/cva_flow.sdc
+source $::env(CVA_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,7 +1,7 @@
 # Stand-alone hand-off constraints
 
 set mode $::env(CVA_MODE)
-set source_sdc constraints/cva_$mode.sdc
+set source_sdc $::env(CVA_CONSTRAINTS)/cva_$mode.sdc
 set output $::env(CVA_HANDOFF_SDC)
 puts "handoff_sdc: resolving $source_sdc on $::env(CVA_NETLIST)"
 

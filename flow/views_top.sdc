@@ -4,10 +4,16 @@
 # The views' arcs count the block's own tree from its clock pins. The timer takes the
 # views' tree delays out of them again for an ideal clock, so the clocks are
 # propagated here, through no wire or cell of the top, to reach the pins at once.
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# A speed grade's periods come from its own file; the mission's are the default.
+if {[info exists ::env(CVA_PERIODS)]} {
+    source $::env(CVA_PERIODS)
+}
+set core_period_ps [expr {[info exists ::cva_core_period] ? $::cva_core_period : 1250}]
+set cfg_period_ps [expr {[info exists ::cva_cfg_period] ? $::cva_cfg_period : 2 * $core_period_ps}]
+create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
-create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
+create_clock -name cfg_clk -period $cfg_period_ps [get_ports cfg_clk]
 set_clock_latency -source 100 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 75 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
