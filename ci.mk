@@ -4,12 +4,14 @@ CI_DIR = build/ci
 CI_SIGNOFF = signoff run signoff/cva.toml
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-rel201 bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel2
+ci: ci-function ci-rel3-function bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel3
 	@echo "ci: PASS"
 
 # Release 1.0.1's testbench and the locked limits. Coverage and mutants run on the
-# current design, release 2.0.1's copy, in ci-rel201, whose bench holds release 1.1's
-# runs too.
+# current design, release 3.0's configuration of release 2.0.1's copy, in
+# ci-rel3-function, whose bench holds the runs of releases 1.1 and 2.0.1 too. CI no
+# longer runs release 2.0.1's configuration or release 2.0's flow (ci-rel201 and
+# ci-rel2 stay as targets).
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --only lock,design,bench --out $(CI_DIR)/function
@@ -19,13 +21,13 @@ ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
-# Full sign-off, outside CI, of release 2.0.1: the checksum run of releases 1.0.1,
-# 1.1 and 2.0, the metal-only ECO on release 2.0's final layout and its views, the
-# command on its configuration, the clock report, the own checks, the views against
-# flat timing and the bench on the final netlist (rel201/rel201.mk). Release 2.0's
-# sign-off stays as rel2-signoff.
+# Full sign-off, outside CI, of release 3.0: the checksum run of releases 1.0.1,
+# 1.1, 2.0 and 2.0.1, the grade's layout to GDS and its views, the command on its
+# configuration, the clock report, the own checks, the views against flat timing
+# and the bench on the final netlist (rel3/rel3.mk). The sign-offs of releases 2.0
+# and 2.0.1 stay as rel2-signoff and rel201-signoff.
 .PHONY: signoff signoff-1.x
-signoff: rel201-signoff
+signoff: rel3-signoff
 
 # Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,
 # the hand-off views, the command and the project's own checks, then the same for

@@ -10,7 +10,8 @@ review of the plan later added the cases numbered 19 to 23. A review of the
 spare cell plan of release 2.0, before its layout stage was written, added the
 cases numbered 24 to 32. A review of release 2.0.1's ECO plan, before its
 layout stage was written, added the cases 33 to 38, and a review of the request
-for release 2.0.1, before it was filed, the cases from 39.
+for release 2.0.1, before it was filed, the cases 39 to 44. A review of the
+request for release 3.0, before it was filed, added the cases 45 to 50.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +484,67 @@ for release 2.0.1, before it was filed, the cases from 39.
      - Every dropped block clears ``ENABLE``, V7 and V8 are held with M8 and M9,
        and CI runs the coverage and mutants of the second copy.
      - ``test=stop_drop``; the frozen layers; ``ci-rel201``
+   * - 45
+     - Signing off "the fastest period that closes" lists the period goal, so
+       the run ends at SIGNOFF OPEN and ``--release``, which allows nothing
+       open, fails while the request still asks for it. Margin figures listed
+       in pending would do the same.
+     - serious
+     - With the period goal listed the run ends at SIGNOFF OPEN, ``--release``
+       is not run and the README says that release 3.0 is not signed off. A
+       miss of the spread or offset figure goes in the README's open list.
+     - clean-checkout ``make signoff`` of release 3.0 and the README's status
+   * - 46
+     - A power goal of 112 mW scales all of 99.65 mW by 900/800, but the 48 mW
+       of macro power from the limits and the 2.1 mW of leakage do not scale,
+       so a layout 6 mW over an honest scaling would pass.
+     - serious
+     - The goal is 108 mW: 105.8 mW from scaling only the part that scales,
+       and 2.2 mW for the leakage of the threshold step and the repair cells.
+       The run record splits the power.
+     - sign-off's goal on ``power_mw`` in signoff/cva_rel3.toml
+   * - 47
+     - Sign-off runs the bench at the first clock of the design file. The second
+       copy's file says 1.25 ns, so the workload would run 12.5% off the SDC's
+       1.111 ns and the power check would fail, while changing the main
+       design file would break the earlier releases' power checks.
+     - serious
+     - The grade has a design file of its own, written by
+       ``scripts/grade_design.py`` from the second copy's with both clocks at
+       the grade's periods. The other design files stay as they are.
+     - sign-off's bench and power checks of release 3.0; ``rel3-bench-final``
+       at 1.111 ns
+   * - 48
+     - An abstract fixed to release 2.0's LEF with "any difference reported"
+       lets a moved M8 or M9 strap through, and [frozen] does not hold supply
+       pins.
+     - serious
+     - The abstract must equal release 2.0's in pins, supply straps and
+       obstructions. The grid, its straps and the supply pins stay as they are,
+       and no macro moves.
+     - ``check-lef-match`` in ``rel3-own-checks`` against release 2.0's LEF
+   * - 49
+     - Skew toward port registers cannot close the port paths: sign-off holds
+       port registers within 5% of the period of the mean (55.6 ps), and
+       counting from the mean already cost 86.5 ps of derate on the insertion
+       delay of the worst path, which with 243 ps of hold buffers would miss
+       by about 113 ps at 1.111 ns.
+     - serious
+     - No port register is skewed on purpose. The plan redoes the port budget
+       table at 1.111 ns with the derate loss, and lowers the insertion delay
+       with an SLVT tree.
+     - the plan's section "Release 3.0, the 900 MHz grade"; sign-off's port
+       and slack checks at 1.111 ns
+   * - 50
+     - A threshold step after hold repair shortens hold paths (the worst FF
+       hold of release 2.0.1, +4.3 ps, starts in a lane's operand register),
+       an extra bench does not count at a release, and a 30-minute CI dropped
+       the new flow's placement, equivalence and early runs.
+     - minor
+     - Sizing and threshold swaps run in the flow's repair before its last
+       hold repair, and hold is signed off at SS and FF in both modes after
+       it. The ``qry_tready`` check is an own check of ``make signoff``. CI
+       aims at 20 minutes and runs the grade's flow through placement, its
+       equivalence proof and the early sign-off.
+     - sign-off's slack check; ``check-stop-tready`` and its failing run;
+       ``ci-rel3``

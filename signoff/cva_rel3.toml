@@ -107,3 +107,26 @@ max = 1.111
 [[goal]]
 figure = "power_mw"
 max = 108.0
+
+# Hand-made mutants of release 2.0.1's new logic, each a change of its RTL patch
+# that the bench must catch: the stream not gated early, the AXI write winning over
+# the clear, a stop only while FRAME_ERR is 0, and a clear only on a CTRL write
+[[fault]]
+patch = "tests/faults/stop_not_gated.patch"
+build = "make rel201-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_wins_clear.patch"
+build = "make rel201-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_without_frame_err.patch"
+build = "make rel201-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_on_write_only.patch"
+build = "make rel201-src"
+fails = "bench"
