@@ -869,6 +869,131 @@ x1 output alone gave 186 ps of transition at SS), 20 spares are used, from
 groups g16, g05 and g04 around ``u_cfg``. The run record (release 2.0.1) lists every spare used with its group
 and its distance to the pins it serves.
 
+Release 3.0, the 900 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 runs release 2.0.1's function at ``core_clk`` 1.111 ns and
+``cfg_clk`` 2.222 ns in the same slot: the same outline, pins, pin order,
+abstract, supply grid and macro places. Every other bar of the constraints
+stays in absolute time (uncertainty, derates, transitions, port budgets). The
+grade's constraints in rel3/constraints set the two periods and read the
+mission's files unchanged.
+
+Release 2.0.1's routed layout, timed at 1.111 ns at SS with its own
+parasitics (``flow/grade_paths.tcl`` and ``scripts/grade_classes.py``), has
+849 failing endpoints, worst -120.4 ps and total -39.3 ns. Each endpoint's
+worst path falls in one class by its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst
+     - Cause
+     - Planned fix
+   * - Input port to register (``qry_tvalid``, ``res_tready``)
+     - 414
+     - -120.4 ps
+     - The budget counts from the mean clock arrival, so the reference pin
+       launches late-derated at 400.5 ps and the capture register takes its
+       clock early-derated at 311.4 ps: 89 ps of the period go before any
+       logic. The worst path also carries six hold buffers (243 ps), four of
+       them after the gate where the short ``qry_tdata`` path joins it.
+     - A lower insertion delay, which shrinks the derate loss, and hold repair
+       that needs fewer buffers.
+   * - Register to register, captured behind a clock gate
+     - 420
+     - -117.1 ps
+     - Carry chains of 17 full adders in one cycle (``u_score_tree``,
+       ``u_bilinear``, ``u_project``, ``u_normalize``) whose captures sit on
+       gated branches 94 ps earlier than the launches on average, late and
+       early derates included.
+     - A lower insertion delay and a tighter skew bound, then the flow's
+       sizing and threshold swaps at the grade's period.
+   * - Register to register, early leaf
+     - 7
+     - -92.0 ps
+     - ``u_feat_rx`` read pointer to ``u_bilinear`` weights, captured 95 ps
+       before the launch.
+     - As above.
+   * - Macro to register
+     - 6
+     - -20.6 ps
+     - ``u_calib`` register file to ``u_project`` back-projection base.
+     - As above.
+   * - Register to register with hold buffers
+     - 2
+     - -48.9 ps
+     - ``u_sequencer`` head pointer to ``u_project`` head offset, one hold
+       buffer on the path.
+     - As above.
+
+No path between the clocks and no output port fails. Synthesis at 1.111 ns
+maps the adder chains much as at 1.25 ns (5,154 full adders against 5,172, and
+138 more SLVT cells), so the register classes are to be closed by the clock
+tree and by sizing, not by the logic.
+
+Port budgets at 1.111 ns
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Period
+     - 1,111 ps
+     - 900 MHz
+   * - Port register to ``qry_*``, ``res_*`` pin
+     - 511 ps
+     - 1,111 - 560 (outside) - 40 (uncertainty)
+   * - Port register to ``tap_*``, ``feat_*`` pin
+     - 571 ps
+     - 1,111 - 500 - 40
+   * - ``res_tready``, ``tap_ready`` to the load enable
+     - 511 ps, 571 ps
+     - as the port registers
+   * - ``axil_*`` to register
+     - 897 ps
+     - 2,222 - 1,250 - 75
+   * - Derate loss on the clock path, counted from the mean arrival
+     - about 0.2 of the whole insertion delay
+     - 1.12 late at the reference register against 0.92 early at the capture
+       register, with no credit for the path they share, because the reference
+       stands in the input delay
+
+With release 2.0.1's tree (mean register arrival 349 ps at SS) the loss came to
+86.5 ps on the worst port path. The insertion delay is therefore the lever on
+every port path and on every path whose launch and capture part early in the
+tree. No port register is skewed on purpose, because sign-off holds port
+registers within 5% of the period of the mean (55.6 ps).
+
+Layout of the grade
+^^^^^^^^^^^^^^^^^^^
+
+The grade keeps release 2.0's floorplan, grid, pins, macro places and spare
+plan (rel2/config.mk) and changes the later stages (rel3/tree.mk):
+
+* Synthesis reads the grade's constraints, so arithmetic is mapped for
+  1.111 ns.
+* The clock tree is built of SLVT buffers, with the stage's own mouth, gate and
+  feed buffers in SLVT too, and a skew bound of 40 ps in place of 60 ps. The
+  insertion delay falls by about a quarter, and with it the derate loss. The
+  tree holds well under 1% of the instances, so the SLVT share barely moves,
+  and its leakage is about 0.1 mW at TT.
+* The ``cfg_clk`` delay chain is set from the arrivals measured at the tree
+  stage, so that the ``cfg_clk`` registers sit on the ``core_clk`` mean at SS.
+* The trunk buffer spacing is set from the trunk segments that the router left
+  away from pins in the grade's first routed layout.
+* Sizing and threshold swaps are left to the flow's repair at the grade's
+  period, before its last hold repair, and the record counts the cells by
+  threshold and the hold buffers.
+
+An RTL change is made only for a class that this cannot close.
+
+
 Power and clock
 ---------------
 

@@ -12,7 +12,7 @@ REL3_SRC ?= $(REL201_SRC)
 # The flow's own stages on that copy, with the grade's constraints and settings
 REL3 = FLOW_DIR=$(REL3_DIR) LAYOUT_CONFIG=rel3/config.mk LAYOUT_SETTINGS="rel2/config.mk rel3/config.mk" \
     LAYOUT_INPUTS="flow/global_place_spares.tcl flow/spares.tcl" \
-    LAYOUT_STAGE_INPUTS="rel3/tree.mk" RTL_FILES="$(REL201_RTL_FILES)" CONSTRAINTS_DIR=$(REL3_CONSTRAINTS)
+    LAYOUT_STAGE_INPUTS="rel3/tree.mk flow/grade_cts_done.tcl flow/grade_route_done.tcl flow/hold_branches.tcl" RTL_FILES="$(REL201_RTL_FILES)" CONSTRAINTS_DIR=$(REL3_CONSTRAINTS)
 
 .PHONY: rel3-synth rel3-floorplan rel3-place rel3-cts rel3-route rel3-eco rel3-gds rel3-clock-report rel3-ci-flow
 rel3-synth rel3-floorplan rel3-place rel3-cts rel3-route rel3-eco rel3-gds rel3-clock-report rel3-ci-flow: rel3-%: $(REL201_SRC)/.applied

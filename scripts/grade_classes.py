@@ -139,7 +139,7 @@ classes = defaultdict(list)
 for path in paths:
     classes[classify(path)].append(path)
 
-print(f"grade_classes: {len(paths)} failing endpoints, worst {min(p['slack'] for p in paths):.1f} ps, "
+print(f"grade_classes: {len(paths)} endpoints in the report, worst {min(p['slack'] for p in paths):.1f} ps, "
       f"total {sum(p['slack'] for p in paths):.1f} ps")
 order = ["port-in", "port-out", "crossing", "macro", "hold-buffers", "gated", "early-leaf", "logic"]
 for name in order:
