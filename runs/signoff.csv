@@ -67,3 +67,20 @@ cva_rel201,setup_slack_ns,0.025603
 cva_rel201,synth_cells,54521
 cva_rel201,timed_endpoints,51346
 cva_rel201,wire_length_um,493045
+cva_rel3,bench_cycles,147863
+cva_rel3,bench_head_cycles,36870
+cva_rel3,bench_lanes,16
+cva_rel3,cell_area_um2,10649.8
+cva_rel3,core_area_um2,46773.1
+cva_rel3,die_area_um2,48776.5
+cva_rel3,excepted_endpoints,6100
+cva_rel3,exceptions,17
+cva_rel3,head_cycles_at_32_lanes,20486
+cva_rel3,hold_slack_ns,0.008835
+cva_rel3,max_delays_ns,13.333
+cva_rel3,period_ns,1.111
+cva_rel3,power_mw,106.372
+cva_rel3,setup_slack_ns,0.021809
+cva_rel3,synth_cells,54960
+cva_rel3,timed_endpoints,51346
+cva_rel3,wire_length_um,496386
