@@ -11,7 +11,11 @@ spare cell plan of release 2.0, before its layout stage was written, added the
 cases numbered 24 to 32. A review of release 2.0.1's ECO plan, before its
 layout stage was written, added the cases 33 to 38, and a review of the request
 for release 2.0.1, before it was filed, the cases 39 to 44. A review of the
-request for release 3.0, before it was filed, added the cases 45 to 50.
+request for release 3.0, before it was filed, added the cases 45 to 50, and
+a review of the plan's section on release 3.0 the cases 51 to 57. That review
+read the section after the grade's first three layouts (the third routed and
+signed off but for its record) and before the layouts that carry the
+threshold step and the moved hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +434,10 @@ request for release 3.0, before it was filed, added the cases 45 to 50.
        block while ``STOP_ON_ERR`` and a dropped block's flag are both 1, and
        "Where requests meet" gives the outcome of a write that sets
        ``STOP_ON_ERR`` in the ``cfg_clk`` cycle of a dropped block.
-     - ``test=stop_write`` with an anchor block offered behind each drop and
-       ``qry_tready`` checked against the rules
+     - ``check-stop-tready`` from release 3.0 on, which checks ``qry_tready``
+       every cycle against the rules in both ``cfg_clk`` phases (160 trials);
+       ``test=stop_write`` offers no anchor block behind its drop and checks
+       ``qry_tready`` only through the handshakes
    * - 39
      - Every eco/\*.patch is applied in name order to the one copy that
        releases 1.1 and 2.0 build from, so a new patch there changes both and
@@ -548,3 +554,71 @@ request for release 3.0, before it was filed, added the cases 45 to 50.
        equivalence proof and the early sign-off.
      - sign-off's slack check; ``check-stop-tready`` and its failing run;
        ``ci-rel3``
+   * - 51
+     - The SLVT tree takes the ``core_clk`` mean register arrival from 349 ps
+       to 256 ps at SS but only from 200 ps to 173 ps at FF, and ``cfg_clk``
+       by 133 ps and 62 ps. A top balanced for release 2.0.1 that adds the
+       difference back with ordinary cells cannot match both corners: the
+       south-edge inputs would lose about 20 ps of hold at FF, or the bridge
+       about 40 ps of its budgets at SS.
+     - serious
+     - The integration notes give the grade's arrivals at both corners and tell
+       the SoC to balance its tree against release 3.0's views, not release
+       2.0.1's. The block's own clocks are not slowed to the old latency,
+       because the insertion delay is the lever on every port path.
+     - the integration notes, section "Release 3.0"; ``rel3-check-views`` on
+       the grade's views; not timed at a top
+   * - 52
+     - The worst setup path of the first routed layout (``qry_tvalid`` to
+       ``u_stream_in.tile_config[44]``, +27.0 ps) carries four hold buffers
+       (113.7 ps at SS) after the gate where a ``cfg_clk`` path joins, while
+       that endpoint keeps 56.8 ps of hold at FF; a rerun can lose the margin.
+     - moderate
+     - After global routing, the hold buffers behind a merge gate on a
+       register under 60 ps of setup slack move to the gate's inputs that need
+       them (``flow/hold_branches.tcl``): 183 registers, 15 left where the
+       critical input needs the chain.
+     - the stage's log and sign-off's slack check (hold +8.8 ps at FF in
+       place of +3.7 ps)
+   * - 53
+     - The macro paths at 1.111 ns rest on typical-only views: ``u_calib`` to
+       ``u_project.back_base[0][31]`` has +101.8 ps at SS, which a macro
+       slowing from TT to SS like the kit's flops (about 1.47 times) would take
+       to +1.5 ps; the worst hold of the first layout was also on a macro pin.
+     - moderate
+     - The record and the README mark the macro paths, power and drop as
+       estimates. No slow view of the macros exists to time them against.
+     - sign-off's note on the estimated paths; listed as open
+   * - 54
+     - The ``cfg_clk`` delay chain is set at SS only and built of RVT cells
+       beside an SLVT tree, so at FF ``cfg_clk`` sits 16 ps to 17 ps after the
+       ``core_clk`` mean, on top of the 58 ps hold uncertainty between the
+       clocks.
+     - moderate
+     - The final layout has the ``cfg_clk`` mean 2.9 ps before the ``core_clk``
+       mean at SS and 13.0 ps after it at FF; both are reported, and hold
+       between the clocks is signed off at SS and FF in both modes.
+     - own skew check (offset at both corners); sign-off's slack check
+   * - 55
+     - The plan put the derate loss at 0.2 of the insertion delay below the
+       branch point, but the timer gives no credit for the clock path that the
+       reference register and the capture register share: the loss was 54.7
+       ps, 0.21 of the whole 256 ps.
+     - minor
+     - The plan's budget table gives the loss as 0.2 of the whole insertion
+       delay.
+     - the plan's section "Release 3.0, the 900 MHz grade"
+   * - 56
+     - Comments in the mission's port constraints still give the ready paths
+       710 ps and 650 ps, which are 571 ps and 511 ps at 1.111 ns.
+     - minor
+     - The plan's budget table gives the grade's figures. The mission's files
+       are not edited, because every release reads them.
+     - the plan's budget table
+   * - 57
+     - ``scan_en`` and ``test_mode`` are held by case analysis in both sign-off
+       modes, so a shift-to-capture change of ``scan_en`` has no signed-off
+       settle time; the flow bounds it to one ``core_clk`` period.
+     - minor
+     - Left as in every earlier release, and listed as open.
+     - the flow's bound only

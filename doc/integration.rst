@@ -413,3 +413,52 @@ power at TT, static IR drop                     99.7 mW, 0.70%           99.7 mW
 
 Release 2.0.1's views agree with flat timing within +2.2 ps and -1.1 ps at SS
 and +1.6 ps and -0.9 ps at FF at every budgeted port.
+
+Release 3.0
+-----------
+
+Release 3.0 is a 900 MHz grade of release 2.0.1 for the same slot: the same
+function and registers, ports, pin shapes, pin order, outline, abstract, supply
+pins and straps, and macro places, with ``core_clk`` at 1.111 ns and
+``cfg_clk``, still divided by 2 outside with rising edges aligned and the
+same 50 ps to 150 ps divider window, at 2.222 ns. The port budgets are those of
+release 2.0.1 in absolute time (560 ps for the query and result streams, 500 ps
+for the tap and feature ports, 1.25 ns for AXI4-Lite), counted from the mean
+clock arrival as before. Software and the scan patterns need no change beyond
+release 2.0.1's: the ``cfg_clk`` chain still holds 374 flops, and the other 15
+hold 758 to 762.
+
+The layout is new, and its clock tree is built of SLVT buffers, so the block's
+insertion delay is lower than release 2.0.1's, by a different amount at each
+corner. Balance the SoC's tree against release 3.0's views (``make
+rel3-handoff`` writes them into build/rel3/handoff/), not against release
+2.0.1's. A tree that adds back release 2.0.1's latency with ordinary cells
+cannot match both corners, because the SLVT tree scales about 1.5 times from FF
+to SS and the kit's RVT buffers about 2 times. The figures of the development
+build of commit 89f3235, from sign-off's clock figures and the views' library
+comments:
+
+==============================================  =======================  =======================
+figure                                          release 2.0.1            release 3.0
+==============================================  =======================  =======================
+``core_clk`` mean register arrival, SS, FF      353.4, 199.7 ps          260.3, 174.4 ps
+``cfg_clk`` mean register arrival, SS, FF       390.4, 247.4 ps          255.3, 186.7 ps
+``core_clk`` reference arrival at SS, early     300.3, 384.7 ps          216.7, 274.3 ps
+and late
+``core_clk`` reference arrival at FF            179.4, 217.9 ps          151.1, 182.8 ps
+power at TT, static IR drop                     99.7 mW, 0.70%           106.4 mW, 0.76%
+==============================================  =======================  =======================
+
+The views agree with flat timing within +1.8 ps and -1.1 ps at SS and +1.3 ps
+and -0.8 ps at FF at every budgeted port. The layout also meets release 2.0.1's
+800 MHz constraints (setup +160.8 ps, hold +8.8 ps), so one part serves both
+grades if the SoC's tree is balanced to release 3.0's views.
+
+Release 2.0.1's own hand-off parasitics (build/rel201/handoff) were extracted
+from a database that carries no layer resistance, because the ECO's database
+is read from the DEF without the platform's resistance settings. They hold
+about 31% more resistance than the layout has (39% on the clock nets), which
+moved every register arrival of those views 5 ps to 11 ps later and with it the
+choice of the reference register. Release 2.0.1's sign-off extracts its own
+parasitics and is not affected, nor is release 3.0. Take release 2.0.1's
+clock arrivals from its clock report rather than from its views.

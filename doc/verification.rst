@@ -331,6 +331,25 @@ flop near ``u_cfg`` taken. The clocks and the equivalence of the ECO netlist res
 on sign-off's equiv, rtl and constrained checks. The figures are in the run
 record "Release 2.0.1".
 
+Release 3.0
+-----------
+
+``make rel3-own-checks`` runs the own checks on the 900 MHz grade in
+``build/rel3/flow`` with the second copy's RTL, the grade's configuration
+(``CHECK_CONFIG=signoff/cva_rel3.toml``, so the grade and clock transition
+checks read the grade's constraints), the spare check of release 2.0's plan on
+the new placement and the abstract held to release 2.0's LEF. It adds
+``check-stop-tready``: a testbench of its own (tests/stop_tready_tb.sv) on the
+second copy's RTL, which drops blocks with ``STOP_ON_ERR`` set and writes
+``CTRL`` from six cycles before to five after each drop, with the flag rising
+on a ``cfg_clk`` edge and between two, and compares ``qry_tready`` with the
+interface's rules at every ``core_clk`` cycle (160 trials, about 25,000
+cycles). Its failing run takes a ``cva_cfg`` whose stream input ignores the
+dropped block's flag and must fail at a named cycle. The bench is locked, so
+the check stands in a file of its own and runs in the own checks, not as a
+sign-off bench. The run record "Release 3.0" gives the figures.
+
+
 Results
 -------
 

@@ -184,6 +184,42 @@ every run with no violation.
      - -
      - 0 deck
      - 10,569 um2 in 46,773 um2, 20 spares used
+   * - release 3.0 at 1.111 ns, release 2.0's tree settings (attempt 1)
+     - 16
+     - post-route repair, stopped on three clock pins
+     - +15.1 (flow)
+     - 0
+     - +7.0 (flow)
+     - -
+     - 0
+     - 3 clock pins at 70.4 to 71.5 ps
+   * - release 3.0, SLVT tree, three delay stages (attempt 3)
+     - 16
+     - sign-off
+     - +27.0
+     - 0
+     - +5.9
+     - -
+     - 0 deck
+     - 10,526 um2 in 46,773 um2; 9 trunk segments away from pins
+   * - release 3.0, feed drivers sized (attempt 7)
+     - 16
+     - sign-off slack and electrical
+     - +22.1
+     - 0
+     - +3.7
+     - -
+     - -
+     - no trunk segment away from pins
+   * - release 3.0, threshold step and moved hold buffers (attempt 10, commit 89f3235)
+     - 16
+     - sign-off
+     - +21.8
+     - 0
+     - +8.8
+     - -
+     - 0 deck
+     - 10,650 um2 in 46,773 um2, 106.37 mW
 
 Records
 -------
@@ -204,3 +240,4 @@ Records
 * Release 1.1 ECO layout
 * Release 2.0
 * Release 2.0.1
+* Release 3.0
