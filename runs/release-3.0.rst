@@ -10,12 +10,21 @@ unchanged, so every other bar stays in absolute time. The plan's section
 "Release 3.0, the 900 MHz grade" gives the failing classes, the port budgets at
 1.111 ns and the layout changes.
 
-The development build of commit 89f3235 gave SIGNOFF PASS on
-signoff/cva_rel3.toml (30 checks, the four faults caught), every own check, the
-views within 6 ps of flat timing and the bench on the final netlist (28 runs at
-1.111 ns), with the final DEF checksum 0db5a4078103f025485a3d1e0c3ed25d. The
-same layout was built twice from one commit in two results folders with that
-checksum. The clean-checkout run is in the section "Sign-off".
+A clean checkout of commit 89f3235 with an empty build folder ran ``make
+signoff`` in 51 min 27 s: it rebuilt releases 1.0.1, 1.1, 2.0 and 2.0.1 with
+the final DEF checksums of their records (b3bd092f..., aca6d325...,
+68b74bda..., 13b47f6a...), built release 3.0 to GDS and its views, and gave
+SIGNOFF PASS on signoff/cva_rel3.toml (31 checks, the record and the four
+faults among them), with every own check, the view check and the bench on the
+final netlist (28 runs at 1.111 ns) passing and signoff/pending empty.
+``signoff run signoff/cva_rel3.toml --release`` passed on the same build
+(18 min 29 s). Release 3.0's final DEF has the checksum
+0db5a4078103f025485a3d1e0c3ed25d there, in the development build and in a
+second results folder of the development build. ``.ci/run`` passed from a
+clean clone of commit fc7bcc6 with no home folder in 19 min 35 s, beside the
+clean checkout's run. Excerpts of both runs are in
+signoff/reports/cva_rel3-release-89f3235.txt and the worst paths in
+signoff/reports/worst-paths-rel3-89f3235.txt.
 
 Release 2.0.1 at 1.111 ns
 -------------------------
@@ -144,7 +153,8 @@ Before and after
 
 Release 2.0.1's figures come from its record and its development sign-off
 report; release 3.0's from the development build of commit 89f3235 (sign-off's
-report, the clock report and the own checks).
+report, the clock report and the own checks), which the clean checkout of the
+same commit repeated with the same final DEF, slacks and power.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +230,13 @@ The 800 MHz part
 ----------------
 
 Release 3.0's layout timed with release 2.0.1's configuration and constraints
-(``make rel3-at-800``, sign-off's slack check with its own --out) is in the
-section "Sign-off".
+(``make rel3-at-800``, sign-off's slack check with its own --out, development
+build) meets the 800 MHz part in both modes at every corner:
+
+::
+
+   PASS  slack        36 of 36 items passed, 190 s
+   figures: period_ns=1.25 setup_slack_ns=0.16081 hold_slack_ns=0.008835
 
 Spares, abstract and checks
 ---------------------------
