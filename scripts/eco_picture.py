@@ -12,8 +12,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import box, components, read_lefs, sections  # noqa: E402
-from unit_picture import legend, macro_label  # noqa: E402
+from check_floorplan import box, read_lefs  # noqa: E402
+from unit_picture import legend, macro_label, placed_cells as placed_components  # noqa: E402
 
 BIN = 2.16
 SKIP = ("TAPCELL", "FILLER", "DECAP")
@@ -21,9 +21,7 @@ FLOPS = ("SDF", "DFF", "ASYNC_DFF")
 
 
 def placed_cells(path, cells):
-    units, die, _, parts = sections(path)
-    found = {name: value for name, value in components(parts["COMPONENTS"], units).items()
-             if value[1] is not None and value[0] in cells}
+    die, found = placed_components(path, cells)
     if not found:
         print(f"eco_picture: FAIL no placed component in {path}")
         sys.exit(1)

@@ -8,8 +8,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import box, components, read_lefs, sections  # noqa: E402
-from unit_picture import legend, macro_label  # noqa: E402
+from check_floorplan import box, read_lefs  # noqa: E402
+from unit_picture import legend, macro_items, placed_cells  # noqa: E402
 
 BIN = 2.16
 SKIP = ("TAPCELL", "FILLER", "DECAP")
@@ -29,9 +29,7 @@ def main():
     # Read the placed cells
     cells = read_lefs(args.lef)
     print(f"spare_picture: reading {args.def_file}", flush=True)
-    units, die, _, parts = sections(args.def_file)
-    placed = {name: value for name, value in components(parts["COMPONENTS"], units).items()
-              if value[1] is not None and value[0] in cells}
+    die, placed = placed_cells(args.def_file, cells)
     groups = collections.defaultdict(list)
     for name, (master, place) in placed.items():
         match = GROUP.match(name)
@@ -72,13 +70,7 @@ def main():
                    f'width="{BIN * scale:.1f}" height="{BIN * scale:.1f}" fill="rgb({level},{level},{level})"/>')
 
     # Draw the macros
-    for name, (master, place) in sorted(placed.items()):
-        if cells[master]["block"]:
-            x0, y0, x1, y1 = box(cells, master, place)
-            out.append(f'<rect x="{x_of(x0):.1f}" y="{y_of(y1):.1f}" width="{(x1 - x0) * scale:.1f}" '
-                       f'height="{(y1 - y0) * scale:.1f}" fill="#f4f4f4" stroke="black" stroke-width="1"/>')
-            out.append(f'<text x="{x_of((x0 + x1) / 2):.1f}" y="{y_of((y0 + y1) / 2):.1f}" font-size="12" '
-                       f'text-anchor="middle">{macro_label(name)}</text>')
+    out += macro_items(placed, cells, x_of, y_of, scale)
 
     # Mark each group, with its cover distance as a diamond
     for number, outlines in sorted(groups.items()):

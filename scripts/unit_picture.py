@@ -32,6 +32,26 @@ def macro_label(name):
     return label
 
 
+def placed_cells(path, cells):
+    """The die and the placed components of a DEF whose masters the LEFs hold"""
+    units, die, _, parts = sections(path)
+    return die, {name: value for name, value in components(parts["COMPONENTS"], units).items()
+                 if value[1] is not None and value[0] in cells}
+
+
+def macro_items(placed, cells, x_of, y_of, scale):
+    """Outline and label of each macro, light grey with its bank name"""
+    items = []
+    for name, (master, place) in sorted(placed.items()):
+        if cells[master]["block"]:
+            x0, y0, x1, y1 = box(cells, master, place)
+            items.append(f'<rect x="{x_of(x0):.1f}" y="{y_of(y1):.1f}" width="{(x1 - x0) * scale:.1f}" '
+                         f'height="{(y1 - y0) * scale:.1f}" fill="#f4f4f4" stroke="black" stroke-width="1"/>')
+            items.append(f'<text x="{x_of((x0 + x1) / 2):.1f}" y="{y_of((y0 + y1) / 2):.1f}" font-size="12" '
+                         f'text-anchor="middle">{macro_label(name)}</text>')
+    return items
+
+
 def legend(entries, x, y, column_width, columns):
     """Swatch and caption of each (color, text) entry, left to right and row by row"""
     items = []

@@ -6,8 +6,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import box, components, read_lefs, sections  # noqa: E402
-from unit_picture import legend, macro_label  # noqa: E402
+from check_floorplan import box, read_lefs  # noqa: E402
+from unit_picture import legend, macro_items, placed_cells  # noqa: E402
 
 SKIP = ("TAPCELL", "FILLER", "DECAP")
 
@@ -35,9 +35,7 @@ def main():
     # Read the placed cells
     cells = read_lefs(args.lef)
     print(f"vt_picture: reading {args.def_file}", flush=True)
-    units, die, _, parts = sections(args.def_file)
-    placed = {name: value for name, value in components(parts["COMPONENTS"], units).items()
-              if value[1] is not None and value[0] in cells}
+    die, placed = placed_cells(args.def_file, cells)
     counts = {"hold": 0, "clock": 0, "slvt": 0, "other": 0}
     for name, (master, _) in placed.items():
         if not cells[master]["block"] and not master.startswith(SKIP):
@@ -64,13 +62,7 @@ def main():
            f'<rect x="0" y="0" width="{svg_width:.1f}" height="{die_height:.1f}" fill="white" stroke="black"/>']
 
     # Draw the macros
-    for name, (master, place) in sorted(placed.items()):
-        if cells[master]["block"]:
-            x0, y0, x1, y1 = box(cells, master, place)
-            out.append(f'<rect x="{x_of(x0):.1f}" y="{y_of(y1):.1f}" width="{(x1 - x0) * scale:.1f}" '
-                       f'height="{(y1 - y0) * scale:.1f}" fill="#f4f4f4" stroke="black" stroke-width="1"/>')
-            out.append(f'<text x="{x_of((x0 + x1) / 2):.1f}" y="{y_of((y0 + y1) / 2):.1f}" font-size="12" '
-                       f'text-anchor="middle">{macro_label(name)}</text>')
+    out += macro_items(placed, cells, x_of, y_of, scale)
 
     # Shade each 4.32 um square by its logic, and mark its SLVT cells and hold
     # buffers by their share of the square's cells
