@@ -28,6 +28,7 @@ parser.add_argument("--early-ps", type=float, default=30.0, help="capture this m
 parser.add_argument("--paths", help="write one tab-separated line a path here")
 args = parser.parse_args()
 
+CLOCK_PIN = re.compile(r"/(CLK|clk|rclk|wclk)$")
 ROW = re.compile(r"^\s+(?:(\d+)\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])?\s*(\S+)(?:\s+\((\S+)\))?")
 
 
@@ -74,29 +75,23 @@ def parse(text):
                 rows.append((section, float(delay), float(time), name, cell or ""))
         if slack is None or period is None:
             fail(f"no slack or capture edge on the path to {end}")
-        # launch: the clock pin of the start register, or the external delay row
+        # launch: the clock pin of the start register, or of the budgets' reference
+        # register for an input port; the data path starts after it or at the port
         launch_rows = [r for r in rows if r[0] == 1]
-        data_start = next((i for i, r in enumerate(launch_rows)
-                           if r[3] in ("delay",) or r[3].endswith("/CLK") or r[3].endswith("/clk")
-                           or r[3].endswith("/rclk") or r[3].endswith("/wclk")), None)
-        ext = [r for r in launch_rows if r[3] == "delay"]
         is_input = "input port" in start_kind
         is_output = "output port" in end_kind
         if is_input:
             ref = [r for r in launch_rows if r[3].endswith("/CLK")]
             launch_latency = ref[-1][2] if ref else 0.0
-        else:
-            clk = [r for r in launch_rows if re.search(r"/(CLK|clk|rclk|wclk)$", r[3])]
-            launch_latency = clk[0][2] if clk else 0.0
-        capture_rows = [r for r in rows if r[0] == 2]
-        cap = [r for r in capture_rows if re.search(r"/(CLK|clk|rclk|wclk)$", r[3])]
-        capture_latency = cap[-1][2] - period if cap else 0.0
-        gated = any(r[4].startswith("ICG") for r in capture_rows)
-        # data path: rows after the launch clock pin (or the input port)
-        if is_input:
             first = next(i for i, r in enumerate(launch_rows) if r[3] == start)
         else:
-            first = next((i for i, r in enumerate(launch_rows) if re.search(r"/(CLK|clk|rclk|wclk)$", r[3])), 0)
+            first = next((i for i, r in enumerate(launch_rows) if CLOCK_PIN.search(r[3])), None)
+            launch_latency = launch_rows[first][2] if first is not None else 0.0
+            first = first or 0
+        capture_rows = [r for r in rows if r[0] == 2]
+        cap = [r for r in capture_rows if CLOCK_PIN.search(r[3])]
+        capture_latency = cap[-1][2] - period if cap else 0.0
+        gated = any(r[4].startswith("ICG") for r in capture_rows)
         data = [r for r in launch_rows[first + 1:] if r[4]]
         hold = [r for r in data if r[3].split("/")[0].startswith("hold")]
         macro = any(r[4].startswith("fake") for r in launch_rows + capture_rows if "/" in r[3]) and \
@@ -105,7 +100,7 @@ def parse(text):
         paths.append(dict(start=start, end=end, clocks=clocks, slack=slack, is_input=is_input,
                           is_output=is_output, launch=launch_latency, capture=capture_latency,
                           gated=gated, cells=len(data), hold=len(hold), hold_ps=sum(r[1] for r in hold),
-                          macro=macro, data_ps=(data[-1][2] - launch_rows[first][2]) if data else 0.0))
+                          macro=macro))
     return paths
 
 
