@@ -6,10 +6,8 @@ REL3_RESULTS = $(REL3_DIR)/results/asap7/cva/base
 REL3_REPORTS = $(REL3_DIR)/reports/asap7/cva/base
 REL3_CONSTRAINTS = rel3/constraints
 
-# The function is release 2.0.1's: the second patched copy's RTL
-REL3_SRC ?= $(REL201_SRC)
-
-# The flow's own stages on that copy, with the grade's constraints and settings
+# The flow's own stages on the second patched copy, release 2.0.1's function, with
+# the grade's constraints and settings
 REL3 = FLOW_DIR=$(REL3_DIR) LAYOUT_CONFIG=rel3/config.mk LAYOUT_SETTINGS="rel2/config.mk rel3/config.mk" \
     LAYOUT_INPUTS="flow/global_place_spares.tcl flow/spares.tcl" \
     LAYOUT_STAGE_INPUTS="rel3/tree.mk flow/grade_cts_done.tcl flow/grade_route_done.tcl flow/hold_branches.tcl" RTL_FILES="$(REL201_RTL_FILES)" CONSTRAINTS_DIR=$(REL3_CONSTRAINTS)
@@ -37,11 +35,13 @@ release-checksums-2.0.1: release-checksums-2.0 rel201-layout
 # Clock arrival estimate of the tree stage, on placement parasitics
 .PHONY: rel3-clock-estimate
 rel3-clock-estimate:
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath rel3/config.mk) WORK_HOME=$(abspath $(REL3_DIR)) \
-	    NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) CONSTRAINTS_DIR=$(REL3_CONSTRAINTS) \
-	    run RUN_SCRIPT=$(abspath flow/clock_estimate.tcl) CVA_STAGE=4_cts RUN_LOG_NAME_STEM=clock_estimate \
-	    > $(REL3_DIR)/logs/clock_estimate.log 2>&1 || { tail -20 $(REL3_DIR)/logs/clock_estimate.log; exit 1; }
-	@grep -E '^clock_estimate:|^worst slack' $(REL3_DIR)/logs/clock_estimate.log
+	@$(MAKE) --no-print-directory rel3-clock-estimate-run $(REL3)
+
+.PHONY: rel3-clock-estimate-run
+rel3-clock-estimate-run:
+	@$(LAYOUT) run RUN_SCRIPT=$(abspath flow/clock_estimate.tcl) CVA_STAGE=4_cts RUN_LOG_NAME_STEM=clock_estimate \
+	    > $(FLOW_DIR)/logs/clock_estimate.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_estimate.log; exit 1; }
+	@grep -E '^clock_estimate:|^worst slack' $(FLOW_DIR)/logs/clock_estimate.log
 
 # Hand-off views, own checks and sign-off
 
@@ -111,8 +111,6 @@ ci-rel3: $(REL201_SRC)/.applied
 
 # Pictures of the routed layout and of where its SLVT cells and hold buffers are,
 # for the run record
-REL3_PICTURES = runs/pictures/cva_rel3_routed.png runs/pictures/cva_rel3_vt.svg
-
 .PHONY: rel3-pictures
 rel3-pictures: rel3-gds flow/picture.tcl scripts/vt_picture.py
 	@mkdir -p runs/pictures
