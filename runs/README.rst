@@ -190,7 +190,7 @@ every run with no violation.
      - +15.1 (flow)
      - 0
      - +7.0 (flow)
-     - -
+     - 209 tracks on 208 edges
      - 0
      - 3 clock pins at 70.4 to 71.5 ps
    * - release 3.0, SLVT tree, three delay stages (attempt 3)
@@ -217,7 +217,7 @@ every run with no violation.
      - +21.8
      - 0
      - +8.8
-     - -
+     - 364 tracks on 358 edges
      - 0 deck
      - 10,650 um2 in 46,773 um2, 106.37 mW
 
