@@ -81,8 +81,13 @@ REL201_CROSSING_BUFFERS = core_clk:cfg_clk:5
 # a group's BUFx12f and the chain alone itself
 REL201_FLOP_BUFFER = BUFx12f_ASAP7_75t_R
 
+# The database of the routed ECO takes the platform's layer and via resistance and
+# the final stage's M8 and M9 values, as the flow's own databases do, after the
+# Liberty that sets the units
+REL201_RC = $(PLATFORM_DIR)/setRC.tcl $(abspath flow/final_start.tcl)
+
 REL201_LAYOUT_INPUTS = scripts/eco_spares.py scripts/eco_netlist.py tools/eco_map.tcl tools/eco_map.mk flow/eco_connect.tcl \
-    flow/eco_database.tcl flow/eco_placed_def.tcl flow/write_spef.tcl scripts/eco_changes.py $(REL201_ROUTE_INPUTS)
+    flow/eco_database.tcl flow/eco_placed_def.tcl flow/write_spef.tcl scripts/eco_changes.py $(REL201_ROUTE_INPUTS) $(REL201_RC)
 
 .PHONY: rel201-layout
 rel201-layout: rel2-gds
@@ -126,6 +131,7 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 	$(call rel201_route,$(REL201_MAP)/eco_connect.def,$(REL201_MAP)/eco_nets.txt,$(REL201_RESULTS)/6_final.def,$(REL201_MAP)/route)
 	cp $(REL201_MAP)/route/eco_splice.txt $(REL201_REPORTS)/eco_splice.txt
 	CVA_ECO_LEFS="$(REL201_LEFS)" CVA_DEF=$(abspath $(REL201_RESULTS)/6_final.def) \
+	    CVA_ECO_LIBS="$(REL201_LIBERTY)" CVA_ECO_RC="$(REL201_RC)" \
 	    CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_NETLIST=$(abspath $(REL201_RESULTS)/6_final.v) \
 	    $(LAYOUT_SHELL) flow/eco_database.tcl > $(REL201_LOGS)/eco_database.log 2>&1 || { tail -20 $(REL201_LOGS)/eco_database.log; exit 1; }
 	CVA_ODB=$(abspath $(REL201_RESULTS)/6_final.odb) CVA_SPEF_DIR=$(abspath $(REL201_MAP)) CVA_SPEF_MODELS="X 0" \
@@ -147,7 +153,9 @@ $(REL201_DONE)/layout: $(REL201_DIGESTS)/layout
 # Hand-off views, own checks and sign-off
 
 REL201_CHECKS_DIR ?= build/rel201/checks
-REL201_HANDOFF_DIR ?= build/rel201/handoff
+# Written from the database with the platform's resistance, these are release
+# 2.0.2's views; release 2.0.1's as issued stood in build/rel201/handoff
+REL201_HANDOFF_DIR ?= build/rel202/handoff
 REL201_SIGNOFF = signoff run signoff/cva_rel201.toml
 
 # The views and checks read the ECO's results as they stand, without a layout run
