@@ -209,6 +209,8 @@ include handoff.mk
 -include rel201/route.mk
 -include rel201/bench.mk
 -include rel201/checks.mk
+-include rel201/rel202.mk
+-include rel201/figures.mk
 -include tools/stop_tready.mk
 
 # release 3.0: the 900 MHz grade of release 2.0.1, a new base layout

@@ -21,13 +21,18 @@ ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
-# Full sign-off, outside CI, of release 3.0: the checksum run of releases 1.0.1,
-# 1.1, 2.0 and 2.0.1, the grade's layout to GDS and its views, the command on its
-# configuration, the clock report, the own checks, the views against flat timing
-# and the bench on the final netlist (rel3/rel3.mk). The sign-offs of releases 2.0
-# and 2.0.1 stay as rel2-signoff and rel201-signoff.
+# Full sign-off, outside CI: the checksum run of releases 1.0.1 to 3.0; release
+# 2.0.2's re-issue of release 2.0.1's views, with release 2.0.1's sign-off run into
+# its own folder, the parasitics check against it and its failing runs, the views
+# against flat timing and the stand-alone constraints (rel201/rel202.mk); then
+# release 3.0: the command on its configuration, the clock report, the own checks,
+# the views against flat timing and the bench on the final netlist (rel3/rel3.mk).
+# The sign-offs of releases 2.0 and 2.0.1 stay as rel2-signoff and rel201-signoff.
 .PHONY: signoff signoff-1.x
-signoff: rel3-signoff
+signoff: release-checksums-3.0
+	@status=0; \
+	$(call run_targets,signoff,rel202-signoff rel3-signoff); \
+	exit $$status
 
 # Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,
 # the hand-off views, the command and the project's own checks, then the same for

@@ -183,6 +183,27 @@ check-views-bad: $(COMPARE_DIR)/flat_raw_SS.txt $(HANDOFF_DIR)/cva_SS.lib tests/
 	    echo "check-views-bad: the comparison failed on the wrong view, as it must"; \
 	fi
 
+# Hand-off parasitics, and those that the stand-alone constraints are resolved on,
+# against sign-off's extraction of the same routed layout: total resistance and
+# capacitance of the clock nets and of the other nets. SPEF_REFERENCE_DIR names the
+# sign-off run's folder, whose record must name this DEF.
+# Correct extractions of one layout differ by up to 2.5% in resistance and 11.6% in
+# capacitance: the router's against sign-off's, on the hand-offs of releases 1.0.1
+# to 3.0, the clock nets furthest (sign-off keeps couplings that the router
+# grounds). The tolerances are twice the resistance spread and half again the
+# capacitance spread. A database without the platform's resistance gave +28.8% on
+# the signal nets and +35.9% on the clock nets of release 2.0.1.
+SPEF_REFERENCE_DIR ?=
+SPEF_CHECKED = $(foreach corner,$(SPEF_CORNERS),$(corner)=$(HANDOFF_DIR)/cva_$(corner).spef) SS=$(RESULTS)/6_final.spef
+SPEF_RES_TOLERANCE_PCT = 5
+SPEF_CAP_TOLERANCE_PCT = 18
+
+.PHONY: check-spef
+check-spef: $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/cva_$(corner).spef)
+	@if [ -z "$(SPEF_REFERENCE_DIR)" ]; then echo "check-spef: FAIL: no SPEF_REFERENCE_DIR, the sign-off run of this layout"; exit 1; fi
+	python3 scripts/check_spef.py --def $(RESULTS)/6_final.def --reference $(SPEF_REFERENCE_DIR) \
+	    $(addprefix --spef ,$(SPEF_CHECKED)) --res-tolerance $(SPEF_RES_TOLERANCE_PCT) --cap-tolerance $(SPEF_CAP_TOLERANCE_PCT)
+
 # Totals of the hand-off parasitics against another extraction of the same layout,
 # such as a sign-off run's: SPEF_REFERENCE names its folder of CORNER.spef files
 spef-totals: $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/cva_$(corner).spef)

@@ -32,6 +32,13 @@ RELEASE_2_0_1_DEF_MD5 = 13b47f6a0c40b848c18bf102f939be48
 release-checksums-2.0.1: release-checksums-2.0 rel201-layout
 	$(call release_checksum,2.0.1,$(REL201_RESULTS)/6_final.def,$(RELEASE_2_0_1_DEF_MD5))
 
+# The same with release 3.0, so that make signoff fails when any of the five moves
+RELEASE_3_0_DEF_MD5 = 0db5a4078103f025485a3d1e0c3ed25d
+
+.PHONY: release-checksums-3.0
+release-checksums-3.0: release-checksums-2.0.1 rel3-gds
+	$(call release_checksum,3.0,$(REL3_RESULTS)/6_final.def,$(RELEASE_3_0_DEF_MD5))
+
 # Clock arrival estimate of the tree stage, on placement parasitics
 .PHONY: rel3-clock-estimate
 rel3-clock-estimate:
@@ -48,6 +55,7 @@ rel3-clock-estimate-run:
 REL3_CHECKS_DIR ?= build/rel3/checks
 REL3_HANDOFF_DIR ?= build/rel3/handoff
 REL3_SIGNOFF = signoff run signoff/cva_rel3.toml
+REL3_SIGNOFF_DIR = build/signoff/cva_rel3
 REL3_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(REL3_DESIGN) 2>/dev/null)
 
 .PHONY: rel3-handoff rel3-own-checks rel3-own-checks-bad rel3-check-views rel3-bench rel3-bench-final rel3-signoff
@@ -62,7 +70,8 @@ rel3-check-views: rel3-handoff
 # new placement, and the abstract is held to release 2.0's.
 REL3_OWN = $(REL3) CHECKS_DIR=$(REL3_CHECKS_DIR) XCHECK_DIR=$(REL3_CHECKS_DIR)/xcheck \
     XCHECK_RTL="$(REL201_RTL_FILES)" FLOORPLAN_SETTINGS="flow/config.mk rel2/config.mk" CHECK_CONFIG=signoff/cva_rel3.toml \
-    OWN_CHECKS_EXTRA="check-spare-cells check-lef-match check-stop-tready" HANDOFF_DIR=$(REL3_HANDOFF_DIR) \
+    OWN_CHECKS_EXTRA="check-spare-cells check-lef-match check-stop-tready check-spef" HANDOFF_DIR=$(REL3_HANDOFF_DIR) \
+    SPEF_REFERENCE_DIR=$(REL3_SIGNOFF_DIR) \
     REL2_HANDOFF_DIR=$(REL3_HANDOFF_DIR) REL2_CHECKS_DIR=$(REL3_CHECKS_DIR) REL2_SPARE_DEF=$(REL3_RESULTS)/6_final.def \
     REL2_REPORTS=$(REL3_REPORTS) REL2_LEF_REFERENCE=$(abspath $(REL2_HANDOFF_DIR))/cva.lef
 
@@ -85,7 +94,7 @@ rel3-bench-final: rel3-gds $(REL3_DESIGN)
 # of the grade's configuration, the clock report, the own checks, the views against
 # flat timing and the bench on the final netlist. Every verdict is printed before the
 # target fails.
-rel3-signoff: release-checksums-2.0.1 rel3-handoff $(REL3_DESIGN)
+rel3-signoff: release-checksums-3.0 rel3-handoff $(REL3_DESIGN)
 	@status=0; \
 	$(REL3_SIGNOFF) || status=1; \
 	$(call run_targets,rel3-signoff,rel3-clock-report rel3-own-checks rel3-check-views rel3-bench-final); \
