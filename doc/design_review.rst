@@ -15,7 +15,10 @@ request for release 3.0, before it was filed, added the cases 45 to 50, and
 a review of the plan's section on release 3.0 the cases 51 to 57. That review
 read the section after the grade's first three layouts (the third routed and
 signed off but for its record) and before the layouts that carry the
-threshold step and the moved hold buffers.
+threshold step and the moved hold buffers. A review of the request for
+release 2.0.2, before it was filed, added the cases 58 to 64, and the rows from
+65 on give the fault that release 2.0.2 mends and the findings of its survey
+of the sessions outside the flow's stages.
 
 .. list-table::
    :header-rows: 1
@@ -622,3 +625,154 @@ threshold step and the moved hold buffers.
      - minor
      - Left as in every earlier release, and listed as open.
      - the flow's bound only
+   * - 58
+     - ``make signoff`` ran only release 3.0's sign-off, so in a clean
+       checkout the reference of the parasitics check, sign-off's extraction
+       of release 2.0.1, would not exist. In a working tree it could be a
+       stale folder, because every sign-off run empties its folder first and
+       ``make rel3-at-800`` runs release 2.0.1's configuration on release
+       3.0's layout; a full run of it would list release 2.0.1's DEF in its
+       record as the release that its frozen check holds the layout to.
+     - serious
+     - ``make signoff`` runs release 2.0.1's sign-off into a folder of its own
+       (build/rel201/signoff) before the check. The check refuses a reference
+       whose record does not list the release's DEF or whose parasitics check
+       loaded another count of nets, and a missing reference fails.
+     - the clean-checkout ``make signoff``; the three reference cases of
+       ``rel202-check-spef-bad``
+   * - 59
+     - "At its checksum, or a moved checksum explained" would let a release of
+       views alone move a layout, and release 3.0's checksum had no check.
+       The GDS file carries its write date, so no checksum can show it
+       unchanged.
+     - serious
+     - Any moved DEF checksum fails, release 3.0's checksum is in the checksum
+       target (``release-checksums-3.0``), and release 2.0.1's rebuilt GDS is
+       held to the GDS as released by a geometric XOR of every layer.
+     - the checksum target in ``make signoff``; ``rel202-gds-xor`` and its
+       failing run on release 2.0's GDS (``rel202-gds-xor-bad``)
+   * - 60
+     - The stand-alone SDCs of both modes are resolved on the same ECO
+       parasitics (``6_final.spef``) and name reference pins chosen on them,
+       and the SDC check times on the same file. Neither the re-issue of the
+       views nor a check of the hand-off SPEF alone would cover them.
+     - serious
+     - Release 2.0.2 issues the SDCs of both modes again, and the integration
+       notes name them (section "Release 2.0.2"). The parasitics check also holds the file that the
+       SDCs are resolved on.
+     - ``check-spef`` on the hand-off SPEF and on ``6_final.spef``;
+       ``check-handoff-sdc`` on release 2.0.2
+   * - 61
+     - A mend in the hand-off's extraction step, which every release's views
+       read, would write the views of releases 1.0.1 to 3.0 again with nothing
+       to show it.
+     - serious
+     - The mend is in the ECO's database step (``flow/eco_database.tcl``),
+       whose settings ``rel201/rel201.mk`` passes. The other releases' hand-off
+       SPEF and Liberty checksums are given before and after.
+     - the checksum table of the run record "Release 2.0.2"
+   * - 62
+     - Clock arrivals from the clock report, sign-off's clock figures and the
+       views already differ by up to 4.2 ps on one layout, so a bar of 2 ps
+       against release 2.0 would blame the ECO's nets for differences between
+       tools.
+     - serious
+     - Every arrival comes from one kind of session, the view writer's
+       (``flow/view_arrivals.tcl``), on each release's own hand-off SPEF in one
+       build, and the counting of the ``cfg_clk`` source latency is stated.
+       Each difference is explained or marked as unexplained.
+     - the arrival table of the run record "Release 2.0.2" (``make
+       rel202-figures``)
+   * - 63
+     - The own clock transition check, which stands in for the 70 ps clock
+       limit, extracts from the technology LEF, whose layers carry no
+       resistance. A resistance too low there would give slews too low, and
+       release 3.0 sits at 70.0 ps.
+     - serious
+     - ``scripts/extract_session.tcl`` is in the session list with its totals
+       against sign-off's extraction. Had it been mended, the check would run
+       again on every release and a pin then over 70 ps would be a listed miss
+       of that release. Its extraction is byte-identical to sign-off's, so it
+       was not changed (row 69).
+     - the session list of the run record "Release 2.0.2"
+   * - 64
+     - The port table had one column for outputs, though outputs carry up to
+       46 ps of pessimism in setup (SS) and 19 ps in hold (FF). The integration
+       notes of release 3.0 still gave release 2.0.1's arrivals as issued, and
+       the README item sat in release 3.0's open list.
+     - minor
+     - Output setup and hold are given apart at SS and FF, superseded lines
+       are marked, and the README closes the item in release 3.0's open list,
+       where it stands, by release 2.0.2.
+     - the port table of the run record "Release 2.0.2"; the integration
+       notes, sections "Release 2.0.1" and "Release 3.0"
+   * - 65
+     - The views and stand-alone SDCs were checked only against their own
+       parasitics. The flat side of the view comparison and the SDC check read
+       the hand-off's own SPEF, so a wrong extraction passes both. Release
+       2.0.1's ECO database was built from LEF and DEF without the platform's
+       layer and via resistance, and its hand-off went out with 28.8% too much
+       resistance on the signal nets and 35.9% on the clock nets against
+       sign-off's extraction of the same layout. Its views still passed the
+       comparison at +2.2 ps and -1.1 ps.
+     - serious
+     - The database step reads the Liberty, then the platform's resistance
+       settings and the final stage's M8 and M9 values, and release 2.0.2
+       issues the SPEF, views and SDCs again from the same layout (final DEF
+       13b47f6a). ``make check-spef`` holds the hand-off SPEF and
+       ``6_final.spef`` to sign-off's extraction.
+     - ``check-spef`` in ``make signoff`` on releases 2.0.2 and 3.0; its
+       failing run on the hand-off as issued (``rel202-check-spef-bad``); the
+       run once on releases 1.0.1, 1.1 and 2.0 (``spef-check-earlier``)
+   * - 66
+     - Every hand-off SPEF, and the flow's own ``6_final.spef`` and
+       ``clock_report.spef``, come from the router's extraction, which differs
+       from sign-off's by -1.7% to -2.5% in resistance and +8.3% to +11.6% in
+       capacitance, because sign-off keeps couplings that the router grounds.
+       The views' clock arrivals therefore sit a few ps before those on
+       sign-off's parasitics. On release 2.0.2 at SS the mean ``core_clk``
+       register arrival is 4.1 ps and the reference register's late arrival
+       6.3 ps below sign-off's. The view comparison cannot see this, because
+       both of its sides read the same SPEF.
+     - moderate
+     - None to the extraction. ``check-spef`` bounds the offset, and the
+       document "Oropendola-CVA own checks", section "Hand-off parasitics",
+       gives what it leaves uncovered.
+     - ``check-spef`` for the totals; the few ps of arrival are not covered
+   * - 67
+     - The 900 MHz failing-path classes of release 2.0.1, in the plan's section
+       "Release 3.0, the 900 MHz grade" and the run record "Release 3.0" (849
+       endpoints, worst -120.4 ps), were timed on release 2.0.1's hand-off
+       SPEF as issued.
+     - minor
+     - None needed. On sign-off's extraction the same run gives 791 endpoints,
+       worst -115.7 ps and total -33.2 ns, with the same classes and causes, so
+       the grade's plan stands. The quoted figures are 4% to 18% pessimistic.
+     - not covered by a target; the figures come from the grade's path session
+       run on sign-off's extraction
+   * - 68
+     - The router warned in the hand-off log that it had guessed the resistance
+       of layers that had none, but the hand-off rule prints only its own
+       summary lines, so nothing stopped the build.
+     - moderate
+     - No check was added on the log. The mended database step stops when a
+       layer from M1 to M9 or a cut from V1 to V8 has no resistance after the
+       settings, and ``check-spef`` catches a wrong extraction whatever its
+       cause. The pad via V9 is still guessed, which is harmless.
+     - ``check-spef`` and ``rel202-check-spef-bad``; the warning itself is not
+       covered
+   * - 69
+     - Other sessions that extract or time outside the flow's stages could
+       carry the same fault: the clock transition check's extraction
+       (``scripts/extract_session.tcl``), release 1.1's ECO stage, release
+       3.0's grade stages and hold move, and release 2.0.1's routing sessions.
+     - minor
+     - None needed. ``scripts/extract_session.tcl`` uses sign-off's method (no
+       layer resistance in the LEF, so the rules' resistance tables serve, and
+       the kit's cut resistances in ohms), and its SPEF is byte-identical to
+       sign-off's on all five releases. The clock transition check stands,
+       release 3.0 at 70.0 ps and no release over 70 ps. The sessions that
+       shaped released layouts used the right resistance or did no timing, so
+       no released layout changes.
+     - the session list of the run record "Release 2.0.2";
+       ``check-clock-transition`` in each release's own checks

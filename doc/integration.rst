@@ -394,6 +394,14 @@ build/rel201/handoff/): their reference register, the one nearest the mean
 clock arrival, is another register than in release 2.0's, although the
 register arrivals are the same within 0.2 ps.
 
+*Superseded by release 2.0.2 (section "Release 2.0.2"):* the last sentence and
+the reference arrivals of release 2.0.1 in the table below. Release 2.0.1's
+SPEF, timing views and stand-alone constraints were written from parasitics
+with about 29% too much resistance (36% on the clock nets), and the moved
+reference register came from that, not from the ECO. Replace them with
+release 2.0.2's; the register means below come from the router's clock report,
+which had the right resistance, and stand.
+
 The ``make signoff`` run of a clean checkout of commit 71fa154 gave these
 figures, from the router's clock report and the views' library comments:
 
@@ -403,16 +411,17 @@ figure                                          release 2.0              release
 ``cfg_clk`` mean register arrival, SS, FF       390.9, 249.9 ps          391.1, 250.1 ps
 ``core_clk`` mean register arrival, SS, FF      349.2, 200.2 ps          349.2, 200.2 ps
 spread over both clocks, SS, FF (own check)     78.5, 76.6 ps            79.0, 76.7 ps
-``core_clk`` reference arrival at SS, early     296.0, 374.3 ps          300.3, 384.7 ps
+``core_clk`` reference arrival at SS, early     296.0, 374.3 ps          300.3, 384.7 ps (superseded)
 and late
-``core_clk`` reference arrival at FF            172.4, 209.6 ps          179.4, 217.9 ps
-``cfg_clk`` reference arrival at SS             230.1, 294.7 ps          232.6, 297.7 ps
-``cfg_clk`` reference arrival at FF             122.9, 150.3 ps          125.6, 153.8 ps
+``core_clk`` reference arrival at FF            172.4, 209.6 ps          179.4, 217.9 ps (superseded)
+``cfg_clk`` reference arrival at SS             230.1, 294.7 ps          232.6, 297.7 ps (superseded)
+``cfg_clk`` reference arrival at FF             122.9, 150.3 ps          125.6, 153.8 ps (superseded)
 power at TT, static IR drop                     99.7 mW, 0.70%           99.7 mW, 0.70%
 ==============================================  =======================  =======================
 
 Release 2.0.1's views agree with flat timing within +2.2 ps and -1.1 ps at SS
-and +1.6 ps and -0.9 ps at FF at every budgeted port.
+and +1.6 ps and -0.9 ps at FF at every budgeted port. *(Superseded by release
+2.0.2: both sides of that comparison read the same wrong parasitics.)*
 
 Release 3.0
 -----------
@@ -444,8 +453,9 @@ figure                                          release 2.0.1            release
 ``core_clk`` mean register arrival, SS, FF      353.4, 199.7 ps          260.3, 174.4 ps
 ``cfg_clk`` mean register arrival, SS, FF       390.4, 247.4 ps          255.3, 186.7 ps
 ``core_clk`` reference arrival at SS, early     300.3, 384.7 ps          216.7, 274.3 ps
-and late
+and late (2.0.1 superseded: 295.7, 374.5 ps)
 ``core_clk`` reference arrival at FF            179.4, 217.9 ps          151.1, 182.8 ps
+(2.0.1 superseded: 172.4, 209.6 ps)
 power at TT, static IR drop                     99.7 mW, 0.70%           106.4 mW, 0.76%
 ==============================================  =======================  =======================
 
@@ -453,6 +463,12 @@ The views agree with flat timing within +1.8 ps and -1.1 ps at SS and +1.3 ps
 and -0.8 ps at FF at every budgeted port. The layout also meets release 2.0.1's
 800 MHz constraints (setup +160.8 ps, hold +8.8 ps), so one part serves both
 grades if the SoC's tree is balanced to release 3.0's views.
+
+*Superseded by release 2.0.2 (section "Release 2.0.2"):* the next paragraph
+and release 2.0.1's reference arrivals in the table above, which are those of
+its views as issued; release 2.0.2's are given in brackets. The mean register
+arrivals of release 2.0.1 in the table come from sign-off's clock figures and
+stand.
 
 Release 2.0.1's own hand-off parasitics (build/rel201/handoff) were extracted
 from a database that carries no layer resistance, because the ECO's database
@@ -462,3 +478,73 @@ moved every register arrival of those views 5 ps to 11 ps later and with it the
 choice of the reference register. Release 2.0.1's sign-off extracts its own
 parasitics and is not affected, nor is release 3.0. Take release 2.0.1's
 clock arrivals from its clock report rather than from its views.
+
+Release 2.0.2
+-------------
+
+Release 2.0.2 is release 2.0.1's part with its hand-off parasitics, timing
+views and stand-alone constraints written again. The layout, netlist, abstract
+and GDS are release 2.0.1's (final DEF 13b47f6a0c40b848c18bf102f939be48; the
+GDS shows no difference under a geometric XOR), and so are the function, the
+registers, the scan chains and the port budgets. Replace release 2.0.1's
+cva_SS.spef, cva_TT.spef, cva_FF.spef, cva_SS.lib, cva_FF.lib, cva_func.sdc and
+cva_shift.sdc with release 2.0.2's (``make rel202-handoff`` writes them into
+build/rel202/handoff/), and time the top again with them. Release 2.0.1's
+files were extracted from a database without the platform's layer and via
+resistance: they carry 28.8% too much resistance on the signal nets and 35.9%
+on the clock nets, and their clock arrivals are 5.6 ps to 10.9 ps late on
+``core_clk``. Release 2.0.2's parasitics are within 1.7% (signal) and 2.4%
+(clock) of sign-off's resistance, as every release's are, and its clock
+arrivals are within 0.5 ps of release 2.0's, whose tree release 2.0.1 keeps.
+
+The reference registers that the port budgets count from, with their arrival
+behind the clock pin (the views' library comments; ``cfg_clk``'s 100 ps source
+latency left out), and the stand-alone constraints' header figure at SS (the
+mean register arrival with the source latency and the clock port's driving
+cell in it):
+
+=====================  ======  ============================================  ===============  ===============
+clock                  corner  reference register (release 2.0.2)            2.0.1 as issued  2.0.2
+=====================  ======  ============================================  ===============  ===============
+``core_clk``           SS      ``u_feat_rx.data_reg[93]$_DFF_P_/CLK``         300.3, 384.7     295.7, 374.5
+``core_clk``           FF      ``u_feat_rx.data_reg[84]$_DFF_P_/CLK``         179.4, 217.9     172.4, 209.6
+``cfg_clk``            SS      ``u_cfg.calib_staging[33]$_DFFE_PP_/CLK``      232.6, 297.7     230.2, 294.8
+``cfg_clk``            FF      ``u_cfg.calib_staging[5]$_DFFE_PP_/CLK``       125.6, 153.8     123.0, 150.5
+SDC header, SS         SS      ``core_clk``, ``cfg_clk``                      356.5, 393.6     349.3, 391.1
+=====================  ======  ============================================  ===============  ===============
+
+Release 2.0.1's reference registers were ``u_softmax.next_valid[138]`` and
+``u_cfg.calib_data_reg[42]`` at SS, ``u_feat_rx.data_reg[174]`` and
+``u_cfg.calib_data_reg[36]`` at FF. The ``core_clk`` register at FF is release
+2.0's again, and the others lie within 0.2 ps of release 2.0's mean.
+
+Worst port slack at a top of the abstract and release 2.0.2's views under the
+port budgets, by port group, with the change from release 2.0.1's views in
+brackets (ps; outputs' setup and hold apart, since the outputs carry more
+pessimism in setup):
+
+==============  ======  ============  ============  =============  ============
+group           corner  input setup   input hold    output setup   output hold
+==============  ======  ============  ============  =============  ============
+query           SS      26.6 (+4.7)   56.4 (+3.7)   -              -
+query           FF      338.9 (+3.0)  20.0 (+1.5)   -              -
+``qry_tready``  SS      -             -             348.1 (+4.2)   84.5 (+3.2)
+``qry_tready``  FF      -             -             512.3 (+2.2)   36.4 (+1.0)
+tap             SS      391.6 (+4.3)  62.8 (+3.3)   343.1 (+5.1)   80.1 (+2.8)
+tap             FF      552.2 (+2.2)  27.6 (+0.8)   540.9 (+3.0)   39.2 (+0.5)
+feature         SS      372.7 (+1.2)  66.3 (+4.6)   472.1 (+4.7)   39.5 (+2.9)
+feature         FF      557.0 (+0.9)  23.5 (+2.1)   602.6 (+2.2)   13.8 (+0.9)
+result          SS      69.9 (+3.5)   63.8 (+4.1)   269.9 (+4.8)   59.5 (+3.1)
+result          FF      381.7 (+1.5)  32.3 (+2.0)   477.6 (+2.7)   23.9 (+0.6)
+AXI4-Lite       SS      704.6 (+1.0)  31.1 (+0.2)   833.3 (+1.3)   56.3 (+0.5)
+AXI4-Lite       FF      946.8 (+1.5)  15.5 (+0.9)   1020.9 (+1.1)  22.7 (+0.9)
+==============  ======  ============  ============  =============  ============
+
+The query group is the query stream's inputs without ``qry_tready``, which is
+the stream's one output. ``axil_araddr[1:0]`` and ``axil_awaddr[1:0]`` reach no
+register and have no arc. The views' requirements and clock-to-output times of
+each group, and every figure above with its source, are in the run record
+"Release 2.0.2". Release 2.0.2's views agree with flat timing within +2.0 ps
+and -1.0 ps at SS and +1.5 ps and -0.9 ps at FF at every budgeted port, and its
+parasitics pass the parasitics check against sign-off's extraction of the
+layout (Oropendola-CVA own checks, section "Hand-off parasitics").

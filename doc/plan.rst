@@ -882,7 +882,11 @@ mission's files unchanged.
 Release 2.0.1's routed layout, timed at 1.111 ns at SS with its own
 parasitics (``flow/grade_paths.tcl`` and ``scripts/grade_classes.py``), has
 849 failing endpoints, worst -120.4 ps and total -39.3 ns. Each endpoint's
-worst path falls in one class by its cause:
+worst path falls in one class by its cause. (Those parasitics were release
+2.0.1's as issued, with about 29% too much resistance. On sign-off's
+extraction the same run gives 791 endpoints, worst -115.7 ps and total
+-33.2 ns, in the same classes: port-in 405, gated 376, early leaf 7, macro 2,
+hold buffers 1; run record "Release 2.0.2".)
 
 .. list-table::
    :header-rows: 1

@@ -349,6 +349,79 @@ dropped block's flag and must fail at a named cycle. The bench is locked, so
 the check stands in a file of its own and runs in the own checks, not as a
 sign-off bench. The run record "Release 3.0" gives the figures.
 
+Hand-off parasitics
+-------------------
+
+The hand-off SPEF, the timing views and the stand-alone SDCs of a release come
+from the router's extraction of its routed layout, and the view comparison and
+the SDC check read the same files. ``make check-spef`` (``scripts/check_spef.py``)
+holds those parasitics to sign-off's extraction of the same layout: the hand-off
+SPEF at SS, TT and FF, and the flow's ``6_final.spef``, on which the stand-alone
+SDCs are resolved, each against the ``parasitics/CORNER.spef`` of a sign-off run.
+It compares total resistance and total capacitance, with the clock nets (``USE
+CLOCK`` in the final DEF) and the signal nets apart, and prints a line for each
+file and class.
+
+You give the sign-off run's folder in ``SPEF_REFERENCE_DIR``. The check
+refuses it unless the run's record (``report.json``) lists the release's final DEF by its
+SHA-256, the run's parasitics check loaded as many nets as each checked SPEF
+holds, and the reference SPEF holds the same set of nets. The net count is
+needed because a run on another layout lists this DEF when its frozen check
+holds it to this release, as a full run of release 2.0.1's configuration on
+release 3.0's layout would (``make rel3-at-800`` runs the slack check alone,
+whose record lists release 3.0's DEF only). A missing record, reference or SPEF,
+a line that the reader does not know, or a clock net of the DEF that a SPEF
+leaves out fails the check.
+
+The limit is 5% of resistance and 18% of capacitance on each class. Correct
+extractions of one layout, the router's against sign-off's on the hand-offs of
+releases 1.0.1 to 3.0, differ by up to 2.5% in resistance and 11.6% in
+capacitance, the clock nets furthest, because sign-off keeps couplings that the
+router grounds. The tolerances are twice and half again those spreads. Release
+2.0.1's hand-off as issued, extracted from a database without the platform's
+layer and via resistance, was 28.8% over in resistance on the signal nets and
+35.9% on the clock nets.
+
+``make rel202-check-spef-bad`` runs the check on four bad inputs, and each must
+fail:
+
+* release 2.0.1's hand-off as issued, written again by ``make
+  rel202-issued-spef`` (the ECO's database step with ``CVA_ECO_RC`` empty),
+  which fails at +28.8% and +35.9% of resistance,
+* a copy of the reference record that lists other DEF digests,
+* a copy that gives another count of loaded nets,
+* an empty folder.
+
+``make signoff`` runs release 2.0.1's sign-off into build/rel201/signoff, then
+the check on release 2.0.2's hand-off against it, its failing runs, the view
+comparison and the SDC check. Release 3.0's own checks run it against release
+3.0's sign-off run in build/signoff/cva_rel3. ``make spef-check-earlier`` runs
+it once, for the record, on releases 1.0.1, 1.1 and 2.0, each against a
+sign-off run of its own with ``--only parasitics``. On release 2.0.2 every
+SPEF is within -1.7% of resistance and +8.3% of capacitance on the signal nets
+and -2.4% and +10.6% on the clock nets, and the views come within +2.0 ps and
+-1.0 ps at SS and +1.5 ps and -0.9 ps at FF of raw flat timing (run record
+"Release 2.0.2").
+
+The views and the stand-alone SDCs are covered in three steps. ``check-spef``
+holds their parasitics, the hand-off SPEF and the SDCs' ``6_final.spef``, to an
+independent extraction. The view comparison (``check-views``) then holds the
+Liberty views to raw flat timing on those parasitics within 6 ps at every
+budgeted port, and ``check-handoff-sdc`` holds the stand-alone SDCs to the
+project's constraints on the same parasitics at every endpoint. Neither of the
+last two can find a wrong extraction alone, because both of their sides read
+the same SPEF. The clock transition check does not read the router's
+extraction. Its own (``scripts/extract_session.tcl``) gives a SPEF identical to
+sign-off's but for the date line on all five releases.
+
+Two things stay uncovered. The router's extraction keeps its own offset within
+the tolerance, about +8% to +12% of capacitance against sign-off's, and this
+puts the views' clock arrivals a few ps before those on sign-off's parasitics.
+On release 2.0.2 at SS the mean ``core_clk`` register arrival is 4.1 ps and
+the reference register's late arrival 6.3 ps below sign-off's. The macros have
+typical-only views, so the macro paths in every view are estimates, whatever
+the parasitics.
+
 
 Results
 -------

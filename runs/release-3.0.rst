@@ -31,7 +31,10 @@ Release 2.0.1 at 1.111 ns
 
 Release 2.0.1's routed layout, timed at SS with its own parasitics under the
 grade's constraints (``flow/grade_paths.tcl``, one worst path an endpoint,
-sorted by ``scripts/grade_classes.py``), has 849 failing endpoints:
+sorted by ``scripts/grade_classes.py``), has 849 failing endpoints. Those
+parasitics were release 2.0.1's as issued, with about 29% too much resistance;
+on sign-off's extraction the same run gives 791 endpoints, worst -115.7 ps and
+total -33.2 ns, in the same classes (run record "Release 2.0.2"):
 
 ::
 
