@@ -42,7 +42,7 @@ foreach clock {core_clk cfg_clk} {
                    [expr {$pin_early - $port_late}] [expr {$pin_late - $port_late}]]
     puts $out [format "clock %s reference_pin_arrival %.3f %.3f" $clock $pin_early $pin_late]
 
-    # Take the mean and the extremes over the helper's own register set
+    # Take the mean and the extremes over the register set of sign-off's clock arrival procedures
     set found [::clock_arrival::sinks $clock]
     if {[dict size $found] != 1} {
         error "view_arrivals: expected the registers of one corner for $clock, got [dict size $found]"
@@ -60,7 +60,7 @@ foreach clock {core_clk cfg_clk} {
     puts $out [format "clock %s least %.3f %s" $clock [lindex $ranked 1] [lindex $ranked 0]]
     puts $out [format "clock %s most %.3f %s" $clock [lindex $ranked end] [lindex $ranked end-1]]
 
-    # Count the macro clock pins that the helper's set keeps, and give the extremes
+    # Count the macro clock pins that that set keeps, and give the extremes
     # of the flops alone
     set block [ord::get_db_block]
     set macros 0
@@ -89,11 +89,11 @@ foreach clock {core_clk cfg_clk} {
         set port_note "the clock port's arrival differs from the source latency"
     }
     if {abs($reference_mean - ($pin_early + $pin_late) / 2.0) < 0.01} {
-        set helper_note "the helper's register arrivals count from the clock edge with the source latency in them"
+        set arrival_note "sign-off's clock arrival procedures' register arrivals count from the clock edge with the source latency in them"
     } else {
-        set helper_note "the helper's register arrivals differ from the timer's pin arrivals"
+        set arrival_note "sign-off's clock arrival procedures' register arrivals differ from the timer's pin arrivals"
     }
-    puts $out [format "note %s source latency %.1f ps: %s, and %s" $clock $source_late $port_note $helper_note]
+    puts $out [format "note %s source latency %.1f ps: %s, and %s" $clock $source_late $port_note $arrival_note]
     puts "view_arrivals: $corner $clock reference $reference_name, register mean [format %.1f $mean] ps\
         over [dict size $arrivals] registers"
 }
