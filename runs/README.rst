@@ -220,6 +220,16 @@ every run with no violation.
      - 364 tracks on 358 edges
      - 0 deck
      - 10,650 um2 in 46,773 um2, 106.37 mW
+   * - release 2.0.1's sign-off again on the rebuilt layout, for release 2.0.2 (build/rel201/signoff)
+     - 16
+     - sign-off
+     - +25.6
+     - 0
+     - +4.3
+     - -
+     - 0 deck
+     - 10,569 um2 in 46,773 um2; hand-off parasitics of release 2.0.1 as issued +28.8%/+35.9% resistance, of
+       release 2.0.2 -1.7%/-2.4%
 
 Records
 -------
@@ -241,3 +251,4 @@ Records
 * Release 2.0
 * Release 2.0.1
 * Release 3.0
+* Release 2.0.2
