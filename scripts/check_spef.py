@@ -67,8 +67,8 @@ def def_nets(path):
 def spef_totals(path, clocks):
     """Totals of one SPEF for the clock nets and the other nets."""
     names = {}
-    sums = {kind: {"nets": 0, "cap_ff": 0.0, "ground_ff": 0.0, "coupling_ff": 0.0, "res_ohm": 0.0, "resistors": 0}
-            for kind in ("clock", "signal")}
+    sums = {kind: {"nets": 0, "cap_ff": 0.0, "ground_ff": 0.0, "coupling_ff": 0.0, "couplings": 0, "res_ohm": 0.0,
+                   "resistors": 0} for kind in ("clock", "signal")}
     seen = set()
     cap_scale = res_scale = None
     design = None
@@ -131,6 +131,7 @@ def spef_totals(path, clocks):
             elif section == "cap" and head.isdigit() and len(words) in (3, 4):
                 value = float(words[-1]) * cap_scale
                 sums[kind]["ground_ff" if len(words) == 3 else "coupling_ff"] += value
+                sums[kind]["couplings"] += len(words) == 4
             elif section == "res" and head.isdigit() and len(words) == 4:
                 sums[kind]["res_ohm"] += float(words[3]) * res_scale
                 sums[kind]["resistors"] += 1

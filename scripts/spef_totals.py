@@ -2,46 +2,17 @@
 """SPEF totals"""
 
 import argparse
-import re
 import sys
 
-UNITS = {"F": 1e15, "PF": 1e3, "FF": 1.0, "OHM": 1.0, "KOHM": 1e3}
+from check_spef import CheckError, spef_totals
 
 
 def totals(path):
-    nets = 0
-    capacitance = 0.0
-    resistance = 0.0
-    couplings = 0
-    section = None
-    cap_scale = 1.0
-    res_scale = 1.0
-    with open(path) as text:
-        for line in text:
-            if line.startswith("*C_UNIT"):
-                value, unit = line.split()[1:3]
-                cap_scale = float(value) * UNITS[unit.upper()]
-            elif line.startswith("*R_UNIT"):
-                value, unit = line.split()[1:3]
-                res_scale = float(value) * UNITS[unit.upper()]
-            elif line.startswith("*D_NET"):
-                _, name, total = line.split()[:3]
-                nets += 1
-                capacitance += float(total) * cap_scale
-                section = None
-            elif line.startswith("*CAP"):
-                section = "cap"
-            elif line.startswith("*RES"):
-                section = "res"
-            elif line.startswith("*END"):
-                section = None
-            elif section and line[:1].isdigit():
-                fields = line.split()
-                if section == "res":
-                    resistance += float(fields[3]) * res_scale
-                elif len(fields) == 4:
-                    couplings += 1
-    return {"nets": nets, "capacitance_ff": capacitance, "resistance_ohm": resistance, "couplings": couplings}
+    """Totals over every net, read by the parasitics check's SPEF reader"""
+    sums, _ = spef_totals(path, set())
+    row = sums["signal"]
+    return {"nets": row["nets"], "capacitance_ff": row["cap_ff"], "resistance_ohm": row["res_ohm"],
+            "couplings": row["couplings"]}
 
 
 def main():
@@ -52,7 +23,11 @@ def main():
     rows = []
     for path in args.spef:
         print(f"spef_totals: reading {path}", flush=True)
-        rows.append((path, totals(path)))
+        try:
+            rows.append((path, totals(path)))
+        except (CheckError, OSError, ValueError, KeyError) as error:
+            print(f"spef_totals: FAIL: {error}")
+            return 1
     reference = rows[0][1]
     print(f"{'file':<48}{'nets':>8}{'cap pF':>10}{'ratio':>7}{'res kohm':>11}{'ratio':>7}{'couplings':>11}")
     for path, row in rows:
