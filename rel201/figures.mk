@@ -2,13 +2,24 @@
 
 FIGURES_DIR = build/rel202/figures
 FIGURES_WORK = $(FIGURES_DIR)/work
-FIGURES_REL201_HANDOFF_DIR ?= build/rel201/handoff
+FIGURES_REL201_HANDOFF_DIR ?= $(REL202_DIR)/issued-handoff
 FIGURES_REL202_HANDOFF_DIR ?= build/rel202/handoff
-FIGURES_ISSUED_DIR ?= build/rel202/issued
 
-# Release 2.0.1 as issued is timed on the parasitics reproduced into the issued
-# folder. Until they are written there, its hand-off folder as issued stands in.
-FIGURES_ISSUED_SPEF_DIR = $(if $(and $(wildcard $(FIGURES_ISSUED_DIR)/cva_SS.spef),$(wildcard $(FIGURES_ISSUED_DIR)/cva_FF.spef)),$(FIGURES_ISSUED_DIR),$(FIGURES_REL201_HANDOFF_DIR))
+# Release 2.0.1's hand-off as issued, written again by the hand-off's own rules
+# from the database without resistance (make rel202-issued-spef): a results folder
+# of that database with release 2.0.1's DEF and netlist, and the issued parasitics
+# as the ones that the stand-alone constraints are resolved on
+FIGURES_ISSUED_FLOW = $(REL202_DIR)/issued-flow
+FIGURES_ISSUED_RESULTS = $(FIGURES_ISSUED_FLOW)/results/asap7/cva/base
+
+.PHONY: rel202-issued-handoff
+rel202-issued-handoff: $(REL202_ISSUED_SPEFS)
+	@mkdir -p $(FIGURES_ISSUED_RESULTS)
+	ln -sf $(abspath $(REL202_ISSUED))/6_final.odb $(abspath $(REL201_RESULTS))/6_final.def \
+	    $(abspath $(REL201_RESULTS))/6_final.v $(FIGURES_ISSUED_RESULTS)/
+	ln -sf $(abspath $(REL202_ISSUED))/cva_SS.spef $(FIGURES_ISSUED_RESULTS)/6_final.spef
+	@$(MAKE) --no-print-directory handoff-sdc check-views FLOW_DIR=$(FIGURES_ISSUED_FLOW) \
+	    HANDOFF_DIR=$(FIGURES_REL201_HANDOFF_DIR) HANDOFF_LAYOUT=
 
 # The releases in the arrival table and in the port table
 FIGURES_RELEASES ?= 2.0 2.0.1 2.0.2
@@ -16,7 +27,7 @@ FIGURES_PORT_RELEASES ?= 2.0.1 2.0.2
 
 # Database, parasitics folder and stand-alone SDC of each release
 figures_database = $(if $(filter 2.0,$(1)),$(REL2_RESULTS),$(REL201_RESULTS))/6_final.odb
-figures_spef_dir = $(if $(filter 2.0,$(1)),$(REL2_HANDOFF_DIR),$(if $(filter 2.0.1,$(1)),$(FIGURES_ISSUED_SPEF_DIR),$(FIGURES_REL202_HANDOFF_DIR)))
+figures_spef_dir = $(if $(filter 2.0,$(1)),$(REL2_HANDOFF_DIR),$(if $(filter 2.0.1,$(1)),$(REL202_ISSUED),$(FIGURES_REL202_HANDOFF_DIR)))
 figures_handoff = $(if $(filter 2.0,$(1)),$(REL2_HANDOFF_DIR),$(if $(filter 2.0.1,$(1)),$(FIGURES_REL201_HANDOFF_DIR),$(FIGURES_REL202_HANDOFF_DIR)))
 
 # Inputs that other rules write are named by absolute path, so that make compares
@@ -87,7 +98,8 @@ rel202-arrivals: $(FIGURES_DIR)/arrivals.txt
 rel202-ports: $(FIGURES_DIR)/ports.txt
 	@cat $<
 
-rel202-figures: rel202-arrivals rel202-ports
+rel202-figures: rel2-handoff rel202-handoff rel202-issued-handoff
+	@$(MAKE) --no-print-directory rel202-arrivals rel202-ports
 
 # Show the port table failing on a slow view of release 2.0.1 whose tap_ready has
 # lost its setup and hold arcs

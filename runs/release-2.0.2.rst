@@ -81,6 +81,9 @@ layers.
 With CVA_ECO_RC empty the same step writes the database as release 2.0.1 had
 it; ``make rel202-issued-spef`` uses that to write the parasitics as issued
 (byte for byte build/rel201/handoff/cva_SS.spef) for the check's failing run.
+``make rel202-issued-handoff`` runs the hand-off's own rules on that database
+and writes release 2.0.1's SPEF, views and stand-alone constraints as issued,
+each byte for byte the file of build/rel201/handoff, for the port table.
 
 Sessions outside the flow's stages
 ----------------------------------
