@@ -161,7 +161,8 @@ def reference_of(folder, def_path):
     if not record.is_file():
         raise CheckError(f"{record}: no sign-off record, so there is no reference")
     try:
-        inputs = json.loads(record.read_text())["inputs"]
+        run = json.loads(record.read_text())
+        inputs = run["inputs"]
     except (ValueError, KeyError) as error:
         raise CheckError(f"{record}: no inputs list ({error})")
     wanted = sha256(def_path)
@@ -174,8 +175,8 @@ def reference_of(folder, def_path):
     # A run on another layout can list this DEF as the release it is held to, so the
     # number of nets that its parasitics check loaded must be this layout's too
     try:
-        items = json.loads(record.read_text())["checks"]["parasitics"]["items"]
-    except (ValueError, KeyError, TypeError):
+        items = run["checks"]["parasitics"]["items"]
+    except (KeyError, TypeError):
         raise CheckError(f"{record}: the sign-off run holds no parasitics check")
     counts = set()
     for item in items:
