@@ -215,3 +215,6 @@ include handoff.mk
 
 # release 3.0: the 900 MHz grade of release 2.0.1, a new base layout
 -include rel3/rel3.mk
+
+# release 4.0: the 32-lane derivative of release 2.0.1, a new base layout and outline
+-include rel4/rel4.mk
