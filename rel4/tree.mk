@@ -1,0 +1,26 @@
+# Release 4.0: settings of the clock tree and the stages after it
+
+# Clock tree
+# SLVT buffers and a 40 ps skew bound, as release 3.0 has them: the lower insertion
+# delay takes less of the period in OCV and aging derates on paths whose launch and
+# capture part early in the tree.
+export CVA_CLOCK_VT = SL
+export POST_CTS_TCL = $(CVA_FLOW_DIR)/grade_cts_done.tcl
+export CTS_ARGS = -max_skew 40 -apply_ndr none \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL
+export CVA_CFG_CLOCK_DELAY_STAGES = 3
+export CVA_CLOCK_TRUNK_SPACING = 9
+export CVA_CLOCK_FEED_REACH = 45
+
+# Hold margin
+# Releases 2.0 to 2.0.2 left the SoC 4.3 ps of hold at FF at the ports, and hold
+# inside an SoC reads 4 to 6 ps worse than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# Threshold step toward 40 ps of setup slack at SS after the tree
+export CVA_VT_MARGIN = 40
+
+# Hold buffers on the early branches, after global routing
+export CVA_HOLD_BRANCH_SLACK = 60
+export POST_GLOBAL_ROUTE_TCL = $(CVA_FLOW_DIR)/grade_route_done.tcl
