@@ -998,6 +998,204 @@ plan (rel2/config.mk) and changes the later stages (rel3/tree.mk):
 An RTL change is made only for a class that this cannot close.
 
 
+The 32-lane derivative
+----------------------
+
+Release 4.0 is release 2.0.1's function at 32 MAC lanes, for an SoC that
+carries fewer engines and needs a head in at most 20,500 cycles. It runs at the
+mission's targets (``core_clk`` 1.25 ns, ``cfg_clk`` 2.5 ns, scan shift 10 ns,
+the grade's derates and uncertainty) with the same ports and the same south
+pin order, in a new 2:1 outline with a floorplan of its own. The derivative's
+copy is release 2.0.1's second copy with ``LANES`` = 32 set by its own patch
+(rel4/patches), and its design file names the unscaled head-cycle figure as its
+goal. The 16-lane releases keep their copies and build as before. An SoC holds
+either part, never both under the name ``cva``.
+
+At 32 lanes the bench measures 20,486 cycles a head, 14 under the goal. Any
+cycle that a later change adds to a pass must be paid back elsewhere.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The derivative's own synthesis, at the slow corner with the mission's
+constraints, has 62,409 instances and 13,466 registers, and 24,219 um2 of
+cells and macros before scan (run record "Release 4.0"). That is within a
+tenth of the 62,000 logic cells planned for the derivative, so the plan's size
+stands.
+
+The outline follows the plan's rule, with the spares in it
+(``flow/outline.tcl``, run before the floorplan):
+
+* every flop counts at the area of its scan twin;
+* the spares count at one group (26 spares, 2 tie cells, 3.31 um2) for every
+  23 um square of the core but those that the macros fill, which is an upper
+  bound on the squares that will hold logic;
+* cells, spares and the 16 macros (15,342.3 um2) fill the core to 52%, in a
+  2:1 die with a 2.16 um margin;
+* the core height is a row count of 4 modulo 8, so that a flipped macro flush
+  with the core top keeps its pins on the M4 grid. The width follows from the
+  rounded height, and of the row counts on either side of the ideal one the
+  one nearest 52% is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells with scan
+     - 10,180.0 um2
+   * - Spares
+     - 65 groups, 215.1 um2
+   * - Macros
+     - 15,342.3 um2
+   * - Rows, sites
+     - 580 rows, 5,880 sites
+   * - Core
+     - 317.520 x 156.600 um
+   * - Die
+     - 321.840 x 160.920 um (ratio 2.000)
+   * - Utilization at the floorplan
+     - 51.76%
+
+The row counts on either side give 53.20% (572 rows) and 50.39% (588 rows).
+The die is 10.4 um wider and 4.3 um taller than the 16-lane part's.
+
+Floorplan
+~~~~~~~~~
+
+The planned floorplan is drawn in ``runs/pictures/cva_rel4_plan.svg``
+(``make rel4-plan-picture``), with the macro places by the rule of
+``flow/macros.tcl`` and the unit regions as planned below.
+
+The macro arrangement is release 2.0's, because its reasons hold at 32 lanes:
+the key and value banks in one band along the north edge in two groups of four
+(group A: K0, K2, V0, V2 for channels 0 to 15; group B: K1, K3, V1, V3 for
+channels 16 to 31), each group as two facing pairs around a 12 um channel that
+opens south, the score banks in a 2 x 2 block at the east end over the result
+pins, and the query banks, anchor memory and calibration table at the west
+end. The six channels stay blocked for placement, with half-density mouths
+for the macro-side registers and hold buffers.
+
+What changes is what sits under the band. At 16 lanes each group fed 8 MAC
+lanes, which took either half of the group's 128-bit word. At 32 lanes each
+group feeds 16 lanes with its whole word, one byte each (``g_whole``), so the
+lanes of a group sit directly under that group's channel mouths:
+
+* MAC lanes 0 to 15 under group A, 16 to 31 under group B, in the upper half of
+  the space under the band. Each lane reads its key or value byte from the
+  channel mouth above it through the group's 4:1 word select.
+* The bilinear lanes of each group in the lower half, above the feature
+  receiver, which sits over the ``feat_*`` pins in the middle of the south edge.
+* The score tree's root, the query registers and the normalizer in the 53.24 um
+  between the groups (42.87 um at 16 lanes), which is free of macros up to the
+  north edge. The root adds the products of both groups, and the normalizer
+  takes all 32 accumulators (896 bits).
+* The softmax under the score banks, and the result stream along the south edge
+  under them, over the ``res_*`` pins.
+* The projection, the configuration registers, the stream input and the
+  sequencer at the west end, as in release 2.0.
+
+The placer is timing-driven and places the units itself. The picture is the
+arrangement that the first placement is judged against, and the floorplan
+check holds the macro places, the channels and the bank order.
+
+Pins
+~~~~
+
+The south edge carries the 907 ports in release 2.0.1's order, held by
+sign-off against release 2.0.1's final DEF: ``qry_*`` (260), ``tap_*`` (130),
+``feat_*`` (258) and ``res_*`` (259), control first, then data bits in
+ascending order. They are spread evenly over the edge, 4 um in from each
+corner, on whole M5 tracks, which gives 7 tracks (0.336 um) between pins in
+place of 6, and puts the groups at about 9 to 96 um (query), 96 to 140 um
+(tap), 140 to 227 um (feature) and 227 to 314 um (result). The west edge
+keeps the AXI4-Lite port, the clocks, resets and scan, below the macro band.
+
+Budgets and margins
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the mission's, counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Port register to ``qry_*``, ``res_*`` pin
+     - 650 ps
+     - 1,250 - 560 (outside) - 40 (uncertainty)
+   * - Port register to ``tap_*``, ``feat_*`` pin
+     - 710 ps
+     - 1,250 - 500 - 40
+   * - ``res_tready``, ``tap_ready`` to the load enable
+     - 650 ps, 710 ps
+     - as the port registers
+   * - ``axil_*`` to register
+     - 1,175 ps
+     - 2,500 - 1,250 - 75
+   * - Derate loss on the clock path
+     - about 0.2 of the insertion delay
+     - 1.12 late at the reference register against 0.92 early at the capture
+       register
+
+The repair and the tree aim at these margins on the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Aim
+     - Reason
+   * - Setup at SS, placed, before the tree
+     - within 62 ps (5% of the period)
+     - the tree, sizing and threshold swaps close the rest
+   * - Setup at SS, after the tree and at global route
+     - +20 ps worst, with sizing toward +40 ps
+     - the router's extraction differs from sign-off's by up to 12% in
+       capacitance
+   * - Hold at SS and FF
+     - +10 ps (the flow's hold margin)
+     - releases 2.0 to 2.0.2 give the SoC only +4.3 ps at FF, and hold inside an
+       SoC reads 4 to 6 ps worse than alone
+   * - Clock transition at SS
+     - 60 ps
+     - 10 ps under the 70 ps limit, which release 3.0 reaches exactly
+   * - Core skew
+     - tree bound 40 ps
+     - the limit is 80 ps over both clocks
+
+Clocks
+~~~~~~
+
+Both clocks enter on the west edge. The derivative has about 14% more
+registers than the 16-lane part, on the same trunk plan: the trunk on M6 and M7
+with the double-width, double-spacing rule, trunk buffers 9 um apart, the
+macro clock pins hung on the register tree, and the seven clock gates balanced
+with the rest. The tree is built of SLVT buffers with a 40 ps skew bound, as
+release 3.0 has it, because a lower insertion delay shrinks the derate loss on
+every port path and every path whose ends part early in the tree. The tree
+holds well under 1% of the instances, so the SLVT share barely moves. Mouth
+buffers farther than 45 um from their feed's driver get a copy of it, which
+brought release 3.0's mouth feeds under 70 ps. The ``cfg_clk`` delay chain is
+set from the arrivals at the tree stage, so that the ``cfg_clk`` registers sit
+within 15 ps of the ``core_clk`` mean at SS.
+
+Closing the placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The placement is timed at 1.25 ns from the first run, with scan flops, clock
+gates, the grade's derates and the uncertainty in. The failing endpoints are
+sorted by cause, and each class is fixed at its cause, in physical design
+first. Three classes are expected at 32 lanes: the operand select and its
+copies, which drive twice the lanes; the key bank read data, 128 bits from
+each bank of a group to 16 lanes; and the score tree, which adds twice the
+products in one more level. An RTL change is made only for a class that
+physical design cannot close, with the failing paths as its reason, as a patch
+in rel4/patches after release 2.0.1's. It must pass the bench, keep the
+head-cycle goal and keep the bound of 10 cycles from a key-bank read to its
+score-bank write (8 at 32 lanes today).
+
 Power and clock
 ---------------
 
