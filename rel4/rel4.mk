@@ -44,3 +44,15 @@ REL4_PLAN_DIE = 321.840 160.920
 rel4-plan-picture: scripts/plan_picture.py
 	python3 scripts/plan_picture.py --die $(REL4_PLAN_DIE) --out runs/pictures/cva_rel4_plan.svg \
 	    --title "release 4.0, planned floorplan at 32 lanes (scripts/plan_picture.py, commit $$(git rev-parse --short HEAD))"
+
+# CI: the derivative's function checks at 32 lanes, and its flow through placement
+# with the checks of the placed design, the equivalence proof of the placed netlist
+# and its failing runs, and the early sign-off on its constraints
+.PHONY: ci-rel4-function ci-rel4
+ci-rel4-function: $(REL4_SRC)/.applied
+	@mkdir -p $(CI_DIR)
+	$(REL4_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rel4
+
+ci-rel4: $(REL4_SRC)/.applied
+	@$(MAKE) --no-print-directory ci-flow equiv equiv-bad drop-spares-bad ci-early check-floorplan-bad $(REL4) EQUIV_SPARES=1 \
+	    FLOORPLAN_SETTINGS="flow/config.mk rel4/config.mk" CI_SIGNOFF="$(REL4_SIGNOFF)"
