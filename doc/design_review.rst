@@ -18,7 +18,10 @@ signed off but for its record) and before the layouts that carry the
 threshold step and the moved hold buffers. A review of the request for
 release 2.0.2, before it was filed, added the cases 58 to 64, and the rows from
 65 on give the fault that release 2.0.2 mends and the findings of its survey
-of the sessions outside the flow's stages.
+of the sessions outside the flow's stages. A review of the request for
+release 4.0, the 32-lane derivative, before it was filed, added the cases 70
+to 77, and a review of the plan's section on the derivative, before its first
+floorplan run, the cases 78 to 88.
 
 .. list-table::
    :header-rows: 1
@@ -776,3 +779,161 @@ of the sessions outside the flow's stages.
        no released layout changes.
      - the session list of the run record "Release 2.0.2";
        ``check-clock-transition`` in each release's own checks
+   * - 70
+     - The draft's die of 318.7 x 161.5 um has a ratio of 1.973, outside the
+       floorplan check's 2% outline bar: the core sizing rounded the rows up to
+       a count of 4 modulo 8 after the width was fixed, which can add 2.16 um
+       of height.
+     - serious
+     - The derivative's outline (``flow/outline.tcl``) takes the width from the
+       rounded height and the row count that brings the utilization nearest
+       52%.
+     - own floorplan check on the derivative's placement (outline, utilization)
+   * - 71
+     - The draft locked a die-area band from an estimate, which the first
+       32-lane floorplan fell outside. A sizing miss cannot be mended by
+       further attempts.
+     - serious
+     - No outline goal in the derivative's limits yet. This first part records
+       the outline's derivation from its own synthesis, and the goal joins the
+       limits before the second part.
+     - run record "Release 4.0" (outline); sign-off's outline goal in the
+       second part
+   * - 72
+     - ``cells = 124000`` is sign-off's planned size, and its size check bars
+       1.5 times that. The README's bar of 100,000 for the 16-lane part had the
+       same misreading.
+     - minor
+     - The README states the bar as sign-off applies it.
+     - sign-off size check; README size row
+   * - 73
+     - A scan enable check that judged only the late side at SS would pass a
+       short ``scan_en`` branch that changes a flop's last shifted bit, with
+       the shift budget's minimum input delay of 0 against about 200 ps of
+       clock insertion at FF.
+     - serious
+     - The scan enable check times both sides at SS and FF: late against the
+       capture edge, early against the last shift edge with the tester's least
+       delay (1.0 ns) as the minimum input delay.
+     - ``check-scan-enable`` on releases 2.0.2, 3.0 and 4.0; ``check-scan-
+       enable-bad`` (a tied enable pin, and a minimum delay 25 ps under the
+       measured hold need)
+   * - 74
+     - Reviewing the derivative's plan only after the outline, floorplan, pins
+       and spares were built would find sizing faults after the abstract
+       exists.
+     - serious
+     - The plan section was reviewed before the first floorplan run; only the
+       synthesis for the count came first.
+     - rows 78 to 88
+   * - 75
+     - Release 3.0's fault entries build the second copy; copied unchanged they
+       would patch a copy that the derivative does not read, and catch nothing.
+     - minor
+     - The derivative's fault entries build its own copy (``make rel4-src``).
+     - sign-off faults check on the derivative's configuration
+   * - 76
+     - The 32-lane branches of the RTL (``g_whole``, a score write delay of 8)
+       had not been simulated since the RTL freeze, and the head-cycle goal
+       leaves 14 cycles.
+     - minor
+     - The bench at 32 lanes ran before any layout; an RTL patch must keep the
+       10-cycle bound from a key-bank read to its score write.
+     - sign-off bench and goals on the derivative (20,486 head cycles, ``FIGURE
+       lanes 32``)
+   * - 77
+     - The floorplan check held release 2.0's six channels and bank order in
+       its code, and the core sizing did not see the spares.
+     - minor
+     - The check reads the channel count and bank order from the layout
+       settings (rel4/config.mk); the spares' planned area is part of the
+       sizing.
+     - own floorplan check on the derivative
+   * - 78
+     - Placement is judged with ideal clocks, so a class placed at -62 ps loses
+       the tree's derate loss and skew on top, about 55 ps plus up to 40 ps
+       with an SLVT tree, and lands near -120 ps after the tree.
+     - serious
+     - The plan states the cost, and each class's slack is recorded at
+       placement and after the tree, before the stage's repair; the threshold
+       step aims at +40 ps after the tree.
+     - run record "Release 4.0", failing classes at placement and after the
+       tree
+   * - 79
+     - The 60 ps clock transition aim had no step that reaches it: the
+       derivative keeps release 3.0's feed rule, with which release 3.0 reached
+       70.0 ps exactly.
+     - serious
+     - The layout's constraints set 60 ps on clock paths from the tree stage
+       on, and mouth feeds are copied beyond 40 um in place of 45 um.
+     - ``check-clock-transition`` and sign-off's clock transition on the
+       derivative
+   * - 80
+     - The ``cfg_clk`` delay chain is set at SS only, and of RVT buffers
+       against an SLVT tree, so the FF offset is unbounded and eats into hold
+       between the clocks and the skew over both clocks.
+     - minor
+     - A bound of 30 ps at FF beside 15 ps at SS. The chain stays the flow's
+       RVT BUFx2, since the tree stage is shared with the 16-lane releases, and
+       the offset is reported at both corners.
+     - clock report of the derivative at SS and FF; sign-off skew
+   * - 81
+     - The planned picture put the projection 27 to 71 um west of the ``tap_*``
+       pins and group A's MAC lanes off its western channel mouth, and group
+       A's feature bytes cross up to 70 um west.
+     - minor
+     - The lanes span each group's whole width; the projection sits under the
+       anchor memory and calibration table with the tap request registers at
+       the pins; the feature bytes and ``tap_ready`` are watched classes.
+     - failing classes of the derivative's placement; the placed picture by
+       unit
+   * - 82
+     - The head-cycle margin might be the 16-lane figure scaled, and a best
+       case.
+     - minor
+     - The figure is the locked bench's own at ``LANES`` = 32 (20,486). The
+       bench's bridge model is the SoC's, and it is locked.
+     - sign-off bench goal on the derivative
+   * - 83
+     - The SLVT share had no figure, no denominator and no cap in the
+       derivative's section.
+     - minor
+     - The share is counted over the final DEF's instances as ``check-slvt``
+       counts them, 6.1% at synthesis, and reported at the tree stage and
+       routed.
+     - ``check-slvt``; run record figures
+   * - 84
+     - Port hold for the new SoC was not stated: a lower insertion delay moves
+       the views' minimum clock-to-output earlier.
+     - minor
+     - The limits keep the minimum input and output delays at 0; the views give
+       each port's own hold, written in the second part.
+     - sign-off port hold at FF on the derivative; the views in the second part
+   * - 85
+     - +20 ps after the tree may not cover the wire-heavy classes against sign-
+       off's extraction, and no aim was set routed.
+     - minor
+     - An aim of 0 ps on sign-off's extraction routed; macro paths marked as
+       estimates from a typical view.
+     - sign-off slack on the derivative's first full pass
+   * - 86
+     - The change of ``scan_en`` from shift to capture was never timed.
+     - minor
+     - Capture is at the shift period; the tester window is 1.0 ns to 5.0 ns
+       after the last shift edge, timed by the scan enable check.
+     - ``check-scan-enable`` on the derivative
+   * - 87
+     - The grid was sized from the macro power alone, while the derivative
+       switches its logic 1.8 times as often.
+     - minor
+     - Sign-off's drop analysis at the workload's power bounds it; the record
+       gives the worst point.
+     - sign-off IR drop on the derivative
+   * - 88
+     - Figures disagreed: the spare rule's wording against its count, the pin
+       span, the trunk spacing of the derivative against the mission's, and
+       instances against logic cells.
+     - minor
+     - Wording corrected in the plan; the 1 um gaps between stacked macros hold
+       no rows, since the macro halo cuts them.
+     - none needed

@@ -1011,25 +1011,29 @@ copy is release 2.0.1's second copy with ``LANES`` = 32 set by its own patch
 goal. The 16-lane releases keep their copies and build as before. An SoC holds
 either part, never both under the name ``cva``.
 
-At 32 lanes the bench measures 20,486 cycles a head, 14 under the goal. Any
-cycle that a later change adds to a pass must be paid back elsewhere.
+The locked bench, run on the derivative's copy at ``LANES`` = 32, measures
+20,486 cycles a head in its sustained workload, 14 under the goal. Any cycle
+that a later change adds to a pass must be paid back elsewhere.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
 
 The derivative's own synthesis, at the slow corner with the mission's
-constraints, has 62,409 instances and 13,466 registers, and 24,219 um2 of
-cells and macros before scan (run record "Release 4.0"). That is within a
-tenth of the 62,000 logic cells planned for the derivative, so the plan's size
-stands.
+constraints, has 61,916 logic cells (buffers and ties aside), 13,466
+registers, and 24,219 um2 of cells and macros before scan (run record
+"Release 4.0"). That is 0.14% under the 62,000 logic cells planned for the
+derivative, so the plan's size stands.
 
 The outline follows the plan's rule, with the spares in it
 (``flow/outline.tcl``, run before the floorplan):
 
 * every flop counts at the area of its scan twin;
-* the spares count at one group (26 spares, 2 tie cells, 3.31 um2) for every
-  23 um square of the core but those that the macros fill, which is an upper
-  bound on the squares that will hold logic;
+* the spares count at one group (26 spares, 2 tie cells, 3.31 um2) for each
+  23 um square of the core's free area, the core less the macros, divided by
+  529 um2. This is an estimate: the spare stage places one group in each grid
+  square that holds logic, which counts squares that macros only partly
+  cover. Even 95 groups, one for every square not wholly under a macro, would
+  leave the floorplan at 51.96%;
 * cells, spares and the 16 macros (15,342.3 um2) fill the core to 52%, in a
   2:1 die with a 2.16 um margin;
 * the core height is a row count of 4 modulo 8, so that a flipped macro flush
@@ -1082,8 +1086,9 @@ group feeds 16 lanes with its whole word, one byte each (``g_whole``), so the
 lanes of a group sit directly under that group's channel mouths:
 
 * MAC lanes 0 to 15 under group A, 16 to 31 under group B, in the upper half of
-  the space under the band. Each lane reads its key or value byte from the
-  channel mouth above it through the group's 4:1 word select.
+  the space under the band and across the group's whole width, both channel
+  mouths included. Each lane reads its key or value byte from the channel
+  mouth above it through the group's 4:1 word select.
 * The bilinear lanes of each group in the lower half, above the feature
   receiver, which sits over the ``feat_*`` pins in the middle of the south edge.
 * The score tree's root, the query registers and the normalizer in the 53.24 um
@@ -1092,8 +1097,16 @@ lanes of a group sit directly under that group's channel mouths:
   takes all 32 accumulators (896 bits).
 * The softmax under the score banks, and the result stream along the south edge
   under them, over the ``res_*`` pins.
-* The projection, the configuration registers, the stream input and the
-  sequencer at the west end, as in release 2.0.
+* The projection under the anchor memory and calibration table, the
+  configuration registers by the AXI4-Lite pins, and the stream input and
+  sequencer over the ``qry_*`` pins, at the west end as in release 2.0. The tap
+  request registers sit at the ``tap_*`` pins, 96 to 140 um, under group A's
+  west half.
+
+The feature bytes of group A (``feat_data`` 0 to 127, about 140 to 183 um)
+enter between the groups and cross up to 70 um west to their lanes, so the
+feature receiver's paths into the bilinear weights, which were the worst
+paths of releases 2.0 and 3.0, are watched as a class of their own.
 
 The placer is timing-driven and places the units itself. The picture is the
 arrangement that the first placement is judged against, and the floorplan
@@ -1105,10 +1118,11 @@ Pins
 The south edge carries the 907 ports in release 2.0.1's order, held by
 sign-off against release 2.0.1's final DEF: ``qry_*`` (260), ``tap_*`` (130),
 ``feat_*`` (258) and ``res_*`` (259), control first, then data bits in
-ascending order. They are spread evenly over the edge, 4 um in from each
-corner, on whole M5 tracks, which gives 7 tracks (0.336 um) between pins in
-place of 6, and puts the groups at about 9 to 96 um (query), 96 to 140 um
-(tap), 140 to 227 um (feature) and 227 to 314 um (result). The west edge
+ascending order. They are spread evenly, on whole M5 tracks, over the edge less
+4 um at each corner, and centred in it. That gives 7 tracks (0.336 um) between
+pins in place of 6, 304.4 um of pins from about 8.7 um, and puts the groups at
+about 9 to 96 um (query), 96 to 140 um (tap), 140 to 227 um (feature) and 227
+to 313 um (result). The west edge
 keeps the AXI4-Lite port, the clocks, resets and scan, below the macro band.
 
 Budgets and margins
@@ -1139,6 +1153,13 @@ The port budgets are the mission's, counted from the mean clock arrival:
      - 1.12 late at the reference register against 0.92 early at the capture
        register
 
+The placement is judged with ideal clocks, as the request for the derivative
+sets it. The tree then costs the derate loss and the skew: with an SLVT tree of
+about 270 ps at SS that is about 55 ps plus up to 40 ps, so a class placed at
+-62 ps must gain that back from sizing and threshold swaps, or from the
+placement. Each class's slack is recorded at placement and again after the
+tree, before the stage's repair, so that this cost is measured, not assumed.
+
 The repair and the tree aim at these margins on the flow's own extraction:
 
 .. list-table::
@@ -1154,16 +1175,32 @@ The repair and the tree aim at these margins on the flow's own extraction:
      - +20 ps worst, with sizing toward +40 ps
      - the router's extraction differs from sign-off's by up to 12% in
        capacitance
+   * - Setup at SS, routed, on sign-off's extraction
+     - 0 ps
+     - the macros' paths rest on a typical view derated by 1.14, an estimate
    * - Hold at SS and FF
      - +10 ps (the flow's hold margin)
      - releases 2.0 to 2.0.2 give the SoC only +4.3 ps at FF, and hold inside an
        SoC reads 4 to 6 ps worse than alone
    * - Clock transition at SS
-     - 60 ps
+     - 60 ps, set in the layout's constraints from the tree stage on
+       (rel4/constraints), with mouth feeds copied beyond 40 um in place of
+       45 um
      - 10 ps under the 70 ps limit, which release 3.0 reaches exactly
    * - Core skew
      - tree bound 40 ps
      - the limit is 80 ps over both clocks
+   * - ``cfg_clk`` offset from the ``core_clk`` mean
+     - 15 ps at SS, 30 ps at FF
+     - the delay chain is of RVT BUFx2, which scale otherwise than the SLVT
+       tree between the corners
+   * - SLVT share
+     - 32% of the final DEF's instances, spares, taps and fill included, as
+       ``check-slvt`` counts them
+     - 6.1% at synthesis; reported at the tree stage and routed
+
+The port budgets leave the minimum input and output delays at 0, as the
+limits set them, and the views give the SoC each port's own hold.
 
 Clocks
 ~~~~~~
@@ -1179,7 +1216,25 @@ holds well under 1% of the instances, so the SLVT share barely moves. Mouth
 buffers farther than 45 um from their feed's driver get a copy of it, which
 brought release 3.0's mouth feeds under 70 ps. The ``cfg_clk`` delay chain is
 set from the arrivals at the tree stage, so that the ``cfg_clk`` registers sit
-within 15 ps of the ``core_clk`` mean at SS.
+within 15 ps of the ``core_clk`` mean at SS and 30 ps at FF. The trunk buffer
+spacing is release 3.0's 9 um, in place of release 2.0's 6 um.
+
+Scan and supply
+~~~~~~~~~~~~~~~
+
+Scan is full scan on 16 chains with the same ports, stitched by location.
+Capture follows the last shift edge at the shift period (10 ns), not at
+speed. The tester changes ``scan_en`` between 1.0 ns and 5.0 ns after the last
+shift edge. The own scan enable check times that change from the port to every
+scan flop and clock gate enable, at SS and FF: releases 2.0.2 and 3.0 need at
+least 0.40 ns and 0.26 ns after the edge (at SS), so 1.0 ns leaves 0.6 ns for
+the derivative's longer enable tree.
+
+The supply grid is the mission's (``flow/pdn.tcl``) over the new outline. The
+derivative does a head in 20,486 cycles in place of 36,870, so its logic
+switches about 1.8 times as often over the workload, most of it in the MAC
+lanes under the band. Sign-off's drop analysis at the workload's power bounds
+it at 2%, and the run record gives the worst point.
 
 Closing the placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1190,7 +1245,8 @@ sorted by cause, and each class is fixed at its cause, in physical design
 first. Three classes are expected at 32 lanes: the operand select and its
 copies, which drive twice the lanes; the key bank read data, 128 bits from
 each bank of a group to 16 lanes; and the score tree, which adds twice the
-products in one more level. An RTL change is made only for a class that
+products in one more level. Two more are watched: the feature bytes of group
+A, and ``tap_ready`` to its load enable. An RTL change is made only for a class that
 physical design cannot close, with the failing paths as its reason, as a patch
 in rel4/patches after release 2.0.1's. It must pass the bench, keep the
 head-cycle goal and keep the bound of 10 cycles from a key-bank read to its

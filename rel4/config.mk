@@ -3,6 +3,9 @@
 REL4_CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 include $(REL4_CONFIG_DIR)../flow/config.mk
 
+# The mission's constraints, with the clock transition aim of the layout
+export CVA_FLOW_SDC = $(CVA_ROOT)/rel4/constraints/cva_flow.sdc
+
 # floorplan
 # The outline is sized from this synthesis, spares included, to 52% at the floorplan
 export PRE_FLOORPLAN_TCL = $(CVA_FLOW_DIR)/outline.tcl
@@ -16,6 +19,10 @@ export CVA_SPARE_PITCH = 23
 export CVA_SPARE_WINDOW = 3.5
 
 export CVA_CFG_DELAY_ABUT = 1
+
+# The floorplan check's channels and bank order
+export CVA_CHANNEL_COUNT = 6
+export CVA_BANK_ORDER = kbank0 kbank2 vbank0 vbank2 kbank1 kbank3 vbank1 vbank3
 
 # Settings of the clock tree and later stages, kept apart so that a change there
 # reruns the layout from the tree, not from the floorplan

@@ -30,7 +30,7 @@ REL4_SIGNOFF = signoff run signoff/cva32.toml
 REL4_DIR ?= build/rel4/flow
 REL4_RESULTS = $(REL4_DIR)/results/asap7/cva/base
 REL4_REPORTS = $(REL4_DIR)/reports/asap7/cva/base
-REL4 = FLOW_DIR=$(REL4_DIR) LAYOUT_CONFIG=rel4/config.mk LAYOUT_SETTINGS="rel4/config.mk flow/outline.tcl" \
+REL4 = FLOW_DIR=$(REL4_DIR) LAYOUT_CONFIG=rel4/config.mk LAYOUT_SETTINGS="rel4/config.mk flow/outline.tcl rel4/constraints/cva_flow.sdc" \
     LAYOUT_INPUTS="flow/global_place_spares.tcl flow/spares.tcl" \
     LAYOUT_STAGE_INPUTS="rel4/tree.mk flow/grade_cts_done.tcl flow/grade_route_done.tcl flow/hold_branches.tcl" RTL_FILES="$(REL4_RTL_FILES)"
 

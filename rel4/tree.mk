@@ -11,7 +11,9 @@ export CTS_ARGS = -max_skew 40 -apply_ndr none \
     -root_buf BUFx24_ASAP7_75t_SL
 export CVA_CFG_CLOCK_DELAY_STAGES = 3
 export CVA_CLOCK_TRUNK_SPACING = 9
-export CVA_CLOCK_FEED_REACH = 45
+# Mouth buffers farther than 40 um from their feed's driver get a copy of it: at 45 um
+# release 3.0's worst mouth feed reached the 70 ps limit exactly.
+export CVA_CLOCK_FEED_REACH = 40
 
 # Hold margin
 # Releases 2.0 to 2.0.2 left the SoC 4.3 ps of hold at FF at the ports, and hold

@@ -221,7 +221,7 @@ def floorplan_checks(args, settings, cells, units, die, rows, parts, placed):
                   key=lambda name: boxes[name][0])
     flush = all(abs(boxes[name][3] - core[3]) < 0.05 for name in band)
     check("bank band", flush, "key and value banks flush with the north core edge")
-    expected = ["kbank0", "kbank2", "vbank0", "vbank2", "kbank1", "kbank3", "vbank1", "vbank3"]
+    expected = settings.get("CVA_BANK_ORDER", "kbank0 kbank2 vbank0 vbank2 kbank1 kbank3 vbank1 vbank3").split()
     order = [bank_label(name) for name in band]
     pattern = [orients[name] for name in band]
     check("bank groups", order == expected and pattern == ["S", "FS"] * 4,
@@ -258,8 +258,9 @@ def floorplan_checks(args, settings, cells, units, die, rows, parts, placed):
     open_channels = [c for c in channels if not any(
         b[0] <= c[0] + 1e-3 and b[2] >= c[2] - 1e-3 and b[1] <= c[1] + 1e-3 and b[3] >= c[3] - 1e-3
         for b in blockages)]
-    check("channels", len(channels) == 6 and not open_channels,
-          f"{len(channels)} channels of {channel} um, {len(open_channels)} without a placement blockage "
+    channel_count = int(settings.get("CVA_CHANNEL_COUNT", "6"))
+    check("channels", len(channels) == channel_count and not open_channels,
+          f"{len(channels)} channels of {channel} um (bar {channel_count}), {len(open_channels)} without a placement blockage "
           + " ".join(f"({c[0]:.2f} {c[1]:.2f} {c[2]:.2f} {c[3]:.2f})" for c in open_channels))
     intruders = [name for name, (master, place) in placed.items()
                  if place and not cells[master]["block"]

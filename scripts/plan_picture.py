@@ -80,16 +80,17 @@ def main():
 
     # Planned regions of the units, drawn under the macros
     regions = [
-        ("u_cfg", "configuration", core[0], middle, west_end, band_bottom),
-        ("u_project", "projection", west_end, middle, starts["A"] + 30, band_bottom),
-        ("u_stream_in", "stream in, sequencer", core[0], core[1], starts["A"] + 30, middle),
-        ("g_lane", "MAC lanes 0-15", starts["A"] + 30, middle, a_end, band_bottom),
-        ("u_bilinear", "bilinear, group A", starts["A"] + 30, core[1] + 14, a_end, middle),
+        ("u_cfg", "configuration", core[0], band_bottom - 16, west_end, band_bottom),
+        ("u_project", "projection", core[0], middle - 12, west_end, band_bottom - 16),
+        ("u_stream_in", "stream in, sequencer", core[0], core[1], west_end, middle - 12),
+        ("g_lane", "MAC lanes 0-15", starts["A"], middle, a_end, band_bottom),
+        ("u_bilinear", "bilinear, group A", starts["A"], core[1] + 14, a_end, middle),
         ("u_score_tree", "score tree root, query", a_end, band_bottom - 20, b_start, core[3]),
         ("u_normalize", "normalizer", a_end, core[1] + 14, b_start, band_bottom - 20),
         ("g_lane", "MAC lanes 16-31", b_start, middle, b_start + group_width, band_bottom),
         ("u_bilinear", "bilinear, group B", b_start, core[1] + 14, b_start + group_width, middle),
-        ("u_feat_rx", "feature receiver", starts["A"] + 60, core[1], b_start + 50, core[1] + 14),
+        ("u_feat_rx", "feature receiver", a_end - 20, core[1], b_start + 50, core[1] + 14),
+        ("u_project", "tap requests", starts["A"] + 50, core[1], a_end - 20, core[1] + 14),
         ("u_softmax", "softmax", east, middle, core[2], band_bottom),
         ("u_stream_out", "stream out", b_start + 50, core[1], core[2], core[1] + 14),
     ]
