@@ -4,14 +4,15 @@ CI_DIR = build/ci
 CI_SIGNOFF = signoff run signoff/cva.toml
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-rel3-function bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel3
+ci: ci-function ci-rel4-function bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel4
 	@echo "ci: PASS"
 
 # Release 1.0.1's testbench and the locked limits. Coverage and mutants run on the
-# current design, release 3.0's configuration of release 2.0.1's copy, in
-# ci-rel3-function, whose bench holds the runs of releases 1.1 and 2.0.1 too. CI no
-# longer runs release 2.0.1's configuration or release 2.0's flow (ci-rel201 and
-# ci-rel2 stay as targets).
+# design under work, the 32-lane derivative's configuration, in ci-rel4-function,
+# whose bench holds the runs of releases 1.1 and 2.0.1 too, at 32 lanes. CI no
+# longer runs release 3.0's configuration and flow, release 2.0.1's configuration
+# or release 2.0's flow (ci-rel3-function, ci-rel3, ci-rel201 and ci-rel2 stay as
+# targets).
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --only lock,design,bench --out $(CI_DIR)/function

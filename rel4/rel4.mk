@@ -56,3 +56,75 @@ ci-rel4-function: $(REL4_SRC)/.applied
 ci-rel4: $(REL4_SRC)/.applied
 	@$(MAKE) --no-print-directory ci-flow equiv equiv-bad drop-spares-bad ci-early check-floorplan-bad $(REL4) EQUIV_SPARES=1 \
 	    FLOORPLAN_SETTINGS="flow/config.mk rel4/config.mk" CI_SIGNOFF="$(REL4_SIGNOFF)"
+
+# The floorplan and scan check with the derivative's settings, which also name its
+# channel count and bank order
+.PHONY: rel4-check-floorplan rel4-check-floorplan-bad
+rel4-check-floorplan rel4-check-floorplan-bad: rel4-%: $(REL4_SRC)/.applied
+	@$(MAKE) --no-print-directory $* $(REL4) FLOORPLAN_SETTINGS="flow/config.mk rel4/config.mk"
+
+# Hand-off views, own checks and sign-off
+
+REL4_CHECKS_DIR ?= build/rel4/checks
+REL4_HANDOFF_DIR ?= build/rel4/handoff
+REL4_SIGNOFF_DIR = build/signoff/cva32
+
+.PHONY: rel4-handoff rel4-check-views rel4-own-checks rel4-own-checks-bad rel4-bench rel4-bench-final rel4-signoff-run rel4-signoff
+rel4-handoff: rel4-gds
+	@$(MAKE) --no-print-directory handoff $(REL4) HANDOFF_DIR=$(REL4_HANDOFF_DIR)
+
+rel4-check-views: rel4-handoff
+	@$(MAKE) --no-print-directory check-views $(REL4) HANDOFF_DIR=$(REL4_HANDOFF_DIR)
+
+# The own checks read the derivative's results folder, its copy's RTL and the
+# mission's constraints. The spare check holds release 2.0's spare plan on the new
+# placement. The abstract is new, so no abstract is held to an earlier one. The
+# scan enable check reads sign-off's extraction where its run has left one.
+REL4_SCAN_ENABLE_SPEF = $(if $(wildcard $(REL4_SIGNOFF_DIR)/parasitics/SS.spef),$(REL4_SIGNOFF_DIR)/parasitics/%.spef,$(REL4_HANDOFF_DIR)/cva_%.spef)
+REL4_OWN = $(REL4) CHECKS_DIR=$(REL4_CHECKS_DIR) XCHECK_DIR=$(REL4_CHECKS_DIR)/xcheck \
+    XCHECK_RTL="$(REL4_RTL_FILES)" FLOORPLAN_SETTINGS="flow/config.mk rel4/config.mk" CHECK_CONFIG=signoff/cva32.toml \
+    OWN_CHECKS_EXTRA="check-spare-cells check-stop-tready check-spef check-scan-enable" HANDOFF_DIR=$(REL4_HANDOFF_DIR) \
+    SPEF_REFERENCE_DIR=$(REL4_SIGNOFF_DIR) REL2_SETTINGS=rel4/config.mk \
+    REL2_HANDOFF_DIR=$(REL4_HANDOFF_DIR) REL2_CHECKS_DIR=$(REL4_CHECKS_DIR) REL2_SPARE_DEF=$(REL4_RESULTS)/6_final.def \
+    REL2_REPORTS=$(REL4_REPORTS) STOP_TREADY_SRC=$(REL4_SRC) STOP_TREADY_DIR=$(REL4_CHECKS_DIR)/stop-tready \
+    SCAN_ENABLE_RELEASE=rel4 SCAN_ENABLE_SPEF=$(REL4_SCAN_ENABLE_SPEF)
+
+rel4-own-checks: rel4-handoff
+	@$(MAKE) --no-print-directory own-checks $(REL4_OWN)
+
+rel4-own-checks-bad: rel4-handoff eco-handoff
+	@$(MAKE) --no-print-directory own-checks-bad check-spare-cells-bad check-stop-tready-bad check-scan-enable-bad $(REL4_OWN)
+
+# The bench, every run of release 2.0.1's, on the derivative's copy or its final netlist
+REL4_BENCH_NETLIST ?=
+rel4-bench:
+	@$(MAKE) --no-print-directory eco-bench $(REL4_COPY) ECO_BENCH_DIR=build/rel4/tb$(if $(REL4_BENCH_NETLIST),/netlist) \
+	    ECO_BENCH_NETLIST=$(REL4_BENCH_NETLIST) ECO_BENCH_MORE='$(REL201_BENCH_MORE)'
+
+rel4-bench-final: rel4-gds
+	@$(MAKE) --no-print-directory rel4-bench REL4_BENCH_NETLIST=$(REL4_RESULTS)/6_final.v
+
+# Sign-off's run on the derivative's configuration, then the clock report, the own
+# checks, the views against flat timing and the bench on the final netlist. Every
+# verdict is printed before the target fails.
+rel4-signoff-run: rel4-gds
+	@mkdir -p $(dir $(REL4_SIGNOFF_DIR))
+	$(REL4_SIGNOFF) --out $(REL4_SIGNOFF_DIR)
+
+rel4-signoff: rel4-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory rel4-signoff-run || status=1; \
+	$(call run_targets,rel4-signoff,rel4-clock-report rel4-own-checks rel4-check-views rel4-bench-final); \
+	exit $$status
+
+# Pictures of the routed layout, of the placement by unit and of where the MAC
+# lanes lie, for the run record
+.PHONY: rel4-pictures
+rel4-pictures: rel4-gds flow/picture.tcl scripts/lane_picture.py scripts/unit_picture.py
+	@mkdir -p runs/pictures
+	CVA_DEF=$(abspath $(REL4_RESULTS)/6_final.def) CVA_IMAGE=$(abspath runs/pictures/cva_rel4_routed.png) CVA_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(REL4_DIR)/logs/picture_routed.log 2>&1
+	python3 scripts/unit_picture.py --def $(REL4_RESULTS)/3_place.def --out runs/pictures/cva_rel4_units.svg \
+	    --title "release 4.0 placed, colored by unit (scripts/unit_picture.py on 3_place.def of commit $$(git rev-parse --short HEAD))"
+	python3 scripts/lane_picture.py --def $(REL4_RESULTS)/6_final.def --out runs/pictures/cva_rel4_lanes.svg \
+	    --title "release 4.0, where the 32 MAC lanes lie (scripts/lane_picture.py on the final DEF of commit $$(git rev-parse --short HEAD))"
