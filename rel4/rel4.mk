@@ -94,6 +94,7 @@ rel4-own-checks: rel4-handoff
 
 rel4-own-checks-bad: rel4-handoff eco-handoff
 	@$(MAKE) --no-print-directory own-checks-bad check-spare-cells-bad check-stop-tready-bad check-scan-enable-bad $(REL4_OWN)
+	@$(MAKE) --no-print-directory rel4-survivors-bad
 
 # The bench, every run of release 2.0.1's, on the derivative's copy or its final netlist
 REL4_BENCH_NETLIST ?=
@@ -114,7 +115,7 @@ rel4-signoff-run: rel4-gds
 rel4-signoff: rel4-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory rel4-signoff-run || status=1; \
-	$(call run_targets,rel4-signoff,rel4-clock-report rel4-own-checks rel4-check-views rel4-bench-final); \
+	$(call run_targets,rel4-signoff,rel4-clock-report rel4-own-checks rel4-check-views rel4-bench-final rel4-survivors); \
 	exit $$status
 
 # Pictures of the routed layout, of the placement by unit and of where the MAC

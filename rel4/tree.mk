@@ -10,7 +10,11 @@ export CTS_ARGS = -max_skew 40 -apply_ndr none \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -root_buf BUFx24_ASAP7_75t_SL
 export CVA_CFG_CLOCK_DELAY_STAGES = 3
-export CVA_CLOCK_TRUNK_SPACING = 9
+# Trunk spacing
+# At release 3.0's 9 um the router joined leaf buffers of clknet_5_6__f_core_clk
+# that stood 8.5 um and 10.2 um from other trunk pins of their net on M5 (five
+# segments, 11.7 um, away from pins): the pins are 12 um apart from this release on.
+export CVA_CLOCK_TRUNK_SPACING = 12
 # Mouth buffers farther than 40 um from their feed's driver get a copy of it: at 45 um
 # release 3.0's worst mouth feed reached the 70 ps limit exactly.
 export CVA_CLOCK_FEED_REACH = 40
