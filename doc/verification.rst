@@ -423,6 +423,50 @@ typical-only views, so the macro paths in every view are estimates, whatever
 the parasitics.
 
 
+Scan enable from shift to capture
+---------------------------------
+
+Both sign-off modes hold ``scan_en`` constant, and the flow's constraints take
+it out of hold timing, so no sign-off check times its change between shift and
+capture. ``make check-scan-enable`` (``scan_enable.mk``,
+``scripts/check_scan_enable.py``) times it from the port to the scan enable of
+every scan flop and clock gate, in shift mode with ``scan_en`` left free, at SS
+and at FF with the grade's derates, one corner to a session. The tester's window
+after the last shift edge, 1.0 ns to 5.0 ns (``SCAN_EN_MIN_NS``,
+``SCAN_EN_MAX_NS``), sets the input delays:
+
+* the late side is a setup check against the capture edge one shift period
+  after the last shift edge, with the window's end as the maximum delay;
+* the early side is a hold check against the last shift edge itself, with the
+  window's start as the minimum delay.
+
+The check prints the latest and earliest arrival, the worst slack of each side
+with its pin, the hold need (the least minimum delay at which the early side
+meets), and the pins reached against those that the netlist holds. Free spare
+flops, whose enable is tied low, are left out of the count, and a used spare
+flop must be reached. An unreached pin, a negative slack, no pin at all, a
+parasitics file that does not fit the netlist, a line that the script cannot
+read or a failed session fails it. It reads sign-off's extraction of the final
+layout where a sign-off run has left one, and the hand-off parasitics otherwise.
+
+``make check-scan-enable-bad`` shows it failing on a netlist with one scan flop's
+enable tied low (``tests/cases/scan_enable_tied.sed``), and on a minimum delay
+25 ps short of the hold need that it measures first. ``make signoff`` runs the
+check on releases 2.0.2 and 3.0, and the derivative's own checks run it on
+release 4.0. The figures are in the integration notes, section "Test".
+
+The 32-lane derivative
+----------------------
+
+The derivative's own checks (``make rel4-own-checks``) are release 3.0's on its
+results folder and its copy's RTL, with the scan enable check in place of the
+abstract check, since the derivative's abstract is new. The floorplan check
+reads its channel count and bank order from the derivative's layout settings.
+Sign-off's mutant draw on the derivative leaves three survivors, and the
+document "Release 4.0 tests" gives what covers each (``make rel4-survivors`` and
+its failing runs, ``make rel4-survivors-bad``).
+
+
 Results
 -------
 
