@@ -160,11 +160,12 @@ the block's registers. The south edge holds 907 pins from west to east in the
 bridge's order: ``qry_*``, ``tap_*``, ``feat_*``, ``res_*``, each group with its
 control signals first and then its data bits in ascending order.
 
-``scan_en`` and ``test_mode`` are static and have no budget. Set them at least
-one ``core_clk`` period (1.25 ns) before the first clock edge that depends on
-them, and hold them for the whole test. In shift mode the functional ports have
-no budget either, because no register captures a functional input while
-``scan_en`` is 1 and no tester strobes a functional output.
+``test_mode`` is static and has no budget. Set it at least one ``core_clk``
+period (1.25 ns) before the first clock edge that depends on it, and hold it for
+the whole test. ``scan_en`` changes only between shift and capture, with the
+window given under Test. In shift mode the functional ports have no budget,
+because no register captures a functional input while ``scan_en`` is 1 and no
+tester strobes a functional output.
 
 ``make handoff-sdc`` writes the constraints of each mode as one stand-alone SDC
 (``cva_func.sdc`` and ``cva_shift.sdc`` in build/handoff/), resolved on the
@@ -225,6 +226,27 @@ clock of its chain, within the 250 ps budget of the port timing table. You must
 not change ``scan_in[n]`` before the clock edge, because the first flop of a
 chain holds its input against the edge itself. ``scan_out[n]`` changes no
 earlier than the clock edge and is stable 250 ps before the next one.
+
+Capture follows the last shift edge at the shift period, not at speed. Change
+``scan_en`` from 1 to 0 no earlier than 1.0 ns and no later than 5.0 ns after the
+last shift edge, and back to 1 in the same window after the capture edge. A
+change earlier than the window can reach a short ``scan_en`` branch before the
+last shifted bit is taken, and one later than the window leaves less than the
+settle time before the next edge.
+
+=======================================  ========  ========  ========
+figure, at SS (FF in brackets)           2.0.2     3.0       4.0
+=======================================  ========  ========  ========
+settle time, port to the last enable     0.80 ns   0.67 ns   0.76 ns
+least delay after the edge (hold need)   0.40 ns   0.26 ns   0.28 ns
+                                         (0.28)    (0.22)    (0.23)
+=======================================  ========  ========  ========
+
+The scan enable check (``make check-scan-enable``) times both edges of the
+change from the port to every scan flop and clock gate enable at SS and FF with
+the grade's derates. Releases 2.0.2 and 4.0 were timed on sign-off's extraction,
+release 3.0 on its hand-off parasitics, and release 4.0's figures are those of its
+first pass.
 
 Hand-off views
 --------------
@@ -548,3 +570,23 @@ each group, and every figure above with its source, are in the run record
 and -1.0 ps at SS and +1.5 ps and -0.9 ps at FF at every budgeted port, and its
 parasitics pass the parasitics check against sign-off's extraction of the
 layout (Oropendola-CVA own checks, section "Hand-off parasitics").
+
+Release 4.0, the 32-lane derivative
+-----------------------------------
+
+Release 4.0 is release 2.0.1's function with 32 MAC lanes, for an SoC that needs
+a head in at most 20,500 cycles (20,486 in the testbench's sustained workload,
+against 36,870 for the 16-lane part). Its top is still ``cva``, with the same
+ports, the same register map and the same port budgets, and ``LANES`` reads 32.
+An SoC holds either the 16-lane or the 32-lane part, never both under the name
+``cva``.
+
+The derivative has its own outline, a 321.84 x 160.92 um die, and its own
+abstract. The south pins keep release 2.0.1's order, spread over the longer
+edge at 0.336 um (seven M5 tracks) in place of 0.288 um. The west edge holds
+the same ports in the same order.
+
+This first part brings the derivative to a first full pass at 800 MHz. Its
+views, parasitics and stand-alone constraints are written and judged in the
+second part, with its closure and release, so no view of release 4.0 is handed
+off yet.

@@ -230,6 +230,51 @@ every run with no violation.
      - 0 deck
      - 10,569 um2 in 46,773 um2; hand-off parasitics of release 2.0.1 as issued +28.8%/+35.9% resistance, of
        release 2.0.2 -1.7%/-2.4%
+   * - release 4.0, 32 lanes, first synthesis
+     - 32
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,916 logic cells, 24,219 um2 with macros
+   * - release 4.0, first placement at 1.25 ns (outline 321.84 x 160.92 um)
+     - 32
+     - placement
+     - +57.3 (ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 11,449 um2 in 49,724 um2, 51.74% at the floorplan
+   * - release 4.0, release 3.0's tree settings, trunk pins 9 um apart (attempt 1)
+     - 32
+     - sign-off
+     - +26.3
+     - 0
+     - +8.8
+     - 362 tracks on 352 edges
+     - 0 deck
+     - 12,281 um2 in 49,724 um2; 5 trunk segments away from pins
+   * - release 4.0, trunk pins 12 um apart (attempt 2, commit 734c91b, first pass)
+     - 32
+     - sign-off, ``--record``
+     - +71.2
+     - 0
+     - +8.4
+     - 363 tracks on 353 edges
+     - 0 deck
+     - 12,345 um2 in 49,724 um2, 104.93 mW; one clock pin at 71.4 ps, one trunk segment away from pins
+   * - release 4.0, tree spans bound to 50 um (attempt 3, not kept)
+     - 32
+     - post-route repair
+     - +43.9 (flow)
+     - 0
+     - +8.0 (flow)
+     - 350 tracks on 344 edges
+     - 0
+     - worst clock pin 59.8 ps; 6 trunk segments away from pins
 
 Records
 -------
@@ -252,3 +297,4 @@ Records
 * Release 2.0.1
 * Release 3.0
 * Release 2.0.2
+* Release 4.0, first part

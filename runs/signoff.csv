@@ -16,6 +16,22 @@ cva,setup_slack_ns,0.054354
 cva,synth_cells,54693
 cva,timed_endpoints,51338
 cva,wire_length_um,487870
+cva32,bench_cycles,82343
+cva32,bench_head_cycles,20486
+cva32,bench_lanes,32
+cva32,cell_area_um2,12344.9
+cva32,core_area_um2,49723.6
+cva32,die_area_um2,51790.5
+cva32,excepted_endpoints,6100
+cva32,exceptions,17
+cva32,hold_slack_ns,0.008397
+cva32,max_delays_ns,13.75
+cva32,period_ns,1.25
+cva32,power_mw,104.926
+cva32,setup_slack_ns,0.071224
+cva32,synth_cells,62393
+cva32,timed_endpoints,58038
+cva32,wire_length_um,553156
 cva_eco,bench_cycles,147863
 cva_eco,bench_head_cycles,36870
 cva_eco,bench_lanes,16

@@ -16,7 +16,7 @@ LANE = re.compile(r"^g_lane\[(\d+)\]\.")
 
 
 def lane_color(lane, lanes):
-    """Blues and greens for the first group's lanes, reds and yellows for the second's"""
+    """Blues and greens for the lanes of bank group A, reds and yellows for those of group B"""
     half = lanes // 2
     group, index = divmod(lane, half)
     hue = (0.45 + 0.25 * index / half) if group == 0 else (0.0 + 0.15 * index / half)
@@ -91,8 +91,8 @@ def main():
         out.append(f'<text x="{x_of(x / count):.1f}" y="{y_of(y / count) + 4:.1f}" font-size="11" '
                    f'font-weight="bold" text-anchor="middle">{lane}</text>')
     counts = collections.Counter(lanes_of.values())
-    out += legend([(lane_color(0, lanes), f"lanes 0 to {lanes // 2 - 1}, under bank group A"),
-                   (lane_color(lanes // 2, lanes), f"lanes {lanes // 2} to {lanes - 1}, under bank group B"),
+    out += legend([(lane_color(0, lanes), f"lanes 0 to {lanes // 2 - 1}, fed by bank group A"),
+                   (lane_color(lanes // 2, lanes), f"lanes {lanes // 2} to {lanes - 1}, fed by bank group B"),
                    ("#ffffff", f"{sum(counts.values())} cells in {len(counts)} lanes, number at each lane's centroid")],
                   10, die_height + 18, (die[2] - die[0]) * scale / 3, 3)
     write_canvas(out, die_height, args.title, args.out)
