@@ -1112,6 +1112,13 @@ The placer is timing-driven and places the units itself. The picture is the
 arrangement that the first placement is judged against, and the floorplan
 check holds the macro places, the channels and the bank order.
 
+The first placement met timing with ideal clocks (+57.3 ps at SS) but put all
+32 MAC lanes between the bank groups, lanes 0 to 15 on the west half and 16 to
+31 on the east half, beside the score tree and the normalizer, and not under
+their groups (run record "Release 4.0, first part"). The bank words reach them
+over 40 to 85 um from the channel mouths within the period, so no lane is held
+under its group, and no RTL change was needed.
+
 Pins
 ~~~~
 
