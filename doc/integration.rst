@@ -237,16 +237,15 @@ settle time before the next edge.
 =======================================  ========  ========  ========
 figure, at SS (FF in brackets)           2.0.2     3.0       4.0
 =======================================  ========  ========  ========
-settle time, port to the last enable     0.80 ns   0.67 ns   0.76 ns
+settle time, port to the last enable     0.80 ns   0.66 ns   0.76 ns
 least delay after the edge (hold need)   0.40 ns   0.26 ns   0.28 ns
                                          (0.28)    (0.22)    (0.23)
 =======================================  ========  ========  ========
 
 The scan enable check (``make check-scan-enable``) times both edges of the
 change from the port to every scan flop and clock gate enable at SS and FF with
-the grade's derates. Releases 2.0.2 and 4.0 were timed on sign-off's extraction,
-release 3.0 on its hand-off parasitics, and release 4.0's figures are those of its
-first pass.
+the grade's derates, on sign-off's extraction of each final layout. Release 4.0's
+figures are those of its first pass.
 
 Hand-off views
 --------------

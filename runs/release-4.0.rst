@@ -307,7 +307,7 @@ tester's window at 1.0 ns to 5.0 ns after the last shift edge:
      - 13,469 of 13,469
    * - Latest arrival from the port
      - 0.796 ns (0.398 ns)
-     - 0.671 ns (0.349 ns)
+     - 0.663 ns (0.346 ns)
      - 0.759 ns (0.379 ns)
    * - Earliest arrival from the port
      - 0.093 ns (0.051 ns)
@@ -315,21 +315,21 @@ tester's window at 1.0 ns to 5.0 ns after the last shift edge:
      - 0.066 ns (0.039 ns)
    * - Late side slack, capture edge
      - +4,406.8 ps (+4,704.5 ps)
-     - +4,462.6 ps (+4,751.2 ps)
+     - +4,472.3 ps (+4,756.2 ps)
      - +4,373.2 ps (+4,701.9 ps)
    * - Early side slack, last shift edge
      - +604.0 ps (+724.7 ps)
-     - +737.4 ps (+782.1 ps)
+     - +737.2 ps (+782.0 ps)
      - +724.6 ps (+774.9 ps)
    * - Hold need (least minimum delay)
      - 0.396 ns (0.275 ns)
      - 0.263 ns (0.218 ns)
      - 0.275 ns (0.225 ns)
 
-Releases 2.0.2 and 4.0 were timed on sign-off's extraction of their final
-layouts, release 3.0 on its hand-off parasitics (on sign-off's extraction of
-an earlier run of the same DEF its late slack read +4,472.3 ps and its hold
-need the same 0.263 ns). The enable pins count the scan flops and the seven
+Each release was timed on sign-off's extraction of its final layout: releases
+2.0.2 and 3.0 in the clean checkout's ``make signoff`` of commit a50229f,
+release 4.0 in the development build (on release 3.0's hand-off parasitics the
+hold need is the same 0.263 ns). The enable pins count the scan flops and the seven
 clock gates; free spare flops, tied low, are left out. The worst hold pins are
 ``cfg_clk`` flops, which the shift constraints' 100 ps source latency and
 58 ps of uncertainty between the clocks put last. ``make check-scan-enable-bad``
@@ -348,6 +348,17 @@ Pictures
 
 Sign-off's report excerpt and worst paths are in
 signoff/reports/cva32-734c91b.txt and worst-paths-rel4-734c91b.txt.
+
+Earlier releases
+----------------
+
+A clean checkout of commit a50229f with an empty build folder ran ``make
+signoff`` in 81 min 9 s, exit 0. It rebuilt releases 1.0.1, 1.1, 2.0, 2.0.1 and
+3.0 to their recorded final DEF checksums, signed off release 2.0.1 (SIGNOFF
+PASS, 30 checks) with release 2.0.2's hand-off checks and release 3.0 (SIGNOFF
+PASS, 31 checks) with its own checks, views and bench as before, and passed the
+scan enable check on releases 2.0.2 and 3.0 and the derivative's survivor
+checks (``make rel4-survivors``).
 
 Left open and not run
 ---------------------
