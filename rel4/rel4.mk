@@ -7,7 +7,6 @@ REL4_SRC ?= build/rel4/src
 REL4_PATCHES = $(REL201_PATCHES) $(sort $(wildcard rel4/patches/*.patch))
 REL4_COPY = ECO_SRC=$(REL4_SRC) ECO_PATCHES="$(REL4_PATCHES)"
 REL4_RTL_FILES = $(addprefix $(REL4_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REL4_SRC)/design.json 2>/dev/null))
-REL4_DESIGN = $(REL4_SRC)/design_root.json
 
 .PHONY: rel4-src rel4-rtl-lint
 rel4-src:
@@ -26,7 +25,7 @@ endif
 REL4_SIGNOFF = signoff run signoff/cva32.toml
 
 # The flow's own stages on the derivative's copy, with its settings and the
-# mission's constraints
+# mission's constraints, to which the layout adds its clock transition aim
 REL4_DIR ?= build/rel4/flow
 REL4_RESULTS = $(REL4_DIR)/results/asap7/cva/base
 REL4_REPORTS = $(REL4_DIR)/reports/asap7/cva/base
