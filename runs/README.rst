@@ -259,7 +259,7 @@ every run with no violation.
      - 12,281 um2 in 49,724 um2; 5 trunk segments away from pins
    * - release 4.0, trunk pins 12 um apart (attempt 2, commit 734c91b, first pass)
      - 32
-     - sign-off, ``--record``
+     - sign-off, ``--record``, then a plain run (31 checks)
      - +71.2
      - 0
      - +8.4

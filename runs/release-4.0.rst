@@ -181,7 +181,8 @@ Each attempt reached GDS, which the flow does in about five minutes here.
        at SS and +8.4 ps at FF; the own clock transition check failed on one
        pin, ``clkbuf_2_1__f__014940_/A`` at 71.4 ps, the far end of a 100 um
        net from the root buffer of the softmax gate's branch (a BUFx24); kept
-       as the first pass
+       as the first pass; a plain run on the same build after the row was
+       committed passed all 31 checks, the record among them
    * - 3
      - no two tree cells more than 50 um apart (``-distance_between_buffers
        50``), in a scratch folder
@@ -384,5 +385,3 @@ Left open and not run
   them, and the plan was not changed before the second part.
 * The slack of each class after the tree and before the stage's repair was not
   recorded; only the worst after the first repair (+2.6 ps) is.
-* The development build's sign-off run is the one with ``--record``; the
-  record check itself has not yet run against the committed row.
