@@ -19,10 +19,20 @@ REL4_BANK_WORDS = g_score_bank.3..u_sbank.u_macro.u_sbank_check:.address.[0-9]+.
 REL4_BANK_BAD = $(foreach run,$(REL4_BANK_RUNS),$(run):$(REL4_BANK_WORDS))
 
 # U sum: proved on the projection unit of the derivative's copy, with the miter that
-# compares each output where it is taken
+# compares each output where it is taken. The miter is the locked one with the U sum's
+# invariants in place of the V sum's, patched into a copy so that the rest of it
+# cannot drift from the locked file.
 REL4_PROOF_SECONDS ?= 600
-REL4_PROOF_MITER = rel4/cva_project_sum_u_miter.sv rel4/sum_u_proof.sby
+REL4_MITER = $(REL4_SURVIVOR_DIR)/cva_project_sum_u_miter.sv
+REL4_PROOF_MITER = $(REL4_MITER) rel4/sum_u_proof.sby
 REL4_PROOF_SOURCES = $(REL4_PROOF_MITER) tb/proof_cells.sv scripts/mutant_miter.py scripts/prove_mutant.sh
+
+$(REL4_MITER): tb/cva_project_observe_miter.sv rel4/sum_u_miter.patch
+	@rm -rf $(@D)/miter && mkdir -p $(@D)/miter/tb
+	cp tb/cva_project_observe_miter.sv $(@D)/miter/tb/
+	patch -s -p1 --fuzz=0 --batch -d $(@D)/miter < rel4/sum_u_miter.patch
+	mv $(@D)/miter/tb/cva_project_observe_miter.sv $@
+	rm -rf $(@D)/miter
 REL4_PROOF = sum_u_phase_only
 REL4_PROOF_BAD = sum_u_every_cycle
 
