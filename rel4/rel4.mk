@@ -79,7 +79,7 @@ rel4-check-views: rel4-handoff
 # mission's constraints. The spare check holds release 2.0's spare plan on the new
 # placement. The abstract is new, so no abstract is held to an earlier one. The
 # scan enable check reads sign-off's extraction where its run has left one.
-REL4_SCAN_ENABLE_SPEF = $(if $(wildcard $(REL4_SIGNOFF_DIR)/parasitics/SS.spef),$(REL4_SIGNOFF_DIR)/parasitics/%.spef,$(REL4_HANDOFF_DIR)/cva_%.spef)
+REL4_SCAN_ENABLE_SPEF = $(call scan_enable_spef,$(REL4_SIGNOFF_DIR),$(REL4_HANDOFF_DIR))
 REL4_OWN = $(REL4) CHECKS_DIR=$(REL4_CHECKS_DIR) XCHECK_DIR=$(REL4_CHECKS_DIR)/xcheck \
     XCHECK_RTL="$(REL4_RTL_FILES)" FLOORPLAN_SETTINGS="flow/config.mk rel4/config.mk" CHECK_CONFIG=signoff/cva32.toml \
     OWN_CHECKS_EXTRA="check-spare-cells check-stop-tready check-spef check-scan-enable" HANDOFF_DIR=$(REL4_HANDOFF_DIR) \
