@@ -9,8 +9,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import box, read_lefs, sections  # noqa: E402
-from unit_picture import die_canvas, legend, macro_items, placed_cells, write_canvas  # noqa: E402
+from check_floorplan import box, read_lefs  # noqa: E402
+from unit_picture import die_canvas, legend, macro_items, placed_sections, write_canvas  # noqa: E402
 
 LANE = re.compile(r"^g_lane\[(\d+)\]\.")
 
@@ -36,8 +36,7 @@ def main():
     # Read the cells and name each lane's registers
     print(f"lane_picture: reading {args.def_file}", flush=True)
     cells = read_lefs(args.lef)
-    die, placed = placed_cells(args.def_file, cells)
-    _, _, _, parts = sections(args.def_file)
+    die, placed, parts = placed_sections(args.def_file, cells)
     lanes_of = {}
     for name in placed:
         match = LANE.match(name.replace("\\", ""))

@@ -32,11 +32,18 @@ def macro_label(name):
     return label
 
 
-def placed_cells(path, cells):
-    """The die and the placed components of a DEF whose masters the LEFs hold"""
+def placed_sections(path, cells):
+    """The die and the placed components of a DEF whose masters the LEFs hold, with
+    the DEF's sections"""
     units, die, _, parts = sections(path)
     return die, {name: value for name, value in components(parts["COMPONENTS"], units).items()
-                 if value[1] is not None and value[0] in cells}
+                 if value[1] is not None and value[0] in cells}, parts
+
+
+def placed_cells(path, cells):
+    """The die and the placed components of a DEF whose masters the LEFs hold"""
+    die, placed, _ = placed_sections(path, cells)
+    return die, placed
 
 
 def macro_items(placed, cells, x_of, y_of, scale):
