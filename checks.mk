@@ -147,11 +147,11 @@ GRADE_DIR = $(CHECKS_DIR)/grade
 GRADE_CHECK = python3 scripts/check_grade.py --config $(CHECK_CONFIG) --netlist $(FINAL_NETLIST) \
     --platform $(PLATFORM_DIR) --threads $(CHECK_THREADS)
 
-check-grade: $(FINAL_NETLIST) scripts/grade_session.tcl
+check-grade: $(FINAL_NETLIST) scripts/grade_session.tcl scripts/timed_layout.tcl
 	$(GRADE_CHECK) --out $(GRADE_DIR)/final
 
 # Show the check failing on a copy of the grade with the slow late data derate loosened
-check-grade-bad: $(FINAL_NETLIST) scripts/grade_session.tcl tests/cases/grade_loose.sed
+check-grade-bad: $(FINAL_NETLIST) scripts/grade_session.tcl scripts/timed_layout.tcl tests/cases/grade_loose.sed
 	@rm -rf $(GRADE_DIR)/bad && mkdir -p $(GRADE_DIR)/bad/constraints $(GRADE_DIR)/bad/$(CONSTRAINTS_DIR)
 	cp constraints/* $(GRADE_DIR)/bad/constraints/
 	cp $(CONSTRAINTS_DIR)/* $(GRADE_DIR)/bad/$(CONSTRAINTS_DIR)/

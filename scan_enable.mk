@@ -25,7 +25,7 @@ SCAN_ENABLE_CHECK = python3 scripts/check_scan_enable.py --shell "$(LAYOUT_SHELL
 .PHONY: check-scan-enable check-scan-enable-bad
 check-scan-enable check-scan-enable-bad: THREADS = $(SCAN_ENABLE_THREADS)
 
-check-scan-enable: scripts/check_scan_enable.py scripts/scan_enable_session.tcl
+check-scan-enable: scripts/check_scan_enable.py scripts/scan_enable_session.tcl scripts/timed_layout.tcl
 	$(SCAN_ENABLE_CHECK) --netlist $(SCAN_ENABLE_NETLIST) --min-ns $(SCAN_EN_MIN_NS) --out $(SCAN_ENABLE_DIR)/final
 
 # Failing runs
@@ -50,7 +50,7 @@ SCAN_EN_SHORT_NS ?= 0.025
 
 # Show the check failing on a netlist with one scan flop's enable tied low, and with
 # a minimum delay just short of the hold need that a run of the check measures
-check-scan-enable-bad: scripts/check_scan_enable.py scripts/scan_enable_session.tcl tests/cases/scan_enable_tied.sed
+check-scan-enable-bad: scripts/check_scan_enable.py scripts/scan_enable_session.tcl scripts/timed_layout.tcl tests/cases/scan_enable_tied.sed
 	@rm -rf $(SCAN_ENABLE_BAD) && mkdir -p $(SCAN_ENABLE_BAD)
 	sed -f tests/cases/scan_enable_tied.sed $(SCAN_ENABLE_NETLIST) > $(SCAN_ENABLE_BAD)/6_final_tied.v
 	@if cmp -s $(SCAN_ENABLE_NETLIST) $(SCAN_ENABLE_BAD)/6_final_tied.v; then \

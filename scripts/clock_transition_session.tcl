@@ -14,27 +14,10 @@ if {[info exists ::env(CT_VARS)]} {
 }
 puts "clock_transition_session: mode $::SIGNOFF_MODE, corner $::SIGNOFF_CORNER ($::SIGNOFF_ROLE)"
 
-# The corner's libraries, the final netlist and its extracted wires
-suppress_message STA 1212
-foreach lef $::CT_LEFS {
-    read_lef $lef
-}
-foreach lib $::CT_LIBS {
-    read_liberty $lib
-}
-read_verilog $::CT_NETLIST
-link_design cva
-read_spef $::CT_SPEF
-
-# The mode's constraints after sign-off's SDC procedures, with the tree built
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-foreach sdc $::CT_SDC {
-    if {[catch {source $sdc} message]} {
-        puts "clock_transition_session: FAIL: $sdc: $message"
-        exit 1
-    }
-}
+# The corner's libraries, the final netlist, its extracted wires and the mode's
+# constraints
+source [file join [file dirname [file normalize [info script]]] timed_layout.tcl]
+read_timed_layout clock_transition_session $::CT_LEFS $::CT_LIBS $::CT_NETLIST $::CT_SPEF $::CT_SDC
 set_propagated_clock [all_clocks]
 
 # Every pin on a net of the clock network: tree buffers and inverters, clock gates

@@ -16,27 +16,9 @@ if {[info exists ::env(GRADE_VARS)]} {
 }
 puts "grade_session: mode $::SIGNOFF_MODE, corner $::SIGNOFF_CORNER ($::SIGNOFF_ROLE)"
 
-# Load the corner's libraries and the routed netlist
-suppress_message STA 1212
-foreach lef $::GRADE_LEFS {
-    read_lef $lef
-}
-foreach lib $::GRADE_LIBS {
-    read_liberty $lib
-}
-read_verilog $::GRADE_NETLIST
-link_design cva
-
-# Read the mode's constraints after sign-off's SDC procedures, with the tree built
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-foreach sdc $::GRADE_SDC {
-    puts "grade_session: reading $sdc"
-    if {[catch {source $sdc} message]} {
-        puts "grade_session: FAIL: $sdc: $message"
-        exit 1
-    }
-}
+# Load the corner's libraries, the routed netlist and the mode's constraints
+source [file join [file dirname [file normalize [info script]]] timed_layout.tcl]
+read_timed_layout grade_session $::GRADE_LEFS $::GRADE_LIBS $::GRADE_NETLIST "" $::GRADE_SDC 1
 
 # Write back what is in force, with the time unit that it is written in
 write_sdc -no_timestamp $::GRADE_OUT

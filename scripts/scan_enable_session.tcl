@@ -12,25 +12,10 @@ set corner $::env(SIGNOFF_CORNER)
 set role $::env(SIGNOFF_ROLE)
 puts "scan_enable_session: corner $corner ($role)"
 
-# Read the corner's libraries, the final netlist and its parasitics
-suppress_message STA 1212
-foreach lef $::env(SCAN_ENABLE_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(SCAN_ENABLE_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(SCAN_ENABLE_NETLIST)
-link_design cva
-read_spef $::env(SCAN_ENABLE_SPEF)
-
-# Read shift mode with the clock tree built
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-if {[catch {source $::env(SCAN_ENABLE_SDC)} message]} {
-    puts "scan_enable_session: FAIL: $::env(SCAN_ENABLE_SDC): $message"
-    exit 1
-}
+# Read the corner's libraries, the final netlist, its parasitics and shift mode
+source [file join [file dirname [file normalize [info script]]] timed_layout.tcl]
+read_timed_layout scan_enable_session $::env(SCAN_ENABLE_LEFS) $::env(SCAN_ENABLE_LIBS) $::env(SCAN_ENABLE_NETLIST) \
+    $::env(SCAN_ENABLE_SPEF) [list $::env(SCAN_ENABLE_SDC)]
 set_propagated_clock [all_clocks]
 
 # Free scan_en and give it the tester's window after the shift edge. Shift mode
