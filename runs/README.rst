@@ -266,6 +266,15 @@ every run with no violation.
      - 363 tracks on 353 edges
      - 0 deck
      - 12,345 um2 in 49,724 um2, 104.93 mW; one clock pin at 71.4 ps, one trunk segment away from pins
+   * - release 4.0, attempt 2 rebuilt from an empty build folder (commit 60bc49e, sign-off at f7c84f2)
+     - 32
+     - sign-off (31 checks)
+     - +71.2
+     - 0
+     - +8.4
+     - 363 tracks on 353 edges
+     - 0 deck
+     - the committed record row held; own checks as attempt 2
    * - release 4.0, tree spans bound to 50 um (attempt 3, not kept)
      - 32
      - post-route repair

@@ -328,14 +328,36 @@ tester's window at 1.0 ns to 5.0 ns after the last shift edge:
      - 0.275 ns (0.225 ns)
 
 Each release was timed on sign-off's extraction of its final layout: releases
-2.0.2 and 3.0 in the clean checkout's ``make signoff`` of commit a50229f,
-release 4.0 in the development build (on release 3.0's hand-off parasitics the
+2.0.2 and 3.0 in the clean checkout's ``make signoff`` of commit a50229f
+(and again, with the same figures, in that of commit f7c84f2), release 4.0 in
+the development build (on release 3.0's hand-off parasitics the
 hold need is the same 0.263 ns). The enable pins count the scan flops and the seven
 clock gates; free spare flops, tied low, are left out. The worst hold pins are
 ``cfg_clk`` flops, which the shift constraints' 100 ps source latency and
 58 ps of uncertainty between the clocks put last. ``make check-scan-enable-bad``
 failed on a netlist with ``u_cfg.bresp_reg[1]``'s enable tied low and on a
 minimum delay 25 ps short of the measured need, on each release.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The development build was lost after the first pass, and the derivative was
+built again from an empty folder at commit 60bc49e (``make rel4-gds``, 4
+threads, 4 min 23 s to GDS). On the rebuilt layout:
+
+* ``make rel4-signoff-run`` first failed one check, ``frozen``: release 2.0.1's
+  final DEF, which holds the ports and pin order, had not been built, and the
+  target did not ask for it. The target now rebuilds releases 1.0.1 to 2.0.1 to
+  their recorded checksums first (commit 75f2542). Every other check passed,
+  the record among them.
+* With that, a full run at commit f7c84f2 passed all 31 checks (SIGNOFF PASS,
+  28 min 49 s), with setup +71.2 ps and hold +8.4 ps at FF as before. Its
+  record check held every figure of the committed row.
+* The own checks (``make rel4-own-checks``, commit f7c84f2) gave the same
+  verdicts and figures as above. The clock transition check (71.4 ps at
+  ``clkbuf_2_1__f__014940_/A``) and the clock wiring check failed, and the
+  rest passed, the scan enable figures among them. The grade, clock
+  transition and scan enable checks failed on their bad inputs, as they must.
 
 Pictures
 --------
@@ -354,7 +376,9 @@ Earlier releases
 ----------------
 
 A clean checkout of commit a50229f with an empty build folder ran ``make
-signoff`` in 81 min 9 s, exit 0. It rebuilt releases 1.0.1, 1.1, 2.0, 2.0.1 and
+signoff`` in 81 min 9 s, exit 0, and one of commit f7c84f2 in 99 min 3 s, exit
+0, with other runs beside it on the machine
+(signoff/reports/make-signoff-f7c84f2.txt). Each rebuilt releases 1.0.1, 1.1, 2.0, 2.0.1 and
 3.0 to their recorded final DEF checksums, signed off release 2.0.1 (SIGNOFF
 PASS, 30 checks) with release 2.0.2's hand-off checks and release 3.0 (SIGNOFF
 PASS, 31 checks) with its own checks, views and bench as before, and passed the
