@@ -3,9 +3,21 @@
 CI_DIR = build/ci
 CI_SIGNOFF = signoff run signoff/cva.toml
 
-.PHONY: ci ci-function ci-early
-ci: ci-function ci-rel4-function bench bench-mutants-bad proof-mutants proof-mutants-bad ci-rel4
+.PHONY: ci ci-function ci-early ci-tests ci-rel4-flow
+ci: ci-function ci-rel4-function
+	@$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-tests ci-rel4-flow
 	@echo "ci: PASS"
+
+# The earlier releases' bench, mutant tests and mutant proofs run beside the
+# derivative's flow part, each group in its own order (-j1), to keep CI near its 20
+# minutes. They share no build folder: the bench and proofs work in build/tb and
+# build/mutant-proof, the flow part in the derivative's folder and build/ci/early.
+# Each group's output is printed when it ends.
+ci-tests:
+	@$(MAKE) --no-print-directory -j1 bench bench-mutants-bad proof-mutants proof-mutants-bad
+
+ci-rel4-flow:
+	@$(MAKE) --no-print-directory -j1 ci-rel4
 
 # Release 1.0.1's testbench and the locked limits. Coverage and mutants run on the
 # design under work, the 32-lane derivative's configuration, in ci-rel4-function,
