@@ -197,22 +197,32 @@ that has started, the tile is aborted. The heads whose query blocks were
 complete produce their results, and the head of the dropped block and all later
 heads of that tile produce none. Tap requests already accepted for an aborted
 head are served in full (every credit is still sent), and their data is
-discarded.
+discarded. The aborted head offers no new tap request later than the fifth
+``core_clk`` edge after the one that takes the breaking beat.
 
 ``qry_tready`` is held low in these cases only:
 
 * While ``core_rst_n`` is asserted and until the engine leaves reset.
+* For the cycle after each beat that is taken, in which the beat is checked.
+  A dropped block is therefore taken at one beat every two cycles.
 * At the first beat of a block where an anchor block is expected, while
-  ``CTRL.ENABLE`` is 0 or the next anchor half holds a tile in flight. From
-  release 2.0.1 also while ``STOP_ON_ERR`` is 1 and a dropped block's flag is up,
-  which is for the two ``core_clk`` cycles after the dropped beat is checked,
-  even where ``ENABLE`` still reads 1.
+  ``CTRL.ENABLE`` is 0 or the next anchor half is in use. From release 2.0.1
+  also while ``STOP_ON_ERR`` is 1 and a dropped block's flag is up, so that the
+  first beat of an anchor block is refused at the third and fourth
+  ``core_clk`` edges after the edge that takes the breaking beat, even where
+  ``ENABLE`` still reads 1.
 * At the first beat of a block where a query block is expected, while the next
   query bank is not free.
-* While the previous beat is still being written to memory (a query beat takes
-  8 cycles to write, an anchor beat 4).
+* While the previous beat is still being written to memory (8 cycles for a
+  query beat and 4 for an anchor beat, from the cycle after it is taken, so
+  query beats are taken at most every 9 cycles and anchor beats every 5).
 * For one cycle when the projection unit reads the anchor memory in the same
   cycle as a pending anchor write (the read wins).
+
+A half is in use from its anchor block until the last head of its tile has
+been projected. An aborted tile keeps its half until every head before its
+aborted head has started its score pass and its accepted requests have
+delivered their last beats.
 
 Tiles and heads
 ---------------
@@ -272,7 +282,9 @@ sweep, never in the middle of one.
 Registers
 ---------
 
-Registers are 32 bits wide on the AXI4-Lite port. Address bits 1:0 are
+Registers are 32 bits wide on the AXI4-Lite port. The port takes one write and
+one read at a time, and raises each response at the ``cfg_clk`` edge after the
+one that takes the last of its address and data. Address bits 1:0 are
 ignored, so an access addresses the whole word that holds it. Reads of unused
 bits return 0. Writes honour ``axil_wstrb``. Writes to read-only registers are ignored and
 return OKAY. Accesses to addresses not listed return SLVERR, and reads of them
@@ -344,7 +356,11 @@ return 0.
 
 ``IDLE`` is 1 when no tile is in flight, that is, when every started tile has
 emitted its last result beat or was aborted and no tap request is outstanding.
-It is also 1 while the engine is in reset.
+An aborted tile is in flight until its complete heads have emitted their
+results and its accepted requests have delivered their last beats. A
+read returns ``IDLE`` as it stood one or two ``core_clk`` cycles before the
+edge that raises ``axil_rvalid``, and a calibration write is judged on
+``IDLE`` as it stood then. ``IDLE`` is also 1 while the engine is in reset.
 
 Level sizes
 ~~~~~~~~~~~
@@ -407,7 +423,8 @@ Where requests meet
    * - Query block and query banks
      - Query blocks fill the two banks alternately, starting with bank 0 after a
        core reset. A bank is free again when the score pass of its head ends. A
-       dropped block leaves its bank free.
+       dropped block leaves its bank free, and the next query block takes that
+       bank.
    * - Register write and tile start in the same cycle
      - The tile takes the register values from before the write.
    * - Refused ``LEVEL`` write and tile start in the same cycle
@@ -503,8 +520,10 @@ reset asserts may or may not be taken, because the assertion is asynchronous.
      - Stops the engine and clears all traffic state, which is the tiles in
        flight, outstanding requests, credits, query bank ownership, the block
        checker (which then expects an anchor block) and the result stream.
-       Registers and the calibration table keep their values. The NoC bridge's ends of
-       all four south-edge ports must share this reset.
+       Registers and the calibration table keep their values. A block broken
+       by a beat taken before the reset asserts is still recorded in
+       ``FRAME_ERR`` and, with ``STOP_ON_ERR`` at 1, clears ``ENABLE``. The NoC
+       bridge's ends of all four south-edge ports must share this reset.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Returns the registers to their reset values (``ENABLE`` to 0). A write
@@ -519,8 +538,8 @@ reset asserts may or may not be taken, because the assertion is asynchronous.
 
 The minimum length covers the two synchronizer stages and one cycle for the
 registers to clear, with one cycle of margin. After a reset is released, the
-first transfer can be made in the third cycle of that domain's clock, and the
-engine accepts it as soon as its ready output is 1.
+domain's ready outputs can first be 1 after the third rising edge of its clock,
+so the first transfer is taken at the fourth edge at the earliest.
 
 Scan
 ----

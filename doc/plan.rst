@@ -37,9 +37,10 @@ A head runs in three phases, because the key and value banks hold one head.
      -
      - 20,480
 
-The score and sum passes take 16,384 x 32 / ``LANES`` cycles each. The goal is
-at most 20,500 cycles a head in sustained operation, scaled to 32 lanes, which
-leaves 20 cycles for the seams between phases. They are hidden as follows:
+The score and sum passes take 16,384 x 32 / ``LANES`` cycles together, 8,192
+x 32 / ``LANES`` each. The goal is at most 20,500 cycles a head in sustained
+operation, scaled to 32 lanes, which leaves 20 cycles for the seams between
+phases. They are hidden as follows:
 
 * The projection of the next head runs during the sum pass, and its first 16
   tap requests are accepted there. The bridge fetches them at once
@@ -304,7 +305,9 @@ last score word, and after the last sum step 8 cycles for the capture. A sum
 sweep starts only when the result stream holds no complete pair of beats, so the
 normalizer always finds room for the sweep that has just ended before the next
 capture, and ``res_tready`` stalls the engine only at the start of a sweep. With
-every sample valid and a bridge that answers at once, a head takes 20,484 cycles
+every sample valid and a bridge that answers at once (data held in the cycle
+after a request is accepted, and each beat sent in the cycle after its
+credit), a head takes 20,484 cycles
 at 32 lanes and 36,868 at 16 lanes in simulation.
 
 The bilinear lanes keep four 25-bit accumulators each, one for each quarter of
