@@ -181,6 +181,13 @@ module stop_tready_tb;
   // register copy, as it stands in the current cycle
   bit ctrl_enable = 1'b0;
   bit ctrl_stop = 1'b0;
+  bit stop_before_edge = 1'b0;
+
+  // Under release 2.0.1's rule the ready takes ENABLE from the cycle before. From
+  // release 2.0.3 (+rule=2.0.3) it follows ENABLE as it stands before the edge that
+  // takes the beat. The stop flag keeps its timing in both.
+  string rule = "2.0.1";
+  bit enable_without_lag = 1'b0;
 
   // block checker at the port
   bit expect_query = 1'b0;
@@ -235,9 +242,13 @@ module stop_tready_tb;
     return 1'b0;
   endfunction
 
-  // qry_tready of the current cycle. It is registered, so the register and flag terms
-  // are those of the cycle before; a beat holds it low for the cycles of its write.
+  // qry_tready of the current cycle. It is registered, so the flag term is that of
+  // the cycle before, and so is ENABLE under the rule of release 2.0.1; a beat holds
+  // it low for the cycles of its write. Under the later rule the flag is named first,
+  // because on the edge where the stop clears ENABLE both terms refuse.
   function automatic void expect_ready();
+    bit stop_flag;
+    stop_flag = stop_before_edge && flag_up(cycle - 1);
     if (!core_rst_n || cycle < release_edge + 3) begin
       reason = HELD_RESET;
     end else if (cycle < busy_until) begin
@@ -246,9 +257,11 @@ module stop_tready_tb;
       reason = OPEN_IN_BLOCK;
     end else if (expect_query) begin
       reason = OPEN_QUERY;
+    end else if (enable_without_lag && stop_flag) begin
+      reason = HELD_STOP_FLAG;
     end else if (!ctrl_enable) begin
       reason = HELD_ENABLE;
-    end else if (ctrl_stop && flag_up(cycle - 1)) begin
+    end else if (stop_flag) begin
       reason = HELD_STOP_FLAG;
     end else begin
       reason = OPEN_ANCHOR;
@@ -465,12 +478,18 @@ module stop_tready_tb;
       cfg_parity = int'(cycle % 2);
     end
 
-    // compare, then take the registers of this cycle for the next
+    // compare, taking the registers of this cycle before or after by the rule
+    stop_before_edge = ctrl_stop;
+    if (enable_without_lag) begin
+      take_cfg_edge();
+    end
     expect_ready();
     if (qry_tready !== expected_ready) begin
       fail($sformatf("qry_tready %b, the rules give %b (%s)", qry_tready, expected_ready, reason_name(reason)));
     end
-    take_cfg_edge();
+    if (!enable_without_lag) begin
+      take_cfg_edge();
+    end
 
     query_source();
     if (qry_tvalid && reason == HELD_STOP_FLAG) begin
@@ -685,7 +704,17 @@ module stop_tready_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("stop_tready: core_clk %0.3f ns, cfg_clk %0.0f ps behind it, seed %0d", period_ns, cfg_delay_ns * 1000.0, seed);
+    void'($value$plusargs("rule=%s", rule));
+    $display("stop_tready: core_clk %0.3f ns, cfg_clk %0.0f ps behind it, seed %0d, ready rule of release %0s",
+             period_ns, cfg_delay_ns * 1000.0, seed, rule);
+
+    // select the ready rule
+    if (rule == "2.0.3") begin
+      enable_without_lag = 1'b1;
+    end else if (rule != "2.0.1") begin
+      $display("STOP_TREADY FAIL cycle 0: no ready rule for release %0s (2.0.1 or 2.0.3)", rule);
+      $fatal(1);
+    end
 
     // both resets from the start
     wait_cycles(12);
