@@ -221,3 +221,7 @@ include handoff.mk
 -include rel4/survivors.mk
 -include tools/synth_units.mk
 -include scan_enable.mk
+
+# releases 2.0.3 and 3.0.1: release 2.0.1's function repaired, at 800 MHz and 900 MHz
+-include rel203/rel203.mk
+-include rel203/bench.mk

@@ -39,16 +39,19 @@ ci-early: $(DONE)/place
 # its own folder, the parasitics check against it and its failing runs, the views
 # against flat timing and the stand-alone constraints (rel201/rel202.mk); then
 # release 3.0: the command on its configuration, the clock report, the own checks,
-# the views against flat timing and the bench on the final netlist (rel3/rel3.mk).
-# The sign-offs of releases 2.0 and 2.0.1 stay as rel2-signoff and rel201-signoff.
-# Last, the scan enable check on the final layouts of releases 2.0.2 and 3.0
-# (scan_enable.mk), and the 32-lane derivative's own function checks of its
-# mutant survivors (rel4/survivors.mk). The derivative's first pass is signed off
-# by rel4-signoff, outside this target.
+# the views against flat timing and the bench on the final netlist (rel3/rel3.mk);
+# then releases 2.0.3 and 3.0.1, the repaired function, in the same way
+# (rel203/rel203.mk). The sign-offs of releases 2.0 and 2.0.1 stay as rel2-signoff
+# and rel201-signoff. Last, the scan enable check on the final layouts of releases
+# 2.0.2, 3.0, 2.0.3 and 3.0.1 (scan_enable.mk and rel203/rel203.mk), and the
+# 32-lane derivative's own function checks of its mutant survivors
+# (rel4/survivors.mk). The derivative's first pass is signed off by rel4-signoff,
+# outside this target.
 .PHONY: signoff signoff-1.x
 signoff: release-checksums-3.0
 	@status=0; \
-	$(call run_targets,signoff,rel202-signoff rel3-signoff rel202-check-scan-enable rel3-check-scan-enable rel4-survivors); \
+	$(call run_targets,signoff,rel202-signoff rel3-signoff rel203-signoff rel301-signoff rel202-check-scan-enable \
+	    rel3-check-scan-enable rel203-check-scan-enable rel301-check-scan-enable rel4-survivors); \
 	exit $$status
 
 # Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,

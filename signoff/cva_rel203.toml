@@ -1,0 +1,87 @@
+include = "signoff/cva.limits.toml"
+design = "$src/design_root.json"
+
+# cfg_clk is core_clk divided by 2 outside the block, with rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# Release 2.0.3: release 2.0.1's function with the repairs of eco/2.0.3 from the
+# third patched copy, laid out again at the mission's 800 MHz targets with release
+# 2.0's settings, in release 2.0.1's outline, pins and abstract. A run on other
+# folders takes -D src=FOLDER, -D layout=FOLDER and -D release=FOLDER.
+[vars]
+src = "build/rel203/src"
+layout = "build/rel203/flow/results/asap7/cva/base"
+release = "build/rel201/flow/results/asap7/cva/base"
+
+[files]
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# The SoC takes the repaired release into release 2.0.1's slot: macros, cells and
+# the clock tree may move, but the ports, their pins and order and the outline may not.
+[frozen]
+start = "$release/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the SoC holds release 2.0.1's abstract for the repaired release, so release 2.0.3 keeps its ports, pin shapes, pin order and outline"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cva_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cva_shift.sdc"]
+
+# macros with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# The kit ships only an empty stub of this macro.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# The kit's model of this register file has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# scan chains are stitched after the first global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Registers are whole words, so the byte offset within a word is not decoded.
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the registers are 32-bit words and the byte lanes come from axil_wstrb, so address bits 1:0 select nothing"
+
+# Each reset port is synchronized on its own clock. Beyond the first stages the raw
+# resets only hold the port handshake outputs low, through gates that drive the ports.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_reset_sync.stage1_n", "u_cfg_reset_sync.stage1_n"]
+modes = ["func"]
+reason = "each reset port is asserted and released through two flops on its own clock"
+
+# Scan ports in shift mode: a tester interface on each chain's shift clock, at the
+# budget of the integration notes (Test)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
