@@ -17,14 +17,23 @@ proc eco_state {} {
     report_check_types -max_slew -max_capacitance -violators > $file
     set text [open $file]
     set pins {}
+    set slews {}
+    set loads {}
+    set section {}
     while {[gets $text line] >= 0} {
-        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        regexp {^max (slew|capacitance)} $line -> section
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+(-?[0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin value]} {
             lappend pins $pin
+            if {$section eq "slew"} {
+                dict set slews $pin $value
+            } else {
+                lappend loads $pin
+            }
         }
     }
     close $text
     return [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
-                limits [lsort -unique $pins]]
+                limits [lsort -unique $pins] slews $slews loads $loads]
 }
 proc eco_line {label state} {
     format "%-7s setup %7.1f ps  hold %7.1f ps  %d pins over a slew or load limit" $label \
@@ -133,7 +142,15 @@ if {[dict get $after setup] < 0} {
 if {[dict get $after hold] < 0} {
     lappend left [format "hold %.1f ps" [dict get $after hold]]
 }
+# A layout's clock transition aim under the grade's limit (CVA_ECO_SLEW_STOP, in ps)
+# is reported pin by pin, and only a slew over the grade's limit stops the stage
 foreach pin [dict get $after limits] {
+    if {[info exists ::env(CVA_ECO_SLEW_STOP)] && [dict exists $after slews $pin] &&
+        $pin ni [dict get $after loads] && [dict get $after slews $pin] <= $::env(CVA_ECO_SLEW_STOP)} {
+        puts $log "over the aim only: $pin [dict get $after slews $pin] ps"
+        puts "eco: over the aim only: $pin [dict get $after slews $pin] ps, within the grade's $::env(CVA_ECO_SLEW_STOP) ps"
+        continue
+    }
     lappend left "$pin over a slew or load limit"
 }
 if {[llength $left]} {

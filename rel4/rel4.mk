@@ -1,10 +1,10 @@
 # Release 4.0: the 32-lane derivative of release 2.0.1, a new base layout in an
 # outline of its own
 
-# The derivative's copy: release 1.1's and 2.0.1's patches, as the second copy has
-# them, then the derivative's own in rel4/patches/, LANES = 32 first
+# The derivative's copy: the patches of release 2.0.3's repaired copy, then the
+# derivative's own in rel4/patches/, LANES = 32 first
 REL4_SRC ?= build/rel4/src
-REL4_PATCHES = $(REL201_PATCHES) $(sort $(wildcard rel4/patches/*.patch))
+REL4_PATCHES = $(REL203_PATCHES) $(sort $(wildcard rel4/patches/*.patch))
 REL4_COPY = ECO_SRC=$(REL4_SRC) ECO_PATCHES="$(REL4_PATCHES)"
 REL4_RTL_FILES = $(addprefix $(REL4_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REL4_SRC)/design.json 2>/dev/null))
 
@@ -25,13 +25,15 @@ endif
 REL4_SIGNOFF = signoff run signoff/cva32.toml
 
 # The flow's own stages on the derivative's copy, with its settings and the
-# mission's constraints, to which the layout adds its clock transition aim
+# mission's constraints, to which the layout adds its clock transition aim from
+# the tree on
 REL4_DIR ?= build/rel4/flow
 REL4_RESULTS = $(REL4_DIR)/results/asap7/cva/base
 REL4_REPORTS = $(REL4_DIR)/reports/asap7/cva/base
 REL4 = FLOW_DIR=$(REL4_DIR) LAYOUT_CONFIG=rel4/config.mk LAYOUT_SETTINGS="rel4/config.mk flow/outline.tcl rel4/constraints/cva_flow.sdc" \
     LAYOUT_INPUTS="flow/global_place_spares.tcl flow/spares.tcl" \
-    LAYOUT_STAGE_INPUTS="rel4/tree.mk flow/grade_cts_done.tcl flow/grade_route_done.tcl flow/hold_branches.tcl" RTL_FILES="$(REL4_RTL_FILES)"
+    LAYOUT_STAGE_INPUTS="rel4/tree.mk rel4/cts_start.tcl rel4/stage_setup.tcl rel4/constraints/cva_clock_aim.tcl flow/grade_cts_done.tcl \
+    flow/grade_route_done.tcl flow/hold_branches.tcl" RTL_FILES="$(REL4_RTL_FILES)"
 
 .PHONY: rel4-synth rel4-floorplan rel4-place rel4-cts rel4-route rel4-eco rel4-gds rel4-clock-report rel4-ci-flow
 rel4-synth rel4-floorplan rel4-place rel4-cts rel4-route rel4-eco rel4-gds rel4-clock-report rel4-ci-flow: rel4-%: $(REL4_SRC)/.applied
@@ -85,7 +87,7 @@ REL4_OWN = $(REL4) CHECKS_DIR=$(REL4_CHECKS_DIR) XCHECK_DIR=$(REL4_CHECKS_DIR)/x
     OWN_CHECKS_EXTRA="check-spare-cells check-stop-tready check-spef check-scan-enable" HANDOFF_DIR=$(REL4_HANDOFF_DIR) \
     SPEF_REFERENCE_DIR=$(REL4_SIGNOFF_DIR) REL2_SETTINGS=rel4/config.mk \
     REL2_HANDOFF_DIR=$(REL4_HANDOFF_DIR) REL2_CHECKS_DIR=$(REL4_CHECKS_DIR) REL2_SPARE_DEF=$(REL4_RESULTS)/6_final.def \
-    REL2_REPORTS=$(REL4_REPORTS) STOP_TREADY_SRC=$(REL4_SRC) STOP_TREADY_DIR=$(REL4_CHECKS_DIR)/stop-tready \
+    REL2_REPORTS=$(REL4_REPORTS) STOP_TREADY_SRC=$(REL4_SRC) STOP_TREADY_RULE=2.0.3 STOP_TREADY_DIR=$(REL4_CHECKS_DIR)/stop-tready \
     SCAN_ENABLE_RELEASE=rel4 SCAN_ENABLE_SPEF=$(REL4_SCAN_ENABLE_SPEF)
 
 rel4-own-checks: rel4-handoff

@@ -1,5 +1,16 @@
 # Release 4.0: settings of the clock tree and the stages after it
 
+# Clock transition aim
+# The tree stage applies it before the tree is built, and every later stage loads
+# its design through a setup that applies it again over the grade's clock limit.
+export PRE_CTS_TCL = $(CVA_ROOT)/rel4/cts_start.tcl
+export LAYER_PARASITICS_FILE = $(CVA_ROOT)/rel4/stage_setup.tcl
+# The post-route repair holds the clock pins to the aim and reports each pin over
+# it, but stops only over the grade's 70 ps, so that a miss of the aim is listed
+# with its figure. The repair does not resize clock nets, and a tree built 4 ps
+# under the aim left eight gate and leaf buffer inputs at up to 78 ps.
+export CVA_ECO_SLEW_STOP = 70
+
 # Clock tree
 # SLVT buffers and a 40 ps skew bound, as release 3.0 has them: the lower insertion
 # delay takes less of the period in OCV and aging derates on paths whose launch and

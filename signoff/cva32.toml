@@ -69,22 +69,14 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "the registers are 32-bit words and the byte lanes come from axil_wstrb, so address bits 1:0 select nothing"
 
-# Each reset port is synchronized on its own clock.
+# Each reset port is synchronized on its own clock. Beyond the first stages the raw
+# resets only hold the port handshake outputs low, through gates that drive the ports.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 to = ["u_core_reset_sync.stage1_n", "u_cfg_reset_sync.stage1_n"]
 modes = ["func"]
 reason = "each reset port is asserted and released through two flops on its own clock"
-
-# The raw resets also force the port handshakes low at once, and the logic behind
-# each port takes the forced handshake, so that no transfer is taken that the other
-# end did not see.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "the forced handshakes reach only flops that the synchronized reset clears two cycles later, or data flops that are loaded again before use; a transfer in the cycle where the reset asserts may or may not be taken, and the interface document says so"
 
 # Scan ports in shift mode: a tester interface on each chain's shift clock, at the
 # budget of the integration notes (Test)
@@ -94,26 +86,29 @@ modes = ["shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
-# Hand-made mutants of release 2.0.1's new logic, each a change of its RTL patch
-# that the bench must catch: the stream not gated early, the AXI write winning over
-# the clear, a stop only while FRAME_ERR is 0, and a clear only on a CTRL write. Each
-# build remakes the derivative's copy, which applies that patch.
+# Hand-made mutants of release 2.0.1's new logic as the repair leaves it, each a
+# change of the RTL patch of release 2.0.1 or 2.0.3 that the bench must catch: the
+# stream not gated early, the AXI write winning over the clear, a stop only while
+# FRAME_ERR is 0, and a clear only on a CTRL write. Release 3.0's mutants do not
+# build on the repaired copy, whose patch rewrites their lines or drops the write
+# enable that they use, so these stand in tests/faults/2.0.3/. Each build
+# remakes the derivative's copy, which applies the changed patch.
 [[fault]]
-patch = "tests/faults/stop_not_gated.patch"
+patch = "tests/faults/2.0.3/stop_not_gated.patch"
 build = "make rel4-src"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/write_wins_clear.patch"
+patch = "tests/faults/2.0.3/write_wins_clear.patch"
 build = "make rel4-src"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/stop_without_frame_err.patch"
+patch = "tests/faults/2.0.3/stop_without_frame_err.patch"
 build = "make rel4-src"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clear_on_write_only.patch"
+patch = "tests/faults/2.0.3/clear_on_write_only.patch"
 build = "make rel4-src"
 fails = "bench"
