@@ -21,7 +21,9 @@ release 2.0.2, before it was filed, added the cases 58 to 64, and the rows from
 of the sessions outside the flow's stages. A review of the request for
 release 4.0, the 32-lane derivative, before it was filed, added the cases 70
 to 77, and a review of the plan's section on the derivative, before its first
-floorplan run, the cases 78 to 88.
+floorplan run, the cases 78 to 88. The rows from 89 on give the faults that
+releases 2.0.3 and 3.0.1 mend in release 2.0.1's function, which the derivative
+takes too, found by tests at the ports and a reading of the derivative's flow.
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +149,9 @@ floorplan run, the cases 78 to 88.
      - A ``cfg_rst_n`` pulse between the write handshakes and ``BVALID``
        leaves the outcome of the write undefined.
      - minor
-     - The AXI4-Lite master shares ``cfg_rst_n``, and a write without its
-       response has no effect.
-     - ``test=cfg_reset``
+     - The AXI4-Lite master shares ``cfg_rst_n``. A write without its
+       response acts whole and lasts until the registers reset (row 93).
+     - ``test=cfg_reset``, ``test=resets``
    * - 17
      - With ``scan_en`` held at 1 by case analysis in the flow, shift paths
        get no hold repair.
@@ -937,3 +939,56 @@ floorplan run, the cases 78 to 88.
      - Wording corrected in the plan; the 1 um gaps between stacked macros hold
        no rows, since the macro halo cuts them.
      - none needed
+   * - 89
+     - ``STATUS.IDLE`` reads 0 while the rest of a broken block is dropped with
+       no tile in flight, so a calibration write is refused and the recovery
+       after a stop can wait for ever on a source that stopped inside the block.
+     - serious
+     - The drop no longer holds ``IDLE`` at 0; the breaking beat still does
+       while it is checked.
+     - ``test=idle_drop``
+   * - 90
+     - ``CTRL.ENABLE`` reaches the block checker's registered ready one
+       ``core_clk`` cycle late: an anchor block is taken the cycle after a
+       write of 0 or after ``cfg_rst_n`` resets the registers, and refused the
+       cycle after a write of 1.
+     - serious
+     - The register file gives ``ENABLE`` as it will stand after its next
+       edge and marks its edges, so the ready follows ``ENABLE`` as the
+       configuration copy sees it.
+     - ``test=enable_clear``, ``test=enable_set``, ``test=enable_reset``,
+       ``check-stop-tready``
+   * - 91
+     - A ``CALIB_HI`` write with some strobes low commits the bytes of the last
+       ``CALIB_HI`` write to any row.
+     - serious
+     - A calibration write with any strobe low is refused with SLVERR and
+       ``CALIB_ERR``, since the table cannot be read on this side.
+     - ``test=calib_strobe``, ``test=level``
+   * - 92
+     - The score write assertion fires after a legal ``core_rst_n`` in a score
+       pass.
+     - minor
+     - It checks only key reads made after the synchronized reset released,
+       and still fires on a missing score write.
+     - ``test=score_reset``, ``rel203-score-assertion-bad``
+   * - 93
+     - The raw ``cfg_rst_n`` gates the register write enable, so an assertion
+       shortly before a write lands can tear a register, and the raw
+       ``core_rst_n`` gates the core ports' accept terms. Synthesis also
+       merged the test mode bypass of each reset synchronizer into a gate
+       with a redundant term that the raw reset drives.
+     - serious
+     - The raw resets drive only the handshake outputs and the
+       synchronizers' first stages. The logic behind each port takes
+       transfers on its own registered ready and valid, and the bypass passes
+       ``test_mode`` in a kept net of its own.
+     - sign-off's crossing check, ``test=resets``
+   * - 94
+     - The derivative's 60 ps clock transition aim acts only in the tree
+       stage's repair, since the stage setup sets 70 ps again after every
+       load.
+     - minor
+     - The derivative's stage setup applies the aim again once a clock is
+       propagated, in every stage from the tree on.
+     - the post-route repair's slew check on the derivative

@@ -124,7 +124,7 @@ divided by two outside the block, with rising edges aligned.
      - both
      -
      - cfg
-     - AXI4-Lite slave, 12-bit address, 32-bit data, ``wstrb`` honoured, no ``prot`` signals
+     - AXI4-Lite slave, 12-bit address, 32-bit data, ``wstrb`` honoured outside the calibration window, no ``prot`` signals
    * - ``scan_en``
      - in
      - 1
@@ -192,7 +192,8 @@ On a violation the checker sets ``STATUS.FRAME_ERR`` and drops beats up to and
 including the next beat with ``qry_tlast`` = 1. A beat with ``qry_tlast`` = 1
 that arrives early is the last dropped beat. After the drop it expects an anchor
 block. A dropped block produces nothing. A tile whose anchor block is dropped never
-runs and issues no tap request. If a dropped query block belongs to a tile
+runs and issues no tap request, and it is no longer in flight from the beat
+that breaks the block. If a dropped query block belongs to a tile
 that has started, the tile is aborted. The heads whose query blocks were
 complete produce their results, and the head of the dropped block and all later
 heads of that tile produce none. Tap requests already accepted for an aborted
@@ -232,7 +233,9 @@ moment the engine takes its own copy of the configuration registers
 (``HEADS``, ``CAMERAS``, ``SCALE``, ``HEAD_STRIDE`` and the four ``LEVEL``
 registers), and the whole tile is processed with that copy, however the
 registers change later. ``CTRL.ENABLE`` is sampled at the same moment, so
-clearing it lets the tiles in flight finish and stops the next one.
+clearing it lets the tiles in flight finish and stops the next one. A ``CTRL``
+write that takes effect at a ``cfg_clk`` edge decides the first anchor beat
+offered at the next ``core_clk`` edge.
 
 Heads are processed in stream order. For every head the engine projects the 64
 anchors, requests the feature taps of the 256 samples, forms 4,096 scores and
@@ -286,7 +289,8 @@ Registers are 32 bits wide on the AXI4-Lite port. The port takes one write and
 one read at a time, and raises each response at the ``cfg_clk`` edge after the
 one that takes the last of its address and data. Address bits 1:0 are
 ignored, so an access addresses the whole word that holds it. Reads of unused
-bits return 0. Writes honour ``axil_wstrb``. Writes to read-only registers are ignored and
+bits return 0. Writes honour ``axil_wstrb``, except in the calibration window.
+Writes to read-only registers are ignored and
 return OKAY. Accesses to addresses not listed return SLVERR, and reads of them
 return 0.
 
@@ -357,7 +361,8 @@ return 0.
 ``IDLE`` is 1 when no tile is in flight, that is, when every started tile has
 emitted its last result beat or was aborted and no tap request is outstanding.
 An aborted tile is in flight until its complete heads have emitted their
-results and its accepted requests have delivered their last beats. A
+results and its accepted requests have delivered their last beats. ``IDLE``
+can also read 0 for up to 32 ``core_clk`` cycles after the breaking beat. A
 read returns ``IDLE`` as it stood one or two ``core_clk`` cycles before the
 edge that raises ``axil_rvalid``, and a calibration write is judged on
 ``IDLE`` as it stood then. ``IDLE`` is also 1 while the engine is in reset.
@@ -399,9 +404,11 @@ The table holds the camera matrices and the feature-level base addresses, one
 
 A write to ``CALIB_LO`` of any row stores the word in a staging register. A
 write to ``CALIB_HI`` of row *r* writes row *r* with the high word and the
-staged low word. Writes to the window are accepted only while ``CTRL.ENABLE``
-is 0 and ``STATUS.IDLE`` is 1. At any other time the write returns SLVERR,
-sets ``CALIB_ERR`` and changes nothing, the staging register included. The
+staged low word. Writes to the window are accepted only with all four strobes
+set, while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. Any other write to
+the window returns SLVERR, sets ``CALIB_ERR`` and changes nothing, the staging
+register included. The table cannot be read on this side, so a row is always
+written whole. The
 window is write-only, and reads return 0 with SLVERR. The table is not cleared by
 either reset.
 
@@ -454,9 +461,8 @@ Where requests meet
        0 to byte 1 alone is refused (width 0). A write with every strobe low is
        taken with OKAY and changes nothing.
    * - Refused ``LEVEL`` write and ``cfg_rst_n``
-     - Like any write, a refused write whose ``axil_bvalid`` has not risen when
-       the reset asserts has no effect, so it does not set ``LEVEL_ERR``. The
-       reset clears ``LEVEL_ERR``.
+     - The reset clears ``LEVEL_ERR``, also where a refused write sets it at
+       one of the two edges before the registers reset.
    * - ``CTRL.ENABLE`` cleared during a tile
      - The tile and any tile already started finish. No new anchor block is
        accepted until ``ENABLE`` is 1 again.
@@ -502,11 +508,14 @@ The two resets are independent. Each is asserted asynchronously at its port,
 which drives that domain's handshake outputs low at once. These are
 ``qry_tready``, ``tap_valid``, ``feat_credit`` and ``res_tvalid`` for the core,
 and ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
-``axil_rvalid`` for cfg. The rest of each domain is reset synchronously
-through its own two-stage synchronizer, which both asserts and releases the
-reset, so the domain's registers change on one clock edge. No port accepts a transfer while the logic
-behind it is in reset. A transfer whose handshake falls on the clock edge where a
-reset asserts may or may not be taken, because the assertion is asynchronous.
+``axil_rvalid`` for cfg. Beyond those outputs the raw reset reaches only the
+first stage of the domain's two-stage synchronizer, which both asserts and
+releases the reset, so the domain's registers reset together at the third
+rising edge of its clock after the assertion. Until that edge the logic behind
+each port runs on, and a transfer offered then is taken there even though the
+port shows its handshake low. The AXI4-Lite master and the NoC bridge must
+therefore drop their valid outputs when the reset asserts, as the AXI rules
+require. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -527,9 +536,13 @@ reset asserts may or may not be taken, because the assertion is asynchronous.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Returns the registers to their reset values (``ENABLE`` to 0). A write
-       takes effect in the cycle where its response is raised (``axil_bvalid``
-       rises), so a write whose ``axil_bvalid`` has not risen when the reset
-       asserts has no effect. The calibration staging register is not reset, so
+       takes effect at the edge that raises its ``axil_bvalid``. A write whose
+       address and data were taken before the reset asserts can still take
+       effect at the first or second edge after the assertion, with its
+       response held low. Its register change lasts until the registers reset,
+       and a calibration row that it writes stays in the table. No anchor block
+       is taken after the registers reset until you write ``ENABLE`` = 1. The
+       calibration staging register is not reset, so
        after this reset you must write a row's low word before its high word. A
        frame error whose block ends while the reset is in progress is not
        recorded in ``FRAME_ERR``.
