@@ -21,10 +21,10 @@ ci-rel4-flow:
 
 # Release 1.0.1's testbench and the locked limits. Coverage and mutants run on the
 # design under work, the 32-lane derivative's configuration, in ci-rel4-function,
-# whose bench holds the runs of releases 1.1 and 2.0.1 too, at 32 lanes. CI no
-# longer runs release 3.0's configuration and flow, release 2.0.1's configuration
-# or release 2.0's flow (ci-rel3-function, ci-rel3, ci-rel201 and ci-rel2 stay as
-# targets).
+# whose bench holds the runs of releases 1.1, 2.0.1 and 2.0.3 too, at 32 lanes, on
+# the repaired function. CI no longer runs release 3.0's configuration and flow,
+# release 2.0.1's configuration or release 2.0's flow (ci-rel3-function, ci-rel3,
+# ci-rel201 and ci-rel2 stay as targets).
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --only lock,design,bench --out $(CI_DIR)/function

@@ -169,3 +169,15 @@ rel301-signoff: release-checksums-3.0 rel301-handoff $(REL301_DESIGN)
 	$(REL301_SIGNOFF) || status=1; \
 	$(call run_targets,rel301-signoff,rel301-clock-report rel301-own-checks rel301-check-views rel301-bench-final); \
 	exit $$status
+
+# Pictures of the routed layouts
+.PHONY: rel203-pictures rel301-pictures
+rel203-pictures: rel203-gds flow/picture.tcl
+	@mkdir -p runs/pictures
+	CVA_DEF=$(abspath $(REL203_RESULTS)/6_final.def) CVA_IMAGE=$(abspath runs/pictures/cva_rel203_routed.png) CVA_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(REL203_DIR)/logs/picture_routed.log 2>&1
+
+rel301-pictures: rel301-gds flow/picture.tcl
+	@mkdir -p runs/pictures
+	CVA_DEF=$(abspath $(REL301_RESULTS)/6_final.def) CVA_IMAGE=$(abspath runs/pictures/cva_rel301_routed.png) CVA_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(REL301_DIR)/logs/picture_routed.log 2>&1

@@ -19,19 +19,19 @@ cva,wire_length_um,487870
 cva32,bench_cycles,82343
 cva32,bench_head_cycles,20486
 cva32,bench_lanes,32
-cva32,cell_area_um2,12344.9
+cva32,cell_area_um2,12282.2
 cva32,core_area_um2,49723.6
 cva32,die_area_um2,51790.5
-cva32,excepted_endpoints,6100
+cva32,excepted_endpoints,3278
 cva32,exceptions,17
-cva32,hold_slack_ns,0.008397
+cva32,hold_slack_ns,0.005769
 cva32,max_delays_ns,13.75
 cva32,period_ns,1.25
-cva32,power_mw,104.926
-cva32,setup_slack_ns,0.071224
-cva32,synth_cells,62393
-cva32,timed_endpoints,58038
-cva32,wire_length_um,553156
+cva32,power_mw,104.923
+cva32,setup_slack_ns,0.064202
+cva32,synth_cells,62301
+cva32,timed_endpoints,57918
+cva32,wire_length_um,546211
 cva_eco,bench_cycles,147863
 cva_eco,bench_head_cycles,36870
 cva_eco,bench_lanes,16
@@ -100,3 +100,20 @@ cva_rel3,setup_slack_ns,0.021809
 cva_rel3,synth_cells,54960
 cva_rel3,timed_endpoints,51346
 cva_rel3,wire_length_um,496386
+cva_rel301,bench_cycles,147863
+cva_rel301,bench_head_cycles,36870
+cva_rel301,bench_lanes,16
+cva_rel301,cell_area_um2,10594.3
+cva_rel301,core_area_um2,46773.1
+cva_rel301,die_area_um2,48776.5
+cva_rel301,excepted_endpoints,3278
+cva_rel301,exceptions,17
+cva_rel301,head_cycles_at_32_lanes,20486
+cva_rel301,hold_slack_ns,0.006881
+cva_rel301,max_delays_ns,13.333
+cva_rel301,period_ns,1.111
+cva_rel301,power_mw,106.404
+cva_rel301,setup_slack_ns,0.053247
+cva_rel301,synth_cells,54925
+cva_rel301,timed_endpoints,51226
+cva_rel301,wire_length_um,502981
