@@ -44,14 +44,14 @@ ci-early: $(DONE)/place
 # (rel203/rel203.mk). The sign-offs of releases 2.0 and 2.0.1 stay as rel2-signoff
 # and rel201-signoff. Last, the scan enable check on the final layouts of releases
 # 2.0.2, 3.0, 2.0.3 and 3.0.1 (scan_enable.mk and rel203/rel203.mk), and the
-# 32-lane derivative's own function checks of its mutant survivors
-# (rel4/survivors.mk). The derivative's first pass is signed off by rel4-signoff,
-# outside this target.
+# 32-lane derivative on the repaired function: sign-off, clock report, own checks,
+# views, the bench on the final netlist and the checks of its mutant survivors
+# (rel4/rel4.mk, rel4-signoff).
 .PHONY: signoff signoff-1.x
 signoff: release-checksums-3.0
 	@status=0; \
 	$(call run_targets,signoff,rel202-signoff rel3-signoff rel203-signoff rel301-signoff rel202-check-scan-enable \
-	    rel3-check-scan-enable rel203-check-scan-enable rel301-check-scan-enable rel4-survivors); \
+	    rel3-check-scan-enable rel203-check-scan-enable rel301-check-scan-enable rel4-signoff); \
 	exit $$status
 
 # Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,
