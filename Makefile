@@ -225,3 +225,4 @@ include handoff.mk
 # releases 2.0.3 and 3.0.1: release 2.0.1's function repaired, at 800 MHz and 900 MHz
 -include rel203/rel203.mk
 -include rel203/bench.mk
+-include rel203/survivors.mk

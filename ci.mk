@@ -43,15 +43,16 @@ ci-early: $(DONE)/place
 # then releases 2.0.3 and 3.0.1, the repaired function, in the same way
 # (rel203/rel203.mk). The sign-offs of releases 2.0 and 2.0.1 stay as rel2-signoff
 # and rel201-signoff. Last, the scan enable check on the final layouts of releases
-# 2.0.2, 3.0, 2.0.3 and 3.0.1 (scan_enable.mk and rel203/rel203.mk), and the
-# 32-lane derivative on the repaired function: sign-off, clock report, own checks,
+# 2.0.2, 3.0, 2.0.3 and 3.0.1 (scan_enable.mk and rel203/rel203.mk), the check
+# that covers the repaired function's new mutant survivor at 16 and 32 lanes
+# (rel203/survivors.mk), and the 32-lane derivative on the repaired function: sign-off, clock report, own checks,
 # views, the bench on the final netlist and the checks of its mutant survivors
 # (rel4/rel4.mk, rel4-signoff).
 .PHONY: signoff signoff-1.x
 signoff: release-checksums-3.0
 	@status=0; \
 	$(call run_targets,signoff,rel202-signoff rel3-signoff rel203-signoff rel301-signoff rel202-check-scan-enable \
-	    rel3-check-scan-enable rel203-check-scan-enable rel301-check-scan-enable rel4-signoff); \
+	    rel3-check-scan-enable rel203-check-scan-enable rel301-check-scan-enable rel203-survivors rel4-signoff); \
 	exit $$status
 
 # Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,
