@@ -589,3 +589,27 @@ This first part brings the derivative to a first full pass at 800 MHz. Its
 views, parasitics and stand-alone constraints are written and judged in the
 second part, with its closure and release, so no view of release 4.0 is handed
 off yet.
+
+Releases 2.0.3 and 3.0.1
+------------------------
+
+Releases 2.0.3 (800 MHz) and 3.0.1 (900 MHz) replace releases 2.0.2 and 3.0 in
+the same slot. Their ports, pin shapes, pin order and outline are release
+2.0.1's, and their abstract equals release 2.0's. The layouts are new, so
+balance the SoC's tree against their own views (``make rel203-handoff`` and
+``make rel301-handoff``), and the derivative takes the same repairs.
+
+Four changes reach software and the SoC (Oropendola-CVA interface):
+
+* A calibration write must set all four strobes. Any other write to the window
+  answers SLVERR and sets ``CALIB_ERR``, so write each calibration word whole.
+* ``STATUS.IDLE`` reads 1 while a broken block is still being dropped, so the
+  recovery after a stop (section "Release 2.0.1") no longer waits for the
+  source to finish the block.
+* A ``CTRL`` write decides the first anchor beat offered at the next
+  ``core_clk`` edge, and no anchor block is taken after ``cfg_rst_n`` until
+  ``ENABLE`` is written again.
+* The raw reset ports drive only the handshake outputs and the synchronizers.
+  The logic behind each port runs on until the registers reset at the third
+  rising edge of its clock, so the AXI4-Lite master and the NoC bridge must drop
+  their valid outputs when their reset asserts, as the AXI rules require.

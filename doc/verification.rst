@@ -462,9 +462,12 @@ The derivative's own checks (``make rel4-own-checks``) are release 3.0's on its
 results folder and its copy's RTL, with the scan enable check in place of the
 abstract check, since the derivative's abstract is new. The floorplan check
 reads its channel count and bank order from the derivative's layout settings.
-Sign-off's mutant draw on the derivative leaves three survivors, and the
-document "Release 4.0 tests" gives what covers each (``make rel4-survivors`` and
-its failing runs, ``make rel4-survivors-bad``).
+Sign-off's mutant draw on the derivative leaves four survivors, and the
+documents "Release 4.0 tests" and "Release 2.0.3 mutant survivors" give what
+covers each (``make rel4-survivors``, ``make rel203-survivors`` and their
+failing runs, ``make rel4-survivors-bad`` and ``make rel203-survivors-bad``).
+The draw on release 3.0.1 leaves release 3.0's survivors, numbered one higher
+(13, 30, 97 and 98), and the new survivor 8, which the same check covers.
 
 
 Results
