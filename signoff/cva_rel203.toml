@@ -85,3 +85,30 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
+
+# Hand-made mutants of release 2.0.1's new logic as the repair leaves it, each a
+# change of the RTL patch of release 2.0.1 or 2.0.3 that the bench must catch: the
+# stream not gated early, the AXI write winning over the clear, a stop only while
+# FRAME_ERR is 0, and a clear only on a CTRL write. Release 3.0's mutants do not
+# build on the repaired copy, whose patch rewrites their lines or drops the write
+# enable that they use, so these stand in tests/faults/2.0.3/. Each build
+# remakes the third copy, which applies the changed patch.
+[[fault]]
+patch = "tests/faults/2.0.3/stop_not_gated.patch"
+build = "make rel203-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/2.0.3/write_wins_clear.patch"
+build = "make rel203-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/2.0.3/stop_without_frame_err.patch"
+build = "make rel203-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/2.0.3/clear_on_write_only.patch"
+build = "make rel203-src"
+fails = "bench"
