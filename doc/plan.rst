@@ -409,7 +409,20 @@ Only control and handshake state is reset. The reset is synchronous, from each
 domain's two-stage synchronizer, which both asserts and releases it, so that
 all flops of a domain change on one edge and the kit's scan flops (which have
 no asynchronous reset) can replace every flop. The raw reset ports force the
-handshake outputs low at once. In ``test_mode`` the synchronizers are bypassed.
+handshake outputs low at once and reach no other logic than each synchronizer's
+first stage: the logic behind a port takes transfers on its own registered
+ready and valid. In ``test_mode`` the synchronizers are bypassed. The bypass
+passes the raw reset through ``test_mode`` in a net that synthesis keeps, so
+that no gate merged with it lets the raw reset reach the domain while
+``test_mode`` is 0 (releases 2.0.3 and 3.0.1).
+
+The block checker's ready is a register, so it is loaded one edge before the
+beat that it admits is taken, while the configuration, ``ENABLE`` among it, is
+copied at that edge. The register file therefore gives ``ENABLE`` as it will
+stand after its next edge, and a flop that toggles on every ``cfg_clk`` edge.
+The stream input compares that flop with a copy taken one ``core_clk`` edge
+later, which tells whether the next ``core_clk`` edge is a ``cfg_clk`` edge,
+and loads the ready from the value of ``ENABLE`` that the copy will see.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 by case analysis. The flow's own SDC leaves ``scan_en`` free

@@ -284,6 +284,33 @@ every run with no violation.
      - 350 tracks on 344 edges
      - 0
      - worst clock pin 59.8 ps; 6 trunk segments away from pins
+   * - release 2.0.3, the repaired function with release 3.0's tree settings, trunk pins 12 um apart (commit 58dd682)
+     - 16
+     - sign-off, ``--record`` (29 checks), then its faults alone
+     - +68.7
+     - 0
+     - +6.6
+     - 247 tracks on 236 edges
+     - 0 deck
+     - 10,560 um2 in 46,773 um2, 100.13 mW
+   * - release 3.0.1, the repaired function at 1.111 ns, release 3.0's settings (commit 69fdb17)
+     - 16
+     - sign-off, ``--record`` (30 checks)
+     - +53.2
+     - 0
+     - +6.9
+     - 226 tracks on 220 edges
+     - 0 deck
+     - 10,594 um2 in 46,773 um2, 106.40 mW
+   * - release 4.0 on the repaired function, 60 ps clock aim from the tree on (commit 49817d4)
+     - 32
+     - sign-off, ``--record`` (30 checks)
+     - +64.2
+     - 0
+     - +5.8
+     - 340 tracks on 330 edges
+     - 0 deck
+     - 12,282 um2 in 49,724 um2, 104.92 mW; two trunk segments away from pins
 
 Records
 -------
@@ -307,3 +334,4 @@ Records
 * Release 3.0
 * Release 2.0.2
 * Release 4.0, first part
+* Releases 2.0.3 and 3.0.1, the repair
