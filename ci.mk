@@ -34,25 +34,23 @@ ci-early: $(DONE)/place
 	@mkdir -p $(CI_DIR)
 	$(CI_SIGNOFF) --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
-# Full sign-off, outside CI: the checksum run of releases 1.0.1 to 3.0; release
-# 2.0.2's re-issue of release 2.0.1's views, with release 2.0.1's sign-off run into
-# its own folder, the parasitics check against it and its failing runs, the views
-# against flat timing and the stand-alone constraints (rel201/rel202.mk); then
-# release 3.0: the command on its configuration, the clock report, the own checks,
-# the views against flat timing and the bench on the final netlist (rel3/rel3.mk);
-# then releases 2.0.3 and 3.0.1, the repaired function, in the same way
-# (rel203/rel203.mk). The sign-offs of releases 2.0 and 2.0.1 stay as rel2-signoff
-# and rel201-signoff. Last, the scan enable check on the final layouts of releases
-# 2.0.2, 3.0, 2.0.3 and 3.0.1 (scan_enable.mk and rel203/rel203.mk), the check
-# that covers the repaired function's new mutant survivor at 16 and 32 lanes
-# (rel203/survivors.mk), and the 32-lane derivative on the repaired function: sign-off, clock report, own checks,
-# views, the bench on the final netlist and the checks of its mutant survivors
-# (rel4/rel4.mk, rel4-signoff).
+# Full sign-off, outside CI, of the releases that ship: release 2.0's layout
+# rebuilt to its checksum as the reference of their frozen ports, pins and pin
+# order and of their abstract; releases 2.0.3 and 3.0.1, the repaired function, each
+# with sign-off's run, the clock report, the own checks, the views against flat
+# timing and the bench on the final netlist, and the scan enable check
+# (rel203/rel203.mk); the check that covers the repaired function's new mutant
+# survivor at 16 and 32 lanes (rel203/survivors.mk); and the 32-lane derivative on
+# the repaired function in the same way, with the checks of its own survivors
+# (rel4/rel4.mk, rel4-signoff). The releases that these replace, with the ECO
+# scripts of releases 1.1 and 2.0.1, stay as targets outside it:
+# release-checksums-3.0, rel202-signoff, rel3-signoff and the scan enable checks
+# of releases 2.0.2 and 3.0, which make signoff ran up to commit fdbd0a3.
 .PHONY: signoff signoff-1.x
-signoff: release-checksums-3.0
+signoff: release-reference-2.0
 	@status=0; \
-	$(call run_targets,signoff,rel202-signoff rel3-signoff rel203-signoff rel301-signoff rel202-check-scan-enable \
-	    rel3-check-scan-enable rel203-check-scan-enable rel301-check-scan-enable rel203-survivors rel4-signoff); \
+	$(call run_targets,signoff,rel203-signoff rel301-signoff rel203-check-scan-enable rel301-check-scan-enable \
+	    rel203-survivors rel4-signoff); \
 	exit $$status
 
 # Releases 1.0.1 and 1.1 signed off again, as before release 2.0: the layout to GDS,

@@ -151,20 +151,26 @@ rel203-check-scan-enable rel203-check-scan-enable-bad: rel203-%:
 rel301-check-scan-enable rel301-check-scan-enable-bad: rel301-%:
 	@$(MAKE) --no-print-directory $* $(REL301_SCAN_ENABLE)
 
+# Release 2.0's final DEF against its recorded checksum. The repaired releases and
+# the derivative hold their ports and pin order to it, and their abstract to its
+# LEF: release 2.0.1's metal-only ECO kept both, so its scripts are not needed here.
+.PHONY: release-reference-2.0
+release-reference-2.0: rel2-gds
+	$(call release_checksum,2.0,$(REL2_RESULTS)/6_final.def,$(RELEASE_2_0_DEF_MD5))
+
 # Sign-off
-# Each runs the checksum run of the releases before it, sign-off's run of its
-# configuration, the clock report, the own checks, the views against flat timing
-# and the bench on the final netlist. Every verdict is printed before the target
-# fails. Both hold their ports, pins, pin order and outline against release
-# 2.0.1's final DEF.
+# Each runs sign-off's run of its configuration, the clock report, the own checks,
+# the views against flat timing and the bench on the final netlist. Every verdict
+# is printed before the target fails. Both hold their ports, pins, pin order and
+# outline against release 2.0's final DEF.
 .PHONY: rel203-signoff rel301-signoff
-rel203-signoff: release-checksums-2.0.1 rel203-handoff
+rel203-signoff: release-reference-2.0 rel203-handoff
 	@status=0; \
 	$(REL203_SIGNOFF) || status=1; \
 	$(call run_targets,rel203-signoff,rel203-clock-report rel203-own-checks rel203-check-views rel203-bench-final); \
 	exit $$status
 
-rel301-signoff: release-checksums-3.0 rel301-handoff $(REL301_DESIGN)
+rel301-signoff: release-reference-2.0 rel301-handoff $(REL301_DESIGN)
 	@status=0; \
 	$(REL301_SIGNOFF) || status=1; \
 	$(call run_targets,rel301-signoff,rel301-clock-report rel301-own-checks rel301-check-views rel301-bench-final); \

@@ -109,8 +109,8 @@ rel4-bench-final: rel4-gds
 # Sign-off's run on the derivative's configuration, then the clock report, the own
 # checks, the views against flat timing and the bench on the final netlist. Every
 # verdict is printed before the target fails. The frozen ports and pin order are
-# held against release 2.0.1's final DEF, which is rebuilt to its checksum first.
-rel4-signoff-run: release-checksums-2.0.1 rel4-gds
+# held against release 2.0's final DEF, which is rebuilt to its checksum first.
+rel4-signoff-run: release-reference-2.0 rel4-gds
 	@mkdir -p $(dir $(REL4_SIGNOFF_DIR))
 	$(REL4_SIGNOFF) --out $(REL4_SIGNOFF_DIR)
 

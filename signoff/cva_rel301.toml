@@ -14,7 +14,9 @@ related_clocks = [["core_clk", "cfg_clk"]]
 src = "build/rel203/src"
 grade = "build/rel301"
 layout = "build/rel301/flow/results/asap7/cva/base"
-release = "build/rel201/flow/results/asap7/cva/base"
+# Release 2.0.1 is a metal-only ECO of release 2.0, so release 2.0's final DEF
+# holds release 2.0.1's ports, pins, pin order and outline.
+release = "build/rel2/flow/results/asap7/cva/base"
 
 [files]
 synth = "$layout/1_synth.v"
