@@ -83,6 +83,23 @@ cva_rel201,setup_slack_ns,0.025603
 cva_rel201,synth_cells,54521
 cva_rel201,timed_endpoints,51346
 cva_rel201,wire_length_um,493045
+cva_rel203,bench_cycles,147863
+cva_rel203,bench_head_cycles,36870
+cva_rel203,bench_lanes,16
+cva_rel203,cell_area_um2,10560.2
+cva_rel203,core_area_um2,46773.1
+cva_rel203,die_area_um2,48776.5
+cva_rel203,excepted_endpoints,3278
+cva_rel203,exceptions,17
+cva_rel203,head_cycles_at_32_lanes,20486
+cva_rel203,hold_slack_ns,0.006552
+cva_rel203,max_delays_ns,13.75
+cva_rel203,period_ns,1.25
+cva_rel203,power_mw,100.128
+cva_rel203,setup_slack_ns,0.068741
+cva_rel203,synth_cells,54682
+cva_rel203,timed_endpoints,51226
+cva_rel203,wire_length_um,489694
 cva_rel3,bench_cycles,147863
 cva_rel3,bench_head_cycles,36870
 cva_rel3,bench_lanes,16
