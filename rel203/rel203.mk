@@ -24,18 +24,20 @@ endif
 
 # Each release takes the variable set of the release whose settings it keeps, with
 # its own folder and the third copy's sources. Make takes the last of two
-# assignments to one variable on its command line.
+# assignments to one variable on its command line. Both layouts were built and
+# signed off at four threads, and a layout repeats exactly only at its own count,
+# so the thread count is pinned.
 REL203_DIR ?= build/rel203/flow
 REL203_RESULTS = $(REL203_DIR)/results/asap7/cva/base
 REL203_REPORTS = $(REL203_DIR)/reports/asap7/cva/base
 REL203 = $(REL2) FLOW_DIR=$(REL203_DIR) LAYOUT_CONFIG=rel203/config.mk LAYOUT_SETTINGS="rel2/config.mk rel203/config.mk" \
     LAYOUT_STAGE_INPUTS="rel3/tree.mk flow/grade_cts_done.tcl flow/grade_route_done.tcl flow/hold_branches.tcl" \
-    RTL_FILES="$(REL203_RTL_FILES)"
+    RTL_FILES="$(REL203_RTL_FILES)" THREADS=4
 
 REL301_DIR ?= build/rel301/flow
 REL301_RESULTS = $(REL301_DIR)/results/asap7/cva/base
 REL301_REPORTS = $(REL301_DIR)/reports/asap7/cva/base
-REL301 = $(REL3) FLOW_DIR=$(REL301_DIR) RTL_FILES="$(REL203_RTL_FILES)"
+REL301 = $(REL3) FLOW_DIR=$(REL301_DIR) RTL_FILES="$(REL203_RTL_FILES)" THREADS=4
 
 # release 2.0.3: the mission's constraints with release 2.0's outline and spares and
 # release 3.0's tree settings

@@ -26,14 +26,15 @@ REL4_SIGNOFF = signoff run signoff/cva32.toml
 
 # The flow's own stages on the derivative's copy, with its settings and the
 # mission's constraints, to which the layout adds its clock transition aim from
-# the tree on
+# the tree on. The layout was built and signed off at four threads, and repeats
+# exactly only at that count, so the count is pinned.
 REL4_DIR ?= build/rel4/flow
 REL4_RESULTS = $(REL4_DIR)/results/asap7/cva/base
 REL4_REPORTS = $(REL4_DIR)/reports/asap7/cva/base
 REL4 = FLOW_DIR=$(REL4_DIR) LAYOUT_CONFIG=rel4/config.mk LAYOUT_SETTINGS="rel4/config.mk flow/outline.tcl rel4/constraints/cva_flow.sdc" \
     LAYOUT_INPUTS="flow/global_place_spares.tcl flow/spares.tcl" \
     LAYOUT_STAGE_INPUTS="rel4/tree.mk rel4/cts_start.tcl rel4/stage_setup.tcl rel4/constraints/cva_clock_aim.tcl flow/grade_cts_done.tcl \
-    flow/grade_route_done.tcl flow/hold_branches.tcl" RTL_FILES="$(REL4_RTL_FILES)"
+    flow/grade_route_done.tcl flow/hold_branches.tcl" RTL_FILES="$(REL4_RTL_FILES)" THREADS=4
 
 .PHONY: rel4-synth rel4-floorplan rel4-place rel4-cts rel4-route rel4-eco rel4-gds rel4-clock-report rel4-ci-flow
 rel4-synth rel4-floorplan rel4-place rel4-cts rel4-route rel4-eco rel4-gds rel4-clock-report rel4-ci-flow: rel4-%: $(REL4_SRC)/.applied
