@@ -160,19 +160,32 @@ rel301-check-scan-enable rel301-check-scan-enable-bad: rel301-%:
 release-reference-2.0: rel2-gds
 	$(call release_checksum,2.0,$(REL2_RESULTS)/6_final.def,$(RELEASE_2_0_DEF_MD5))
 
+# Final DEF checksums of the repaired releases, equal in the development build and
+# in a clean checkout's make signoff of commit a173a3a
+RELEASE_2_0_3_DEF_MD5 = 6e552e78eaafe9077c1473a95fe4de93
+RELEASE_3_0_1_DEF_MD5 = a045871f264cd6fd12fc883bc22548fd
+
+.PHONY: release-checksum-2.0.3 release-checksum-3.0.1
+release-checksum-2.0.3: rel203-gds
+	$(call release_checksum,2.0.3,$(REL203_RESULTS)/6_final.def,$(RELEASE_2_0_3_DEF_MD5))
+
+release-checksum-3.0.1: rel301-gds
+	$(call release_checksum,3.0.1,$(REL301_RESULTS)/6_final.def,$(RELEASE_3_0_1_DEF_MD5))
+
 # Sign-off
-# Each runs sign-off's run of its configuration, the clock report, the own checks,
-# the views against flat timing and the bench on the final netlist. Every verdict
-# is printed before the target fails. Both hold their ports, pins, pin order and
-# outline against release 2.0's final DEF.
+# Each holds its final DEF to its checksum, then runs sign-off's run of its
+# configuration, the clock report, the own checks, the views against flat timing
+# and the bench on the final netlist. Every verdict is printed before the target
+# fails. Both hold their ports, pins, pin order and outline against release 2.0's
+# final DEF.
 .PHONY: rel203-signoff rel301-signoff
-rel203-signoff: release-reference-2.0 rel203-handoff
+rel203-signoff: release-reference-2.0 release-checksum-2.0.3 rel203-handoff
 	@status=0; \
 	$(REL203_SIGNOFF) || status=1; \
 	$(call run_targets,rel203-signoff,rel203-clock-report rel203-own-checks rel203-check-views rel203-bench-final); \
 	exit $$status
 
-rel301-signoff: release-reference-2.0 rel301-handoff $(REL301_DESIGN)
+rel301-signoff: release-reference-2.0 release-checksum-3.0.1 rel301-handoff $(REL301_DESIGN)
 	@status=0; \
 	$(REL301_SIGNOFF) || status=1; \
 	$(call run_targets,rel301-signoff,rel301-clock-report rel301-own-checks rel301-check-views rel301-bench-final); \

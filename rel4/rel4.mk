@@ -111,7 +111,15 @@ rel4-bench-final: rel4-gds
 # checks, the views against flat timing and the bench on the final netlist. Every
 # verdict is printed before the target fails. The frozen ports and pin order are
 # held against release 2.0's final DEF, which is rebuilt to its checksum first.
-rel4-signoff-run: release-reference-2.0 rel4-gds
+# The derivative's final DEF checksum, equal in the development build and in a
+# clean checkout's make signoff of commit a173a3a
+RELEASE_4_0_DEF_MD5 = 7dfb7952fd444b0ffb16d37073035f16
+
+.PHONY: release-checksum-4.0
+release-checksum-4.0: rel4-gds
+	$(call release_checksum,4.0,$(REL4_RESULTS)/6_final.def,$(RELEASE_4_0_DEF_MD5))
+
+rel4-signoff-run: release-reference-2.0 release-checksum-4.0 rel4-gds
 	@mkdir -p $(dir $(REL4_SIGNOFF_DIR))
 	$(REL4_SIGNOFF) --out $(REL4_SIGNOFF_DIR)
 
