@@ -254,13 +254,30 @@ alone. Each mutant draw leaves the new survivor 8 (document "Release 2.0.3
 mutant survivors"); the 16-lane draws leave release 3.0's survivors as 13, 30,
 97 and 98, and the derivative's its own as 13, 28, 29, 97 and 98.
 
+Clean checkout
+--------------
+
+``make signoff`` now signs off the releases that ship: release 2.0's layout is
+rebuilt to its checksum as the reference of the frozen pins and of the abstract,
+then releases 2.0.3 and 3.0.1, the scan enable checks, the frame flag check and
+the derivative run in turn. A clean checkout of commit a173a3a with an empty
+build folder ran it in 3 h 2 min 39 s, exit 2 (signoff/reports/make-signoff-a173a3a.txt):
+
+* The three final DEFs equal the development build's (2.0.3 6e552e78, 3.0.1
+  a045871f, 4.0 7dfb7952), and ``make signoff`` holds them to these checksums
+  from commit c9ae54f on.
+* Sign-off's plain runs passed all 31 checks on each configuration, the record
+  check against the committed rows and release 2.0.3's faults among them.
+* Releases 2.0.3 and 3.0.1 passed their clock report, own checks, views and
+  bench on the final netlist, and both scan enable checks and ``make
+  rel203-survivors`` passed.
+* On the derivative the clock wiring check, and with it the clock report,
+  failed on the two segments that signoff/pending lists; its sign-off run, views, bench on the final netlist and survivor checks passed.
+
 Left open and not run
 ---------------------
 
-* No clean checkout has run ``make signoff`` with the repaired releases, and no
-  plain sign-off run has held the three new rows of runs/signoff.csv. The
-  releases' final DEF checksums are not recorded, and ``--release`` was not
-  run.
+* ``--release`` was not run on any of the three configurations.
 * The derivative's clock wiring check fails on two M2 segments of 0.93 um and
   0.64 um at the softmax clock gate, one on the net from its feed buffer and one
   on the net to its branch's root buffer (signoff/pending).
