@@ -160,6 +160,10 @@ check-floorplan-bad: $(DONE)/place
 
 # Layout pictures for the documents, drawn by OpenROAD's viewer from the stage DEFs
 PICTURE_EXE ?= openroad
+
+# A routed layout's picture: $(1) final DEF, $(2) image, $(3) log
+routed_picture = CVA_DEF=$(abspath $(1)) CVA_IMAGE=$(abspath $(2)) CVA_RESOLUTION=0.5 \
+    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(3) 2>&1
 pictures: runs/pictures/cva_placed.png
 
 runs/pictures/cva_placed.png: $(DONE)/place flow/picture.tcl

@@ -202,9 +202,14 @@ rel201-own-checks-bad: rel201-handoff rel2-handoff
 # checksums of their records
 RELEASE_2_0_DEF_MD5 = 68b74bdac8d10a04bee2ca15313e9e8a
 
-.PHONY: release-checksums-2.0
-release-checksums-2.0: release-checksums rel2-gds
+# Release 2.0's final DEF alone, which is also the reference of the releases that
+# hold release 2.0.1's ports, pin order and abstract: release 2.0.1's metal-only ECO
+# kept both
+.PHONY: release-checksums-2.0 release-reference-2.0
+release-reference-2.0: rel2-gds
 	$(call release_checksum,2.0,$(REL2_RESULTS)/6_final.def,$(RELEASE_2_0_DEF_MD5))
+
+release-checksums-2.0: release-checksums release-reference-2.0
 
 # Sign off release 2.0.1: the checksum run of the three earlier releases, sign-off's
 # run of its configuration, the clock report, the own checks, the views against flat

@@ -153,13 +153,6 @@ rel203-check-scan-enable rel203-check-scan-enable-bad: rel203-%:
 rel301-check-scan-enable rel301-check-scan-enable-bad: rel301-%:
 	@$(MAKE) --no-print-directory $* $(REL301_SCAN_ENABLE)
 
-# Release 2.0's final DEF against its recorded checksum. The repaired releases and
-# the derivative hold their ports and pin order to it, and their abstract to its
-# LEF: release 2.0.1's metal-only ECO kept both, so its scripts are not needed here.
-.PHONY: release-reference-2.0
-release-reference-2.0: rel2-gds
-	$(call release_checksum,2.0,$(REL2_RESULTS)/6_final.def,$(RELEASE_2_0_DEF_MD5))
-
 # Final DEF checksums of the repaired releases, equal in the development build and
 # in a clean checkout's make signoff of commit a173a3a
 RELEASE_2_0_3_DEF_MD5 = 6e552e78eaafe9077c1473a95fe4de93
@@ -195,10 +188,8 @@ rel301-signoff: release-reference-2.0 release-checksum-3.0.1 rel301-handoff $(RE
 .PHONY: rel203-pictures rel301-pictures
 rel203-pictures: rel203-gds flow/picture.tcl
 	@mkdir -p runs/pictures
-	CVA_DEF=$(abspath $(REL203_RESULTS)/6_final.def) CVA_IMAGE=$(abspath runs/pictures/cva_rel203_routed.png) CVA_RESOLUTION=0.5 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(REL203_DIR)/logs/picture_routed.log 2>&1
+	$(call routed_picture,$(REL203_RESULTS)/6_final.def,runs/pictures/cva_rel203_routed.png,$(REL203_DIR)/logs/picture_routed.log)
 
 rel301-pictures: rel301-gds flow/picture.tcl
 	@mkdir -p runs/pictures
-	CVA_DEF=$(abspath $(REL301_RESULTS)/6_final.def) CVA_IMAGE=$(abspath runs/pictures/cva_rel301_routed.png) CVA_RESOLUTION=0.5 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(REL301_DIR)/logs/picture_routed.log 2>&1
+	$(call routed_picture,$(REL301_RESULTS)/6_final.def,runs/pictures/cva_rel301_routed.png,$(REL301_DIR)/logs/picture_routed.log)

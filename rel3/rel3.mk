@@ -123,7 +123,6 @@ ci-rel3: $(REL201_SRC)/.applied
 .PHONY: rel3-pictures
 rel3-pictures: rel3-gds flow/picture.tcl scripts/vt_picture.py
 	@mkdir -p runs/pictures
-	CVA_DEF=$(abspath $(REL3_RESULTS)/6_final.def) CVA_IMAGE=$(abspath runs/pictures/cva_rel3_routed.png) CVA_RESOLUTION=0.5 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(REL3_DIR)/logs/picture_routed.log 2>&1
+	$(call routed_picture,$(REL3_RESULTS)/6_final.def,runs/pictures/cva_rel3_routed.png,$(REL3_DIR)/logs/picture_routed.log)
 	python3 scripts/vt_picture.py --def $(REL3_RESULTS)/6_final.def --out runs/pictures/cva_rel3_vt.svg \
 	    --title "release 3.0, SLVT cells and hold buffers (scripts/vt_picture.py on the final DEF of commit $$(git rev-parse --short HEAD))"

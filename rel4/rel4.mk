@@ -107,10 +107,6 @@ rel4-bench:
 rel4-bench-final: rel4-gds
 	@$(MAKE) --no-print-directory rel4-bench REL4_BENCH_NETLIST=$(REL4_RESULTS)/6_final.v
 
-# Sign-off's run on the derivative's configuration, then the clock report, the own
-# checks, the views against flat timing and the bench on the final netlist. Every
-# verdict is printed before the target fails. The frozen ports and pin order are
-# held against release 2.0's final DEF, which is rebuilt to its checksum first.
 # The derivative's final DEF checksum, equal in the development build and in a
 # clean checkout's make signoff of commit a173a3a
 RELEASE_4_0_DEF_MD5 = 7dfb7952fd444b0ffb16d37073035f16
@@ -119,6 +115,11 @@ RELEASE_4_0_DEF_MD5 = 7dfb7952fd444b0ffb16d37073035f16
 release-checksum-4.0: rel4-gds
 	$(call release_checksum,4.0,$(REL4_RESULTS)/6_final.def,$(RELEASE_4_0_DEF_MD5))
 
+# Sign-off's run on the derivative's configuration, then the clock report, the own
+# checks, the views against flat timing and the bench on the final netlist. Every
+# verdict is printed before the target fails. The frozen ports and pin order are
+# held against release 2.0's final DEF, which is rebuilt to its checksum first,
+# and the derivative's own final DEF is held to its checksum.
 rel4-signoff-run: release-reference-2.0 release-checksum-4.0 rel4-gds
 	@mkdir -p $(dir $(REL4_SIGNOFF_DIR))
 	$(REL4_SIGNOFF) --out $(REL4_SIGNOFF_DIR)
@@ -134,8 +135,7 @@ rel4-signoff: rel4-handoff
 .PHONY: rel4-pictures
 rel4-pictures: rel4-gds flow/picture.tcl scripts/lane_picture.py scripts/unit_picture.py
 	@mkdir -p runs/pictures
-	CVA_DEF=$(abspath $(REL4_RESULTS)/6_final.def) CVA_IMAGE=$(abspath runs/pictures/cva_rel4_routed.png) CVA_RESOLUTION=0.5 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(REL4_DIR)/logs/picture_routed.log 2>&1
+	$(call routed_picture,$(REL4_RESULTS)/6_final.def,runs/pictures/cva_rel4_routed.png,$(REL4_DIR)/logs/picture_routed.log)
 	python3 scripts/unit_picture.py --def $(REL4_RESULTS)/3_place.def --out runs/pictures/cva_rel4_units.svg \
 	    --title "release 4.0 placed, colored by unit (scripts/unit_picture.py on 3_place.def of commit $$(git rev-parse --short HEAD))"
 	python3 scripts/lane_picture.py --def $(REL4_RESULTS)/6_final.def --out runs/pictures/cva_rel4_lanes.svg \
