@@ -284,6 +284,42 @@ every run with no violation.
      - 350 tracks on 344 edges
      - 0
      - worst clock pin 59.8 ps; 6 trunk segments away from pins
+   * - release 2.0.3, the repaired function with release 2.0's settings (try 1, not kept)
+     - 16
+     - post-route repair, stopped
+     - +17.1 (flow)
+     - 0
+     - +4.0 (flow)
+     - -
+     - -
+     - three gate buffer inputs at 73.4 to 73.9 ps against 70 ps
+   * - release 2.0.3 with release 3.0's tree settings, trunk pins 9 um apart (try 2, not kept)
+     - 16
+     - GDS
+     - +61.5 (flow)
+     - 0
+     - +6.9 (flow)
+     - -
+     - 0
+     - three trunk segments of 1.6 to 3.0 um away from pins
+   * - release 4.0 on the repaired function, 60 ps aim from the tree on (try 1, not kept)
+     - 32
+     - post-route repair, stopped
+     - +57.4 (flow)
+     - 0
+     - +5.5 (flow)
+     - -
+     - 0
+     - three leaf pins at 60.01 to 60.12 ps over the aim; try 3 is this layout with the repair stopping only over 70 ps
+   * - release 4.0, the tree built at 56 ps (try 2, not kept)
+     - 32
+     - post-route repair, stopped
+     - +64.4 (flow)
+     - 0
+     - +4.3 (flow)
+     - -
+     - 0
+     - eight gate and leaf buffer inputs at up to 78.0 ps
    * - release 2.0.3, the repaired function with release 3.0's tree settings, trunk pins 12 um apart (commit 58dd682)
      - 16
      - sign-off, ``--record`` (29 checks), then its faults alone
@@ -311,6 +347,15 @@ every run with no violation.
      - 340 tracks on 330 edges
      - 0 deck
      - 12,282 um2 in 49,724 um2, 104.92 mW; two trunk segments away from pins
+   * - make signoff, clean checkout of commit a173a3a (releases 2.0.3, 3.0.1 and 4.0)
+     - 16, 32
+     - sign-off with the record check (31 checks each), own checks, views, bench on the final netlist
+     - +68.7, +53.2, +64.2
+     - 0
+     - +6.6, +6.9, +5.8
+     - as the rows above
+     - 0 deck
+     - the same final DEFs as the development build; exit 2 for the derivative's clock wiring miss alone
 
 Records
 -------
