@@ -362,10 +362,11 @@ return 0.
 emitted its last result beat or was aborted and no tap request is outstanding.
 An aborted tile is in flight until its complete heads have emitted their
 results and its accepted requests have delivered their last beats. ``IDLE``
-can also read 0 for up to 32 ``core_clk`` cycles after the breaking beat. A
-read returns ``IDLE`` as it stood one or two ``core_clk`` cycles before the
-edge that raises ``axil_rvalid``, and a calibration write is judged on
-``IDLE`` as it stood then. ``IDLE`` is also 1 while the engine is in reset.
+can also read 0 for up to 32 ``core_clk`` cycles after the breaking beat, and
+until the sixth ``core_clk`` edge after the one that takes the last beat of the
+aborted tile's requests. A read returns ``IDLE`` as it stood one or two
+``core_clk`` cycles before the edge that raises ``axil_rvalid``, and a
+calibration write is judged on ``IDLE`` as it stood then. ``IDLE`` is also 1 while the engine is in reset.
 
 Level sizes
 ~~~~~~~~~~~

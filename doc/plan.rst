@@ -1017,15 +1017,15 @@ An RTL change is made only for a class that this cannot close.
 The 32-lane derivative
 ----------------------
 
-Release 4.0 is release 2.0.1's function at 32 MAC lanes, for an SoC that
-carries fewer engines and needs a head in at most 20,500 cycles. It runs at the
-mission's targets (``core_clk`` 1.25 ns, ``cfg_clk`` 2.5 ns, scan shift 10 ns,
-the grade's derates and uncertainty) with the same ports and the same south
-pin order, in a new 2:1 outline with a floorplan of its own. The derivative's
-copy is release 2.0.1's second copy with ``LANES`` = 32 set by its own patch
-(rel4/patches), and its design file names the unscaled head-cycle figure as its
-goal. The 16-lane releases keep their copies and build as before. An SoC holds
-either part, never both under the name ``cva``.
+Release 4.0 is release 2.0.3's repaired function at 32 MAC lanes, for an SoC
+that carries fewer engines and needs a head in at most 20,500 cycles. It runs
+at the mission's targets (``core_clk`` 1.25 ns, ``cfg_clk`` 2.5 ns, scan shift
+10 ns, the grade's derates and uncertainty) with the same ports and the same
+south pin order, in a new 2:1 outline with a floorplan of its own. The
+derivative's copy is release 2.0.3's third copy with ``LANES`` = 32 set by its
+own patch (rel4/patches), and its design file names the unscaled head-cycle
+figure as its goal. The 16-lane releases keep their copies and build as before.
+An SoC holds either part, never both under the name ``cva``.
 
 The locked bench, run on the derivative's copy at ``LANES`` = 32, measures
 20,486 cycles a head in its sustained workload, 14 under the goal. Any cycle
@@ -1271,7 +1271,7 @@ each bank of a group to 16 lanes; and the score tree, which adds twice the
 products in one more level. Two more are watched: the feature bytes of group
 A, and ``tap_ready`` to its load enable. An RTL change is made only for a class that
 physical design cannot close, with the failing paths as its reason, as a patch
-in rel4/patches after release 2.0.1's. It must pass the bench, keep the
+in rel4/patches after release 2.0.3's. It must pass the bench, keep the
 head-cycle goal and keep the bound of 10 cycles from a key-bank read to its
 score-bank write (8 at 32 lanes today).
 
