@@ -118,8 +118,7 @@ pictures: runs/pictures/cva_routed.png
 
 runs/pictures/cva_routed.png: $(DONE)/gds flow/picture.tcl
 	@mkdir -p $(dir $@)
-	CVA_DEF=$(abspath $(RESULTS)/6_final.def) CVA_IMAGE=$(abspath $@) CVA_RESOLUTION=0.5 \
-	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
+	$(call routed_picture,$(RESULTS)/6_final.def,$@,$(FLOW_DIR)/logs/picture_routed.log)
 
 # Views against flat timing
 # Time every port with a budget at each view corner twice: flat, on the routed
