@@ -575,10 +575,10 @@ Release 4.0, the 32-lane derivative
 
 Release 4.0 is release 2.0.3's repaired function with 32 MAC lanes, for an SoC
 that needs a head in at most 20,500 cycles (20,486 in the testbench's sustained
-workload, against 36,870 for the 16-lane part). Its top is still ``cva``, with the same
-ports, the same register map and the same port budgets, and ``LANES`` reads 32.
-An SoC holds either the 16-lane or the 32-lane part, never both under the name
-``cva``.
+workload, against 36,870 for the 16-lane part). Its top is still ``cva``, with
+the same ports, the same register map and the same port budgets, and ``LANES``
+reads 32. An SoC holds either the 16-lane or the 32-lane part, never both under
+the name ``cva``.
 
 The derivative has its own outline, a 321.84 x 160.92 um die, and its own
 abstract. The south pins keep release 2.0.1's order, spread over the longer

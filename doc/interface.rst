@@ -366,7 +366,8 @@ can also read 0 for up to 32 ``core_clk`` cycles after the breaking beat, and
 until the sixth ``core_clk`` edge after the one that takes the last beat of the
 aborted tile's requests. A read returns ``IDLE`` as it stood one or two
 ``core_clk`` cycles before the edge that raises ``axil_rvalid``, and a
-calibration write is judged on ``IDLE`` as it stood then. ``IDLE`` is also 1 while the engine is in reset.
+calibration write is judged on ``IDLE`` as it stood then. ``IDLE`` is also 1
+while the engine is in reset.
 
 Level sizes
 ~~~~~~~~~~~
