@@ -223,6 +223,7 @@ include handoff.mk
 # release 4.0: the 32-lane derivative of release 2.0.1, a new base layout and outline
 -include rel4/rel4.mk
 -include rel4/survivors.mk
+-include rel4/sequencer.mk
 -include tools/synth_units.mk
 -include scan_enable.mk
 
