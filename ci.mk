@@ -3,21 +3,25 @@
 CI_DIR = build/ci
 CI_SIGNOFF = signoff run signoff/cva.toml
 
-.PHONY: ci ci-function ci-early ci-tests ci-rel4-flow
+.PHONY: ci ci-function ci-early ci-tests ci-rel4-flow ci-sequencer
 ci: ci-function ci-rel4-function
-	@$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-tests ci-rel4-flow
+	@$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-tests ci-rel4-flow ci-sequencer
 	@echo "ci: PASS"
 
-# The earlier releases' bench, mutant tests and mutant proofs run beside the
-# derivative's flow part, each group in its own order (-j1), to keep CI near its 20
-# minutes. They share no build folder: the bench and proofs work in build/tb and
-# build/mutant-proof, the flow part in the derivative's folder and build/ci/early.
-# Each group's output is printed when it ends.
+# The earlier releases' bench, mutant tests and mutant proofs, and the sequencer runs
+# with their failing runs on the sequencer faults, run beside the derivative's flow
+# part, each group in its own order (-j1), to keep CI near its 20 minutes. They share
+# no build folder: the bench and proofs work in build/tb and build/mutant-proof, the
+# sequencer runs in build/rel4/sequencer, the flow part in the derivative's folder
+# and build/ci/early. Each group's output is printed when it ends.
 ci-tests:
 	@$(MAKE) --no-print-directory -j1 bench bench-mutants-bad proof-mutants proof-mutants-bad
 
 ci-rel4-flow:
 	@$(MAKE) --no-print-directory -j1 ci-rel4
+
+ci-sequencer:
+	@$(MAKE) --no-print-directory -j1 rel4-sequencer rel4-sequencer-bad
 
 # Release 1.0.1's testbench and the locked limits. Coverage and mutants run on the
 # design under work, the 32-lane derivative's configuration, in ci-rel4-function,

@@ -468,6 +468,9 @@ covers each (``make rel4-survivors``, ``make rel203-survivors`` and their
 failing runs, ``make rel4-survivors-bad`` and ``make rel203-survivors-bad``).
 The draw on release 3.0.1 leaves release 3.0's survivors, numbered one higher
 (13, 30, 97 and 98), and the new survivor 8, which the same check covers.
+Two faults of the sequencer that passed every test of ``make ci`` fail the
+sequencer runs of the document "Release 4.0 tests" (``make rel4-sequencer``
+and, on the faults, ``make rel4-sequencer-bad``), which ``make ci`` runs.
 
 
 Results
