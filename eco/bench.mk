@@ -69,6 +69,12 @@ $(ECO_BENCH_BAD_DIR)/cva_tb: eco/tb.patch $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_T
 		$(addprefix $(ECO_BENCH_BAD_DIR)/,$(BENCH_TB)) > $(ECO_BENCH_BAD_DIR)/build.log 2>&1 \
 		|| { tail -20 $(ECO_BENCH_BAD_DIR)/build.log; exit 1; }
 
+# Every run of BENCH_JSON's list from the zero start and from a random start (seed 1),
+# for a recipe whose shell sets status=0 first and exits with $$status
+BENCH_RUN_BOTH_STARTS = \
+	( $(call BENCH_RUN_ALL,,) ) || status=1; \
+	( $(call BENCH_RUN_ALL,+verilator+rand+reset+2 +verilator+seed+1,$(comma)random=1) ) || status=1
+
 # Run each entry's run on an older bench build, which must fail with the entry's words:
 # $(1) target, $(2) bench folder, $(3) entries run:words, $(4) what the bench was built on
 define expect_bench_failures

@@ -46,8 +46,7 @@ rel203-flag-runs: BENCH_DIR = $(ECO_BENCH_DIR)
 rel203-flag-runs: BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join($(1) + ["+test=frame_reset"]))'
 rel203-flag-runs: $(ECO_BENCH_DIR)/cva_tb
 	@status=0; \
-	( $(call BENCH_RUN_ALL,,) ) || status=1; \
-	( $(call BENCH_RUN_ALL,+verilator+rand+reset+2 +verilator+seed+1,$(comma)random=1) ) || status=1; \
+	$(BENCH_RUN_BOTH_STARTS); \
 	for log in $(ECO_BENCH_DIR)/test=frame_reset.log $(ECO_BENCH_DIR)/test=frame_reset,random=1.log; do \
 		edges=$$(grep -c 'u_frame_flag_check: up at the core reset edge' $$log); \
 		if [ "$$edges" -ge 4 ]; then \

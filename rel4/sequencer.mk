@@ -46,8 +46,7 @@ rel4-sequencer-runs: BENCH_DIR = $(ECO_BENCH_DIR)
 rel4-sequencer-runs: BENCH_JSON = printf '%s\n' $(addprefix +test=,$(REL4_SEQ_RUNS))
 rel4-sequencer-runs: $(ECO_BENCH_DIR)/cva_tb
 	@status=0; \
-	( $(call BENCH_RUN_ALL,,) ) || status=1; \
-	( $(call BENCH_RUN_ALL,+verilator+rand+reset+2 +verilator+seed+1,$(comma)random=1) ) || status=1; \
+	$(BENCH_RUN_BOTH_STARTS); \
 	exit $$status
 
 rel4-sequencer-mutant-runs: $(ECO_BENCH_DIR)/cva_tb

@@ -72,8 +72,7 @@ rel4-bank-runs: BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("$
 rel4-bank-runs: $(ECO_BENCH_DIR)/cva_tb
 	@echo "rel4-bank-check: the copy's runs with the score bank check"
 	@status=0; \
-	( $(call BENCH_RUN_ALL,,) ) || status=1; \
-	( $(call BENCH_RUN_ALL,+verilator+rand+reset+2 +verilator+seed+1,$(comma)random=1) ) || status=1; \
+	$(BENCH_RUN_BOTH_STARTS); \
 	exit $$status
 
 # Build the bench on the mutant's copy and expect every run to fail
